@@ -1,0 +1,535 @@
+Sardine-BIN interface
+=====================
+
+Sardine-BIN takes coincidences from four detector segments, computes the
+most-likely point (MLP) of each event, and bins it into a 16-bit histo-image
+held in DDR2 behind an adjacent memory controller. This document gives every
+port, word format, register and ordering rule that is visible from outside the
+top level ``sardine_bin`` and at the ports of the hardened partition
+``bin_partition``. The specification (doc/specification.rst) gives the
+derivations and the internal operation.
+
+Widths below are for the default ``BUCKETS`` of 128. With 64 buckets the tile
+field keeps its 7 bits and its top bit is zero.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``core_clk``
+     - in
+     - 115 MHz (8.695 ns), the memory controller's user clock
+   * - ``det_clk``
+     - in
+     - 100 MHz (10 ns), event links, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - active low, asserted asynchronously, released through a two-stage
+       synchronizer in ``core_clk``
+   * - ``det_rst_n``
+     - in
+     - active low, asserted asynchronously, released through a two-stage
+       synchronizer in ``det_clk``
+   * - ``test_mode``
+     - in
+     - static high in scan test; bypasses both reset synchronizers
+   * - ``scan_en``
+     - in
+     - shift enable, high in the ``shift`` mode
+   * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
+     - in, out
+     - scan chains; N is 9 at the top and 2 at the partition
+
+In the ``shift`` mode both clock ports run at 25 MHz with ``scan_en`` and
+``test_mode`` high. Chains are separate per clock domain, so no chain needs a
+lockup latch.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Domain
+   * - ``bin_partition``
+     - 0
+     - ``core_clk``
+   * - ``bin_partition``
+     - 1
+     - ``det_clk``
+   * - ``sardine_bin``
+     - 2k, 2k+1
+     - partition k's chains 0 and 1
+   * - ``sardine_bin``
+     - 8
+     - the top's own ``core_clk`` registers
+
+Reset rules
+~~~~~~~~~~~
+
+Each reset must be held low for at least 80 ns (8 cycles of ``det_clk``, 10
+of ``core_clk``). This covers the synchronizers in both directions and the
+link FIFO's clear handshake below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Clears every ``core_clk`` register: frame state (closed), bucket
+       pointers, tile-used bits, resident tile (none), counters, crossbar,
+       scheduler and return buffers. Through its synchronizer into
+       ``det_clk`` it also clears the write side of each link FIFO, so every
+       word held in a link FIFO is discarded. The memory controller's user
+       side is reset by the same pin (integration rule), so no read is
+       outstanding after a core reset. The frame in progress is lost.
+   * - ``det_rst_n`` alone
+     - Clears every ``det_clk`` register and, through a synchronizer into
+       ``core_clk``, the read side of each link FIFO. Words in the FIFOs are
+       discarded. The core logic keeps running: records already past the
+       link FIFO are binned, and the frame stays open. Each partition counts
+       the detector resets that it sees (trailer).
+   * - both
+     - As ``core_rst_n``.
+
+First cycle after release. ``ev*_ready`` stays low until both domains are out
+of reset and the FIFO clear has been released in both domains (at most 6
+``det_clk`` cycles after the later release). ``mc_cmd_valid`` is low in the
+first ``core_clk`` cycle after ``core_rst_n`` is released and no command is
+issued until a frame start. ``mc_rdata_valid`` is accepted in every cycle
+(there is no back-pressure). ``frame_state`` reads 0 (closed). In the first
+cycle after release, a configuration packet on link 0 is accepted as soon as
+``ev0_ready`` is high.
+
+Top level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``evK_valid``, K = 0..3
+     - in
+     - ``det_clk``
+     - link K word valid
+   * - ``evK_ready``
+     - out
+     - ``det_clk``
+     - link K takes the word in a cycle where valid and ready are high
+   * - ``evK_data[95:0]``
+     - in
+     - ``det_clk``
+     - event word, format below
+   * - ``mc_cmd_valid``
+     - out
+     - ``core_clk``
+     - command valid
+   * - ``mc_cmd_ready``
+     - in
+     - ``core_clk``
+     - controller takes the command when valid and ready are high
+   * - ``mc_cmd_write``
+     - out
+     - ``core_clk``
+     - 1 write, 0 read
+   * - ``mc_cmd_addr[23:0]``
+     - out
+     - ``core_clk``
+     - beat address (16 bytes a beat)
+   * - ``mc_wdata[127:0]``
+     - out
+     - ``core_clk``
+     - write beat, valid with the write command
+   * - ``mc_rdata_valid``
+     - in
+     - ``core_clk``
+     - one read beat returns, in command order
+   * - ``mc_rdata[127:0]``
+     - in
+     - ``core_clk``
+     - read beat
+   * - ``frame_state[1:0]``
+     - out
+     - ``core_clk``
+     - 0 closed, 1 open, 2 starting, 3 draining
+
+Memory controller rules. Commands execute in the order issued. A read issued
+after a write to the same address returns the written data, and a read issued
+before a write returns the old data. Read beats return in order, any number of
+cycles later; the top always takes them. Data bit ``32*i + j`` of a beat is bit
+``j`` of the i-th 32-bit word of that beat (word 0 is the least significant).
+
+Event word (``ev*_data``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [95:94]
+     - kind: 0 idle, 1 coincidence, 2 configuration, 3 reserved
+   * - [93:80], [79:66], [65:52]
+     - crystal A: x, y, z, signed 14-bit, 1 mm units
+   * - [51:38], [37:24], [23:10]
+     - crystal B: x, y, z, signed 14-bit
+   * - [9:0]
+     - TOF difference (time at B minus time at A), signed 10-bit
+
+An idle word is taken and discarded without counting. A reserved kind is
+taken, discarded and counted with the configuration drops.
+
+Configuration packet (kind 2, link 0 only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [87:80]
+     - opcode: 0x01 register write, 0x02 frame start, 0x03 frame drain;
+       others are ignored
+   * - [79:72]
+     - register address (register write only)
+   * - [71:40]
+     - register data (register write only)
+   * - [93:88], [39:0]
+     - zero
+
+A configuration packet on links 1 to 3 is dropped and counted.
+
+MLP and voxel arithmetic
+------------------------
+
+All values are integers, ``>>`` is an arithmetic (floor) shift, and every
+intermediate is wide enough not to overflow.
+
+1. ``dx = bx - ax``, ``dy = by - ay``, ``dz = bz - az``;
+   ``sx = ax + bx``, ``sy = ay + by``, ``sz = az + bz``.
+2. ``u, v, w = |dx|, |dy|, |dz|``; ``hi = max(u, v, w)``;
+   ``L = hi + ((u + v + w - hi) >> 2)``; if ``L == 0`` then ``L = 1``.
+3. ``e = floor(log2(L))``; ``m = ((L << 6) >> e) & 63``;
+   ``R = RECIP[m] = floor((2**21 + (64 + m) // 2) / (64 + m))`` (rounded
+   quotient, 32768 down to 16513).
+4. ``t = tof * TOF_SCALE`` (``TOF_SCALE`` unsigned 8-bit, 1/16 mm per TOF
+   unit per count).
+5. ``s = (t * R) >> (7 + e)``, then clamped to -2048..2047 (Q12 fraction of
+   the LOR; the clamp keeps the point between the crystals).
+6. ``px = (sx + ((dx * s) >> 11)) >> 1``, and alike for ``py`` and ``pz``.
+7. ``ix = (px - X_ORIGIN) >> SHIFT_XY``, ``iy = (py - Y_ORIGIN) >> SHIFT_XY``,
+   ``iz = (pz - Z_ORIGIN) >> SHIFT_Z``.
+8. In the field of view when ``0 <= ix < 64``, ``0 <= iy < 64`` and
+   ``0 <= iz < 2 * BUCKETS``; otherwise dropped and counted.
+9. ``Q = BUCKETS / 2`` axial voxels per quarter: ``owner = iz // Q``,
+   ``izq = iz % Q``; ``tile = (izq >> 3) * 16 + (iy >> 4) * 4 + (ix >> 4)``;
+   ``voxel = (izq & 7) * 256 + (iy & 15) * 16 + (ix & 15)``.
+
+Record (crossbar and bucket lines)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31]
+     - valid (0 in padding of a partial line)
+   * - [30:24]
+     - tile
+   * - [23:13]
+     - voxel in tile
+   * - [12:11]
+     - source link
+   * - [10:0]
+     - zero
+
+Registers
+---------
+
+Registers are written by configuration packets on link 0 and broadcast to all
+partitions. There is no read path; the frame trailer records the state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x01
+     - ``TOF_SCALE``
+     - 7:0
+     - 16
+     - MLP scale, step 4
+   * - 0x02
+     - ``X_ORIGIN``
+     - 13:0
+     - -128
+     - signed, geometry
+   * - 0x03
+     - ``Y_ORIGIN``
+     - 13:0
+     - -128
+     - signed, geometry
+   * - 0x04
+     - ``Z_ORIGIN``
+     - 13:0
+     - 0
+     - signed, geometry
+   * - 0x05
+     - ``VOXEL_SHIFT``
+     - 7:0
+     - 0x22
+     - [3:0] ``SHIFT_XY``, [7:4] ``SHIFT_Z``, each 0..7 (a larger value
+       reads as 7), geometry
+   * - 0x06
+     - ``REPLAY_THRESHOLD``
+     - 12:0
+     - 4096
+     - records; a bucket is queued at ``ceil(T/4)`` ring lines; legal 4 to
+       8188, 0 reads as 4 and larger values as 8188
+   * - 0x07
+     - ``REPLAY_CONTROL``
+     - 0
+     - 1
+     - 1 enables early replay of the fullest bucket when idle
+
+Geometry registers (0x01 to 0x05) take a write only while the frame is closed.
+A write to them while a frame is open or draining is ignored and counted in
+the top's trailer. ``REPLAY_THRESHOLD`` and ``REPLAY_CONTROL`` take effect at
+once. Writes to other addresses are ignored and counted too.
+
+Frame control
+-------------
+
+After reset the frame is closed. Link 0 is ready outside a frame: it passes
+configuration packets and drops and counts coincidences. Links 1 to 3 are held
+not ready outside a frame.
+
+Frame start (opcode 0x02, frame closed). The top holds link 0 (it stops taking
+link words behind the start packet) until every partition has cleared its
+bucket pointers, bucket lines, tile-used bits and resident tile, and then
+opens the frame. Events behind the start packet belong to the new frame. A
+start while a frame is open is ignored and counted.
+
+Frame drain (opcode 0x03, frame open). Link 0 stops taking words after the
+drain packet; words behind it (a next start packet too) wait in link 0's FIFO
+and are taken after the drain. Links 1 to 3 drop ready. The frame holds every
+link 0 event ahead of the drain packet and every event accepted on links 1 to 3
+before their ready fell. The drain then waits until every partition reports its
+pipeline empty (for links 1 to 3 only after the ``det_clk`` side has confirmed
+that ready is low), flushes partial lines padded with invalid records, replays
+every non-empty bucket, writes back the resident tile, and writes the trailer.
+The replay queue keeps running through every step. ``frame_state`` returns to 0
+after the last trailer beat has been issued to the controller. A drain while
+the frame is closed is ignored and counted.
+
+DDR map
+-------
+
+Beat addresses (24 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Address
+     - Content
+   * - bucket rings
+     - ``{4'h0, part[1:0], bucket[6:0], line[10:0]}``
+     - 2,048 lines of four records for each bucket; record i of a line is
+       word i of the beat
+   * - image
+     - ``{4'h1, 2'b00, part[1:0], tile[6:0], beat[7:0]}``
+     - voxel v of a tile is count lane ``v & 7`` (16 bits, lane 0 least
+       significant) of beat ``v >> 3``
+   * - partition trailer
+     - ``24'h180000 + 4 * part`` and the three beats after
+     - table below
+   * - top trailer
+     - ``24'h180010``
+     - table below
+
+Only tiles whose tile-used bit is set in the trailer are written in a frame;
+the others hold whatever an earlier frame left. A tile's first use in a frame
+starts from zero counts. Counts saturate at 65,535.
+
+.. list-table:: Partition trailer (words 0 to 3 of each beat)
+   :header-rows: 1
+
+   * - Beat
+     - Word 0
+     - Word 1
+     - Word 2
+     - Word 3
+   * - 0
+     - tile-used map [31:0]
+     - [63:32]
+     - [95:64]
+     - [127:96]
+   * - 1
+     - coincidences taken into the MLP
+     - outside the field of view
+     - coincidences dropped outside a frame (link 0)
+     - configuration and reserved words dropped (links 1 to 3, reserved kind)
+   * - 2
+     - records binned (valid records added)
+     - counts saturated
+     - buckets replayed
+     - tile swaps
+   * - 3
+     - cycles the crossbar input was held by a full ring
+     - frame number
+     - detector resets seen
+     - zero
+
+.. list-table:: Top trailer
+   :header-rows: 1
+
+   * - Word 0
+     - Word 1
+     - Word 2
+     - Word 3
+   * - frame number
+     - configuration packets executed
+     - configuration packets ignored (writes and commands)
+     - 0x5342494E
+
+Counters are 32 bits, wrap, and are cleared by a frame start (the frame number
+is incremented by a start and cleared only by ``core_rst_n``).
+
+Partition ports (``bin_partition``)
+-----------------------------------
+
+All but ``ev_*`` are in ``core_clk``. Every valid/ready pair transfers a word in
+a cycle where both are high; valid, once high, stays high with its data stable
+until taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``core_clk``, ``det_clk``, ``core_rst_n``, ``det_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in/out
+     - as at the top
+   * - ``part_id[1:0]``
+     - in
+     - static index k of the instance (tied at the top)
+   * - ``ev_valid``, ``ev_ready``, ``ev_data[95:0]``
+     - in, out, in
+     - link k, ``det_clk``
+   * - ``xo_valid``, ``xo_ready``, ``xo_data[31:0]``, ``xo_dest[1:0]``
+     - out, in, out, out
+     - records to the crossbar, ``xo_dest`` is the owner
+   * - ``xi_valid``, ``xi_ready``, ``xi_data[31:0]``
+     - in, out, in
+     - records from the crossbar for this owner
+   * - ``mo_valid``, ``mo_ready``, ``mo_data[31:0]``, ``mo_header``
+     - out, in, out, out
+     - memory requests and write words
+   * - ``mi_valid``, ``mi_ready``, ``mi_data[31:0]``
+     - in, out, in
+     - read words
+   * - ``cfg_req_valid``, ``cfg_req_ready``, ``cfg_req_data[7:0]``
+     - out, in, out
+     - configuration packets seen on link 0, six bytes each (opcode,
+       address, data[31:24], [23:16], [15:8], [7:0]); partitions 1 to 3 hold
+       valid low
+   * - ``cfg_wr_valid``, ``cfg_wr_data[7:0]``
+     - in, in
+     - broadcast from the top, five bytes a message (address, data[31:24]
+       down to data[7:0]); address 0x80 frame start, 0x81 frame close,
+       0x82 frame flush, others register writes
+   * - ``st_idle``
+     - out
+     - frame closed in this partition, and its link FIFO (partitions 1 to 3,
+       after the ``det_clk`` side confirmed ready low), packet split, MLP,
+       voxelizer, ``xo_`` output and packer input are empty. Partition 0's
+       link FIFO is not included.
+   * - ``acc_commit``
+     - out
+     - high in each cycle in which a replay count is written into the tile
+       buffer, once for each valid replay record and in record order.
+       A record taken on ``mi_`` at clock edge E is written at edge E+4
+       (``acc_commit`` is high in the cycle that ends at E+4); the
+       replay latency is that distance in edges. Left open at the top.
+   * - ``st_done``
+     - out
+     - the flush ordered by 0x82 is complete: partial lines flushed, every
+       bucket replayed, resident tile written back, trailer written and every
+       request handed out on ``mo_``. Low from the next 0x80 or 0x82.
+
+``mo_`` requests. A word with ``mo_header`` high is a header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31]
+     - 1 write, 0 read
+   * - [30:29]
+     - beats minus one (1 to 4 beats)
+   * - [28:24]
+     - zero
+   * - [23:0]
+     - first beat address; the beats are consecutive
+
+A write header is followed by four data words a beat, word 0 of beat 0 first.
+A read returns four words a beat on ``mi_``, in the same order. A partition
+issues its requests in one ordered stream, and the top keeps that order on the
+memory port. A partition issues a read header only when it can take every word
+of that read without waiting for any later request of its own, and it never
+holds ``mi_ready`` low for longer than its pipeline drain (8 cycles).
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Records for one voxel back to back
+     - Each adds one count; the count after N records is ``min(N, 65535)``
+       more than before. No stall.
+   * - Crossbar: several sources to one owner in one cycle
+     - Round-robin per output; the order between sources is free, the order
+       from one source is kept.
+   * - Ring line reuse
+     - A line is written by a flush only after the replay read of its earlier
+       content has been issued ahead of it on ``mo_``; the read returns the
+       earlier content.
+   * - Full ring
+     - The owner holds ``xi_ready`` low until a replay frees a line.
+   * - Bucket due while its tile is resident
+     - Replayed in place, without a swap.
+   * - Memory port: several partitions
+     - Round-robin among partitions; the order between partitions is free,
+       each partition's order is kept. A read is issued only when the owner's
+       return buffer has a free beat for it.
+   * - Read after write on the memory port
+     - Returns the written data (controller rule).
+   * - Configuration packet against events on link 0
+     - In link order. A register write takes effect for the events behind it
+       once it has been broadcast; geometry writes are accepted only between
+       frames, so no event in a frame sees a geometry change.
+   * - Drain against events in flight
+     - Link 0: events ahead of the drain packet are in the frame, words behind
+       it wait. Links 1 to 3: events accepted while ready was high are in the
+       frame.
+   * - A tile resident from the previous frame
+     - A frame start marks the tile buffers as holding no tile, so the first
+       replay in the new frame loads zeros and writes nothing back.
