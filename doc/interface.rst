@@ -6,7 +6,7 @@ most-likely point (MLP) of each event, and bins it into a 16-bit histo-image
 held in DDR2 behind an adjacent memory controller. This document gives every
 port, word format, register and ordering rule that is visible from outside the
 top level ``sardine_bin`` and at the ports of the hardened partition
-``bin_partition``. The specification (doc/specification.rst) gives the
+``bin_partition``. The Sardine-BIN specification gives the
 derivations and the internal operation.
 
 Widths below are for the default ``BUCKETS`` of 128. With 64 buckets the tile
@@ -349,7 +349,7 @@ Beat addresses (24 bits):
      - 2,048 lines of four records for each bucket; record i of a line is
        word i of the beat
    * - image
-     - ``{4'h1, 2'b00, part[1:0], tile[6:0], beat[7:0]}``
+     - ``{4'h1, 3'b000, part[1:0], tile[6:0], beat[7:0]}``
      - voxel v of a tile is count lane ``v & 7`` (16 bits, lane 0 least
        significant) of beat ``v >> 3``
    * - partition trailer

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding came with a
+failing case, and the plan was fixed as stated. A second review of the plan
+added cases C1 to C5. The last column names the test, model run or flow run
+that covers the case; "open" means that it has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A record reads copy B and writes copy A three cycles later while a
+       younger record reads A in that cycle, so both hit one single-port bank.
+     - serious
+     - The write goes to the copy that the same cycle's read does not use and
+       the live table follows it. A swap writes a new word only after its old
+       word is read, into the copy not read that cycle.
+     - ``accumulator.m``; partition bench ``test=liveruns``; assertion in
+       ``sram_1p_256x64``
+   * - R2
+     - After reset no frame is open and link 0 is not ready, so no start
+       packet is ever taken. A start right behind a drain clears pointers
+       mid-drain.
+     - serious
+     - Outside a frame only links 1 to 3 are held. ``cfg_req_ready`` is low
+       during a start and a drain.
+     - top bench ``test=frames``
+   * - R3
+     - An event still in the MLP when the drain packet arrives lands after
+       the partial lines were flushed.
+     - serious
+     - The drain closes the links, waits for every partition's idle report,
+       then flushes, replays and writes back.
+     - top bench ``test=drain``
+   * - R4
+     - A detector reset alone drops the write pointer while words are held,
+       and the core synchronizer catches a mix of Gray bits. A core reset
+       alone leaves the write pointer behind.
+     - serious
+     - Either reset clears both sides through its own synchronizer, the clear
+       reaches the core before the pointer, ``ev_ready`` is low until both
+       domains are out of reset, 80 ns minimum length.
+     - partition bench ``test=resets``; top bench ``test=resets``
+   * - R5
+     - Return buffers full of load words that wait for a write-back behind a
+       refused read: every partition stops.
+     - serious
+     - No read back-pressure. Reads only against reserved return space, each
+       partition in its own order, reads only when the whole beat can be taken.
+     - ``protocol.m``; top bench ``test=workload`` with latency and stall
+       variation
+   * - R6
+     - A flush reuses a ring line before its replay read; a hot bucket due
+       while resident swaps from itself.
+     - serious
+     - Per-partition order; a line is reused only after its replay read went
+       out; replay in place.
+     - ``protocol.m``; partition bench ``test=ring`` and ``test=hot``
+   * - R7
+     - One ``mo_`` header per beat caps a partition at 0.5 records per cycle.
+     - serious
+     - One header per flush line and per request of up to four beats: 1.59
+       words per record, 0.63 records per cycle.
+     - Sardine-BIN specification, "Memory port and throughput"; top bench
+       ``test=workload``
+   * - R8
+     - A 96-bit ``cfg_req_`` made the north-west bus larger than the free
+       TopMetal2 tracks over the north-east partition.
+     - serious
+     - Configuration travels a byte per cycle; sparse top straps over the
+       partitions.
+     - open: top global route with TopMetal2 use per east partition
+   * - R9
+     - A 1.2 mm partition cannot hold the registers at 53%.
+     - serious
+     - Outline from a register budget at first synthesis.
+     - first synthesis and placed utilization (runs/)
+   * - R10
+     - Evenly spread traffic brings every bucket to the threshold together and
+       rings fill.
+     - moderate
+     - Rings of 2,048 lines, threshold 4,096, early replay when idle.
+     - top bench ``test=spread``
+   * - R11
+     - A threshold above the ring's capacity never queues a replay.
+     - moderate
+     - A full ring queues its bucket; the register saturates at 8,188.
+     - partition bench ``test=ring``
+   * - R12
+     - In shift a 0 shifted into a reset synchronizer resets the domain.
+     - moderate
+     - Synchronizers bypassed in ``test_mode``; no chain ends on a
+       synchronizer's first stage.
+     - open: scan shift simulation through every chain
+   * - R13
+     - A core reset with reads outstanding returns stale beats as new data.
+     - moderate
+     - ``core_rst_n`` also resets the controller's user side (integration
+       note).
+     - doc/integration.rst; top bench ``test=resets``
+   * - R14
+     - The two bank pairs' pin channels are far apart, making the one-cycle
+       loop about 1 mm long.
+     - moderate
+     - Read data registered at each pair's pins; select and add at the west
+       end of the stack.
+     - placed partition timing, loop path in runs/
+   * - C1
+     - A word right behind the drain packet on link 0 keeps partition 0's
+       FIFO non-empty, so the drain never ends.
+     - serious
+     - Partition 0's link FIFO is left out of the drain's empty condition; the
+       words wait for the next frame.
+     - top bench ``test=frames``
+   * - C2
+     - One read request per replay blocks a partition's flushes for about
+       4,096 cycles, so the packer fills and links stall.
+     - serious
+     - Replay and swap reads are split into requests of at most four beats,
+       with flushes between them.
+     - top bench ``test=workload``; ``protocol.m``
+   * - C3
+     - The tile left resident by one frame is replayed in place in the next,
+       adding the old counts.
+     - serious
+     - A frame start marks the tile buffers as holding no tile.
+     - partition bench ``test=frames``
+   * - C4
+     - An event taken on link 1 in the last cycle before ready fell reaches
+       the core after the drain found every FIFO empty.
+     - serious
+     - A closed level returns from ``det_clk`` with one stage more than the
+       write pointer; links 1 to 3 count as empty only after it.
+     - top bench ``test=drain``; ``link_fifo`` unit test
+   * - C5
+     - A detector reset alone passes a stale or mixed word, because pointer
+       and clear settle in different cycles.
+     - serious
+     - The clear enters ``core_clk`` on two stages and gates read valid
+       directly; the write pointer has three stages.
+     - partition bench ``test=resets``; ``link_fifo`` unit test

@@ -1,0 +1,381 @@
+Sardine-BIN specification
+=========================
+
+Sardine-BIN bins the coincidences of a long-axial TOF-PET scanner into a 16-bit
+histo-image held in DDR2. Four event links bring coincidences from four axial
+detector segments. Each link enters its own partition, which computes the
+most-likely point (MLP) of each event on its line of response and turns it into
+a 32-bit record addressed to one voxel of one tile. The top's 4x4 crossbar
+hands each record to the partition that owns the image's axial quarter. The
+owner appends the record to the bucket of its tile, and the top writes full
+bucket lines to DDR. When a bucket has collected enough records its tile is
+swapped into the owner's tile buffers, the bucket is replayed into it at one
+record per cycle, and the tile is written back.
+
+The design is one top level, ``sardine_bin``, with four instances of one
+hardened partition, ``bin_partition``, in IHP SG13G2 at 115 MHz. Ports,
+formats, registers and ordering rules are given in the Sardine-BIN interface
+document; this document explains how the design meets them and derives its
+sizes and rates.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``link_fifo``
+     - partition
+     - 96-bit asynchronous FIFO from ``det_clk`` to ``core_clk``, depth 8,
+       Gray pointers, clear handshake in both directions
+   * - ``packet_split``
+     - partition
+     - separates coincidences, configuration packets (link 0 only) and idle
+       words; holds the link behind a start or drain packet
+   * - ``mlp_unit``
+     - partition
+     - MLP from both crystal positions and the TOF difference, one event per
+       cycle
+   * - ``voxelizer``
+     - partition
+     - MLP to voxel, field-of-view test, owner quarter, tile and record
+   * - ``bucket_packer``
+     - partition
+     - bucket lines in the two-port 512x32, per-bucket ring pointers, the
+       replay queue and early replay
+   * - ``tile_accumulator``
+     - partition
+     - the tile buffer pair on four 256x64 banks, the replay pipeline and the
+       swap streams
+   * - ``part_memory_if``
+     - partition
+     - the one ordered request stream on ``mo_``, the return path on ``mi_``
+       and the replay and swap sequencer
+   * - ``part_control``
+     - partition
+     - register copies, frame state, the flush sequence, ``st_idle``,
+       ``st_done`` and the trailer counters
+   * - ``record_crossbar``
+     - top
+     - 4x4, round-robin per output, one record per output per cycle
+   * - ``memory_scheduler``
+     - top
+     - the 128-bit memory port shared by the four request streams and the
+       top trailer; return buffers
+   * - ``config_regs``
+     - top
+     - configuration packets from partition 0, register broadcast, frame
+       start and drain
+
+Normal operation
+----------------
+
+A frame is opened by a start packet on link 0 and closed by a drain packet.
+Inside a frame every link delivers coincidences. ``packet_split`` passes each
+one to ``mlp_unit``, which computes the point ``p`` on the line between the
+crystals ``a`` and ``b`` from the TOF difference. The arithmetic is a fixed
+integer recipe so that the reference model and the RTL agree bit for bit: the
+length of ``d = b - a`` is estimated as ``max + (sum - max) / 4`` of the
+absolute components (within about 10% of the Euclidean length), its
+reciprocal comes from a 64-entry table indexed by the six bits below the
+leading one, and the TOF shift is turned into a Q12 fraction of ``d`` that is
+clamped to half the line. For example, crystals at (0, 0, 100) and
+(0, 0, 300) with a TOF of zero give ``p = (0, 0, 200)``, and with
+``tof = 16`` and ``TOF_SCALE = 16`` the point moves 16 mm towards B, to
+z = 216.
+
+``voxelizer`` subtracts the origin, shifts by the voxel size and tests the
+field of view of 64 x 64 x 256 voxels (with 128 buckets). The axial quarter
+gives the owner, and the tile is 16 x 16 x 8 voxels, so each partition owns
+128 tiles of 2,048 voxels. The record goes out on ``xo_`` with its owner, and
+the crossbar delivers it on the owner's ``xi_``.
+
+``bucket_packer`` keeps one open line of four records for each bucket in the
+two-port 512x32 (128 buckets x 4 records). A full line is read out into a
+small line buffer and written to the bucket's ring in DDR, one 128-bit beat.
+Each ring holds 2,048 lines (8,192 records). When a bucket's ring holds
+``ceil(T/4)`` lines, or is full, the bucket is queued for replay. When the
+accumulator and the port are idle and early replay is enabled, the fullest
+bucket below the threshold is queued, which spreads out the wave of replays
+that evenly spread traffic brings.
+
+``part_memory_if`` takes the next queued bucket. If its tile is not resident,
+the tile buffers are swapped first: the resident tile (if any) is read out and
+written to the image, and the new tile is loaded from the image (or set to
+zero on its first use in the frame). The bucket's lines are then read back in
+requests of at most four beats, and each record returned on ``mi_`` is added
+into its count. A bucket that falls due while its tile is resident is replayed
+in place.
+
+Memories and the rebank
+-----------------------
+
+The memory release withdrew the single-port 512x64 that each tile buffer was
+planned on. Each former 512x64 is rebanked onto two single-port 256x64 macros
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``), selected by the low bit of the word
+address. The pair has the same capacity (512 words of 64 bits, 2,048 counts),
+the same one-cycle read and the same single access per cycle. The 512x32
+single-port shape was not used, because both halves of each word would always
+be read and written together, which gains nothing and widens the lane mux.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Per partition
+     - Size (um)
+     - Use
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 784.48 x 118.78
+     - copies A and B of the tile buffer, two banks each
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 1
+     - 685.49 x 219.77
+     - bucket lines, port A writes and port B reads
+
+Twenty macros sit in the design. The memory set-up script (``make mem``)
+builds the run-time LEF, Liberty, GDS and Verilog views of the allowed shapes
+from the installed kit into ``build/mem`` and leaves the 512x64 out, so a
+netlist that instances it does not link. The flow takes macro views only from
+there.
+
+Live-copy pair
+~~~~~~~~~~~~~~
+
+A single-port buffer cannot read and write in one cycle, so the two buffers do
+not double-buffer. Both hold the same tile, and a 512-bit live table in flops
+records which copy holds the current value of each word. Every record reads
+its word from the live copy. The write of that cycle goes whole into the copy
+that the same cycle's read does not use (with no read that cycle, into the
+copy that is not live), and the live table records the copy written. So a read
+and a write never meet on one macro, and one record per cycle never stalls.
+
+For example, records r1, r2 for word 5 and r3 for word 9 arrive in three
+cycles, with word 5 live in A and word 9 live in B. r1 reads A. Four cycles
+later r1's sum is written while r3 is being read from B, so it goes to A and
+word 5 stays live in A. Had r3's word been live in A, r1's sum would have gone
+to B and the live bit would have moved with it. r2 reads the stale A value of
+word 5, and forwarding replaces it with r1's sum.
+
+Replay pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E
+     - the record is taken from ``mi_`` into the port register
+   * - E+1
+     - live-table lookup and bank select; address, read enable into the live
+       copy's bank
+   * - E+2
+     - SRAM data registered at the macro pins
+   * - E+3
+     - copy and bank select, forwarding from the three younger updates, lane
+       select and saturating add, registered
+   * - E+4
+     - the word is written into the copy not read in this cycle
+       (``acc_commit``)
+
+The replay latency is four cycles against the limit of six. Records for one
+voxel can run back to back, so copy select, bank select, forwarding, lane
+select and the add stay in the one cycle between E+2 and E+3. The loop's
+inputs are the flops at the macro pins and the previous result register.
+
+Swap
+~~~~
+
+A swap reads the old tile out of the live copies in word order and writes the
+new tile behind it, each new word only after its old word has been read, into
+the copy not read in that cycle. The write-out goes in requests of four beats
+(a header and 16 words) and the load in read requests of four beats, each
+issued only after the four beats' old words have left, so the returned words
+can always be taken. Replay waits for the swap. A frame start marks the buffers
+as holding no tile, so the first replay of a frame always loads (or zeroes) its
+tile and writes nothing back.
+
+Memory port and throughput
+--------------------------
+
+The top's memory port carries one 128-bit beat per cycle. A record costs a
+quarter beat when its line is flushed and a quarter beat when it is replayed.
+A swap costs 256 beats out and 256 in, once per replay of ``T`` records in
+the sustained case where every replay needs a swap. The port therefore carries
+``0.5 + 512 / T`` beats per record. At the default threshold of 4,096 that is
+0.625 beats per record, a bound of 1.6 events per cycle, which leaves about 7%
+for flush scheduling and swap order against the required 1.5.
+
+Each partition reaches the top over 32-bit paths. Headers go one per flush
+line and one per request of at most four beats for replays and swaps.
+
+.. list-table:: Words per record at T = 4,096
+   :header-rows: 1
+
+   * - Traffic
+     - ``mo_``
+     - ``mi_``
+   * - flush: 4 words and 1 header per 4 records
+     - 1.250
+     - 0
+   * - replay: 1 header per 16 records
+     - 0.063
+     - 1.000
+   * - swap write-out: 1,024 words and 64 headers per 4,096 records
+     - 0.266
+     - 0
+   * - swap load: 64 headers, 1,024 words per 4,096 records
+     - 0.016
+     - 0.250
+   * - total
+     - 1.594
+     - 1.250
+
+A partition can take at most 1 / 1.594 = 0.627 records per cycle, 42% of
+1.5, which covers a centre quarter's 3/8 share (0.5625 records per cycle)
+under a peaked axial sensitivity. At 0.375 records per cycle, flushes use
+0.47 ``mo_`` words per cycle, so a swap's 1,152 words get the other 0.53 and
+take about 2,170 cycles. The replay takes 4,096 cycles at one record per
+cycle. The accumulator is then busy about 6,270 of every 10,920 cycles (57%).
+
+The top issues each partition's requests in that partition's order and
+arbitrates only between partitions. A read is issued only against a free beat
+in the owner's return buffer (eight beats per partition), and a partition
+sends a read header only when it can take every returned word without
+waiting for a later request of its own, so read data is always taken and
+``mc_rdata`` needs no back-pressure. A ring line is reused by a flush only
+after its replay read has been issued ahead of it in the same order, and the
+controller executes commands in order, so the read returns the earlier
+content.
+
+Long replays are split into requests of four beats so that flushes can go
+between them. With a single request a 4,096-record replay would hold the
+partition's stream for about 4,096 cycles of ``mi_``, during which 1,536 new
+records arrive against 512 line slots, and the crossbar input would stall.
+
+Bucket rings and the threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bucket's ring of 2,048 lines (8,192 records) leaves 4,096 records of
+headroom above the default threshold. With evenly spread traffic all
+buckets reach the threshold at about the same time, and the last bucket of
+that wave waits for 511 replays ahead of it. The headroom and early replay
+cover this wave. A threshold above the ring's capacity less one line could
+never queue a replay, so the register saturates at 8,188 records, and a full
+ring queues its bucket regardless of the threshold. While a ring is full the
+owner holds its ``xi_ready`` low until the replay frees lines.
+
+Frame start and drain
+---------------------
+
+Outside a frame only link 0 is ready. It passes configuration packets and
+drops and counts coincidences, so the first start packet after reset is
+always taken. A start clears bucket pointers, lines, tile-used bits and the
+resident tile in every partition, increments the frame number and clears the
+counters. ``cfg_req_ready`` is low during a start and a drain, so link 0
+stalls behind them.
+
+A drain first closes the frame. Partition 0's ``packet_split`` takes no link
+word after the drain packet until the frame is closed, and links 1 to 3 drop
+ready. A link 1 to 3 FIFO is counted empty only once its ``det_clk`` side has
+returned a closed level, synchronized with one stage more than the write
+pointer, so a word taken in the last cycle before ready fell cannot be
+missed. Partition 0's link FIFO is left out of the empty condition, because
+words behind the drain packet (the next start packet, say) wait there. When
+every partition reports ``st_idle`` and the crossbar is empty for eight
+cycles, the top orders the flush: partial lines are padded with invalid
+records and flushed, every non-empty bucket is replayed, the resident tile is
+written back, and each partition writes its four trailer beats. The top then
+writes its own trailer beat and closes the frame.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through a
+two-stage synchronizer. In ``test_mode`` both synchronizers are bypassed, so
+a shifted value never resets a domain mid-shift.
+
+Either reset clears the link FIFOs on both sides. A ``det_clk`` clear state
+(the detector reset, or the core reset synchronized into ``det_clk``) zeroes
+the write pointer and holds ``ev_ready`` low. It enters ``core_clk`` through
+a two-stage synchronizer that gates the read valid directly and zeroes the
+read pointer. The write pointer's Gray synchronizer has three stages, so the
+clear always arrives before any pointer value caught in mid-change. The
+detector reset alone therefore only discards words; the core logic keeps its
+frame. The minimum reset length of 80 ns covers two ``det_clk`` stages, three
+``core_clk`` stages and the return path with margin. ``core_rst_n`` also
+resets the memory controller's user side, so no read is outstanding after it.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 8.695 ns
+     - 0.26 ns
+     - 0.05 ns
+   * - ``det_clk``
+     - 10.0 ns
+     - 0.30 ns
+     - 0.05 ns
+   * - both, ``shift`` mode
+     - 40.0 ns
+     - 0.30 ns
+     - 0.05 ns
+
+``core_clk`` and ``det_clk`` are asynchronous. Their only crossings are the
+link FIFO's Gray pointers and clear levels, the closed level and the frame
+open level, each through ``sync_bits``, and the FIFO words, which are read
+only behind the synchronized pointers. Timing is signed off at the slow corner
+(1.08 V, 125 C) for setup and at slow and fast for hold, with 5% OCV.
+
+Floorplan
+---------
+
+The die is a rectangle. The partitions form a 2x2 array with channels of at
+most 40 um between them, and the top's own logic is a column along the east
+edge next to the memory port. Links enter on the west edge in segment order,
+and the memory port leaves on the east edge. A 250 x 250 um keep-out at the
+south-east corner holds no cells and no routing below TopMetal1; it lies
+inside the column's south end.
+
+Inside a partition the link pins and ``link_fifo`` are on the west edge and
+the MLP pipeline runs eastward. The four banks stack in two facing pairs near
+the east edge, each pair sharing one pin channel that holds its read
+registers, with select, forwarding and add at the west end of the stack. The
+2P macro sits at the south-east with its pins facing the logic. Crossbar and
+memory pins are on the east edge, scan pins on the north edge. Macros are
+placed in R0 and MX only.
+
+Partition utilization is standard-cell area after placement, without fill,
+over the core less the macros, with a target of 53%. Top-logic utilization is
+measured over the column less the keep-out, with a target of 58%.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5 and build their grid on Metal5
+and TopMetal1, with Metal5 straps across the SRAMs' Metal4 supply pins and
+supply pins on TopMetal1. The top adds TopMetal2 straps over the whole die,
+which join the partitions' TopMetal1 pins and are the block's supply pins. The
+3% static IR drop is shared as 2% inside a partition and 1% in the top.
+
+Test
+----
+
+Full scan with separate chains for each clock domain, so no chain needs a
+lockup latch. No chain ends on a synchronizer's first stage. Clock gates are
+inserted by synthesis with scan-capable cells whose test enable is driven by
+``test_mode``. The SRAMs' BIST ports are tied inactive, ``A_DLY`` and
+``B_DLY`` are tied high, and memory test is left to the chip.
