@@ -1,0 +1,55 @@
+# Libraries and corners shared by every stage
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Standard cells, read in place from the platform
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# SRAM views come only from the memory set-up
+set mem_dir $::env(MEM_DIR)
+if {![file exists $mem_dir/shapes.txt]} {
+    error "no memory set-up in $mem_dir (make mem)"
+}
+set macro_lefs [lsort [glob $mem_dir/RM_*.lef]]
+set macro_lib(slow) [lsort [glob $mem_dir/RM_*_slow_1p08V_125C.lib]]
+set macro_lib(typ) [lsort [glob $mem_dir/RM_*_typ_1p20V_25C.lib]]
+set macro_lib(fast) [lsort [glob $mem_dir/RM_*_fast_1p32V_m55C.lib]]
+
+# The platform bars these from mapping. The scan clock gate is placed by
+# the clockgate pass by name, not by the mapper.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set threads $::env(THREADS)
+
+# Routing layers and tracks, shared by the OpenROAD stages. Signals use
+# Metal2 to Metal5 (Metal1 only inside cells and for pin access), and
+# TopMetal1 carries the grid alone.
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Views for an OpenROAD session: the database holds the LEFs once it exists.
+proc read_views {{database ""}} {
+    global tech_lef cell_lef macro_lefs cell_lib macro_lib
+    if {$database eq ""} {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach lef $macro_lefs {
+            read_lef $lef
+        }
+    } else {
+        read_db $database
+    }
+    read_liberty $cell_lib(slow)
+    foreach lib $macro_lib(slow) {
+        read_liberty $lib
+    }
+}

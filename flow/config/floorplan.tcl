@@ -1,0 +1,36 @@
+# Floorplan settings
+
+# Standard-cell area after placement over the core less the macros
+set utilization 0.53
+set aspect_ratio 1.0
+
+# Core width and height in um, fixed at RTL freeze. While empty, the
+# outline follows the synthesized area and the utilization target.
+set core_size {}
+
+# Growth from the scan netlist to the placed cells, for repair buffers
+set repair_growth 0.05
+
+# Space between core and die for pin access, as the partition has no ring
+set core_margin 10.08
+
+# Macro stack along the east edge, from the south: the 2P line store (MX,
+# pins up), its pin channel, then two facing pairs of 256x64 banks. The
+# lower bank of a pair is mirrored (MX) so that both pin rows face the
+# shared channel. The pairs meet back to back with a gap that holds no rows.
+set line_store_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set pin_channel 60.48
+set back_gap 11.34
+set macro_halo 7.56
+
+# Pins by side. East pins stay above the macro stack, where the logic is.
+set west_pins {ev_* det_clk det_rst_n}
+set east_pins {xo_* xi_* mo_* mi_* cfg_* st_* acc_commit core_clk core_rst_n}
+set north_pins {scan_* test_mode part_id*}
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal4
+
+# The placed utilization may miss the target by this much before the
+# outline has to be revised
+set utilization_tolerance 0.03

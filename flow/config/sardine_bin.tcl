@@ -1,0 +1,74 @@
+# Top-level settings, by stage
+
+set partition bin_partition
+set partition_instances {u_part0 u_part1 u_part2 u_part3}
+
+# Partition views
+set partition_routed_stage route
+set partition_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set partition_supply_layer TopMetal1
+
+# Floorplan
+#
+# Placed area as for the partition: the scan netlist, then repair
+set repair_growth 0.05
+set column_utilization 0.58
+set column_utilization_tolerance 0.08
+set column_min_width 250.0
+
+# Core inset from the die, a whole number of sites and rows
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# Channels and margins are at most 40 um, the column gap included.
+set west_margin 39.84
+set vertical_channel 39.84
+set south_margin 37.80
+set horizontal_channel 37.80
+set north_margin 37.80
+set column_gap 20.16
+set partition_halo 5.04
+set channel_density 20
+
+# Monitor keep-out at the south-east corner
+set keepout_size 250.0
+set keepout_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
+set keepout_pin_gap 20.0
+
+# Pins by side; the links and the scan chains are placed by the script.
+set west_middle_pins {det_clk det_rst_n}
+set east_pins {mc_* frame_state*}
+set north_pins {core_clk core_rst_n test_mode scan_en scan_in[8] scan_out[8]}
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal4
+set pin_corner_avoidance 20.0
+
+# Power grid
+#
+# TopMetal2 pairs every 151.2 um leave about 290 of the 361 tracks over a
+# partition free. TopMetal1 in the column matches the partitions' pitch.
+set rail_width 0.44
+set die_strap_width 8.0
+set die_strap_spacing 20.0
+set die_strap_pitch 151.2
+set die_strap_offset 30.0
+set column_strap_width 2.2
+set column_strap_pitch 75.6
+set column_strap_offset 13.6
+set channel_strap_width 2.2
+set channel_strap_spacing 6.0
+set channel_strap_room 40.0
+
+# Scan: chains 0 to 7 are the partitions', 8 is the top's
+set top_chain 8
+
+# Placement and global route. The top routes up to TopMetal2, which carries
+# the long buses over the partitions.
+set top_signal_layers Metal2-TopMetal2
+set top_clock_layers Metal2-Metal5
+set top_place_density 0.65
+
+# Lower layers are derated as the kit's notes advise for the router's
+# sake; TopMetal2 keeps its whole capacity, which the use report measures.
+set groute_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set heat_bin 40.0

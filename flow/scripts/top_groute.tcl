@@ -1,0 +1,129 @@
+# Global route of the top: overflow, and TopMetal2 use over the partitions
+source flow/config/common.tcl
+source flow/config/sardine_bin.tcl
+
+read_db $build_dir/5_place.odb
+read_liberty $cell_lib(slow)
+read_liberty $::env(VIEWS_DIR)/${partition}_slow.lib
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {units} {
+    return [expr {$units / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+foreach {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion -verbose
+write_guides $build_dir/6_groute.guide
+
+# Overflowing global-route cells, from the congestion report
+set overflow_cells 0
+if {[file exists $report_dir/groute_congestion.rpt]} {
+    set file [open $report_dir/groute_congestion.rpt]
+    set overflow_cells [regexp -all {violation type} [read $file]]
+    close $file
+}
+
+# TopMetal2 guides, as boxes in um
+set file [open $build_dir/6_groute.guide]
+set net ""
+set guides {}
+while {[gets $file line] >= 0} {
+    if {[llength $line] == 5 && [lindex $line 4] eq "TopMetal2"} {
+        lappend guides $net [lmap value [lrange $line 0 3] {microns $value}]
+    } elseif {[llength $line] == 1 && $line ni {( )}} {
+        set net $line
+    }
+}
+close $file
+
+# Free TopMetal2 tracks over a partition are those that no supply strap or
+# its spacing covers.
+set track_pitch 4.0
+set track_offset 2.0
+set strap_clearance 3.0
+set straps {}
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+                lappend straps [list [microns [$shape yMin]] [microns [$shape yMax]]]
+            }
+        }
+    }
+}
+
+# Use over each partition: the nets whose TopMetal2 guides cross its
+# north-south middle line, against its free tracks
+set report [open $report_dir/groute.txt w]
+puts $report [format "overflowing global-route cells  %d" $overflow_cells]
+puts $report [format "%-8s %-3s %7s %11s %12s %6s" partition pos tracks free_tracks nets_crossing use]
+foreach {name position} {u_part0 NW u_part1 NE u_part3 SW u_part2 SE} {
+    set box [[$block findInst $name] getBBox]
+    set x0 [microns [$box xMin]]
+    set x1 [microns [$box xMax]]
+    set y0 [microns [$box yMin]]
+    set y1 [microns [$box yMax]]
+    set middle [expr {($x0 + $x1) / 2}]
+    set tracks 0
+    set free 0
+    for {set y [expr {$track_offset + $track_pitch * ceil(($y0 - $track_offset) / $track_pitch)}]} {$y <= $y1} {set y [expr {$y + $track_pitch}]} {
+        incr tracks
+        set covered 0
+        foreach strap $straps {
+            lassign $strap low high
+            if {$y > $low - $strap_clearance && $y < $high + $strap_clearance} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            incr free
+        }
+    }
+    set crossing {}
+    foreach {net guide} $guides {
+        lassign $guide gx0 gy0 gx1 gy1
+        if {$gx0 <= $middle && $gx1 >= $middle && $gy1 > $y0 && $gy0 < $y1} {
+            lappend crossing $net
+        }
+    }
+    set nets [llength [lsort -unique $crossing]]
+    puts $report [format "%-8s %-3s %7d %11d %12d %5.0f%%" $name $position $tracks $free $nets [expr {100.0 * $nets / $free}]]
+}
+close $report
+
+# Heat map of TopMetal2 use in bins of the global-route grid's size: nets
+# a bin carries on TopMetal2 over the tracks that it has
+set bin $heat_bin
+set columns [expr {int(ceil([microns [[$block getDieArea] xMax]] / $bin))}]
+set rows [expr {int(ceil([microns [[$block getDieArea] yMax]] / $bin))}]
+array set use {}
+foreach {net guide} $guides {
+    lassign $guide gx0 gy0 gx1 gy1
+    set row [expr {int((($gy0 + $gy1) / 2) / $bin)}]
+    for {set column [expr {int($gx0 / $bin)}]} {$column < $columns && $column * $bin < $gx1} {incr column} {
+        incr use($column,$row)
+    }
+}
+set heat [open $report_dir/groute_heat.txt w]
+foreach key [array names use] {
+    lassign [split $key ,] column row
+    set load [expr {min(1.0, $use($key) / ($bin / $track_pitch))}]
+    puts $heat [format "%.2f %.2f %.2f %.2f %.3f" [expr {$column * $bin}] [expr {$row * $bin}] \
+        [expr {($column + 1) * $bin}] [expr {($row + 1) * $bin}] $load]
+}
+close $heat
+
+write_db $build_dir/6_groute.odb
+write_def $build_dir/6_groute.def
+
+if {[catch {exec $::env(PYTHON_EXE) flow/scripts/top_picture.py $build_dir/6_groute.def $report_dir/groute_topmetal2.png \
+        $tech_lef $cell_lef $::env(VIEWS_DIR)/$partition.lef --heat $report_dir/groute_heat.txt} message]} {
+    puts "groute: FAIL, no congestion picture: $message"
+    exit 1
+}
+puts "groute: done, [file tail $report_dir/groute.txt] written"

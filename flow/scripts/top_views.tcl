@@ -1,0 +1,134 @@
+# Abstract and timing views of bin_partition for the top level
+# usage: VIEW=lef|slow|typ|fast PARTITION_DB=... openroad top_views.tcl
+#
+# Each view is written in a session of its own. With several corners loaded,
+# write_timing_model gives every view the slow corner's clock-to-output,
+# which hides hold misses at the top.
+source flow/config/common.tcl
+source flow/config/sardine_bin.tcl
+
+set view $::env(VIEW)
+set source_db $::env(PARTITION_DB)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+# A view from a database that is not routed is only an estimate.
+if {[string match *$partition_routed_stage* [file tail $source_db]]} {
+    set stamp "from the routed partition, [file tail $source_db]"
+} else {
+    set stamp "estimate, from the placed and unrouted partition, [file tail $source_db]"
+}
+
+read_db $source_db
+set block [ord::get_db_block]
+proc microns {units} {
+    return [expr {$units / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Abstract
+if {$view eq "lef"} {
+    set lef $views_dir/$partition.lef
+    write_abstract_lef -bloat_occupied_layers $lef.raw
+
+    # Every layer up to TopMetal1 is blocked over the whole outline, and
+    # TopMetal2 is left to the top. The tool's own obstruction starts at the
+    # first row, which would let the top route through the partition's
+    # south margin.
+    set box [$block getBBox]
+    set outline [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] \
+        [microns [$box xMax]] [microns [$box yMax]]]
+    set file [open $lef.raw]
+    set text [read $file]
+    close $file
+    set obstruction_start [string first "\n  OBS\n" $text]
+    set obstruction_end [string first "\n  END\n" $text $obstruction_start]
+    if {$obstruction_start < 0 || $obstruction_end < 0} {
+        error "views: no obstruction in the abstract of $partition"
+    }
+    set obstruction [string range $text $obstruction_start $obstruction_end]
+    if {[regexp {LAYER TopMetal2 ;} $obstruction]} {
+        error "views: the abstract of $partition blocks TopMetal2"
+    }
+    set blocked "\n  OBS\n"
+    foreach layer $partition_blocked_layers {
+        append blocked "    LAYER $layer ;\n      RECT $outline ;\n"
+    }
+    set text "[string range $text 0 [expr {$obstruction_start - 1}]]$blocked[string range $text [expr {$obstruction_end + 1}] end]"
+
+    # Supply pins
+    foreach net {VDD VSS} {
+        if {![regexp "PIN $net\n.*?USE (POWER|GROUND) ;.*?LAYER (\\S+) ;.*?END $net" $text -> use layer] || $layer ne $partition_supply_layer} {
+            error "views: $net of $partition is not a pin on $partition_supply_layer"
+        }
+    }
+
+    set file [open $lef w]
+    puts $file "# $partition abstract, $stamp"
+    puts -nonewline $file $text
+    close $file
+    file delete $lef.raw
+    puts "views: $lef"
+    exit
+}
+
+# Timing model, one corner
+if {$view ni {slow typ fast}} {
+    error "views: unknown view $view"
+}
+read_liberty $cell_lib($view)
+foreach lib $macro_lib($view) {
+    read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+
+# Constraints of the functional mode, without the port drivers: a driving
+# cell on an input is counted into every arc of the model.
+set sdc_file flow/sdc/$partition.sdc
+set file [open $sdc_file]
+set text [read $file]
+close $file
+set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text]
+if {$dropped == 0} {
+    error "views: no set_driving_cell found to drop in $sdc_file"
+}
+
+set view_sdc $views_dir/${partition}_$view.sdc
+set file [open $view_sdc w]
+puts $file "# $sdc_file without set_driving_cell"
+puts -nonewline $file $text
+close $file
+set ::sdc_mode func
+read_sdc $view_sdc
+
+estimate_parasitics -placement
+
+set lib $views_dir/${partition}_$view.lib
+write_timing_model -library_name ${partition}_$view -cell_name $partition $lib.raw
+
+# The model as written lacks the semicolon after the cell's area, and has
+# the supplies as signal inputs: they become pg_pins.
+set file [open $lib.raw]
+set text [read $file]
+close $file
+if {![regsub -line {^(\s*area : [0-9.]+)\s*$} $text {\1;} text]} {
+    error "views: no cell area in the timing model"
+}
+set voltage [expr {[regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> value] ? $value : 0}]
+foreach {net type} {VDD primary_power VSS primary_ground} {
+    set pin "    pin(\"$net\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
+    set pg_pin "    pg_pin(\"$net\") \{\n      voltage_name : $net;\n      pg_type : $type;\n    \}"
+    if {[string first $pin $text] < 0} {
+        error "views: no $net pin in the timing model"
+    }
+    set text [string map [list $pin $pg_pin] $text]
+}
+set cell_start [string first "\n  cell (" $text]
+set supplies "\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n"
+set file [open $lib w]
+puts $file "/* $partition at the $view corner, $stamp */"
+puts -nonewline $file "[string range $text 0 $cell_start]$supplies[string range $text [expr {$cell_start + 1}] end]"
+close $file
+file delete $lib.raw
+
+report_checks -path_delay max -group_path_count 1 > $views_dir/${partition}_$view.paths.txt
+puts "views: $lib"
