@@ -51,16 +51,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=live_mix",
-      "+test=saturate",
-      "+test=full_ring",
-      "+test=hot_tile",
-      "+test=config",
-      "+test=vectors",
-      "+test=reset_alone",
-      "+test=reset_sweep"
+      "+test=workload +part=2 +seed=1",
+      "+test=latency +part=1 +seed=2",
+      "+test=live_mix +part=3 +seed=3",
+      "+test=saturate +part=2 +seed=4",
+      "+test=full_ring +part=3 +seed=5",
+      "+test=hot_tile +part=1 +seed=6",
+      "+test=config +part=0 +seed=7",
+      "+test=vectors +part=0 +seed=8",
+      "+test=reset_alone +part=2 +seed=9",
+      "+test=reset_sweep +part=2 +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,13 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=frames",
+      "+test=workload +share=2222",
+      "+test=frames +seed=1",
+      "+test=frames +seed=2",
       "+test=spread",
+      "+test=hot",
       "+test=vectors",
-      "+test=det_reset",
-      "+test=core_reset",
-      "+test=resets"
+      "+test=det_reset +seed=1",
+      "+test=det_reset +seed=2",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=resets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

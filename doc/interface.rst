@@ -269,7 +269,7 @@ partitions. There is no read path; the frame trailer records the state.
      - ``TOF_SCALE``
      - 7:0
      - 16
-     - MLP scale, step 4
+     - MLP scale, 1/16 mm per TOF unit
    * - 0x02
      - ``X_ORIGIN``
      - 13:0
@@ -296,7 +296,7 @@ partitions. There is no read path; the frame trailer records the state.
      - 12:0
      - 4096
      - records; a bucket is queued at ``ceil(T/4)`` ring lines; legal 4 to
-       8188, 0 reads as 4 and larger values as 8188
+       8188, 0 to 3 read as 4 and larger values as 8188
    * - 0x07
      - ``REPLAY_CONTROL``
      - 0

@@ -1,7 +1,7 @@
 // Binning partition: link k in, its records out to the crossbar, its axial
 // quarter's records in, and its share of the memory port
 module bin_partition #(
-    parameter BUCKETS = 128
+    parameter BUCKETS = 64
 ) (
     input         core_clk,
     input         det_clk,
@@ -58,9 +58,14 @@ module bin_partition #(
         .rst_n_out (core_reset_n)
     );
 
+    // The link side also goes into reset with the core, asynchronously, so
+    // that ev_ready falls in the same instant as core_rst_n and no word is
+    // taken for a core that cannot see it.
+    wire link_rst_n = det_rst_n & core_rst_n;
+
     reset_sync u_det_reset (
         .clk       (det_clk),
-        .rst_n_in  (det_rst_n),
+        .rst_n_in  (link_rst_n),
         .test_mode (test_mode),
         .rst_n_out (det_reset_n)
     );
@@ -310,6 +315,7 @@ module bin_partition #(
         .ring_data         (ring_data),
         .ring_reads_queued (ring_reads_queued),
         .ring_idle         (ring_idle),
+        .records_idle      (packer_idle),
         .due_valid         (due_valid),
         .due_bucket        (due_bucket),
         .due_accept        (due_accept),

@@ -1,13 +1,14 @@
 // Bucket packer.
 // Records from the crossbar are appended four to a line in the two-port
 // 512x32, at {bucket, slot}. Every change of bucket state goes through one
-// two-stage pipeline: stage 1 holds the operation and reads the bucket's state
-// from the flops, stage 2 executes it and writes the state back. Full lines are
+// pipeline: stage 1 holds the operation and reads the bucket's state from the
+// flops, stage 2 executes it and stage 3 writes the state back. Full lines are
 // read back into a two-line buffer and queued as ring writes, and replay
-// chunks queue ring reads in the same ordered stream, so a ring line is freed
-// only by a read that leaves ahead of any flush that reuses it.
+// chunks queue ring reads. A write passes the queued reads unless its ring is
+// so full that it could reuse a line one of them has still to read, and a read
+// never passes a write.
 module bucket_packer #(
-    parameter BUCKETS = 128
+    parameter BUCKETS = 64
 ) (
     input         clk,
     input         rst_n,
@@ -64,8 +65,6 @@ module bucket_packer #(
     localparam [2:0] OP_SCAN = 3'd3;
     localparam [2:0] OP_CLEAR = 3'd4;
 
-    integer i;
-
     // Bucket state: {count[11:0], head[10:0], fill[1:0]} per bucket
     reg [SW*BUCKETS-1:0] state_q;
     reg [BUCKETS-1:0]    queued_q;
@@ -80,6 +79,11 @@ module bucket_packer #(
     reg [1:0]  s2_fill;
     reg [10:0] s2_head;
     reg [11:0] s2_count;
+    reg        s3_write;
+    reg [6:0]  s3_bucket;
+    reg [SW-1:0] s3_state;
+    reg        s3_queue_set;
+    reg        s3_queue_clear;
 
     // Input FIFO, entries retire in order when they execute in stage 2
     reg [31:0] fifo_mem [0:3];
@@ -100,6 +104,7 @@ module bucket_packer #(
     reg        chunk_pending;
     reg [6:0]  job_bucket;
     reg [11:0] job_left;
+    reg [11:0] job_added;
 
     // Early replay scan
     reg [7:0]  scan_next;
@@ -128,10 +133,11 @@ module bucket_packer #(
     reg         line_write;
     reg         line_read;
     reg [1:0]   line_used;
-    reg [20:0]  cmd_mem [0:3];
-    reg [2:0]   cmd_write;
-    reg [2:0]   cmd_read;
-    reg [2:0]   cmd_reads;
+    reg [18:0]  write_mem [0:1];
+    reg [19:0]  read_mem [0:3];
+    reg [2:0]   read_push_ptr;
+    reg [2:0]   read_pop_ptr;
+    reg [2:0]   reads_ahead [0:1];
     reg [2:0]   word_index;
 
     reg [6:0]    pick_ptr;
@@ -150,13 +156,13 @@ module bucket_packer #(
 
     wire reader_busy = (reader_left != 2'd0);
     wire line_full = line_used[1];
-    wire cmd_full = ((cmd_write - cmd_read) == 3'd4);
+    wire read_full = ((read_push_ptr - read_pop_ptr) == 3'd4);
 
     // A line into a full ring is not stalled in place, because the replay
     // that frees it needs this pipeline. The record is dropped here and
     // issued again from the input FIFO.
     wire s2_kill = s2_complete & s2_count[11];
-    wire s2_stall = ~s2_kill & ((s2_complete & (reader_busy | line_full | cmd_full)) | (s2_chunk & job_snapped & cmd_full));
+    wire s2_stall = ~s2_kill & ((s2_complete & (reader_busy | line_full)) | (s2_chunk & job_snapped & read_full));
     wire s2_go = s2_valid & ~s2_kill & ~s2_stall;
 
     // Chunk size: at most four lines, never across the ring's wrap
@@ -206,11 +212,27 @@ module bucket_packer #(
 
     wire [SW-1:0] s2_snapshot = {s2_count, s2_head, s2_fill};
     wire [SW-1:0] s2_new = {new_count, new_head, new_fill};
-    wire [SW-1:0] s2_result = s2_go ? s2_new : s2_snapshot;
     wire          state_write = s2_go & ~s2_scan;
 
-    wire queue_set = s2_go & ((s2_record & fill_wrap & (count_plus >= {1'b0, threshold_lines})) | (s2_flush & (new_count != 12'd0)));
-    wire queue_clear = s2_go & ((s2_chunk & ~job_snapped) | s2_clear);
+    // Forwarded state for the op behind. A chunk is never followed closely
+    // enough to need it, so the chunk arithmetic stays off this path.
+    wire          fill_closed = (s2_fill != 2'd0);
+    wire [1:0]    forward_fill = s2_clear ? 2'd0 : (s2_record ? s2_fill + 2'd1 : (s2_flush ? 2'd0 : s2_fill));
+    wire          forward_bump = (s2_record & fill_wrap) | (s2_flush & fill_closed);
+    wire [11:0]   forward_count = s2_clear ? 12'd0 : (forward_bump ? count_plus : s2_count);
+    wire [10:0]   forward_head = s2_clear ? 11'd0 : s2_head;
+    wire [SW-1:0] s2_forward = {forward_count, forward_head, forward_fill};
+    wire [SW-1:0] s2_result = s2_kill ? s2_snapshot : s2_forward;
+
+    // Queue decision. Lines already claimed by the running replay of this
+    // bucket do not count toward its threshold, so the replay does not queue
+    // its own bucket again.
+    wire        s2_job_bucket = job_active & job_snapped & (s2_bucket == job_bucket);
+    wire [11:0] added_plus = job_added + 12'd1;
+    wire [11:0] lines_waiting = s2_job_bucket ? added_plus : count_plus;
+    wire        lines_before = s2_job_bucket ? (job_added != 12'd0) : (s2_count != 12'd0);
+    wire        queue_set = s2_go & ((s2_record & fill_wrap & (lines_waiting >= {1'b0, threshold_lines})) | (s2_flush & (fill_closed | lines_before)));
+    wire        queue_clear = s2_go & ((s2_chunk & ~job_snapped) | s2_clear);
 
     // Stage 1 to stage 2
     wire s2_free = ~s2_valid | s2_go | s2_kill;
@@ -222,7 +244,9 @@ module bucket_packer #(
     wire [BB-1:0] s1_index = s1_bucket[BB-1:0];
     wire [SW-1:0] s1_state = state_q[SW*s1_index +: SW];
     wire          s1_forward = s2_valid & (s2_bucket == s1_bucket);
-    wire [SW-1:0] s1_snapshot = s1_forward ? s2_result : s1_state;
+    wire          s1_written = s3_write & (s3_bucket == s1_bucket);
+    wire [SW-1:0] s1_stored = s1_written ? s3_state : s1_state;
+    wire [SW-1:0] s1_snapshot = s1_forward ? s2_result : s1_stored;
 
     // Issue into stage 1: clear, replay chunk, record or flush, scan
     wire        fifo_pending = (fifo_issue != fifo_write);
@@ -230,13 +254,15 @@ module bucket_packer #(
     wire [31:0] fifo_head = fifo_mem[fifo_retire[1:0]];
     wire        rec_allowed = ~clear_active & ~s2_kill;
 
+    // Nothing is issued behind a chunk until it has left stage 2
+    wire chunk_ahead = (s1_valid & (s1_op == OP_CHUNK)) | (s2_valid & (s2_op == OP_CHUNK));
     wire issue_clear = clear_active & (clear_next != BUCKET_COUNT);
     wire issue_chunk = ~issue_clear & job_active & ~chunk_pending & (~job_snapped | job_running);
     wire issue_record = ~issue_clear & ~issue_chunk & rec_allowed & fifo_pending;
     wire issue_flush = ~issue_clear & ~issue_chunk & rec_allowed & ~fifo_pending & flush_active & (flush_next != BUCKET_COUNT);
     wire scan_allowed = scan_enable & ~clear_active & ~flush_active & ~early_q;
     wire issue_scan = ~issue_clear & ~issue_chunk & ~issue_record & ~issue_flush & scan_allowed;
-    wire issue_any = issue_clear | issue_chunk | issue_record | issue_flush | issue_scan;
+    wire issue_any = ~chunk_ahead & (issue_clear | issue_chunk | issue_record | issue_flush | issue_scan);
 
     reg [2:0] issue_op;
     reg [6:0] issue_bucket;
@@ -291,27 +317,49 @@ module bucket_packer #(
         end
     end
 
-    // State write-back
+    // Stage 3: state and queued bit written back one cycle after stage 2
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s3_write <= 1'b0;
+            s3_bucket <= 7'd0;
+            s3_state <= {SW{1'b0}};
+            s3_queue_set <= 1'b0;
+            s3_queue_clear <= 1'b0;
+        end else begin
+            s3_write <= state_write;
+            s3_queue_set <= queue_set;
+            s3_queue_clear <= queue_clear;
+            if (s2_go) begin
+                s3_bucket <= s2_bucket;
+                s3_state <= s2_new;
+            end
+        end
+    end
+
+    integer state_index;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q <= {SW*BUCKETS{1'b0}};
         end else begin
-            for (i = 0; i < BUCKETS; i = i + 1) begin
-                if (state_write && s2_bucket == i[6:0])
-                    state_q[SW*i +: SW] <= s2_new;
+            for (state_index = 0; state_index < BUCKETS; state_index = state_index + 1) begin
+                if (s3_write && s3_bucket == state_index[6:0])
+                    state_q[SW*state_index +: SW] <= s3_state;
             end
         end
     end
+
+    integer queue_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queued_q <= {BUCKETS{1'b0}};
         end else begin
-            for (i = 0; i < BUCKETS; i = i + 1) begin
-                if (queue_set && s2_bucket == i[6:0])
-                    queued_q[i] <= 1'b1;
-                else if (queue_clear && s2_bucket == i[6:0])
-                    queued_q[i] <= 1'b0;
+            for (queue_index = 0; queue_index < BUCKETS; queue_index = queue_index + 1) begin
+                if (s3_queue_set && s3_bucket == queue_index[6:0])
+                    queued_q[queue_index] <= 1'b1;
+                else if (s3_queue_clear && s3_bucket == queue_index[6:0])
+                    queued_q[queue_index] <= 1'b0;
             end
         end
     end
@@ -392,6 +440,7 @@ module bucket_packer #(
             chunk_pending <= 1'b0;
             job_bucket <= 7'd0;
             job_left <= 12'd0;
+            job_added <= 12'd0;
             replayed_q <= 1'b0;
         end else begin
             replayed_q <= 1'b0;
@@ -410,11 +459,14 @@ module bucket_packer #(
                     job_running <= 1'b1;
                 if (issue & issue_chunk)
                     chunk_pending <= 1'b1;
+                if (line_start & s2_job_bucket)
+                    job_added <= added_plus;
                 if (s2_go & s2_chunk) begin
                     chunk_pending <= 1'b0;
                     if (!job_snapped) begin
                         job_snapped <= 1'b1;
                         job_left <= s2_count;
+                        job_added <= 12'd0;
                         replayed_q <= (s2_count != 12'd0);
                         if (s2_count == 12'd0)
                             job_active <= 1'b0;
@@ -538,48 +590,67 @@ module bucket_packer #(
             read_q <= read_data;
     end
 
+    integer slot_index;
+    integer word_slot;
+
     always @(posedge clk) begin
-        for (i = 0; i < 2; i = i + 1) begin
-            if (line_start && line_write == i[0])
-                line_q[128*i+96 +: 32] <= s2_record ? fifo_head : 32'd0;
+        for (slot_index = 0; slot_index < 2; slot_index = slot_index + 1) begin
+            if (line_start && line_write == slot_index[0])
+                line_q[128*slot_index+96 +: 32] <= s2_record ? fifo_head : 32'd0;
         end
-        for (i = 0; i < 8; i = i + 1) begin
-            if (tag2_valid && {tag2_slot, tag2_word} == i[2:0])
-                line_q[32*i +: 32] <= tag2_keep ? read_q : 32'd0;
+        for (word_slot = 0; word_slot < 8; word_slot = word_slot + 1) begin
+            if (tag2_valid && {tag2_slot, tag2_word} == word_slot[2:0])
+                line_q[32*word_slot +: 32] <= tag2_keep ? read_q : 32'd0;
         end
     end
 
-    // Ring queue: {read, beats - 1, bucket, line}
-    wire        cmd_any = (cmd_write != cmd_read);
-    wire [20:0] cmd_head = cmd_mem[cmd_read[1:0]];
-    wire        head_read = cmd_head[20];
+    // Ring queues: writes {passes reads, bucket, line} in line-buffer order,
+    // reads {beats - 1, bucket, line}
+    wire        read_any = (read_push_ptr != read_pop_ptr);
+    wire        write_any = (line_used != 2'd0);
+    wire [18:0] write_head = write_mem[line_read];
+    wire [19:0] read_head = read_mem[read_pop_ptr[1:0]];
+    wire        write_passes = ~(s2_count[11] | (&s2_count[10:4]));
     wire        chunk_push = s2_go & s2_chunk & (chunk_lines != 3'd0);
-    wire        cmd_push = line_start | chunk_push;
-    wire [20:0] cmd_entry = line_start ? {1'b0, 2'd0, s2_bucket, line_tail} : {1'b1, chunk_lines[1:0] - 2'd1, s2_bucket, s2_head};
+    wire [2:0]  read_count = read_push_ptr - read_pop_ptr;
+    wire        write_oldest = write_any & (reads_ahead[line_read] == 3'd0);
+    wire        write_ready = write_any & line_ready[line_read];
+    wire        write_mid = (word_index != 3'd0);
+    wire        pick_write = write_mid | (write_ready & (write_head[18] | write_oldest));
+    wire        read_open = read_any & ~write_oldest;
     wire        entry_done = ring_pop & ring_last;
-    wire        line_done = entry_done & ~head_read;
+    wire        line_done = entry_done & pick_write;
+    wire        read_done = entry_done & ~pick_write;
 
     always @(posedge clk) begin
-        if (cmd_push)
-            cmd_mem[cmd_write[1:0]] <= cmd_entry;
+        if (line_start)
+            write_mem[line_write] <= {write_passes, s2_bucket, line_tail};
     end
+
+    always @(posedge clk) begin
+        if (chunk_push)
+            read_mem[read_push_ptr[1:0]] <= {chunk_lines[1:0] - 2'd1, s2_bucket, s2_head};
+    end
+
+    integer ready_index;
+    integer ahead_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cmd_write <= 3'd0;
-            cmd_read <= 3'd0;
-            cmd_reads <= 3'd0;
+            read_push_ptr <= 3'd0;
+            read_pop_ptr <= 3'd0;
             word_index <= 3'd0;
             line_write <= 1'b0;
             line_read <= 1'b0;
             line_used <= 2'd0;
             line_ready <= 2'd0;
+            reads_ahead[0] <= 3'd0;
+            reads_ahead[1] <= 3'd0;
         end else begin
-            if (cmd_push)
-                cmd_write <= cmd_write + 3'd1;
-            if (entry_done)
-                cmd_read <= cmd_read + 3'd1;
-            cmd_reads <= cmd_reads + {2'd0, chunk_push} - {2'd0, entry_done & head_read};
+            if (chunk_push)
+                read_push_ptr <= read_push_ptr + 3'd1;
+            if (read_done)
+                read_pop_ptr <= read_pop_ptr + 3'd1;
             if (entry_done)
                 word_index <= 3'd0;
             else if (ring_pop)
@@ -589,23 +660,30 @@ module bucket_packer #(
             if (line_done)
                 line_read <= ~line_read;
             line_used <= line_used + {1'b0, line_start} - {1'b0, line_done};
-            for (i = 0; i < 2; i = i + 1) begin
-                if (tag2_valid && tag2_word == 2'd2 && tag2_slot == i[0])
-                    line_ready[i] <= 1'b1;
-                else if (line_done && line_read == i[0])
-                    line_ready[i] <= 1'b0;
+            for (ahead_index = 0; ahead_index < 2; ahead_index = ahead_index + 1) begin
+                if (line_start && line_write == ahead_index[0])
+                    reads_ahead[ahead_index] <= read_count - {2'd0, read_done};
+                else if (read_done && reads_ahead[ahead_index] != 3'd0)
+                    reads_ahead[ahead_index] <= reads_ahead[ahead_index] - 3'd1;
+            end
+            for (ready_index = 0; ready_index < 2; ready_index = ready_index + 1) begin
+                if (tag2_valid && tag2_word == 2'd2 && tag2_slot == ready_index[0])
+                    line_ready[ready_index] <= 1'b1;
+                else if (line_done && line_read == ready_index[0])
+                    line_ready[ready_index] <= 1'b0;
             end
         end
     end
 
     wire [1:0]  data_word = word_index[1:0] - 2'd1;
     wire [31:0] line_word = line_q[{line_read, data_word, 5'd0} +: 32];
-    wire [31:0] header = {~head_read, cmd_head[19:18], 5'd0, 4'h0, part_id, cmd_head[17:0]};
+    wire [31:0] write_header = {1'b1, 2'd0, 5'd0, 4'h0, part_id, write_head[17:0]};
+    wire [31:0] read_header = {1'b0, read_head[19:18], 5'd0, 4'h0, part_id, read_head[17:0]};
 
-    assign ring_valid = cmd_any & (head_read | line_ready[line_read]);
-    assign ring_last = head_read | (word_index == 3'd4);
-    assign ring_data = (word_index == 3'd0) ? header : line_word;
-    assign ring_reads_queued = (cmd_reads != 3'd0);
+    assign ring_valid = pick_write | read_open;
+    assign ring_last = ~pick_write | (word_index == 3'd4);
+    assign ring_data = write_mid ? line_word : (pick_write ? write_header : read_header);
+    assign ring_reads_queued = read_any;
 
     // Status and counter pulses
     always @(posedge clk or negedge rst_n) begin
@@ -632,7 +710,7 @@ module bucket_packer #(
     assign job_busy = job_active;
     assign job_held = job_active & job_snapped & ~job_running;
     assign input_idle = (fifo_write == fifo_retire);
-    assign ring_idle = ~cmd_any;
+    assign ring_idle = ~read_any & ~write_any;
     assign cnt_replayed = replayed_q;
     assign cnt_held = held_q;
 

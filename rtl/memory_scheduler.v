@@ -8,6 +8,10 @@
 // stalled read never blocks another partition. Read beats come back in command
 // order, a tag FIFO names their owner, and each return buffer is unpacked onto
 // mi_ a word per cycle. There is no read back-pressure on the controller.
+//
+// The grant is a register. It is computed one cycle ahead from the requesters'
+// next state, so the command mux and the tag and credit counters start from
+// flops and the arbiter's priority logic has a cycle of its own.
 module memory_scheduler (
     input          clk,
     input          rst_n,
@@ -41,8 +45,8 @@ module memory_scheduler (
     wire [4:0]   request_write;
     wire [119:0] request_addr;
     wire [639:0] request_data;
-    wire [4:0]   eligible;
-    wire [4:0]   grant;
+    wire [4:0]   eligible_next;
+    reg  [4:0]   grant;
 
     // read return, registered at the controller pins
     reg          return_valid;
@@ -179,6 +183,9 @@ module memory_scheduler (
             reg  [3:0] credits;
             wire       beat_freed;
             wire       reserve = grant[p] & ~head_write;
+            wire       credit_next = beat_freed | (credits > 4'd1) | ((credits == 4'd1) & ~reserve);
+            wire       head_valid_next = load_beat | (head_valid & ~grant[p]);
+            wire       head_write_next = load_beat ? is_write : head_write;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
@@ -190,7 +197,7 @@ module memory_scheduler (
             assign request_write[p] = head_write;
             assign request_addr[24*p +: 24] = head_addr;
             assign request_data[128*p +: 128] = head_data;
-            assign eligible[p] = head_valid & (head_write | (credits != 4'd0));
+            assign eligible_next[p] = head_valid_next & (head_write_next | credit_next);
 
             // return buffer, eight beats
             reg [127:0] beats [0:7];
@@ -246,47 +253,45 @@ module memory_scheduler (
     endgenerate
 
     // top trailer requester
+    //
+    // The trailer is seen a cycle after trailer_valid rises. It stays valid
+    // until taken, so only a grant in this cycle takes it out of the next one.
     assign request_write[4] = 1'b1;
     assign request_addr[119:96] = trailer_addr;
     assign request_data[639:512] = trailer_data;
-    assign eligible[4] = trailer_valid;
+    assign eligible_next[4] = trailer_valid & ~grant[4];
     assign trailer_ready = grant[4];
 
-    // round-robin among the five requesters
-    reg  [2:0] last;
-    reg  [4:0] first;
-    reg  [2:0] index;
-    wire       space;
-    integer    i;
+    // round-robin among the five requesters, one cycle ahead; last reads
+    // zero when the trailer was granted last
+    reg  [3:0] last;
+    wire       spare_next;
+    wire [3:0] last_next = (|grant) ? grant[3:0] : last;
+    wire [4:0] above_last;
+    wire [4:0] masked = eligible_next & above_last;
+    wire [4:0] candidates = (|masked) ? masked : eligible_next;
+    wire [4:0] first;
 
-    always @(*) begin
-        first = 5'b00000;
-        index = 3'd0;
-        for (i = 1; i <= 5; i = i + 1) begin
-            if ({1'b0, last} + i[3:0] >= 4'd5)
-                index = last + i[2:0] - 3'd5;
-            else
-                index = last + i[2:0];
-            if (first == 5'b00000 && eligible[index])
-                first[index] = 1'b1;
-        end
-    end
+    assign above_last[0] = 1'b0;
+    assign above_last[1] = last_next[0];
+    assign above_last[2] = |last_next[1:0];
+    assign above_last[3] = |last_next[2:0];
+    assign above_last[4] = |last_next[3:0];
 
-    assign grant = first & {5{space}};
+    assign first[0] = candidates[0];
+    assign first[1] = candidates[1] & ~candidates[0];
+    assign first[2] = candidates[2] & ~(|candidates[1:0]);
+    assign first[3] = candidates[3] & ~(|candidates[2:0]);
+    assign first[4] = candidates[4] & ~(|candidates[3:0]);
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            last <= 3'd4;
-        else if (grant[0])
-            last <= 3'd0;
-        else if (grant[1])
-            last <= 3'd1;
-        else if (grant[2])
-            last <= 3'd2;
-        else if (grant[3])
-            last <= 3'd3;
-        else if (grant[4])
-            last <= 3'd4;
+        if (!rst_n) begin
+            last <= 4'b0000;
+            grant <= 5'b00000;
+        end else begin
+            last <= last_next;
+            grant <= first & {5{~spare_next}};
+        end
     end
 
     // granted command
@@ -318,7 +323,6 @@ module memory_scheduler (
     wire pick_read = pick_valid & ~pick_write;
 
     // command skid buffer on the controller pins
-    reg         space_q;
     reg         cmd_valid;
     reg         cmd_write;
     reg [23:0]  cmd_addr;
@@ -329,19 +333,16 @@ module memory_scheduler (
     reg [127:0] spare_data;
 
     wire cmd_free = ~cmd_valid | mc_cmd_ready;
-    wire spare_next = spare_valid ? ~cmd_free : (pick_valid & ~cmd_free);
 
-    assign space = space_q;
+    assign spare_next = spare_valid ? ~cmd_free : (pick_valid & ~cmd_free);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            space_q <= 1'b0;
             spare_valid <= 1'b0;
             cmd_valid <= 1'b0;
             cmd_write <= 1'b0;
             cmd_addr <= 24'd0;
         end else begin
-            space_q <= ~spare_next;
             spare_valid <= spare_next;
             if (cmd_free)
                 cmd_valid <= spare_valid | pick_valid;

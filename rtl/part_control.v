@@ -5,7 +5,7 @@
 // has cleared every bucket, and the frame stays live through the flush until
 // the trailer has left on mo_.
 module part_control #(
-    parameter BUCKETS = 128
+    parameter BUCKETS = 64
 ) (
     input                clk,
     input                rst_n,

@@ -8,7 +8,7 @@
 // count, swaps its tile in unless it is resident, and then lets its lines be
 // read.
 module part_memory_if #(
-    parameter BUCKETS = 128
+    parameter BUCKETS = 64
 ) (
     input                clk,
     input                rst_n,
@@ -28,6 +28,7 @@ module part_memory_if #(
     input  [31:0]        ring_data,
     input                ring_reads_queued,
     input                ring_idle,
+    input                records_idle,
 
     input                due_valid,
     input  [6:0]         due_bucket,
@@ -135,8 +136,23 @@ module part_memory_if #(
 
     wire [BB-1:0] target_index = target[BB-1:0];
 
+    // Early replay waits for 256 cycles without a record taken or a request
+    // on mo_, so it never fires between records of a busy stream
+    reg  [8:0] idle_cycles;
+    wire       port_quiet = records_idle & ring_idle & skid_empty & tag_empty & acc_idle;
+    wire       long_idle = idle_cycles[8];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            idle_cycles <= 9'd0;
+        else if (!port_quiet)
+            idle_cycles <= 9'd0;
+        else if (!long_idle)
+            idle_cycles <= idle_cycles + 9'd1;
+    end
+
     wire quiet = ~ring_reads_queued & tag_empty & return_empty & acc_idle & ~swap_busy;
-    wire early_ok = early_valid & early_enable & ~queued_any & ~due_valid & ring_idle & skid_empty & tag_empty & acc_idle & ~drain_final;
+    wire early_ok = early_valid & early_enable & long_idle & ~queued_any & ~due_valid & ~drain_final;
     wire idle_due = (seq == S_IDLE) & due_valid;
     wire idle_final = (seq == S_IDLE) & ~due_valid & drain_final & ~queued_any & ~job_busy;
     wire idle_early = (seq == S_IDLE) & ~due_valid & ~idle_final & early_ok;

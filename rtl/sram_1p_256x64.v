@@ -1,6 +1,7 @@
 // Single-port 256x64 tile bank, read data valid in the cycle after the read edge
 module sram_1p_256x64 (
     input         clk,
+    input         rst_n,
     input         read_en,
     input         write_en,
     input  [7:0]  addr,
@@ -10,8 +11,12 @@ module sram_1p_256x64 (
 
     // The macro turns a read and a write in one cycle into a write-through,
     // so rdata would show wdata and not the stored word. No caller may do it.
+    // The reset only qualifies this check, because the enables are unknown
+    // until the caller's reset has been released.
     always @(posedge clk) begin
-        assert (!(read_en && write_en));
+        if (rst_n) begin
+            assert (!(read_en && write_en));
+        end
     end
 
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (

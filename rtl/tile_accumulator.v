@@ -4,7 +4,8 @@
 // word into the other copy, so replay takes a record every cycle and commits it
 // four edges later, with the three records ahead of it forwarded into the add.
 // A swap streams the old tile out in word order and writes each new word
-// (loaded or zero) behind it.
+// (loaded or zero) behind it. The live-table update of a write lands one cycle
+// late from a pending register, and lookups forward from it.
 module tile_accumulator (
     input         clk,
     input         rst_n,
@@ -53,7 +54,10 @@ module tile_accumulator (
     reg  [63:0] older_value;
 
     // Buffer state
-    reg  [511:0] live;
+    wire [511:0] live;
+    reg          pending_valid;
+    reg  [8:0]   pending_word;
+    reg          pending_copy;
     reg  [3:0]   read_hold;
     reg  [255:0] pin_data;
 
@@ -71,8 +75,6 @@ module tile_accumulator (
     reg  [9:0]  fill_count;
     reg         load_half;
     reg         fill_valid;
-    reg  [8:0]  fill_word;
-    reg  [63:0] fill_data;
 
     wire pipe_empty = ~(port_valid | fetch_valid | pin_valid | sum_valid);
     wire swap_begin = swap_pending & pipe_empty;
@@ -100,17 +102,22 @@ module tile_accumulator (
     wire word_done = out_take & out_half;
     wire swap_done = fill_count[9] & ~fill_valid & (~mode_writeback | out_word[9]);
 
-    // Access of this cycle
-    wire        access_read = swap_running ? swap_read : port_valid;
-    wire [8:0]  access_read_word = swap_running ? read_count[8:0] : port_word;
-    wire        access_write = swap_running ? fill_valid : sum_valid;
-    wire [8:0]  access_write_word = swap_running ? fill_word : sum_word;
-    wire [63:0] access_write_data = swap_running ? fill_data : sum_value;
+    wire [9:0] read_count_next = swap_begin ? 10'd0 : read_count + {9'd0, swap_read};
 
-    // With no read in the cycle, the lookup serves the write, which then goes
-    // opposite the word's live copy.
-    wire [8:0]  lookup_word = access_read ? access_read_word : access_write_word;
-    wire        live_copy = live[lookup_word];
+    // Access of this cycle. Replay and swap never overlap, so the port
+    // register carries the swap's read word and the result register the
+    // fill word and data, and the macro pins see no mode mux.
+    wire access_read = port_valid | swap_read;
+    wire access_write = sum_valid | fill_valid;
+
+    // Live-table lookups, with the pending update forwarded
+    wire read_pending = pending_valid & (pending_word == port_word);
+    wire write_pending = pending_valid & (pending_word == sum_word);
+    wire read_copy = read_pending ? pending_copy : live[port_word];
+    wire write_live = write_pending ? pending_copy : live[sum_word];
+
+    // With no read in the cycle, the write goes opposite the word's live copy
+    wire write_copy = access_read ? ~read_copy : ~write_live;
 
     // Banks: index bit 1 is the copy, bit 0 the bank
     wire [3:0]   bank_read;
@@ -122,31 +129,76 @@ module tile_accumulator (
         for (i = 0; i < 4; i = i + 1) begin : bank
             localparam [1:0] INDEX = i;
 
-            wire       copy_match = live_copy == INDEX[1];
-            wire [7:0] addr = copy_match ? access_read_word[8:1] : access_write_word[8:1];
+            wire       copy_read = access_read & (read_copy == INDEX[1]);
+            wire [7:0] addr = copy_read ? port_word[8:1] : sum_word[8:1];
 
-            assign bank_read[i] = access_read & copy_match & (access_read_word[0] == INDEX[0]);
-            assign bank_write[i] = access_write & ~copy_match & (access_write_word[0] == INDEX[0]);
+            assign bank_read[i] = copy_read & (port_word[0] == INDEX[0]);
+            assign bank_write[i] = access_write & (write_copy == INDEX[1]) & (sum_word[0] == INDEX[0]);
 
             sram_1p_256x64 u_sram (
                 .clk      (clk),
+                .rst_n    (rst_n),
                 .read_en  (bank_read[i]),
                 .write_en (bank_write[i]),
                 .addr     (addr),
-                .wdata    (access_write_data),
+                .wdata    (sum_value),
                 .rdata    (bank_rdata[64 * i +: 64])
             );
         end
     endgenerate
 
-    // Live table
+    // Pending update, for the forward
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            live <= 512'd0;
-        end else if (access_write) begin
-            live[access_write_word] <= ~live_copy;
+            pending_valid <= 1'b0;
+        end else begin
+            pending_valid <= access_write;
         end
     end
+
+    always @(posedge clk) begin
+        pending_word <= sum_word;
+        pending_copy <= write_copy;
+    end
+
+    // Live table in 64-bit slices. Each slice holds its own copy of the
+    // pending update, so no flop drives the whole table.
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : slice
+            localparam [2:0] INDEX = i;
+
+            wire       hit = access_write & (sum_word[8:6] == INDEX);
+            reg        update;
+            reg  [5:0] word;
+            reg        copy;
+            reg [63:0] bits;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    update <= 1'b0;
+                end else begin
+                    update <= hit;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (hit) begin
+                    word <= sum_word[5:0];
+                    copy <= write_copy;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    bits <= 64'd0;
+                end else if (update) begin
+                    bits[word] <= copy;
+                end
+            end
+
+            assign live[64 * i +: 64] = bits;
+        end
+    endgenerate
 
     // Read data registered at the macro pins
     always @(posedge clk or negedge rst_n) begin
@@ -225,14 +277,16 @@ module tile_accumulator (
 
     // Replay pipeline data
     always @(posedge clk) begin
-        port_word <= rec_data[23:15];
+        if (swap_pending | swap_running) begin
+            port_word <= read_count_next[8:0];
+        end else begin
+            port_word <= rec_data[23:15];
+        end
         port_lane <= rec_data[14:13];
         fetch_word <= port_word;
         fetch_lane <= port_lane;
         pin_word <= fetch_word;
         pin_lane <= fetch_lane;
-        sum_word <= pin_word;
-        sum_value <= sum_next;
         prior_word <= sum_word;
         prior_value <= sum_value;
         older_value <= prior_value;
@@ -273,13 +327,13 @@ module tile_accumulator (
             out_word <= 10'd0;
             out_half <= 1'b0;
         end else begin
-            read_count <= read_count + {9'd0, swap_read};
+            read_count <= read_count_next;
             held <= held + {1'b0, swap_read} - {1'b0, word_done};
             read_late <= swap_read;
             out_word <= out_word + {9'd0, word_done};
             out_half <= out_half ^ out_take;
             if (swap_read) begin
-                bank_copy[read_count[0]] <= live_copy;
+                bank_copy[read_count[0]] <= read_copy;
             end
         end
     end
@@ -303,18 +357,23 @@ module tile_accumulator (
         end
     end
 
-    // The low half of the next word may land on the edge that writes the
-    // previous word, because the macro samples wdata on that same edge.
+    // Result register: the sum in replay, the fill word in a swap. The low
+    // half of the next word may land on the edge that writes the previous
+    // word, because the macro samples wdata on that same edge.
     always @(posedge clk) begin
         if (swap_begin) begin
-            fill_data <= 64'd0;
+            sum_value <= 64'd0;
+        end else if (~swap_running) begin
+            sum_value <= sum_next;
         end else if (load_take & ~load_half) begin
-            fill_data[31:0] <= load_data;
+            sum_value[31:0] <= load_data;
         end else if (load_take) begin
-            fill_data[63:32] <= load_data;
+            sum_value[63:32] <= load_data;
         end
         if (fill_produce) begin
-            fill_word <= fill_count[8:0];
+            sum_word <= fill_count[8:0];
+        end else if (~swap_running) begin
+            sum_word <= pin_word;
         end
     end
 
@@ -323,9 +382,11 @@ module tile_accumulator (
     assign cnt_binned = sum_valid;
     assign cnt_saturated = sum_valid & sum_saturated;
 
-    // Protocol check
+    // Protocol check, once out of reset
     always @(posedge clk) begin
-        assert (!(swap_start && (swap_pending || swap_running)));
+        if (rst_n) begin
+            assert (!(swap_start && (swap_pending || swap_running)));
+        end
     end
 
 endmodule

@@ -3,7 +3,7 @@
 
 module bin_partition_tb;
 
-  localparam int BUCKETS = 128;
+  localparam int BUCKETS = 64;
   localparam int LINES = 2048;
   localparam int VOXELS = 2048;
   localparam int FIFO_DISCARD = 10;
@@ -24,7 +24,15 @@ module bin_partition_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("part=%d", part_sel)) part_sel = 2;
+    // partition 0 where configuration packets are needed, others elsewhere
+    if (!$value$plusargs("part=%d", part_sel)) begin
+      case (test_name)
+        "config", "vectors": part_sel = 0;
+        "latency", "hot_tile": part_sel = 1;
+        "live_mix", "full_ring": part_sel = 3;
+        default: part_sel = 2;
+      endcase
+    end
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     if (!$value$plusargs("fault=%d", fault)) fault = 0;
   end
@@ -390,7 +398,7 @@ module bin_partition_tb;
   bit checks_on = 1'b0;
   int core_released = 0;       // core edges since core_rst_n rose
   int det_released = 0;        // det edges since both resets are high
-  bit drive_ok = 1'b0;         // the bench's own top logic is out of reset (same two-stage release)
+  wire drive_ok;               // the bench's own top logic is out of reset (same two-stage release)
 
   initial begin
     #1.2;
@@ -1586,8 +1594,9 @@ module bin_partition_tb;
     return source;
   endfunction
 
+  // Tiles are named for 128 buckets in the tests below; fold them into range
   function automatic void inject(int tile, int voxel);
-    inj_q.push_back(make_record(tile, voxel, random_other_source()));
+    inj_q.push_back(make_record(tile % BUCKETS, voxel, random_other_source()));
   endfunction
 
   task automatic wait_queue_below(int limit);
@@ -1658,7 +1667,7 @@ module bin_partition_tb;
     end
   endtask
 
-  // Design-review case R1: alternate voxel A with other words of the same bank
+  // Review finding R1: alternate voxel A with other words of the same bank
   task automatic inject_same_bank(int tile, int count);
     int a_voxel;
     int a_word;

@@ -185,7 +185,7 @@ module sardine_bin_tb;
 
     // Uncertain words around detector resets: each goes to a voxel of its own,
     // so that the image says whether the word was binned or discarded.
-    localparam int TAG_TILE_BASE = 96;
+    localparam int TAG_TILE_BASE = BUCKETS * 3 / 4;
     localparam int MAX_DISCARD = 10;
     int tag_next [4];
     int tag_frame [$];
@@ -1290,7 +1290,8 @@ module sardine_bin_tb;
         $display("FIGURE sustained_events_per_cycle %0.4f", figure);
         $display("FIGURE cycles %0d", core_cycle);
         if (figure < 1.45) fail($sformatf("sustained rate %0.4f events per cycle is below 1.45", figure));
-        $display("INFO  workload: axial share per owner 1/8 3/8 3/8 1/8, two alternating tiles per owner, REPLAY_THRESHOLD 4096");
+        $display("INFO  workload: axial share per owner %0d/8 %0d/8 %0d/8 %0d/8, two alternating tiles per owner, REPLAY_THRESHOLD 4096",
+                 share_eighths[0], share_eighths[1], share_eighths[2], share_eighths[3]);
         $display("INFO  workload: window of %0d core cycles from cycle %0d (4096 cycles after the first replay read at cycle %0d), %0d events taken on all links",
                  window_cycles, window_start, first_replay_cycle, window_events);
         $display("INFO  workload: in the window the port carried %0.3f beats per cycle (%0.3f reads), link ready %0.2f %0.2f %0.2f %0.2f of det_clk cycles",

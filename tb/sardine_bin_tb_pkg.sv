@@ -1,7 +1,7 @@
 // Golden arithmetic and word formats for the sardine_bin testbench
 package sardine_bin_tb_pkg;
 
-    localparam int BUCKETS = 128;
+    localparam int BUCKETS = 64;
     localparam int QUARTER = BUCKETS / 2;
 
     localparam bit [1:0] KIND_IDLE = 2'd0;

@@ -20,20 +20,21 @@ chformal -remove
 synth -top tile_accumulator -flatten
 opt_clean -purge
 
-# Map
-dfflibmap -liberty $cells -dont_use sg13g2_dfrbp_2
-# ABC maps for delay and then buffers and sizes against a driver and load,
-# since the stand-alone timing has no repair step after synthesis.
-set script [open $work/abc.script w]
-puts $script "strash\n&get -n\n&st\n&dch\n&nf\n&put\nbuffer -c\ntopo\nstime -c\nupsize -c\ndnsize -c\nstime -p"
-close $script
-set constraints [open $work/abc.constr w]
-puts $constraints "set_driving_cell sg13g2_buf_4\nset_load 6.0"
-close $constraints
-abc -liberty $cells -D 8695 -script $work/abc.script -constr $work/abc.constr \
-    -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2
-hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+# Map with the partition's synthesis settings
+source $root/flow/config/synth.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set dont_use_args {}
+foreach cell $dont_use {
+    lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $cells {*}$dont_use_args
+opt
 setundef -zero
+set constraints [open $work/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver\nset_load $abc_load_ff"
+close $constraints
+abc -script $abc_script -liberty $cells {*}$dont_use_args -constr $work/abc.constr -D $abc_period_ps
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 splitnets -ports
 opt_clean -purge
 

@@ -1,9 +1,10 @@
-// Unit testbench for the SRAM wrappers; +collide drives a read and a write together
+// Unit testbench for the SRAM wrappers; +collide drives a read and a write together out of reset
 `timescale 1ns / 1ps
 
 module tb_sram_wrappers;
 
     reg         clk = 1'b0;
+    reg         rst_n = 1'b0;
     reg         read_en = 1'b0;
     reg         write_en = 1'b0;
     reg  [7:0]  addr = 8'd0;
@@ -21,6 +22,7 @@ module tb_sram_wrappers;
 
     sram_1p_256x64 u_single (
         .clk      (clk),
+        .rst_n    (rst_n),
         .read_en  (read_en),
         .write_en (write_en),
         .addr     (addr),
@@ -41,6 +43,13 @@ module tb_sram_wrappers;
     always #4 clk = ~clk;
 
     initial begin
+        // Both enables high while reset is held, which the check must ignore
+        read_en <= 1'b1;
+        write_en <= 1'b1;
+        repeat (2) @(negedge clk);
+        read_en <= 1'b0;
+        write_en <= 1'b0;
+        rst_n <= 1'b1;
         @(negedge clk);
 
         // Single-port: fill, then read back with data checked one cycle after the read edge

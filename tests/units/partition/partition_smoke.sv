@@ -307,6 +307,7 @@ module partition_smoke;
         valid_sent = 0;
         commits = 0;
         looped = 0;
+        foreign = 0;
         headers = 0;
         ring_writes = 0;
         ring_reads = 0;
@@ -339,8 +340,8 @@ module partition_smoke;
         // Trailer against the bench's own counts
         if (trailer(1, 0) != events)
             fail($sformatf("trailer coincidences taken %0d, sent %0d", trailer(1, 0), events));
-        if (trailer(1, 1) != events - looped)
-            fail($sformatf("trailer outside FOV %0d, expected %0d", trailer(1, 1), events - looped));
+        if (trailer(1, 1) != events - looped - foreign)
+            fail($sformatf("trailer outside FOV %0d, expected %0d", trailer(1, 1), events - looped - foreign));
         if (trailer(2, 0) != valid_sent)
             fail($sformatf("trailer records binned %0d, records sent %0d", trailer(2, 0), valid_sent));
         if (commits != valid_sent)

@@ -133,6 +133,30 @@ module top_smoke_tb;
         .frame_state    (frame_state)
     );
 
+    // crossbar records: per owner, the sum of records sent must equal the sum
+    // received, which holds only if every record reaches its owner in the
+    // contract format with its source link intact
+    reg [63:0] sent_sum [0:3];
+    reg [63:0] received_sum [0:3];
+    integer    record_errors;
+    integer    r;
+
+    initial begin
+        for (r = 0; r < 4; r = r + 1) begin
+            sent_sum[r] = 64'd0;
+            received_sum[r] = 64'd0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            if (dut.xo_valid[r] && dut.xo_ready[r])
+                sent_sum[dut.xo_dest[2*r +: 2]] = sent_sum[dut.xo_dest[2*r +: 2]] + dut.xo_data[32*r +: 32];
+            if (dut.xi_valid[r] && dut.xi_ready[r])
+                received_sum[r] = received_sum[r] + dut.xi_data[32*r +: 32];
+        end
+    end
+
     function [95:0] packet;
         input [7:0]  opcode;
         input [7:0]  address;
@@ -264,6 +288,15 @@ module top_smoke_tb;
             $display("FAIL records at owners %0d, events sent %0d", binned, events);
             errors = errors + 1;
         end
+
+        record_errors = 0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (sent_sum[i] !== received_sum[i]) begin
+                $display("FAIL owner %0d received record sum %h, sent %h", i, received_sum[i], sent_sum[i]);
+                record_errors = record_errors + 1;
+            end
+        end
+        errors = errors + record_errors;
 
         if (back_to_back) begin
             wait_state(2'd1, 400);

@@ -1,0 +1,67 @@
+Sardine-BIN integration notes
+=============================
+
+These notes are for the team that places ``sardine_bin`` on the chip. Ports,
+formats and registers are in the Sardine-BIN interface document.
+
+Memory controller
+-----------------
+
+The block drives one 128-bit user port of the DDR2 controller at the
+controller's user clock, which is ``core_clk`` (115 MHz for x32 DDR2 at
+460 MT/s). The controller must execute commands in order and return read data
+in order. The block has no read back-pressure, so the controller must never
+need to hold read data back. ``core_rst_n`` must also reset the controller's
+user side, because the block drops every outstanding read at a core reset and
+would otherwise take stale beats as the data of its next reads.
+
+The block uses these beat address regions, which the controller must map to
+its DDR2 space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Beats
+   * - bucket rings
+     - 0x000000 to 0x07FFFF (with 64 buckets a partition)
+   * - image
+     - 0x100000 to 0x11FFFF
+   * - trailers
+     - 0x180000 to 0x180010
+
+Event links
+-----------
+
+Each link is a valid/ready interface on ``det_clk``, with 4.5 ns of input and
+output budget at the block's pins. Links must enter on the west edge in
+segment order, link 0 to the north. Link 0 also carries the configuration
+packets, so the coincidence processor of segment 0 is the block's control
+path. After power-up, send a start packet on link 0 before any coincidence is
+expected to be binned: outside a frame links 1 to 3 are held not ready.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``det_clk`` are asynchronous. Each reset is asserted
+asynchronously and must be held for at least 80 ns. Either reset clears the
+link FIFOs, so the words in them are lost. A detector reset alone keeps the
+frame open.
+
+Test
+----
+
+The block has nine scan chains (``scan_in[8:0]``, ``scan_out[8:0]``): chains
+2k and 2k+1 are partition k's ``core_clk`` and ``det_clk`` chains, and chain 8
+holds the top's own registers. In scan shift both clocks run at 25 MHz with
+``scan_en`` and ``test_mode`` high. ``test_mode`` must be low in functional
+operation. The SRAMs' BIST ports are tied inactive and memory test is left to
+the chip.
+
+Floorplan and power
+-------------------
+
+The block is a rectangle with its supply pins on TopMetal2. A 250 x 250 um
+area at its south-east corner holds no cells and no routing below TopMetal1,
+for the chip's process and temperature monitor. The block's static IR drop
+budget is 1% in the top and 2% inside each partition, against a 3% total.
