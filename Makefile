@@ -16,7 +16,7 @@ YOSYS = yosys -q
 CONFIG = flow/config/common.tcl
 MEM_STAMP = $(MEM_DIR)/shapes.txt
 
-.PHONY: mem check-memories synth floorplan pdn scan place picture flow check-floorplan clean-flow
+.PHONY: mem check-memories synth floorplan pdn scan global-place place picture flow check-floorplan clean-flow
 
 # Memory set-up
 mem: $(MEM_STAMP)
@@ -52,10 +52,16 @@ scan: $(BUILD_DIR)/4_scan.odb
 $(BUILD_DIR)/4_scan.odb: flow/scripts/scan.tcl flow/config/scan.tcl $(CONFIG) $(BUILD_DIR)/3_pdn.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/4_scan.log $<
 
-# Global placement and its checks
+# Global placement
+global-place: $(BUILD_DIR)/5_1_global_place.odb
+
+$(BUILD_DIR)/5_1_global_place.odb: flow/scripts/global_place.tcl flow/scripts/timing.tcl flow/config/place.tcl $(CONFIG) $(BUILD_DIR)/4_scan.odb flow/sdc/$(DESIGN).sdc
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_1_global_place.log $<
+
+# Repair, legalization and the placed design's checks
 place: $(BUILD_DIR)/5_place.odb
 
-$(BUILD_DIR)/5_place.odb: flow/scripts/place.tcl flow/config/place.tcl $(CONFIG) $(BUILD_DIR)/4_scan.odb flow/sdc/$(DESIGN).sdc
+$(BUILD_DIR)/5_place.odb: flow/scripts/place.tcl flow/scripts/timing.tcl flow/config/place.tcl $(CONFIG) $(BUILD_DIR)/5_1_global_place.odb flow/sdc/$(DESIGN).sdc
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_place.log $<
 
 # Layout picture. OpenROAD's save_image crashes without a display here, so
@@ -90,7 +96,7 @@ TOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 TOP_CONFIG = $(CONFIG) flow/config/$(TOP).tcl
 VIEWS = $(VIEWS_DIR)/$(PARTITION).lef $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(PARTITION)_$(corner).lib)
 
-.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-place top-route top-flow check-top-floorplan
+.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-route top-flow check-top-floorplan
 
 # Partition views, each in a session of its own
 partition-views: $(VIEWS)
@@ -128,10 +134,16 @@ top-scan: $(TOP_DIR)/4_scan.odb
 $(TOP_DIR)/4_scan.odb: flow/scripts/top_scan.tcl flow/config/scan.tcl $(TOP_CONFIG) $(TOP_DIR)/3_pdn.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/4_scan.log $<
 
-# Top placement, timed with the partitions' models
+# Top global placement
+top-global-place: $(TOP_DIR)/5_1_global_place.odb
+
+$(TOP_DIR)/5_1_global_place.odb: flow/scripts/top_global_place.tcl $(TOP_CONFIG) $(TOP_DIR)/4_scan.odb flow/sdc/$(TOP).sdc
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_1_global_place.log $<
+
+# Top repair and legalization, timed with the partitions' models
 top-place: $(TOP_DIR)/5_place.odb
 
-$(TOP_DIR)/5_place.odb: flow/scripts/top_place.tcl $(TOP_CONFIG) $(TOP_DIR)/4_scan.odb flow/sdc/$(TOP).sdc
+$(TOP_DIR)/5_place.odb: flow/scripts/top_place.tcl flow/scripts/timing.tcl $(TOP_CONFIG) $(TOP_DIR)/5_1_global_place.odb flow/sdc/$(TOP).sdc
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_place.log $<
 
 # Top global route: overflow and TopMetal2 over the partitions
@@ -144,3 +156,17 @@ top-flow: top-place
 
 check-top-floorplan: $(TOP_DIR)/5_place.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Protocol models (outside CI; needs Debian's rumur) and the reference model
+.PHONY: model model-seeded model-selftest
+model:
+	$(MAKE) -f model/Makefile model
+
+model-seeded:
+	$(MAKE) -f model/Makefile model-seeded
+
+model-selftest:
+	python3 model/sardine_model.py --selftest
+
+tests/cases/mlp_vectors.hex: model/gen_cases.py model/sardine_model.py
+	python3 model/gen_cases.py

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding came with a
 failing case, and the plan was fixed as stated. A second review of the plan
-added cases C1 to C5. The last column names the test, model run or flow run
+added cases C1 to C5, and the reference model found C6. The last column names the test, model run or flow run
 that covers the case; "open" means that it has not run yet.
 
 .. list-table::
@@ -23,8 +23,8 @@ that covers the case; "open" means that it has not run yet.
      - The write goes to the copy that the same cycle's read does not use and
        the live table follows it. A swap writes a new word only after its old
        word is read, into the copy not read that cycle.
-     - ``accumulator.m``; partition bench ``test=liveruns``; assertion in
-       ``sram_1p_256x64``
+     - ``accumulator.m``; partition bench ``test=live_mix``; assertion in
+       ``sram_1p_256x64`` (unit bench)
    * - R2
      - After reset no frame is open and link 0 is not ready, so no start
        packet is ever taken. A start right behind a drain clears pointers
@@ -32,14 +32,14 @@ that covers the case; "open" means that it has not run yet.
      - serious
      - Outside a frame only links 1 to 3 are held. ``cfg_req_ready`` is low
        during a start and a drain.
-     - top bench ``test=frames``
+     - top bench ``test=frames``; partition bench ``test=config``
    * - R3
      - An event still in the MLP when the drain packet arrives lands after
        the partial lines were flushed.
      - serious
      - The drain closes the links, waits for every partition's idle report,
        then flushes, replays and writes back.
-     - top bench ``test=drain``
+     - top bench ``test=frames``
    * - R4
      - A detector reset alone drops the write pointer while words are held,
        and the core synchronizer catches a mix of Gray bits. A core reset
@@ -48,7 +48,8 @@ that covers the case; "open" means that it has not run yet.
      - Either reset clears both sides through its own synchronizer, the clear
        reaches the core before the pointer, ``ev_ready`` is low until both
        domains are out of reset, 80 ns minimum length.
-     - partition bench ``test=resets``; top bench ``test=resets``
+     - partition bench ``test=reset_alone`` and ``test=reset_sweep``; top
+       bench ``test=det_reset``, ``test=core_reset`` and ``test=resets``
    * - R5
      - Return buffers full of load words that wait for a write-back behind a
        refused read: every partition stops.
@@ -63,14 +64,15 @@ that covers the case; "open" means that it has not run yet.
      - serious
      - Per-partition order; a line is reused only after its replay read went
        out; replay in place.
-     - ``protocol.m``; partition bench ``test=ring`` and ``test=hot``
+     - ``protocol.m``; partition bench ``test=full_ring`` and
+       ``test=hot_tile``; top bench ``test=hot``
    * - R7
      - One ``mo_`` header per beat caps a partition at 0.5 records per cycle.
      - serious
      - One header per flush line and per request of up to four beats: 1.59
        words per record, 0.63 records per cycle.
      - Sardine-BIN specification, "Memory port and throughput"; top bench
-       ``test=workload``
+       ``test=workload`` (open: 1.01 events a cycle, runs/bench-1.rst)
    * - R8
      - A 96-bit ``cfg_req_`` made the north-west bus larger than the free
        TopMetal2 tracks over the north-east partition.
@@ -82,18 +84,18 @@ that covers the case; "open" means that it has not run yet.
      - A 1.2 mm partition cannot hold the registers at 53%.
      - serious
      - Outline from a register budget at first synthesis.
-     - first synthesis and placed utilization (runs/)
+     - runs/synth-1.rst; placed utilization 53.1% in runs/place-2.rst
    * - R10
      - Evenly spread traffic brings every bucket to the threshold together and
        rings fill.
      - moderate
      - Rings of 2,048 lines, threshold 4,096, early replay when idle.
-     - top bench ``test=spread``
+     - top bench ``test=spread`` (ring-full cycles reported)
    * - R11
      - A threshold above the ring's capacity never queues a replay.
      - moderate
      - A full ring queues its bucket; the register saturates at 8,188.
-     - partition bench ``test=ring``
+     - partition bench ``test=full_ring``
    * - R12
      - In shift a 0 shifted into a reset synchronizer resets the domain.
      - moderate
@@ -105,21 +107,22 @@ that covers the case; "open" means that it has not run yet.
      - moderate
      - ``core_rst_n`` also resets the controller's user side (integration
        note).
-     - doc/integration.rst; top bench ``test=resets``
+     - Sardine-BIN integration notes; top bench ``test=core_reset``
    * - R14
      - The two bank pairs' pin channels are far apart, making the one-cycle
        loop about 1 mm long.
      - moderate
      - Read data registered at each pair's pins; select and add at the west
        end of the stack.
-     - placed partition timing, loop path in runs/
+     - runs/place-2.rst: +1.76 ns on the placed loop
    * - C1
      - A word right behind the drain packet on link 0 keeps partition 0's
        FIFO non-empty, so the drain never ends.
      - serious
      - Partition 0's link FIFO is left out of the drain's empty condition; the
        words wait for the next frame.
-     - top bench ``test=frames``
+     - top bench ``test=frames``; partition bench ``test=config``;
+       ``protocol.m`` seeded fault 6
    * - C2
      - One read request per replay blocks a partition's flushes for about
        4,096 cycles, so the packer fills and links stall.
@@ -132,18 +135,29 @@ that covers the case; "open" means that it has not run yet.
        adding the old counts.
      - serious
      - A frame start marks the tile buffers as holding no tile.
-     - partition bench ``test=frames``
+     - partition bench ``test=hot_tile``; ``protocol.m`` seeded fault 4
    * - C4
      - An event taken on link 1 in the last cycle before ready fell reaches
        the core after the drain found every FIFO empty.
      - serious
      - A closed level returns from ``det_clk`` with one stage more than the
        write pointer; links 1 to 3 count as empty only after it.
-     - top bench ``test=drain``; ``link_fifo`` unit test
+     - top bench ``test=frames``; ``link_fifo`` unit test; ``protocol.m``
+       seeded fault 5
    * - C5
      - A detector reset alone passes a stale or mixed word, because pointer
        and clear settle in different cycles.
      - serious
      - The clear enters ``core_clk`` on two stages and gates read valid
        directly; the write pointer has three stages.
-     - partition bench ``test=resets``; ``link_fifo`` unit test
+     - partition bench ``test=reset_sweep``; ``link_fifo`` unit test
+   * - C6
+     - At the default threshold a centre partition with a 3/8 axial share must
+       bin 0.5625 records per cycle, but replay and swap keep its accumulator
+       busy beyond that: its limit is about 0.525.
+     - moderate
+     - The sustained-rate test uses an even share; a peaked profile must
+       program a threshold of 8,188 (limit 0.601). Stated in the
+       specification.
+     - reference model (``sardine_model.py --budget``); top bench
+       ``test=workload +share=2222``

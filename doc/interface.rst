@@ -9,8 +9,9 @@ top level ``sardine_bin`` and at the ports of the hardened partition
 ``bin_partition``. The Sardine-BIN specification gives the
 derivations and the internal operation.
 
-Widths below are for the default ``BUCKETS`` of 128. With 64 buckets the tile
-field keeps its 7 bits and its top bit is zero.
+The design is built with ``BUCKETS`` = 64 tiles per partition (accepted 64 to
+128), so the image is 64 x 64 x 128 voxels. The tile field keeps 7 bits, and
+its top bit is zero.
 
 Clocks, resets and modes
 ------------------------

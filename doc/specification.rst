@@ -243,6 +243,15 @@ under a peaked axial sensitivity. At 0.375 records per cycle, flushes use
 take about 2,170 cycles. The replay takes 4,096 cycles at one record per
 cycle. The accumulator is then busy about 6,270 of every 10,920 cycles (57%).
 
+The accumulator sets a second limit. It is busy for the replay (one record a
+cycle, ``T`` cycles) and for the swap, so at ``T`` = 4,096 with a swap for
+every replay a partition can bin at most about 0.525 records per cycle, as the
+reference model computes. That covers an even axial share (0.375 records per
+cycle per partition at 1.5 events per cycle) but not a centre quarter's 3/8
+share (0.5625), which needs ``T`` = 8,188 (limit 0.601). The sustained-rate
+test therefore uses an even share, and a scanner with a peaked axial
+sensitivity must program the largest threshold.
+
 The top issues each partition's requests in that partition's order and
 arbitrates only between partitions. A read is issued only against a free beat
 in the owner's return buffer (eight beats per partition), and a partition
@@ -370,6 +379,50 @@ and TopMetal1, with Metal5 straps across the SRAMs' Metal4 supply pins and
 supply pins on TopMetal1. The top adds TopMetal2 straps over the whole die,
 which join the partitions' TopMetal1 pins and are the block's supply pins. The
 3% static IR drop is shared as 2% inside a partition and 1% in the top.
+
+Size and outline
+----------------
+
+``BUCKETS`` sets the partition's size, mostly through the per-bucket ring
+state (about 25 flops a bucket) and its 64-way or 128-way access logic. The
+first synthesis of the partition gave 34,000 logic cells (without buffers and
+ties) at 128 buckets and 28,400 at 64. Both are far above the planned 17,000,
+and 64 comes nearer, so the design is built with 64 buckets: a 64 x 64 x 128
+voxel image, 2,048 voxels a tile, 64 tiles a partition. The planned sizes are
+corrected here from those counts. The two-port 512x32 keeps its shape and
+holds 256 words in use.
+
+.. list-table:: Synthesis at 64 buckets
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Logic cells
+     - All cells
+     - Flops
+   * - ``bin_partition``
+     - 17,000
+     - 29,824
+     - 36,734
+     - 6,457
+   * - ``sardine_bin``, own logic
+     - 12,000
+     - 17,467
+     - 17,467
+     - 6,752
+
+The partition's largest units are the MLP pipeline (about 8,800 cells with its
+six multipliers), the bucket packer and the tile accumulator. The top's are
+the four eight-beat return buffers (4,096 flops and their read muxes, about
+8,000 cells). The register budget of the plan (about 5,000 scan flops) is
+exceeded mostly by the accumulator's pin, forwarding and pending registers and
+the MLP's pipeline registers.
+
+The partition's outline is set from its cell area after placement (700,000
+um2) at 53% over the core less the macros (523,000 um2): a core of 1,355 x
+1,357 um and a die of 1,375 x 1,380 um. The die of the top is set from four
+such partitions, three channels of at most 40 um and the top-logic column,
+which its cell area at 58% makes wider than the planned 250 um.
 
 Test
 ----

@@ -9,8 +9,11 @@
 // Only the tile and voxel fields travel through the buffers. A record on xo_
 // always has valid set, its source link equal to the sending partition and zero
 // low bits, so the owner side rebuilds those from the crossbar input index
-// rather than registering constants.
-module record_crossbar (
+// rather than registering constants. Tile bits above the partition's bucket
+// count are zero too, so they are masked off ahead of the buffers.
+module record_crossbar #(
+    parameter BUCKETS = 64
+) (
     input          clk,
     input          rst_n,
 
@@ -25,6 +28,9 @@ module record_crossbar (
 
     output         empty
 );
+
+    localparam [18:0] FIELD_ONES = (19'd1 << (11 + $clog2(BUCKETS))) - 19'd1;
+    localparam [17:0] FIELD_MASK = FIELD_ONES[17:0];
 
     // source heads seen by the arbiters
     wire [3:0]   head_valid;
@@ -77,11 +83,11 @@ module record_crossbar (
                     main_data <= spare_data;
                     main_dest <= spare_dest;
                 end else if (main_free & take) begin
-                    main_data <= src_data[32*s + 13 +: 18];
+                    main_data <= (src_data[32*s + 13 +: 18] & FIELD_MASK);
                     main_dest <= src_dest[2*s +: 2];
                 end
                 if (take & ~main_free) begin
-                    spare_data <= src_data[32*s + 13 +: 18];
+                    spare_data <= (src_data[32*s + 13 +: 18] & FIELD_MASK);
                     spare_dest <= src_dest[2*s +: 2];
                 end
             end

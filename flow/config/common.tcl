@@ -29,6 +29,10 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set threads $::env(THREADS)
 
+# Tie cells and their output pins
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
 # Routing layers and tracks, shared by the OpenROAD stages. Signals use
 # Metal2 to Metal5 (Metal1 only inside cells and for pin access), and
 # TopMetal1 carries the grid alone.

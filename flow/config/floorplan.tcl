@@ -8,8 +8,9 @@ set aspect_ratio 1.0
 # outline follows the synthesized area and the utilization target.
 set core_size {}
 
-# Growth from the scan netlist to the placed cells, for repair buffers
-set repair_growth 0.05
+# Growth from the scan netlist to the placed cells: tie cells, repair
+# buffers and upsizing (11% on the 128-bucket netlist)
+set repair_growth 0.11
 
 # Space between core and die for pin access, as the partition has no ring
 set core_margin 10.08

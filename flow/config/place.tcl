@@ -1,14 +1,30 @@
 # Placement settings
 
 set place_density 0.60
-# Timing-driven placement stops in its first timing pass with RSZ-2008
-# ("wire step options empty") on this design, also with
-# -keep_resize_below_overflow 0, so placement is wirelength-driven and
-# repair_design follows it.
-set timing_driven 0
-set timing_driven_options {-keep_resize_below_overflow 0}
 set sdc_file flow/sdc/$design.sdc
 
 # The flow reads the SDC in its own mode: functional clocks with test_mode
 # and scan_en free, so that shift paths are timed as well.
 set ::sdc_mode flow
+
+# Global placement, timing-driven. Its first timing pass stopped with
+# RSZ-2008 ("wire step options empty") until the wire RC was set and
+# parasitics estimated ahead of it.
+set timing_driven 1
+set timing_driven_options {-keep_resize_below_overflow 0}
+set tie_separation 0.0
+
+# Repair after global placement. Slew and capacitance are held below the
+# Liberty limits by these margins in percent, and its default fanout of 8
+# binds every net.
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.0
+set repair_tns_percent 100
+set repair_max_utilization 80
+
+# Accumulator loop of one cycle: read data registered at the bank pins,
+# then select, forwarding, lane select and add into the result register.
+# Synthesis may name the result register after the bank input it drives.
+set loop_from {u_accumulator.pin_data*}
+set loop_to {u_accumulator.sum_value* u_accumulator.bank*.u_sram.wdata*}

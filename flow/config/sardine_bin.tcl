@@ -10,8 +10,9 @@ set partition_supply_layer TopMetal1
 
 # Floorplan
 #
-# Placed area as for the partition: the scan netlist, then repair
-set repair_growth 0.05
+# Placed area as for the partition: the scan netlist, then tie cells and
+# repair
+set repair_growth 0.11
 set column_utilization 0.58
 set column_utilization_tolerance 0.08
 set column_min_width 250.0
@@ -67,6 +68,15 @@ set top_chain 8
 set top_signal_layers Metal2-TopMetal2
 set top_clock_layers Metal2-Metal5
 set top_place_density 0.65
+set top_tie_separation 0.0
+
+# Repair after global placement, as in the partition
+set top_slew_margin 20
+set top_cap_margin 20
+set top_setup_margin 0.0
+set top_repair_tns_percent 100
+# The partitions count as macros in the utilization, which starts near 80%.
+set top_repair_max_utilization 95
 
 # Lower layers are derated as the kit's notes advise for the router's
 # sake; TopMetal2 keeps its whole capacity, which the use report measures.

@@ -14,5 +14,3 @@ set clock_gate_pins GATE:CLK:GCLK
 set clock_gate_test_pin SCE
 set clock_gate_min_flops 4
 
-set tie_high {sg13g2_tiehi L_HI}
-set tie_low {sg13g2_tielo L_LO}

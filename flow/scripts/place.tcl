@@ -1,36 +1,18 @@
-# Timing-driven global placement, legalization and the placed design's checks
+# Repair, legalization and the placed partition's checks
 source flow/config/common.tcl
 source flow/config/place.tcl
+source flow/scripts/timing.tcl
 
-read_views $build_dir/4_scan.odb
+read_views $build_dir/5_1_global_place.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set failures {}
 
-# Constraints. Every object query in the SDC must match something: the
-# queries are wrapped to count patterns that match nothing.
-set unmatched {}
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename $query sdc_$query
-    proc $query {args} [string map [list QUERY $query] {
-        set found [sdc_QUERY {*}$args]
-        if {![llength $found] && "-quiet" ni $args} {
-            lappend ::unmatched "QUERY $args"
-        }
-        return $found
-    }]
-}
-read_sdc $sdc_file
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename $query ""
-    rename sdc_$query $query
-}
-set report [open $report_dir/place_sdc_unmatched.txt w]
-puts $report [join $unmatched \n]
-close $report
-if {[llength $unmatched]} {
-    lappend failures "[llength $unmatched] SDC queries match nothing"
+# Constraints. Every object query in the SDC must match something.
+set unmatched [read_checked_sdc $sdc_file $report_dir/place_sdc_unmatched.txt]
+if {$unmatched} {
+    lappend failures "$unmatched SDC queries match nothing"
 }
 
 # Every endpoint constrained and every output budgeted. Asynchronous inputs
@@ -43,14 +25,11 @@ if {$setup_issues ne ""} {
     lappend failures "check_setup reports problems"
 }
 
-# Placement
-if {$timing_driven} {
-    global_placement -timing_driven -density $place_density {*}$timing_driven_options
-} else {
-    global_placement -density $place_density
-}
+# Electrical and setup repair, then legalization
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
 detailed_placement
 global_connect
 write_db $build_dir/5_place.odb
@@ -111,30 +90,33 @@ if {$floating} {
 
 # Timing at the slow corner with placement parasitics
 estimate_parasitics -placement
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $report_dir/place_worst_path.txt
-report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $report_dir/place_worst_hold.txt
-set report [open $report_dir/place_timing.txt w]
-foreach clock [get_clocks *] {
-    set name [get_full_name $clock]
-    # The body runs in another scope, so the group name is passed in by value.
-    with_output_to_variable text [list report_checks -path_group $name -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1]
-    set worst inf
-    set total 0.0
-    set count 0
-    foreach line [split $text \n] {
-        if {[regexp {^\s*\S+(?:\s+\(\S+\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> slack]} {
-            set worst [expr {min($worst, $slack)}]
-            if {$slack < 0} {
-                set total [expr {$total + $slack}]
-                incr count
-            }
+report_placed_timing $report_dir "slow corner, placement parasitics, after repair_design and repair_timing"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
+
+# Accumulator loop, from the pin registers to the result register and
+# around the result register's own forward
+set loop_start [get_cells -quiet $loop_from]
+set loop_end [get_cells -quiet $loop_to]
+if {![llength $loop_start] || ![llength $loop_end]} {
+    lappend failures "no accumulator loop registers $loop_from and $loop_to"
+} else {
+    set fields {slew cap input_pins fanout}
+    set report [open $report_dir/place_accumulator_loop.txt w]
+    foreach {from to} [list $loop_start $loop_end $loop_end $loop_end] {
+        set path [find_timing_paths -path_delay max -from $from -to $to]
+        if {![llength $path]} {
+            lappend failures "no accumulator loop path"
+            continue
         }
+        puts $report [format "%s to %s: slack %.3f ns" [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
-    puts $report [format "%-10s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" $name $worst $total $count]
-    report_checks -path_group $name -path_delay max -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 >> $report_dir/place_worst_path.txt
+    close $report
+    report_checks -path_delay max -from $loop_start -to $loop_end -format full_clock_expanded -fields $fields \
+        -digits 3 >> $report_dir/place_accumulator_loop.txt
+    report_checks -path_delay max -from $loop_end -to $loop_end -format full_clock_expanded -fields $fields \
+        -digits 3 >> $report_dir/place_accumulator_loop.txt
 }
-puts $report [format "design     WNS %8.3f ns  TNS %10.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-close $report
 report_design_area
 
 # Area and utilization: standard cells over the core less the macros

@@ -1,8 +1,9 @@
-# Placement of the top's own cells and the placed top's checks
+# Repair and legalization of the top's own cells, and the placed top's checks
 source flow/config/common.tcl
 source flow/config/sardine_bin.tcl
+source flow/scripts/timing.tcl
 
-read_db $build_dir/4_scan.odb
+read_db $build_dir/5_1_global_place.odb
 read_liberty $cell_lib(slow)
 read_liberty $::env(VIEWS_DIR)/${partition}_slow.lib
 source $platform_dir/setRC.tcl
@@ -15,30 +16,15 @@ set failures {}
 
 # Constraints. Every object query in the SDC must match something.
 set ::sdc_mode flow
-set unmatched {}
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename $query sdc_$query
-    proc $query {args} [string map [list QUERY $query] {
-        set found [sdc_QUERY {*}$args]
-        if {![llength $found] && "-quiet" ni $args} {
-            lappend ::unmatched "QUERY $args"
-        }
-        return $found
-    }]
-}
-read_sdc flow/sdc/$design.sdc
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename $query ""
-    rename sdc_$query $query
-}
-set report [open $report_dir/place_sdc_unmatched.txt w]
-puts $report [join $unmatched \n]
-close $report
-if {[llength $unmatched]} {
-    lappend failures "[llength $unmatched] SDC queries match nothing"
+set unmatched [read_checked_sdc flow/sdc/$design.sdc $report_dir/place_sdc_unmatched.txt]
+if {$unmatched} {
+    lappend failures "$unmatched SDC queries match nothing"
 }
 
-check_setup -verbose > $report_dir/place_check_setup.txt
+# Every endpoint constrained and every output budgeted. The resets are
+# bounded by set_max_delay alone, as in the partition, so the input delay
+# check is left out.
+check_setup -verbose -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report_dir/place_check_setup.txt
 set file [open $report_dir/place_check_setup.txt]
 set setup_issues [string trim [read $file]]
 close $file
@@ -46,25 +32,13 @@ if {$setup_issues ne ""} {
     lappend failures "check_setup reports problems"
 }
 
-# Placement. The channels are closed to global placement, which keeps the
-# logic in the column, and opened again for the repeaters of repair_design.
-# The floorplan marks them by their partial density.
-set channels {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] == $channel_density} {
-        $blockage setMaxDensity 0
-        lappend channels $blockage
-    }
-}
-if {![llength $channels]} {
-    lappend failures "no channel blockages in the floorplan"
-}
-global_placement -density $top_place_density
-foreach blockage $channels {
-    odb::dbBlockage_destroy $blockage
-}
+# Electrical and setup repair, then legalization. The channels are open
+# again for the repeaters.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin -max_utilization $top_repair_max_utilization
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $top_setup_margin -repair_tns $top_repair_tns_percent \
+    -max_utilization $top_repair_max_utilization
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/place_check_placement.rpt
 global_connect
@@ -139,42 +113,8 @@ if {$floating} {
 
 # Timing at the slow corner, the partitions by their models
 estimate_parasitics -placement
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $report_dir/place_worst_path.txt
-report_checks -path_delay min -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $report_dir/place_worst_hold.txt
-
-# WNS and TNS by the clock that captures, recovery checks included
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-array set worst {}
-array set total {}
-array set failing {}
-array set endpoints {}
-foreach end $ends {
-    set slack [get_property $end slack]
-    if {[catch {get_full_name [get_property $end endpoint_clock]} clock] || $clock eq ""} {
-        set clock unclocked
-    }
-    if {![info exists worst($clock)]} {
-        set worst($clock) $slack
-        set total($clock) 0.0
-        set failing($clock) 0
-        set endpoints($clock) 0
-    }
-    incr endpoints($clock)
-    set worst($clock) [expr {min($worst($clock), $slack)}]
-    if {$slack < 0} {
-        set total($clock) [expr {$total($clock) + $slack}]
-        incr failing($clock)
-    }
-}
-set report [open $report_dir/place_timing.txt w]
-puts $report "slow corner, placement parasitics, partitions by their timing models (estimates)"
-foreach clock [lsort [array names worst]] {
-    puts $report [format "%-10s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d of %d" $clock $worst($clock) $total($clock) \
-        $failing($clock) $endpoints($clock)]
-}
-close $report
-report_worst_slack -max -digits 3 >> $report_dir/place_timing.txt
-report_tns -digits 3 >> $report_dir/place_timing.txt
+report_placed_timing $report_dir "slow corner, placement parasitics, partitions by their timing models (estimates)"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
 
 # Area and utilization: the top's cells over the column less the keep-out,
 # with the cells in the channels counted apart

@@ -111,12 +111,12 @@ set_output_delay {*}$det_edge -max $det_budget $det_scan_out
 set_output_delay {*}$det_edge -min 0.0 $det_scan_out
 
 # scan_en is a timed input only in the flow's mode, where it must settle
-# within half a period at every scan flop of both domains.
+# within half a period at every scan flop. The top's own flops are all on
+# core_clk, and each partition times its det_clk flops itself, so a det_clk
+# delay here would only pair det_clk launches with core_clk captures.
 if {$mode eq "flow"} {
     set_input_delay {*}$core_edge -max $core_budget [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
-    set_input_delay {*}$det_edge -max $det_budget -add_delay [get_ports scan_en]
-    set_input_delay {*}$det_edge -min 0.0 -add_delay [get_ports scan_en]
 }
 
 # Asynchronous and static inputs
@@ -130,13 +130,22 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $det_period -ignore_clock_latency -from [get_ports det_rst_n]
 set_false_path -hold -from [get_ports det_rst_n]
 
-# test_mode is static during a test. In the flow's mode it is timed the same
-# way into both domains, which covers the clock gates' test enables.
+# test_mode is static during a test, and func and shift hold it by case
+# analysis. In the flow's mode it is timed on core_clk alone, which covers
+# the clock gates' test enables and the reset bypasses of the top's own
+# logic. A delay on det_clk as well would pair det_clk launches with
+# core_clk captures 20 ps apart.
 if {$mode eq "flow"} {
     set_input_delay -clock core_clk 0.0 [get_ports test_mode]
-    set_input_delay -clock det_clk 0.0 -add_delay [get_ports test_mode]
     set_false_path -hold -from [get_ports test_mode]
 }
+
+# The partitions synchronize both resets from their own pins, so each wire
+# from the top's reset ports to a partition is bounded like the ports.
+set_max_delay $core_period -ignore_clock_latency -to [get_pins {u_part*/core_rst_n}]
+set_false_path -hold -to [get_pins {u_part*/core_rst_n}]
+set_max_delay $det_period -ignore_clock_latency -to [get_pins {u_part*/det_rst_n}]
+set_false_path -hold -to [get_pins {u_part*/det_rst_n}]
 
 # Every crossing between core_clk and det_clk lies inside a partition and is
 # bounded by the partition's own constraints.

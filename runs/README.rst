@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow or the benches that decided something. Slack
+is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainties. "Placed" figures use placement parasitics, so they are
+estimates. Records of the runs are in the files named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS core / det (ns)
+     - TNS core (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - partition
+     - synthesis, 128 and 64 buckets
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 637,000 / 518,000 (logic, 128 / 64)
+   * - `place-1 <place-1.rst>`_
+     - partition
+     - global placement, no repair, 128 buckets
+     - -12.43 / -1.26
+     - -10,886
+     - not run
+     - not run
+     - not run
+     - 802,645
+   * - `place-2 <place-2.rst>`_
+     - partition
+     - global placement and repair, 64 buckets
+     - -0.401 / +0.626
+     - -45.3
+     - not run
+     - not run
+     - not run
+     - 698,780
+   * - `bench-1 <bench-1.rst>`_
+     - top
+     - RTL bench, sustained rate
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - `top-place-1 <top-place-1.rst>`_
+     - top
+     - global placement on estimate views
+     - see record
+     - see record
+     - not run
+     - not run
+     - not run
+     - see record
+
+No run has reached clock tree synthesis, detailed routing or sign-off yet.
