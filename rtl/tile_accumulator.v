@@ -241,12 +241,18 @@ module tile_accumulator (
     wire        full = &count;
     wire [15:0] bumped = full ? count : count + 16'd1;
 
-    reg [63:0] sum_next;
+    // Lane write as one mux per lane. A variable part-select here is
+    // written by Yosys as a shift with a negative offset, which Verilator
+    // reads as no shift at all.
+    wire [63:0] sum_next;
 
-    always @* begin
-        sum_next = base;
-        sum_next[16 * pin_lane +: 16] = bumped;
-    end
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : lane
+            localparam [1:0] INDEX = i;
+
+            assign sum_next[16 * i +: 16] = (pin_lane == INDEX) ? bumped : base[16 * i +: 16];
+        end
+    endgenerate
 
     // Replay pipeline control
     always @(posedge clk or negedge rst_n) begin

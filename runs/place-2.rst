@@ -36,3 +36,14 @@ ns), and scan-enable pins of flops far from the scan port (-0.31 ns, in the
 flow mode that times shift paths at the functional period). The accumulator's
 one-cycle loop (pin registers to the result, review finding R14) has +1.76 ns.
 Hold, the clock tree and routing were not run.
+
+The project's own checks were each seen to fail once on a bad input, in runs
+made for the purpose and not kept: ``make check-floorplan`` on a copy of the
+placed partition with one bank turned to R180 and one scan input cut (six
+failures); the top's floorplan check on the unplaced top database (17,017
+unplaced cells); ``make check-memories`` and the link of synthesis and
+OpenROAD on a scratch netlist that instanced the withdrawn 512x64; and the
+place stage's gate on an SDC query that matched nothing.
+
+The same stage run again from an empty build folder in the CI script gave the
+figures of this record again.
