@@ -45,6 +45,15 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - not run
      - 698,780
+   * - `place-3 <place-3.rst>`_
+     - partition
+     - global placement and repair, lane-write fix
+     - -0.859 / +0.530
+     - -72.5
+     - not run
+     - not run
+     - not run
+     - 700,857
    * - `bench-1 <bench-1.rst>`_
      - top
      - RTL bench, sustained rate

@@ -17,7 +17,7 @@ two-port 512x32, twenty macros in all.
 
 The picture is the placed top level (four partitions, the top-logic column on
 the east edge, the south-east keep-out) from run `top-place-1` in `runs/`.
-The placed partition is in `runs/partition_place.png`.
+The placed partition (run `place-3`) is in `runs/partition_place.png`.
 
 ## Targets and results
 
@@ -31,9 +31,9 @@ on placement parasitics.
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency` |
 | Sustained rate, all links saturated | 1.5 events a cycle (sign-off bound 1.45) | 1.01 events a cycle (open) | top bench `test=workload` |
-| Core clock, slow corner, setup | 8.695 ns, WNS >= 0 | -0.401 ns placed, partition (estimate); -0.107 ns placed, top (estimate) | placed partition, estimate |
-| Detector clock, slow corner, setup | 10 ns, WNS >= 0 | +0.626 ns partition, +2.589 ns top (estimates) | placed partition, estimate |
-| Partition utilization | 53% | 53.1% | `make check-floorplan` |
+| Core clock, slow corner, setup | 8.695 ns, WNS >= 0 | -0.859 ns placed partition (place-3); -0.107 ns placed top on place-2 views (estimates) | `runs/place-3.rst`, `runs/top-place-1.rst` |
+| Detector clock, slow corner, setup | 10 ns, WNS >= 0 | +0.530 ns partition, +2.589 ns top (estimates) | same runs |
+| Partition utilization | 53% | 53.3% | `make check-floorplan` |
 | Top-logic utilization | 58% | 59.7% | top floorplan check |
 | Partition size | about 17,000 cells | 29,824 logic cells, 36,734 in all, at 64 buckets | synthesis |
 | Top size, own cells | about 12,000 cells | 17,467 | synthesis |
@@ -57,20 +57,27 @@ Closed:
   latency of 4 cycles against the limit of 6. The top bench passes ten of its
   eleven runs.
 - Both levels are placed on designed floorplans with timing repair. The
-  placed partition misses `core_clk` by 0.401 ns and the placed top by 0.107
-  ns, within the 5% (0.43 ns) allowed for a placed trial.
+  placed top misses `core_clk` by 0.107 ns, within the 5% (0.43 ns) allowed
+  for a placed trial.
 - The early sign-off run passes (SIGNOFF PARTIAL) at both levels.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
+- The placed partition misses `core_clk` by 0.859 ns (`runs/place-3.rst`),
+  beyond the 0.43 ns allowed for a placed trial, on the accumulator's read-data
+  select behind the swap flag. It met -0.401 ns before the lane-write fix
+  (`runs/place-2.rst`).
+
 - The sustained rate is 1.01 events a cycle against 1.45 (`runs/bench-1.rst`).
   A four-beat read waits for space in the eight-beat return buffer and holds
   the partition's ring writes behind it on `mo_`.
-- The mutants check at the partition cannot start: with no mutant on, nine of
-  the ten bench runs fail on the RTL as Yosys reads it, although they pass on
-  the RTL as Verilator reads it. The cause is not found yet, and the same
-  difference would show in gate-level simulation. At the top, the mutants
-  check waits for the workload run to pass.
+- The partition's benches catch 24 of 30 mutants of the draw over all
+  modules (80% against 85%) and pass the draw in control logic; six survivors
+  in the packer and the memory interface need better tests. At the top, the
+  mutants check waits for the workload run to pass. The check first failed to
+  start because the accumulator's variable lane write was written by Yosys as a
+  shift with a negative offset, which Verilator reads as no shift; the lane
+  write is now one mux per lane.
 - Both levels exceed their planned sizes (17,000 and 12,000 cells); the
   specification's "Size and outline" gives the counts and the choice of 64
   buckets. The die is 3,234 x 2,873 um, not the planned 2.95 x 2.7 mm.
