@@ -117,7 +117,7 @@ The test command that CI runs is
 It runs the model self-test, the memory set-up, sign-off's lock, design, bench
 and mutant checks at both levels, the partition's flow through global placement
 with its checks, the early sign-off run at each level, and the memory check, and
-ends with a line `N passed, N failed`.
+ends with a line `N passed, N failed`. From an empty build folder it took about 22 minutes on this machine (11 passed, 0 failed, on commit d5374fd).
 
 | Target | What it builds |
 |---|---|
