@@ -40,7 +40,7 @@ module tile_accumulator (
     reg         pin_valid;
     reg  [8:0]  pin_word;
     reg  [1:0]  pin_lane;
-    reg  [3:0]  pin_select;
+    reg  [3:0]  data_select;
     reg         match_sum;
     reg         match_prior;
     reg         match_older;
@@ -219,10 +219,23 @@ module tile_accumulator (
         end
     endgenerate
 
-    // Pin register select
-    wire [1:0] head_bank = {bank_copy[out_word[0]], out_word[0]};
-    wire [3:0] head_select = 4'd1 << head_bank;
-    wire [3:0] data_select = swap_running ? head_select : pin_select;
+    // Pin register select, registered from next-state values. In replay it
+    // follows the banks read a cycle earlier, in a swap the bank of the word
+    // going out. A select decoded from swap_running here was the partition's
+    // worst path, because the flag's fanout to 256 data gates came first.
+    wire       swap_running_next = swap_start ? swap_running : (swap_begin | (swap_running & ~swap_done));
+    wire [9:0] out_word_next = swap_begin ? 10'd0 : out_word + {9'd0, word_done};
+    reg  [1:0] bank_copy_next;
+
+    always @* begin
+        bank_copy_next = bank_copy;
+        if (~swap_begin & swap_read) begin
+            bank_copy_next[read_count[0]] = read_copy;
+        end
+    end
+
+    wire [1:0] head_bank_next = {bank_copy_next[out_word_next[0]], out_word_next[0]};
+    wire [3:0] head_select_next = 4'd1 << head_bank_next;
 
     reg [63:0] selected;
 
@@ -237,22 +250,27 @@ module tile_accumulator (
     wire [63:0] from_older = match_older ? older_value : selected;
     wire [63:0] from_prior = match_prior ? prior_value : from_older;
     wire [63:0] base = match_sum ? sum_value : from_prior;
-    wire [15:0] count = base[16 * pin_lane +: 16];
-    wire        full = &count;
-    wire [15:0] bumped = full ? count : count + 16'd1;
 
-    // Lane write as one mux per lane. A variable part-select here is
-    // written by Yosys as a shift with a negative offset, which Verilator
-    // reads as no shift at all.
+    // Every lane adds in parallel and the record's lane picks its sum, so
+    // no lane mux stands ahead of the adder. Each lane is one mux, because
+    // a variable part-select here is written by Yosys as a shift with a
+    // negative offset, which Verilator reads as no shift at all.
     wire [63:0] sum_next;
+    wire [3:0]  lane_full;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : lane
             localparam [1:0] INDEX = i;
 
-            assign sum_next[16 * i +: 16] = (pin_lane == INDEX) ? bumped : base[16 * i +: 16];
+            wire [15:0] count = base[16 * i +: 16];
+            wire [15:0] bumped = lane_full[i] ? count : count + 16'd1;
+
+            assign lane_full[i] = &count;
+            assign sum_next[16 * i +: 16] = (pin_lane == INDEX) ? bumped : count;
         end
     endgenerate
+
+    wire full = lane_full[pin_lane];
 
     // Replay pipeline control
     always @(posedge clk or negedge rst_n) begin
@@ -262,7 +280,7 @@ module tile_accumulator (
             pin_valid <= 1'b0;
             sum_valid <= 1'b0;
             prior_valid <= 1'b0;
-            pin_select <= 4'd0;
+            data_select <= 4'd0;
             match_sum <= 1'b0;
             match_prior <= 1'b0;
             match_older <= 1'b0;
@@ -273,7 +291,7 @@ module tile_accumulator (
             pin_valid <= fetch_valid;
             sum_valid <= pin_valid;
             prior_valid <= sum_valid;
-            pin_select <= read_hold;
+            data_select <= swap_running_next ? head_select_next : read_hold;
             match_sum <= pin_valid & (pin_word == fetch_word);
             match_prior <= sum_valid & (sum_word == fetch_word);
             match_older <= prior_valid & (prior_word == fetch_word);

@@ -54,6 +54,15 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - not run
      - 700,857
+   * - `place-4 <place-4.rst>`_
+     - partition
+     - global placement and repair, registered select, chains removed
+     - -0.310 / +0.630
+     - -6.4
+     - not run
+     - not run
+     - not run
+     - 698,754
    * - `bench-1 <bench-1.rst>`_
      - top
      - RTL bench, sustained rate

@@ -22,6 +22,7 @@ set cap_margin 20
 set setup_margin 0.0
 set repair_tns_percent 100
 set repair_max_utilization 80
+set remove_rebuffer_chains 1
 
 # Accumulator loop of one cycle: read data registered at the bank pins,
 # then select, forwarding, lane select and add into the result register.

@@ -30,6 +30,17 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
+
+# Rebuffer chains out, then a second pass that sizes, swaps and clones only
+if {$remove_rebuffer_chains} {
+    set removed [remove_rebuffer_chains]
+    puts "place: removed $removed chained rebuffer cells"
+    if {$removed} {
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+            -max_utilization $repair_max_utilization -skip_buffering
+    }
+}
 detailed_placement
 global_connect
 write_db $build_dir/5_place.odb

@@ -84,3 +84,33 @@ proc report_placed_timing {report_dir title} {
     report_checks -path_delay min -format full_clock_expanded -fields $fields -digits 3 > $report_dir/place_worst_hold.txt
     return [array get worst]
 }
+
+# repair_timing can string dozens of one-input rebuffer cells in series on
+# a side branch and then fail on the path through them. Finds every rebuffer
+# cell that drives or is driven by another one, removes those chains and
+# returns how many cells went. remove_buffers with no names strips every
+# buffer of the design, the clock tree too, so it only runs on a list.
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+                continue
+            }
+            foreach other [[$pin getNet] getITerms] {
+                if {[$other isOutputSignal] && [string match rebuffer* [[$other getInst] getName]]} {
+                    lappend chained [$inst getName] [[$other getInst] getName]
+                }
+            }
+        }
+    }
+    set chained [lsort -unique $chained]
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    return [llength $chained]
+}
