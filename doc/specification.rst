@@ -187,6 +187,11 @@ The replay latency is four cycles against the limit of six. Records for one
 voxel can run back to back, so copy select, bank select, forwarding, lane
 select and the add stay in the one cycle between E+2 and E+3. The loop's
 inputs are the flops at the macro pins and the previous result register.
+The copy and bank select that picks one of the four pin registers is itself a
+register, loaded at E+2 from the banks read at E+1 (or, in a swap, from the
+bank of the next word going out), so its lines start at flops. Each of the
+four lanes of the selected word adds in parallel and the record's lane picks
+its sum, so no lane mux stands ahead of the adder.
 
 Swap
 ~~~~
