@@ -112,7 +112,7 @@ $(VIEWS_DIR)/$(PARTITION)_%.lib: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PART
 # Top synthesis, the partition as a black box
 top-synth: $(TOP_DIR)/1_synth.v
 
-$(TOP_DIR)/1_synth.v: flow/scripts/top_synth.tcl flow/config/synth.tcl $(TOP_CONFIG) designs/$(TOP).json $(TOP_RTL_FILES) $(MEM_STAMP)
+$(TOP_DIR)/1_synth.v: flow/scripts/synth.tcl flow/config/synth.tcl $(TOP_CONFIG) designs/$(TOP).json $(TOP_RTL_FILES) $(MEM_STAMP)
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) RTL_FILES="$(TOP_RTL_FILES)" $(YOSYS) -l $(TOP_DIR)/logs/1_synth.log -c $<
 

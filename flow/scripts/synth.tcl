@@ -1,6 +1,9 @@
-# Synthesis of the partition with the SRAMs as black boxes
+# Synthesis of one level, with the SRAMs and any hardened partition as black boxes
 source flow/config/common.tcl
 source flow/config/synth.tcl
+if {[file exists flow/config/$design.tcl]} {
+    source flow/config/$design.tcl
+}
 yosys -import
 
 # Cells and macros as black boxes
@@ -9,9 +12,21 @@ foreach lib $macro_lib(slow) {
     read_liberty -lib $lib
 }
 
-# RTL
+# RTL. A hardened partition is synthesized on its own, so only its ports
+# are read at the level above.
+set hardened {}
+if {[info exists partition]} {
+    set hardened $partition
+}
+set hardened_files {}
+foreach block $hardened {
+    lappend hardened_files rtl/$block.v
+    read_verilog -lib -sv rtl/$block.v
+}
 foreach file $::env(RTL_FILES) {
-    read_verilog -defer -sv $file
+    if {$file ni $hardened_files} {
+        read_verilog -defer -sv $file
+    }
 }
 hierarchy -check -top $design
 
@@ -50,9 +65,16 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
-# Reports
+# Reports. A level's own logic is every cell but its partitions.
+set left_out [list $design/t:sg13g2_buf_* $design/t:sg13g2_tie* %u]
+foreach block $hardened {
+    lappend left_out $design/t:$block %u
+}
 tee -o $report_dir/synth_check.txt check -assert -mapped
 tee -o $report_dir/synth_stat.txt stat -liberty $cell_lib(slow)
-tee -o $report_dir/synth_stat_no_buffers.txt stat -liberty $cell_lib(slow) $design/t:sg13g2_buf_* $design/t:sg13g2_tie* %u %n
+foreach block $hardened {
+    tee -o $report_dir/synth_stat_own.txt stat -liberty $cell_lib(slow) $design/t:$block %n
+}
+tee -o $report_dir/synth_stat_no_buffers.txt stat -liberty $cell_lib(slow) {*}$left_out %n
 
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
