@@ -55,7 +55,7 @@ $(BUILD_DIR)/4_scan.odb: flow/scripts/scan.tcl flow/config/scan.tcl $(CONFIG) $(
 # Global placement
 global-place: $(BUILD_DIR)/5_1_global_place.odb
 
-$(BUILD_DIR)/5_1_global_place.odb: flow/scripts/global_place.tcl flow/scripts/timing.tcl flow/config/place.tcl $(CONFIG) $(BUILD_DIR)/4_scan.odb flow/sdc/$(DESIGN).sdc
+$(BUILD_DIR)/5_1_global_place.odb: flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/timing.tcl flow/config/place.tcl flow/config/scan.tcl $(CONFIG) $(BUILD_DIR)/4_scan.odb flow/sdc/$(DESIGN).sdc
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_1_global_place.log $<
 
 # Repair, legalization and the placed design's checks
@@ -74,10 +74,50 @@ $(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/5_place.odb flow/scripts/layout_ima
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(foreach lef,$(abspath $(wildcard $(MEM_DIR)/*.lef)),--lef $(lef))
 
+# Clock tree, repair after the tree, hold repair at both corners
+.PHONY: cts route finish
+cts: $(BUILD_DIR)/6_cts.odb
+
+$(BUILD_DIR)/6_cts.odb: flow/scripts/cts.tcl flow/scripts/corners.tcl flow/config/cts.tcl $(CONFIG) $(BUILD_DIR)/5_place.odb flow/sdc/$(DESIGN).sdc
+	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log $<
+
+# Global route, antenna repair and detailed route
+route: $(BUILD_DIR)/7_route.odb
+
+$(BUILD_DIR)/7_route.odb: flow/scripts/route.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) $(BUILD_DIR)/6_cts.odb flow/sdc/$(DESIGN).sdc
+	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log $<
+
+# Fill, extraction, final timing, netlist and GDS
+finish: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.odb: flow/scripts/finish.tcl flow/scripts/corners.tcl flow/config/finish.tcl $(CONFIG) $(BUILD_DIR)/7_route.odb flow/sdc/$(DESIGN).sdc
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_finish.log $<
+
+$(BUILD_DIR)/6_final.gds: flow/scripts/stream_gds.py $(BUILD_DIR)/6_final.odb
+	set -o pipefail; $(PYTHON_EXE) $< $(BUILD_DIR)/6_final.def $@ $(PLATFORM_DIR) $(MEM_DIR) 2>&1 | tee $(BUILD_DIR)/logs/8_gds.log
+
 flow: place picture
 
-check-floorplan: $(BUILD_DIR)/5_place.odb
-	$(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+# DB names another database of the level, such as 6_final.odb.
+check-floorplan: $(or $(DB),$(BUILD_DIR)/5_place.odb)
+	CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Scan shift simulation through every chain, on the netlist of SCAN_DB.
+# scan-sim-broken rewires one scan input first and must fail.
+SCAN_DB ?= $(BUILD_DIR)/5_place.odb
+SCAN_SIM_DIR = $(BUILD_DIR)/scan_sim
+SCAN_SIM = tclsh scripts/scan_shift/scan_shift.tcl
+.PHONY: scan-sim scan-sim-broken
+
+scan-sim: $(SCAN_DB)
+	mkdir -p $(SCAN_SIM_DIR)
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_SIM_DIR)/netlist.v $(OPENROAD) -log $(SCAN_SIM_DIR)/netlist.log scripts/scan_shift/write_netlist.tcl
+	$(SCAN_SIM) -out $(SCAN_SIM_DIR) -netlist $(SCAN_SIM_DIR)/netlist.v -chains $(BUILD_DIR)/reports/scan_chains.txt
+
+scan-sim-broken: $(SCAN_DB)
+	mkdir -p $(SCAN_SIM_DIR)/broken
+	SCAN_DB=$(SCAN_DB) SCAN_BREAK=1 SCAN_NETLIST=$(SCAN_SIM_DIR)/broken/netlist.v $(OPENROAD) -log $(SCAN_SIM_DIR)/broken/netlist.log scripts/scan_shift/write_netlist.tcl
+	$(SCAN_SIM) -out $(SCAN_SIM_DIR)/broken -netlist $(SCAN_SIM_DIR)/broken/netlist.v -chains $(BUILD_DIR)/reports/scan_chains.txt
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -87,16 +127,16 @@ clean-flow:
 # The partition enters the top as a hardened block: its abstract and one
 # timing model per corner, from its latest database (PARTITION_DB).
 TOP = sardine_bin
-TOP_DIR = build/$(TOP)
+TOP_DIR ?= build/$(TOP)
 PARTITION = bin_partition
-VIEWS_DIR = build/$(PARTITION)/views
-PARTITION_DB ?= build/$(PARTITION)/5_place.odb
+VIEWS_DIR ?= build/$(PARTITION)/views
+PARTITION_DB ?= build/$(PARTITION)/6_final.odb
 TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(VIEWS_DIR)
 TOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))')
 TOP_CONFIG = $(CONFIG) flow/config/$(TOP).tcl
-VIEWS = $(VIEWS_DIR)/$(PARTITION).lef $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(PARTITION)_$(corner).lib)
+VIEWS = $(VIEWS_DIR)/$(PARTITION).lef $(VIEWS_DIR)/$(PARTITION).v $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(PARTITION)_$(corner).lib)
 
-.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-route top-flow check-top-floorplan
+.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-groute top-route top-finish top-flow check-top-floorplan
 
 # Partition views, each in a session of its own
 partition-views: $(VIEWS)
@@ -104,6 +144,10 @@ partition-views: $(VIEWS)
 $(VIEWS_DIR)/$(PARTITION).lef: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_DB)
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) VIEW=lef PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_lef.log $<
+
+$(VIEWS_DIR)/$(PARTITION).v: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_DB)
+	mkdir -p $(TOP_DIR)/logs
+	$(TOP_ENV) VIEW=netlist PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_netlist.log $<
 
 $(VIEWS_DIR)/$(PARTITION)_%.lib: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_DB) flow/sdc/$(PARTITION).sdc
 	mkdir -p $(TOP_DIR)/logs
@@ -137,7 +181,7 @@ $(TOP_DIR)/4_scan.odb: flow/scripts/top_scan.tcl flow/config/scan.tcl $(TOP_CONF
 # Top global placement
 top-global-place: $(TOP_DIR)/5_1_global_place.odb
 
-$(TOP_DIR)/5_1_global_place.odb: flow/scripts/top_global_place.tcl $(TOP_CONFIG) $(TOP_DIR)/4_scan.odb flow/sdc/$(TOP).sdc
+$(TOP_DIR)/5_1_global_place.odb: flow/scripts/top_global_place.tcl flow/scripts/scan_stitch.tcl flow/config/scan.tcl $(TOP_CONFIG) $(TOP_DIR)/4_scan.odb flow/sdc/$(TOP).sdc
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_1_global_place.log $<
 
 # Top repair and legalization, timed with the partitions' models
@@ -146,16 +190,56 @@ top-place: $(TOP_DIR)/5_place.odb
 $(TOP_DIR)/5_place.odb: flow/scripts/top_place.tcl flow/scripts/timing.tcl $(TOP_CONFIG) $(TOP_DIR)/5_1_global_place.odb flow/sdc/$(TOP).sdc
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_place.log $<
 
-# Top global route: overflow and TopMetal2 over the partitions
-top-route: $(TOP_DIR)/6_groute.odb
+# Top clock tree, repair after it and hold at the fast corner
+TOP_STAGE_TCL = flow/scripts/corners.tcl flow/scripts/top_reports.tcl $(TOP_CONFIG) flow/sdc/$(TOP).sdc $(VIEWS)
+top-cts: $(TOP_DIR)/6_cts.odb
 
-$(TOP_DIR)/6_groute.odb: flow/scripts/top_groute.tcl $(TOP_CONFIG) $(TOP_DIR)/5_place.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_groute.log $<
+$(TOP_DIR)/6_cts.odb: flow/scripts/top_cts.tcl flow/config/top_cts.tcl $(TOP_STAGE_TCL) $(TOP_DIR)/5_place.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_cts.log $<
 
-top-flow: top-place
+# Top global route: antenna cells at the partitions, overflow and TopMetal2
+# over the partitions
+top-groute: $(TOP_DIR)/7_1_groute.odb
 
-check-top-floorplan: $(TOP_DIR)/5_place.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+$(TOP_DIR)/7_1_groute.odb: flow/scripts/top_groute.tcl flow/scripts/top_picture.py flow/config/top_route.tcl $(TOP_STAGE_TCL) $(TOP_DIR)/6_cts.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_1_groute.log $<
+
+# Top detailed route and antenna repair
+top-route: $(TOP_DIR)/7_route.odb
+
+$(TOP_DIR)/7_route.odb: flow/scripts/top_route.tcl flow/config/top_route.tcl $(TOP_STAGE_TCL) $(TOP_DIR)/7_1_groute.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_route.log $<
+
+# Top fill, final database and timing, and the GDS with the partitions and
+# SRAMs merged
+PARTITION_GDS ?= build/$(PARTITION)/6_final.gds
+top-finish: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/6_final.odb: flow/scripts/top_finish.tcl $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/8_finish.log $<
+
+$(TOP_DIR)/6_final.gds: flow/scripts/top_gds.py $(TOP_DIR)/6_final.odb $(MEM_STAMP)
+	$(PYTHON_EXE) $< $(TOP_DIR)/6_final.def $@ --top $(TOP) --platform $(PLATFORM_DIR) \
+		--lef $(VIEWS_DIR)/$(PARTITION).lef --gds $(MEM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+		--gds $(MEM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.gds --block-gds $(PARTITION_GDS) 2>&1 | tee $(TOP_DIR)/logs/8_gds.log
+
+top-flow: top-finish
+
+check-top-floorplan: $(or $(DB),$(TOP_DIR)/5_place.odb)
+	$(TOP_ENV) CHECK_DB=$< $(OPENROAD) -log $(TOP_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Top scan shift simulation, each partition from the netlist of PARTITION_DB
+TOP_SCAN_DB ?= $(TOP_DIR)/5_place.odb
+TOP_SCAN_SIM_DIR = $(TOP_DIR)/scan_sim
+.PHONY: top-scan-sim
+
+top-scan-sim: $(TOP_SCAN_DB) $(PARTITION_DB)
+	mkdir -p $(TOP_SCAN_SIM_DIR)
+	SCAN_DB=$(PARTITION_DB) SCAN_NETLIST=$(TOP_SCAN_SIM_DIR)/$(PARTITION).v $(OPENROAD) -log $(TOP_SCAN_SIM_DIR)/$(PARTITION)_netlist.log scripts/scan_shift/write_netlist.tcl
+	SCAN_DB=$(TOP_SCAN_DB) SCAN_NETLIST=$(TOP_SCAN_SIM_DIR)/netlist.v $(OPENROAD) -log $(TOP_SCAN_SIM_DIR)/netlist.log scripts/scan_shift/write_netlist.tcl
+	$(SCAN_SIM) -out $(TOP_SCAN_SIM_DIR) -netlist $(TOP_SCAN_SIM_DIR)/netlist.v -chains $(TOP_DIR)/reports/scan_chains.txt \
+		-block $(TOP_SCAN_SIM_DIR)/$(PARTITION).v -block_chains $(dir $(PARTITION_DB))reports/scan_chains.txt \
+		-instances "u_part0 u_part1 u_part2 u_part3"
 
 # Protocol models (outside CI; needs Debian's rumur) and the reference model
 .PHONY: model model-seeded model-selftest
@@ -170,3 +254,44 @@ model-selftest:
 
 tests/cases/mlp_vectors.hex: model/gen_cases.py model/sardine_model.py
 	python3 model/gen_cases.py
+
+# Four-state reset simulation of both levels (Icarus). XSIM_FAULT=noreset or
+# early runs it on a fault that it must report.
+XSIM_DIR ?= build/xsim
+XSIM_FAULT ?= none
+.PHONY: xsim
+xsim: $(MEM_STAMP)
+	XSIM_DIR=$(XSIM_DIR) XSIM_FAULT=$(XSIM_FAULT) tests/xprop/run.sh
+
+# Flat timing of the top with the four partitions in full, one sta session
+# for each mode and corner. With FLAT_ESTIMATE=1 the netlists are timed
+# without SPEF, and the results are marked as estimates.
+FLAT_DIR ?= build/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+FLAT_PARTITION_NETLIST ?= build/$(PARTITION)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+FLAT_PARTITION_SPEF ?= build/$(PARTITION)/6_final.spef
+FLAT_ESTIMATE ?= 0
+FLAT_RUNS = func:slow func:fast shift:slow shift:fast
+FLAT_ENV = DESIGN=$(TOP) BUILD_DIR=$(FLAT_DIR) FLAT_OUT=$(FLAT_DIR) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
+.PHONY: flat-timing
+flat-timing: $(MEM_STAMP)
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	    log=$(FLAT_DIR)/$${run/:/_}.log; \
+	    $(FLAT_ENV) FLAT_MODE=$${run%%:*} FLAT_CORNER=$${run##*:} \
+	        sta -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl >$$log 2>&1 || status=1; \
+	    grep '^flat_timing:' $$log || { echo "flat_timing: FAIL $$run wrote nothing, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Top clock tree: latency and skew at the registers and the partitions'
+# clock pins, figures at the slow corner and bounds at the fast one
+.PHONY: check-top-clock
+check-top-clock: $(or $(DB),$(TOP_DIR)/6_cts.odb)
+	mkdir -p $(TOP_DIR)/logs
+	$(TOP_ENV) CHECK_DB=$< CLOCK_CORNER=slow $(OPENROAD) -log $(TOP_DIR)/logs/check_top_clock_slow.log scripts/check_top_clock.tcl
+	$(TOP_ENV) CHECK_DB=$< CLOCK_CORNER=fast $(OPENROAD) -log $(TOP_DIR)/logs/check_top_clock_fast.log scripts/check_top_clock.tcl

@@ -34,7 +34,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        if {![[$inst getMaster] isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
         if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
             fail "[$inst getName] is not placed"
         }
@@ -206,10 +208,12 @@ proc clock_root {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Placement repair buffers the scan nets, so the chains are traced through
-# buffers to the pins that they feed.
+# Placement repair buffers the scan nets and hold repair after the tree puts
+# delay cells on them, so the chains are traced through both to the pins
+# that they feed.
 proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
 }
 
 proc source_net {net} {

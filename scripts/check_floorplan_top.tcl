@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
     if {[overlaps [$inst getBBox] {*}$keepout]} {
         fail "[$inst getName] lies in the keep-out"
     }
-    if {[[$inst getBBox] xMin] >= $column_x} {
+    if {[[$inst getBBox] xMin] >= $column_x && ![$master isFiller]} {
         set column_cell_area [expr {$column_cell_area + [microns [microns [$master getArea]]]}]
     }
 }
@@ -234,9 +234,11 @@ proc port_net {name} {
     return [[[ord::get_db_block] findBTerm $name] getNet]
 }
 
-# Placement buffers long and wide nets, so nets are traced through buffers.
+# Placement buffers long and wide nets and hold repair after the tree puts
+# delay cells on them, so nets are traced through both.
 proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
 }
 proc root_net {net} {
     while {1} {

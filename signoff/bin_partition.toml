@@ -2,10 +2,14 @@
 include = "signoff/bin_partition.limits.toml"
 design = "designs/bin_partition.json"
 
+# Build folder, moved with -D build=FOLDER
+[vars]
+build = "build/bin_partition"
+
 [files]
-synth = "build/bin_partition/1_synth.v"
-odb = "build/bin_partition/6_final.odb"
-gds = "build/bin_partition/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes, from one SDC that reads SIGNOFF_MODE
 [[mode]]
@@ -96,3 +100,95 @@ scheme = "other"
 from = ["core_rst_n", "det_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester holds both resets inactive through shift"
+
+# Supply feed points for the drop, where the top's TopMetal2 strap pairs
+# (8 um wide, 151.2 um apart, VSS 28 um above VDD) cross the partition's
+# TopMetal1 straps, at the phase that u_part0 sees. Power comes from the
+# bench's workload run.
+[power]
+sources.VDD = [
+    ["TopMetal1", 61.48, 102.04], ["TopMetal1", 137.08, 102.04], ["TopMetal1", 212.68, 102.04], ["TopMetal1", 288.28, 102.04],
+    ["TopMetal1", 363.88, 102.04], ["TopMetal1", 439.48, 102.04], ["TopMetal1", 515.08, 102.04], ["TopMetal1", 590.68, 102.04],
+    ["TopMetal1", 666.28, 102.04], ["TopMetal1", 741.88, 102.04], ["TopMetal1", 817.48, 102.04], ["TopMetal1", 893.08, 102.04],
+    ["TopMetal1", 968.68, 102.04], ["TopMetal1", 1044.28, 102.04], ["TopMetal1", 1119.88, 102.04], ["TopMetal1", 1195.48, 102.04],
+    ["TopMetal1", 1271.08, 102.04], ["TopMetal1", 1346.68, 102.04], ["TopMetal1", 61.48, 253.24], ["TopMetal1", 137.08, 253.24],
+    ["TopMetal1", 212.68, 253.24], ["TopMetal1", 288.28, 253.24], ["TopMetal1", 363.88, 253.24], ["TopMetal1", 439.48, 253.24],
+    ["TopMetal1", 515.08, 253.24], ["TopMetal1", 590.68, 253.24], ["TopMetal1", 666.28, 253.24], ["TopMetal1", 741.88, 253.24],
+    ["TopMetal1", 817.48, 253.24], ["TopMetal1", 893.08, 253.24], ["TopMetal1", 968.68, 253.24], ["TopMetal1", 1044.28, 253.24],
+    ["TopMetal1", 1119.88, 253.24], ["TopMetal1", 1195.48, 253.24], ["TopMetal1", 1271.08, 253.24], ["TopMetal1", 1346.68, 253.24],
+    ["TopMetal1", 61.48, 404.44], ["TopMetal1", 137.08, 404.44], ["TopMetal1", 212.68, 404.44], ["TopMetal1", 288.28, 404.44],
+    ["TopMetal1", 363.88, 404.44], ["TopMetal1", 439.48, 404.44], ["TopMetal1", 515.08, 404.44], ["TopMetal1", 590.68, 404.44],
+    ["TopMetal1", 666.28, 404.44], ["TopMetal1", 741.88, 404.44], ["TopMetal1", 817.48, 404.44], ["TopMetal1", 893.08, 404.44],
+    ["TopMetal1", 968.68, 404.44], ["TopMetal1", 1044.28, 404.44], ["TopMetal1", 1119.88, 404.44], ["TopMetal1", 1195.48, 404.44],
+    ["TopMetal1", 1271.08, 404.44], ["TopMetal1", 1346.68, 404.44], ["TopMetal1", 61.48, 555.64], ["TopMetal1", 137.08, 555.64],
+    ["TopMetal1", 212.68, 555.64], ["TopMetal1", 288.28, 555.64], ["TopMetal1", 363.88, 555.64], ["TopMetal1", 439.48, 555.64],
+    ["TopMetal1", 515.08, 555.64], ["TopMetal1", 590.68, 555.64], ["TopMetal1", 666.28, 555.64], ["TopMetal1", 741.88, 555.64],
+    ["TopMetal1", 817.48, 555.64], ["TopMetal1", 893.08, 555.64], ["TopMetal1", 968.68, 555.64], ["TopMetal1", 1044.28, 555.64],
+    ["TopMetal1", 1119.88, 555.64], ["TopMetal1", 1195.48, 555.64], ["TopMetal1", 1271.08, 555.64], ["TopMetal1", 1346.68, 555.64],
+    ["TopMetal1", 61.48, 706.84], ["TopMetal1", 137.08, 706.84], ["TopMetal1", 212.68, 706.84], ["TopMetal1", 288.28, 706.84],
+    ["TopMetal1", 363.88, 706.84], ["TopMetal1", 439.48, 706.84], ["TopMetal1", 515.08, 706.84], ["TopMetal1", 590.68, 706.84],
+    ["TopMetal1", 666.28, 706.84], ["TopMetal1", 741.88, 706.84], ["TopMetal1", 817.48, 706.84], ["TopMetal1", 893.08, 706.84],
+    ["TopMetal1", 968.68, 706.84], ["TopMetal1", 1044.28, 706.84], ["TopMetal1", 1119.88, 706.84], ["TopMetal1", 1195.48, 706.84],
+    ["TopMetal1", 1271.08, 706.84], ["TopMetal1", 1346.68, 706.84], ["TopMetal1", 61.48, 858.04], ["TopMetal1", 137.08, 858.04],
+    ["TopMetal1", 212.68, 858.04], ["TopMetal1", 288.28, 858.04], ["TopMetal1", 363.88, 858.04], ["TopMetal1", 439.48, 858.04],
+    ["TopMetal1", 515.08, 858.04], ["TopMetal1", 590.68, 858.04], ["TopMetal1", 666.28, 858.04], ["TopMetal1", 741.88, 858.04],
+    ["TopMetal1", 817.48, 858.04], ["TopMetal1", 893.08, 858.04], ["TopMetal1", 968.68, 858.04], ["TopMetal1", 1044.28, 858.04],
+    ["TopMetal1", 1119.88, 858.04], ["TopMetal1", 1195.48, 858.04], ["TopMetal1", 1271.08, 858.04], ["TopMetal1", 1346.68, 858.04],
+    ["TopMetal1", 61.48, 1009.24], ["TopMetal1", 137.08, 1009.24], ["TopMetal1", 212.68, 1009.24], ["TopMetal1", 288.28, 1009.24],
+    ["TopMetal1", 363.88, 1009.24], ["TopMetal1", 439.48, 1009.24], ["TopMetal1", 515.08, 1009.24], ["TopMetal1", 590.68, 1009.24],
+    ["TopMetal1", 666.28, 1009.24], ["TopMetal1", 741.88, 1009.24], ["TopMetal1", 817.48, 1009.24], ["TopMetal1", 893.08, 1009.24],
+    ["TopMetal1", 968.68, 1009.24], ["TopMetal1", 1044.28, 1009.24], ["TopMetal1", 1119.88, 1009.24], ["TopMetal1", 1195.48, 1009.24],
+    ["TopMetal1", 1271.08, 1009.24], ["TopMetal1", 1346.68, 1009.24], ["TopMetal1", 61.48, 1160.44], ["TopMetal1", 137.08, 1160.44],
+    ["TopMetal1", 212.68, 1160.44], ["TopMetal1", 288.28, 1160.44], ["TopMetal1", 363.88, 1160.44], ["TopMetal1", 439.48, 1160.44],
+    ["TopMetal1", 515.08, 1160.44], ["TopMetal1", 590.68, 1160.44], ["TopMetal1", 666.28, 1160.44], ["TopMetal1", 741.88, 1160.44],
+    ["TopMetal1", 817.48, 1160.44], ["TopMetal1", 893.08, 1160.44], ["TopMetal1", 968.68, 1160.44], ["TopMetal1", 1044.28, 1160.44],
+    ["TopMetal1", 1119.88, 1160.44], ["TopMetal1", 1195.48, 1160.44], ["TopMetal1", 1271.08, 1160.44], ["TopMetal1", 1346.68, 1160.44],
+    ["TopMetal1", 61.48, 1311.64], ["TopMetal1", 137.08, 1311.64], ["TopMetal1", 212.68, 1311.64], ["TopMetal1", 288.28, 1311.64],
+    ["TopMetal1", 363.88, 1311.64], ["TopMetal1", 439.48, 1311.64], ["TopMetal1", 515.08, 1311.64], ["TopMetal1", 590.68, 1311.64],
+    ["TopMetal1", 666.28, 1311.64], ["TopMetal1", 741.88, 1311.64], ["TopMetal1", 817.48, 1311.64], ["TopMetal1", 893.08, 1311.64],
+    ["TopMetal1", 968.68, 1311.64], ["TopMetal1", 1044.28, 1311.64], ["TopMetal1", 1119.88, 1311.64], ["TopMetal1", 1195.48, 1311.64],
+    ["TopMetal1", 1271.08, 1311.64], ["TopMetal1", 1346.68, 1311.64],
+]
+sources.VSS = [
+    ["TopMetal1", 23.68, 130.04], ["TopMetal1", 99.28, 130.04], ["TopMetal1", 174.88, 130.04], ["TopMetal1", 250.48, 130.04],
+    ["TopMetal1", 326.08, 130.04], ["TopMetal1", 401.68, 130.04], ["TopMetal1", 477.28, 130.04], ["TopMetal1", 552.88, 130.04],
+    ["TopMetal1", 628.48, 130.04], ["TopMetal1", 704.08, 130.04], ["TopMetal1", 779.68, 130.04], ["TopMetal1", 855.28, 130.04],
+    ["TopMetal1", 930.88, 130.04], ["TopMetal1", 1006.48, 130.04], ["TopMetal1", 1082.08, 130.04], ["TopMetal1", 1157.68, 130.04],
+    ["TopMetal1", 1233.28, 130.04], ["TopMetal1", 1308.88, 130.04], ["TopMetal1", 23.68, 281.24], ["TopMetal1", 99.28, 281.24],
+    ["TopMetal1", 174.88, 281.24], ["TopMetal1", 250.48, 281.24], ["TopMetal1", 326.08, 281.24], ["TopMetal1", 401.68, 281.24],
+    ["TopMetal1", 477.28, 281.24], ["TopMetal1", 552.88, 281.24], ["TopMetal1", 628.48, 281.24], ["TopMetal1", 704.08, 281.24],
+    ["TopMetal1", 779.68, 281.24], ["TopMetal1", 855.28, 281.24], ["TopMetal1", 930.88, 281.24], ["TopMetal1", 1006.48, 281.24],
+    ["TopMetal1", 1082.08, 281.24], ["TopMetal1", 1157.68, 281.24], ["TopMetal1", 1233.28, 281.24], ["TopMetal1", 1308.88, 281.24],
+    ["TopMetal1", 23.68, 432.44], ["TopMetal1", 99.28, 432.44], ["TopMetal1", 174.88, 432.44], ["TopMetal1", 250.48, 432.44],
+    ["TopMetal1", 326.08, 432.44], ["TopMetal1", 401.68, 432.44], ["TopMetal1", 477.28, 432.44], ["TopMetal1", 552.88, 432.44],
+    ["TopMetal1", 628.48, 432.44], ["TopMetal1", 704.08, 432.44], ["TopMetal1", 779.68, 432.44], ["TopMetal1", 855.28, 432.44],
+    ["TopMetal1", 930.88, 432.44], ["TopMetal1", 1006.48, 432.44], ["TopMetal1", 1082.08, 432.44], ["TopMetal1", 1157.68, 432.44],
+    ["TopMetal1", 1233.28, 432.44], ["TopMetal1", 1308.88, 432.44], ["TopMetal1", 23.68, 583.64], ["TopMetal1", 99.28, 583.64],
+    ["TopMetal1", 174.88, 583.64], ["TopMetal1", 250.48, 583.64], ["TopMetal1", 326.08, 583.64], ["TopMetal1", 401.68, 583.64],
+    ["TopMetal1", 477.28, 583.64], ["TopMetal1", 552.88, 583.64], ["TopMetal1", 628.48, 583.64], ["TopMetal1", 704.08, 583.64],
+    ["TopMetal1", 779.68, 583.64], ["TopMetal1", 855.28, 583.64], ["TopMetal1", 930.88, 583.64], ["TopMetal1", 1006.48, 583.64],
+    ["TopMetal1", 1082.08, 583.64], ["TopMetal1", 1157.68, 583.64], ["TopMetal1", 1233.28, 583.64], ["TopMetal1", 1308.88, 583.64],
+    ["TopMetal1", 23.68, 734.84], ["TopMetal1", 99.28, 734.84], ["TopMetal1", 174.88, 734.84], ["TopMetal1", 250.48, 734.84],
+    ["TopMetal1", 326.08, 734.84], ["TopMetal1", 401.68, 734.84], ["TopMetal1", 477.28, 734.84], ["TopMetal1", 552.88, 734.84],
+    ["TopMetal1", 628.48, 734.84], ["TopMetal1", 704.08, 734.84], ["TopMetal1", 779.68, 734.84], ["TopMetal1", 855.28, 734.84],
+    ["TopMetal1", 930.88, 734.84], ["TopMetal1", 1006.48, 734.84], ["TopMetal1", 1082.08, 734.84], ["TopMetal1", 1157.68, 734.84],
+    ["TopMetal1", 1233.28, 734.84], ["TopMetal1", 1308.88, 734.84], ["TopMetal1", 23.68, 886.04], ["TopMetal1", 99.28, 886.04],
+    ["TopMetal1", 174.88, 886.04], ["TopMetal1", 250.48, 886.04], ["TopMetal1", 326.08, 886.04], ["TopMetal1", 401.68, 886.04],
+    ["TopMetal1", 477.28, 886.04], ["TopMetal1", 552.88, 886.04], ["TopMetal1", 628.48, 886.04], ["TopMetal1", 704.08, 886.04],
+    ["TopMetal1", 779.68, 886.04], ["TopMetal1", 855.28, 886.04], ["TopMetal1", 930.88, 886.04], ["TopMetal1", 1006.48, 886.04],
+    ["TopMetal1", 1082.08, 886.04], ["TopMetal1", 1157.68, 886.04], ["TopMetal1", 1233.28, 886.04], ["TopMetal1", 1308.88, 886.04],
+    ["TopMetal1", 23.68, 1037.24], ["TopMetal1", 99.28, 1037.24], ["TopMetal1", 174.88, 1037.24], ["TopMetal1", 250.48, 1037.24],
+    ["TopMetal1", 326.08, 1037.24], ["TopMetal1", 401.68, 1037.24], ["TopMetal1", 477.28, 1037.24], ["TopMetal1", 552.88, 1037.24],
+    ["TopMetal1", 628.48, 1037.24], ["TopMetal1", 704.08, 1037.24], ["TopMetal1", 779.68, 1037.24], ["TopMetal1", 855.28, 1037.24],
+    ["TopMetal1", 930.88, 1037.24], ["TopMetal1", 1006.48, 1037.24], ["TopMetal1", 1082.08, 1037.24], ["TopMetal1", 1157.68, 1037.24],
+    ["TopMetal1", 1233.28, 1037.24], ["TopMetal1", 1308.88, 1037.24], ["TopMetal1", 23.68, 1188.44], ["TopMetal1", 99.28, 1188.44],
+    ["TopMetal1", 174.88, 1188.44], ["TopMetal1", 250.48, 1188.44], ["TopMetal1", 326.08, 1188.44], ["TopMetal1", 401.68, 1188.44],
+    ["TopMetal1", 477.28, 1188.44], ["TopMetal1", 552.88, 1188.44], ["TopMetal1", 628.48, 1188.44], ["TopMetal1", 704.08, 1188.44],
+    ["TopMetal1", 779.68, 1188.44], ["TopMetal1", 855.28, 1188.44], ["TopMetal1", 930.88, 1188.44], ["TopMetal1", 1006.48, 1188.44],
+    ["TopMetal1", 1082.08, 1188.44], ["TopMetal1", 1157.68, 1188.44], ["TopMetal1", 1233.28, 1188.44], ["TopMetal1", 1308.88, 1188.44],
+    ["TopMetal1", 23.68, 1339.64], ["TopMetal1", 99.28, 1339.64], ["TopMetal1", 174.88, 1339.64], ["TopMetal1", 250.48, 1339.64],
+    ["TopMetal1", 326.08, 1339.64], ["TopMetal1", 401.68, 1339.64], ["TopMetal1", 477.28, 1339.64], ["TopMetal1", 552.88, 1339.64],
+    ["TopMetal1", 628.48, 1339.64], ["TopMetal1", 704.08, 1339.64], ["TopMetal1", 779.68, 1339.64], ["TopMetal1", 855.28, 1339.64],
+    ["TopMetal1", 930.88, 1339.64], ["TopMetal1", 1006.48, 1339.64], ["TopMetal1", 1082.08, 1339.64], ["TopMetal1", 1157.68, 1339.64],
+    ["TopMetal1", 1233.28, 1339.64], ["TopMetal1", 1308.88, 1339.64],
+]

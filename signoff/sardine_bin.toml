@@ -2,10 +2,14 @@
 include = "signoff/sardine_bin.limits.toml"
 design = "designs/sardine_bin.json"
 
+[vars]
+build = "build/sardine_bin"
+views = "build/bin_partition/views"
+
 [files]
-synth = "build/sardine_bin/1_synth.v"
-odb = "build/sardine_bin/6_final.odb"
-gds = "build/sardine_bin/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes, from one SDC that reads SIGNOFF_MODE
 [[mode]]
@@ -20,9 +24,9 @@ sdc = ["flow/sdc/sardine_bin.sdc"]
 # flow from the partition's database (make partition-views)
 [[macro]]
 name = "bin_partition"
-lef = "build/bin_partition/views/bin_partition.lef"
+lef = "$views/bin_partition.lef"
 gds = "build/bin_partition/6_final.gds"
-lib = { slow = "build/bin_partition/views/bin_partition_slow.lib", typical = "build/bin_partition/views/bin_partition_typ.lib", fast = "build/bin_partition/views/bin_partition_fast.lib" }
+lib = { slow = "$views/bin_partition_slow.lib", typical = "$views/bin_partition_typ.lib", fast = "$views/bin_partition_fast.lib" }
 
 # SRAMs inside the partition, from the memory set-up (make mem)
 [[macro]]

@@ -22,4 +22,6 @@ if {$timing_driven} {
 } else {
     global_placement -density $place_density
 }
+
+source flow/scripts/scan_stitch.tcl
 write_db $build_dir/5_1_global_place.odb

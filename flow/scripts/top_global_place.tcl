@@ -35,4 +35,6 @@ global_placement -density $top_place_density
 foreach blockage $channels {
     odb::dbBlockage_destroy $blockage
 }
+
+source flow/scripts/scan_stitch.tcl
 write_db $build_dir/5_1_global_place.odb

@@ -1,23 +1,70 @@
-# Global route of the top: overflow, and TopMetal2 use over the partitions
+# Global route of the top: antenna cells at the partitions, overflow, and
+# TopMetal2 use over the partitions
 source flow/config/common.tcl
 source flow/config/sardine_bin.tcl
+source flow/config/top_route.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/top_reports.tcl
 
-read_db $build_dir/5_place.odb
-read_liberty $cell_lib(slow)
-read_liberty $::env(VIEWS_DIR)/${partition}_slow.lib
+read_corner_views $build_dir/6_cts.odb {slow fast}
+foreach corner {slow fast} {
+    read_liberty -corner $corner $::env(VIEWS_DIR)/${partition}_$corner.lib
+}
 source $platform_dir/setRC.tcl
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::sdc_mode flow
+set ::clock_tree_built 1
+read_sdc flow/sdc/$design.sdc
+set_propagated_clock [all_clocks]
 proc microns {units} {
     return [expr {$units / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+# Antenna cells at the partitions. A cell goes at each input pin, where the
+# top's wire meets the gates inside, and at each gate that a partition
+# output drives, since that driver joins the net only through the
+# partition's own upper metal.
+set antenna_master [[ord::get_db] findMaster $top_antenna_cell]
+set partition_antennas 0
+proc add_antenna {net x y} {
+    global block antenna_master partition_antennas
+    set cell [odb::dbInst_create $block $antenna_master partition_antenna_[incr partition_antennas]]
+    [$cell findITerm A] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+}
+foreach name $partition_instances {
+    foreach pin [[$block findInst $name] getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$pin isInputSignal]} {
+            set box [$pin getBBox]
+            add_antenna $net [$box xMin] [$box yMin]
+        } elseif {[$pin isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {[$load isInputSignal] && ![[$inst getMaster] isBlock]} {
+                    lassign [$inst getLocation] x y
+                    add_antenna $net $x $y
+                }
+            }
+        }
+    }
+}
+detailed_placement
+global_connect
+puts "groute: $partition_antennas antenna cells at the partitions"
+
+# Global route
 foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion -verbose
-write_guides $build_dir/6_groute.guide
+write_guides $build_dir/7_1_groute.guide
 
 # Overflowing global-route cells, from the congestion report
 set overflow_cells 0
@@ -28,7 +75,7 @@ if {[file exists $report_dir/groute_congestion.rpt]} {
 }
 
 # TopMetal2 guides, as boxes in um
-set file [open $build_dir/6_groute.guide]
+set file [open $build_dir/7_1_groute.guide]
 set net ""
 set guides {}
 while {[gets $file line] >= 0} {
@@ -118,12 +165,36 @@ foreach key [array names use] {
 }
 close $heat
 
-write_db $build_dir/6_groute.odb
-write_def $build_dir/6_groute.def
-
-if {[catch {exec $::env(PYTHON_EXE) flow/scripts/top_picture.py $build_dir/6_groute.def $report_dir/groute_topmetal2.png \
+write_def $build_dir/7_1_groute.def
+if {[catch {exec $::env(PYTHON_EXE) flow/scripts/top_picture.py $build_dir/7_1_groute.def $report_dir/groute_topmetal2.png \
         $tech_lef $cell_lef $::env(VIEWS_DIR)/$partition.lef --heat $report_dir/groute_heat.txt} message]} {
     puts "groute: FAIL, no congestion picture: $message"
     exit 1
 }
+if {$overflow_cells > $top_max_overflow} {
+    write_db $build_dir/7_1_groute_overflow.odb
+    puts "groute: FAIL, $overflow_cells global-route cells overflow"
+    exit 1
+}
+
+# Timing with global-route parasitics, then electrical and hold repair
+estimate_parasitics -global_routing
+report_stage_timing $report_dir/groute_timing.txt "global-route parasitics, before repair" w
+repair_design -slew_margin $top_groute_slew_margin -cap_margin $top_groute_cap_margin \
+    -max_utilization $top_repair_max_utilization
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $top_groute_hold_margin -max_utilization $top_repair_max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt
+
+# Antennas of the top's own nets, before detailed routing
+repair_antennas $top_antenna_cell -iterations $top_antenna_iterations -ratio_margin $top_antenna_ratio_margin
+check_placement -verbose -report_file_name $report_dir/groute_check_placement.rpt
+global_connect
+estimate_parasitics -global_routing
+report_stage_timing $report_dir/groute_timing.txt "global-route parasitics, after repair and antenna cells" a
+report_top_clocks $report_dir/groute_clocks.txt "global-route parasitics, after repair"
+write_guides $build_dir/7_1_groute.guide
+write_db $build_dir/7_1_groute.odb
 puts "groute: done, [file tail $report_dir/groute.txt] written"

@@ -24,12 +24,48 @@ if {$unmatched} {
 # Every endpoint constrained and every output budgeted. The resets are
 # bounded by set_max_delay alone, as in the partition, so the input delay
 # check is left out.
+#
+# check_setup also lists the partitions' reset pins as unconstrained
+# endpoints. A timing model has no register behind its setup arcs, and only
+# the unclocked reset ports reach those pins, so the check finds no clocked
+# path even though the SDC's set_max_delay times every path to them. A
+# listed endpoint therefore passes only when a bounded path to it is timed,
+# and is written to the report of bounded endpoints.
 check_setup -verbose -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report_dir/place_check_setup.txt
 set file [open $report_dir/place_check_setup.txt]
-set setup_issues [string trim [read $file]]
+set section ""
+set setup_issues 0
+set bounded {}
+foreach line [split [read $file] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![string match "  *" $line]} {
+        set section $line
+        if {![regexp {unconstrained endpoints?\.$} $section]} {
+            incr setup_issues
+        }
+        continue
+    }
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {[regexp {unconstrained endpoints?\.$} $section] && [llength $pin] && \
+        [llength [find_timing_paths -path_delay max -to $pin]]} {
+        lappend bounded $name
+    } else {
+        incr setup_issues
+    }
+}
 close $file
-if {$setup_issues ne ""} {
-    lappend failures "check_setup reports problems"
+set file [open $report_dir/place_bounded_endpoints.txt w]
+foreach name $bounded {
+    set path [find_timing_paths -path_delay max -to [get_pins $name]]
+    puts $file [format "%-24s slack %7.3f ns  from %s" $name [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]]]
+}
+close $file
+if {$setup_issues} {
+    lappend failures "check_setup reports $setup_issues problems"
 }
 
 # Electrical and setup repair, then legalization. The channels are open

@@ -12,11 +12,14 @@ set source_db $::env(PARTITION_DB)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
-# A view from a database that is not routed is only an estimate.
-if {[string match *$partition_routed_stage* [file tail $source_db]]} {
-    set stamp "from the routed partition, [file tail $source_db]"
+# A routed database has its extracted parasitics beside it. A view from any
+# other is only an estimate.
+set spef_file [file rootname $source_db].spef
+set routed [file exists $spef_file]
+if {$routed} {
+    set stamp "from the routed partition, [file tail $source_db] and [file tail $spef_file]"
 } else {
-    set stamp "estimate, from the placed and unrouted partition, [file tail $source_db]"
+    set stamp "estimate, from the unrouted partition, [file tail $source_db]"
 }
 
 read_db $source_db
@@ -71,6 +74,21 @@ if {$view eq "lef"} {
     exit
 }
 
+# Netlist without fill and diodes
+if {$view eq "netlist"} {
+    set physical_only {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_SPACER}} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells [lsort -unique $physical_only] $views_dir/$partition.v
+    puts "views: $views_dir/$partition.v"
+    exit
+}
+
 # Timing model, one corner
 if {$view ni {slow typ fast}} {
     error "views: unknown view $view"
@@ -98,9 +116,13 @@ puts $file "# $sdc_file without set_driving_cell"
 puts -nonewline $file $text
 close $file
 set ::sdc_mode func
+if {$routed} {
+    read_spef $spef_file
+    set ::clock_tree_built 1
+} else {
+    estimate_parasitics -placement
+}
 read_sdc $view_sdc
-
-estimate_parasitics -placement
 
 set lib $views_dir/${partition}_$view.lib
 write_timing_model -library_name ${partition}_$view -cell_name $partition $lib.raw

@@ -1,0 +1,24 @@
+# Clock tree settings
+
+set sdc_file flow/sdc/$design.sdc
+# The tree is built under the flow's mode, then each sign-off mode is
+# repaired in turn.
+set ::sdc_mode flow
+
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
+# at most 8 sinks and the root is buffered every 100 um.
+set cluster_size 8
+set cluster_diameter 60
+set buffer_distance 100
+set max_clock_fanout 8
+set clock_split_buffer sg13g2_buf_16
+
+# Repair after the tree
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.0
+set repair_tns_percent 100
+set repair_max_utilization 80
+
+# Hold is repaired at every loaded corner, with this margin in ns
+set hold_margin 0.05

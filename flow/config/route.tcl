@@ -1,0 +1,29 @@
+# Routing settings
+
+set sdc_file flow/sdc/$design.sdc
+set ::sdc_mode func
+
+# Global-route capacity left on each layer. Metal2 is kept open for pin
+# access, which speeds up detailed routing more than a flat derate does.
+set groute_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Global routing stops the stage when this many gcells overflow
+set max_overflow 0
+
+# Diode on every input port, because the top's wire to a port is not seen
+# by the partition's own antenna check
+set port_diode sg13g2_antennanp
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+
+# Repair with global-route parasitics
+set slew_margin 20
+set cap_margin 20
+set hold_margin 0.03
+set repair_max_utilization 80
+
+# Detailed route, Metal1 for pin access only
+set droute_bottom_layer Metal1
+set droute_top_layer Metal5
+set droute_antenna_rounds 3

@@ -1,0 +1,21 @@
+# Top clock tree and repair after it
+
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
+# at most 8 sinks. The trunks cross up to 3 mm of die and are buffered
+# every 100 um.
+set top_cluster_size 8
+set top_cluster_diameter 60
+set top_buffer_distance 100
+
+# The clock gates count as macro sinks beside the partitions' clock pins.
+# Left to itself the builder clusters them across the whole die (2.8 mm),
+# which put clock gates in the column on one branch with a west partition.
+# Macro clusters are held to the leaf clusters' size and diameter.
+set top_macro_cluster_size 8
+set top_macro_cluster_diameter 60
+
+# Repair after the tree
+set top_cts_slew_margin 20
+set top_cts_cap_margin 20
+set top_cts_setup_margin 0.0
+set top_cts_hold_margin 0.05

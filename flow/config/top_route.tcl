@@ -1,0 +1,25 @@
+# Top routing, by stage
+
+# Antenna cells. The partition's abstract carries no antenna figures, so
+# each partition input and each gate that a partition drives gets a cell
+# beside it before global routing.
+set top_antenna_cell sg13g2_antennanp
+set top_antenna_iterations 5
+set top_antenna_ratio_margin 10
+
+# Global routing stops the stage when this many gcells overflow
+set top_max_overflow 0
+
+# Repair with global-route parasitics
+set top_groute_slew_margin 20
+set top_groute_cap_margin 20
+set top_groute_hold_margin 0.03
+
+# Detailed route, Metal1 for pin access only, TopMetal2 for the buses over
+# the partitions
+set top_droute_bottom_layer Metal1
+set top_droute_top_layer TopMetal2
+set top_droute_antenna_rounds 3
+
+# Fill, no decap cells
+set top_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,66 @@
+# Multi-corner views for the stages after placement
+
+# Reads a database with the slow and fast views (or those named), each
+# corner with its standard cells and its SRAMs
+proc read_corner_views {database {corners {slow fast}}} {
+    global cell_lib macro_lib
+    read_db $database
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $cell_lib($corner)
+        foreach lib $macro_lib($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Worst and total negative slack of one corner, setup (max) or hold (min)
+proc corner_slack {corner side} {
+    set worst 1e30
+    set total 0.0
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}
+
+# Standard-cell area without fill and macros, and its share of the core
+# less the macros, as the placement report counts them
+proc cell_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getArea] / double($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {![$master isFiller]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+    return [list $cells [expr {100.0 * $cells / ($core_area - $macros)}]]
+}
+
+# Setup at slow and hold at fast in one mode of the SDC, appended to a
+# report. The SDC is read again, so this comes after the stage's repairs.
+proc report_mode_timing {report_file sdc_file mode title} {
+    set ::sdc_mode $mode
+    read_sdc $sdc_file
+    set report [open $report_file a]
+    puts $report "$title, mode $mode"
+    lassign [corner_slack slow max] worst total
+    puts $report [format "  setup at slow  WNS %8.3f ns  TNS %10.3f ns" $worst $total]
+    lassign [corner_slack fast min] worst total
+    puts $report [format "  hold at fast   WNS %8.3f ns  TNS %10.3f ns" $worst $total]
+    lassign [corner_slack slow min] worst total
+    puts $report [format "  hold at slow   WNS %8.3f ns  TNS %10.3f ns" $worst $total]
+    close $report
+}

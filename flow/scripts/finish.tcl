@@ -1,0 +1,59 @@
+# Fill, final database, netlist, parasitics and timing of the partition
+source flow/config/common.tcl
+source flow/config/finish.tcl
+source flow/scripts/corners.tcl
+
+read_corner_views $build_dir/7_route.odb {slow fast}
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/finish_check_placement.rpt
+
+# The database and DEF go out before extraction, which drops the router's
+# patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_SPACER}} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/6_final.v
+
+# Parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# Final timing in both sign-off modes
+set ::clock_tree_built 1
+set report_file $report_dir/final.txt
+set report [open $report_file w]
+lassign [cell_area] area utilization
+puts $report [format "cell area %.0f um2, utilization %.1f %%" $area $utilization]
+close $report
+report_mode_timing $report_file $sdc_file shift "extracted parasitics"
+report_mode_timing $report_file $sdc_file func "extracted parasitics"
+set report [open $report_file a]
+foreach clock {core_clk det_clk} {
+    foreach corner {slow fast} {
+        puts $report [format "%-8s %-4s mean insertion delay %6.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+close $report
+report_clock_skew -setup > $report_dir/final_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/final_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/final_hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/final_hold_slow.txt
+report_design_area
+puts "finish: done"

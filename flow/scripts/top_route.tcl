@@ -1,0 +1,39 @@
+# Detailed route of the top and antenna repair
+source flow/config/common.tcl
+source flow/config/sardine_bin.tcl
+source flow/config/top_route.tcl
+
+read_db $build_dir/7_1_groute.odb
+read_guides $build_dir/7_1_groute.guide
+set block [ord::get_db_block]
+
+# Detailed route up to TopMetal2, then antenna repair and reroute until
+# clean. The routed database is kept as 7_2_droute.odb whatever the checks
+# find.
+set droute_args [list -bottom_routing_layer $top_droute_bottom_layer -top_routing_layer $top_droute_top_layer \
+    -output_drc $report_dir/droute_drc.rpt -verbose 1]
+detailed_route {*}$droute_args
+for {set round 0} {$round < $top_droute_antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas $top_antenna_cell -iterations 1
+    detailed_route {*}$droute_args
+}
+set antennas [check_antennas -report_file $report_dir/droute_antennas.rpt]
+global_connect
+write_db $build_dir/7_2_droute.odb
+
+# Router violations
+set file [open $report_dir/droute_drc.rpt]
+set violations [regexp -all {violation type} [read $file]]
+close $file
+set report [open $report_dir/route.txt w]
+puts $report [format "router violations  %d" $violations]
+puts $report [format "antenna nets       %d" $antennas]
+puts $report [format "antenna rounds     %d" $round]
+close $report
+report_design_area
+if {$violations || $antennas} {
+    puts "route: FAIL, $violations router violations, $antennas antenna nets"
+    exit 1
+}
+write_db $build_dir/7_route.odb
+puts "route: done"

@@ -1,0 +1,157 @@
+# Flat timing of sardine_bin with every partition instance in full, one mode and corner a session
+# usage: sta scripts/flat_timing.tcl, with the FLAT_* variables that make flat-timing sets
+source flow/config/common.tcl
+source flow/config/sardine_bin.tcl
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) eq "1"}]
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set partition_netlist $::env(FLAT_PARTITION_NETLIST)
+set out_dir $::env(FLAT_OUT)
+set name ${mode}_$corner
+set summary $out_dir/$name.txt
+file delete -force $summary
+
+proc fail {message} {
+    puts "flat_timing: FAIL $::name $message"
+    exit 1
+}
+
+# Inputs
+if {$mode ni {func shift}} {
+    fail "unknown mode $mode"
+}
+if {$corner ni {slow fast}} {
+    fail "unknown corner $corner"
+}
+set inputs [list $top_netlist $partition_netlist $cell_lib($corner) {*}$macro_lib($corner) flow/sdc/sardine_bin.sdc]
+if {!$estimate} {
+    set top_spef $::env(FLAT_TOP_SPEF)
+    set partition_spef $::env(FLAT_PARTITION_SPEF)
+    lappend inputs $top_spef $partition_spef
+}
+foreach file $inputs {
+    if {![file readable $file]} {
+        fail "$file is missing"
+    }
+}
+
+# Design, one corner
+read_liberty $cell_lib($corner)
+foreach lib $macro_lib($corner) {
+    read_liberty $lib
+}
+read_verilog $partition_netlist
+read_verilog $top_netlist
+if {[catch {link_design sardine_bin} message]} {
+    fail "link: $message"
+}
+foreach instance $partition_instances {
+    if {[get_cells -quiet $instance] eq ""} {
+        fail "no instance $instance"
+    }
+}
+
+# Parasitics of each level, the partition's once for every instance
+if {!$estimate} {
+    read_spef $top_spef
+    foreach instance $partition_instances {
+        read_spef -path $instance $partition_spef
+    }
+    set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+    set report [open $out_dir/${name}_annotation.rpt w]
+    puts $report $annotation
+    close $report
+    if {![regexp {Found \d+ unannotated drivers} $annotation] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        fail "cannot read the annotation report: $annotation"
+    }
+
+    # An output left open in the netlist (the 2P macros' port A data) is alone
+    # on its net and has nothing to time.
+    set section ""
+    set unannotated 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
+            continue
+        }
+        if {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> pin_name]} {
+            set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+            if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] > 1} {
+                incr unannotated
+            }
+        }
+    }
+    if {$unannotated || $partial} {
+        fail "$unannotated unannotated and $partial partially annotated drivers (${name}_annotation.rpt)"
+    }
+    set ::clock_tree_built 1
+}
+
+# Constraints: the top's, and the partitions' own crossing bound. The top SDC
+# leaves the crossings to the partition, whose SDC bounds every path between
+# core_clk and det_clk to the shorter period without clock latency. The top
+# has no det_clk register, so the same clock-wide bound holds flat.
+set ::env(SIGNOFF_MODE) $mode
+source flow/sdc/sardine_bin.sdc
+set crossing_bound [expr {min($core_period, $det_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks det_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks det_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks det_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks det_clk]
+
+# Setup at the slow corner only, hold at both
+set checks {max min}
+if {$corner eq "fast"} {
+    set checks {min}
+}
+set lines {}
+set violated 0
+foreach check $checks {
+    set kind [expr {$check eq "max" ? "setup" : "hold"}]
+    foreach group [lsort [sta::path_group_names]] {
+        set worst [find_timing_paths -path_delay $check -path_group [list $group] -group_path_count 1]
+        if {![llength $worst]} {
+            continue
+        }
+        set wns [[lindex $worst 0] slack]
+        set tns 0.0
+        set count 0
+        if {$wns < 0} {
+            foreach end [find_timing_paths -path_delay $check -path_group [list $group] -group_path_count 1000000 \
+                             -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+                set tns [expr {$tns + [$end slack]}]
+                incr count
+            }
+            set violated 1
+        }
+        lappend lines [format "%-6s %-5s %-5s %-16s %9.3f %10.3f %7d" $mode $corner $kind [string map {" " _} $group] \
+                           [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $count]
+    }
+}
+if {![llength $lines]} {
+    fail "no timed path"
+}
+
+# Worst paths and the constraints as read
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out_dir/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out_dir/${name}_hold.rpt
+check_setup -verbose > $out_dir/${name}_check_setup.rpt
+
+set status [expr {$estimate ? "ESTIMATE" : ($violated ? "FAIL" : "PASS")}]
+set file [open $summary w]
+puts $file "# mode corner check group wns_ns tns_ns violating_endpoints"
+foreach line $lines {
+    puts $file $line
+}
+puts $file "status $status"
+close $file
+foreach line $lines {
+    puts "flat_timing: $line"
+}
+puts "flat_timing: $status $name"
+if {$status eq "FAIL"} {
+    exit 1
+}
+exit 0
