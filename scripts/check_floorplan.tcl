@@ -89,8 +89,8 @@ if {$orientations ne {MX R0 MX R0}} {
 foreach {lower upper} $stack {
     set channel [expr {([[$upper getBBox] yMin] - [[$lower getBBox] yMax]) / double($dbu)}]
     lappend results [format "pin channel %.2f um between %s and %s" $channel [$lower getName] [$upper getName]]
-    if {$channel < 40.0 || $channel > 80.0} {
-        fail [format "pin channel of %.2f um, outside 40 to 80 um" $channel]
+    if {$channel < $pin_channel || $channel > $pin_channel + 2 * $gcell_size} {
+        fail [format "pin channel of %.2f um, outside %.2f to %.2f um" $channel $pin_channel [expr {$pin_channel + 2 * $gcell_size}]]
     }
 }
 foreach inst $line_stores {

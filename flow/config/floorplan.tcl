@@ -21,9 +21,17 @@ set core_margin 10.08
 # shared channel. The pairs meet back to back with a gap that holds no rows.
 set line_store_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set pin_channel 60.48
+set pin_channel 90.72
 set back_gap 11.34
 set macro_halo 7.56
+
+# Global-route cell (15 Metal2 pitches) and how far a macro's pin edge may
+# reach into the cell it shares with the channel
+set gcell_size 7.2
+set pin_edge_offset 1.0
+# Rows kept along each macro pin edge, halo included (two rows are in the
+# halo): room for 64 read registers and about 200 tie cells per bank
+set channel_cell_rows 6
 
 # Pins by side. East pins stay above the macro stack, where the logic is.
 set west_pins {ev_* det_clk det_rst_n}

@@ -3,9 +3,10 @@
 set sdc_file flow/sdc/$design.sdc
 set ::sdc_mode func
 
-# Global-route capacity left on each layer. Metal2 is kept open for pin
-# access, which speeds up detailed routing more than a flat derate does.
-set groute_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global-route capacity taken from each layer. Metal2 is kept open for pin
+# access, which speeds up detailed routing. Metal3 carries the pin channels'
+# wires west to the logic, so it keeps more of its tracks than Metal2.
+set groute_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
 # Global routing stops the stage when this many gcells overflow
 set max_overflow 0

@@ -98,6 +98,20 @@ set y $core_y0
 set stack_west $core_x1
 foreach entry $stack {
     lassign $entry name orientation width height space
+
+    # The pin edge goes a little way into a global-route cell, so that the
+    # cell it shares with the channel keeps most of its tracks. A pin edge
+    # deep in a cell left that cell too few tracks for the pins' wires.
+    if {$orientation eq "MX"} {
+        set edge [expr {$y + $height}]
+        set wanted $pin_edge_offset
+    } else {
+        set edge $y
+        set wanted [expr {$gcell_size - $pin_edge_offset}]
+    }
+    set shift [expr {fmod($wanted - fmod($edge, $gcell_size) + 2 * $gcell_size, $gcell_size)}]
+    set y [expr {round(($y + $shift) * 200.0) / 200.0}]
+
     set x [expr {$core_x0 + $site_width * (floor(($core_x1 - $width - $core_x0) / $site_width) - 1)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     set box [[$block findInst $name] getBBox]
@@ -114,6 +128,52 @@ if {$stack_top > $core_y1 - 100.0} {
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pin channels hold cells only in a strip along each pin edge, for the read
+# registers and the tie cells of the macros' unused pins, so the rows in
+# between end at the stack. Logic placed further in connects north of the
+# stack across a bank, where Metal1 to Metal4 are blocked, and fills the
+# channel that the bank wires need. Blockages there made global placement
+# diverge, so the rows are cut instead.
+set stack_boxes {}
+foreach entry $stack {
+    set inst [$block findInst [lindex $entry 0]]
+    set box [$inst getBBox]
+    lappend stack_boxes [list [$box yMin] [$box yMax] [$inst getOrient]]
+}
+set strip [expr {round($channel_cell_rows * $row_height * $dbu)}]
+set trimmed_rows 0
+set stack_west_dbu [expr {round($stack_west * $dbu)}]
+foreach below [lrange $stack_boxes 0 end-1] above [lrange $stack_boxes 1 end] {
+    lassign $below - low orientation_below
+    lassign $above high - orientation_above
+    if {$orientation_below eq "MX"} {
+        set low [expr {$low + $strip}]
+    }
+    if {$orientation_above eq "R0"} {
+        set high [expr {$high - $strip}]
+    }
+    if {$high <= $low} {
+        continue
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $low || [$box yMax] > $high || [$box xMax] <= $stack_west_dbu} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        set orientation [$row getOrient]
+        set x [$box xMin]
+        set y [$box yMin]
+        set sites [expr {($stack_west_dbu - $x) / [$site getWidth]}]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites [$site getWidth]
+        }
+        incr trimmed_rows
+    }
+}
 
 # Pins
 proc port_names {patterns} {
@@ -140,8 +200,14 @@ puts $report [format "die                                 %8.2f x %8.2f um" $die
 foreach entry $stack {
     set inst [$block findInst [lindex $entry 0]]
     set box [$inst getBBox]
-    puts $report [format "%-50s %-3s %9.3f %9.3f" [$inst getName] [$inst getOrient] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    if {[$inst getOrient] eq "MX"} {
+        set edge [expr {[$box yMax] / double($dbu)}]
+    } else {
+        set edge [expr {[$box yMin] / double($dbu)}]
+    }
+    puts $report [format "%-50s %-3s %9.3f %9.3f  pin edge %.2f into its gcell" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$inst getOrient] eq "MX" ? fmod($edge, $gcell_size) : $gcell_size - fmod($edge, $gcell_size)}]]
 }
 close $report
 
