@@ -54,25 +54,31 @@ that covers the case; "open" means that it has not run yet.
      - Return buffers full of load words that wait for a write-back behind a
        refused read: every partition stops.
      - serious
-     - No read back-pressure. Reads only against reserved return space, each
-       partition in its own order, reads only when the whole beat can be taken.
-     - ``protocol.m``; top bench ``test=workload`` with latency and stall
-       variation
+     - No read back-pressure. Reads only against return space that the
+       partition reserves with its own eight credits, each partition in its
+       own order, reads only when the whole beat can be taken. A read without
+       space waits in its partition, not at the port.
+     - ``protocol.m`` with seeded fault 7; return-buffer assertion in
+       ``memory_scheduler``; top bench ``test=workload`` with latency and
+       stall variation
    * - R6
      - A flush reuses a ring line before its replay read; a hot bucket due
        while resident swaps from itself.
      - serious
      - Per-partition order; a line is reused only after its replay read went
-       out; replay in place.
-     - ``protocol.m``; partition bench ``test=full_ring`` and
-       ``test=hot_tile``; top bench ``test=hot``
+       out; replay in place. A ring write passes a read that waits for return
+       space only while at most 2,031 of its ring's lines are unclaimed.
+     - ``protocol.m`` with seeded faults 1, 2 and 8; partition bench
+       ``test=full_ring`` and ``test=hot_tile``; top bench ``test=hot``
    * - R7
      - One ``mo_`` header per beat caps a partition at 0.5 records per cycle.
      - serious
-     - One header per flush line and per request of up to four beats: 1.59
-       words per record, 0.63 records per cycle.
+     - One header per flush line, per replay request of up to two beats and
+       per swap request of four beats: 1.66 words per record, 0.60 records
+       per cycle.
      - Sardine-BIN specification, "Memory port and throughput"; top bench
-       ``test=workload`` (open: 1.01 events a cycle, runs/bench-1.rst)
+       ``test=workload``: 1.93 events a cycle in its window, 1.53 over
+       262,144 cycles (runs/bench-1.rst)
    * - R8
      - A 96-bit ``cfg_req_`` made the north-west bus larger than the free
        TopMetal2 tracks over the north-east partition.
@@ -90,7 +96,8 @@ that covers the case; "open" means that it has not run yet.
        rings fill.
      - moderate
      - Rings of 2,048 lines, threshold 4,096, early replay when idle.
-     - top bench ``test=spread`` (ring-full cycles reported)
+     - top bench ``test=spread``: no ring-full cycles. Under the sustained
+       workload the replay lags and uses this headroom (runs/bench-1.rst).
    * - R11
      - A threshold above the ring's capacity never queues a replay.
      - moderate

@@ -495,6 +495,14 @@ memory port. A partition issues a read header only when it can take every word
 of that read without waiting for any later request of its own, and it never
 holds ``mi_ready`` low for longer than its pipeline drain (8 cycles).
 
+The top holds eight beats of return space for each partition and issues every
+read without checking it, so the partition keeps the count. A beat is
+outstanding from the cycle its read header is taken on ``mo_`` until the cycle
+its fourth word is taken on ``mi_``, and a partition must never have more than
+eight beats outstanding. A read that would exceed this waits in the partition,
+where later writes may go ahead of it under the ring-reuse rule below, but
+never a later read.
+
 Ordering where requests meet
 ----------------------------
 
@@ -513,14 +521,18 @@ Ordering where requests meet
      - A line is written by a flush only after the replay read of its earlier
        content has been issued ahead of it on ``mo_``; the read returns the
        earlier content.
+   * - Read waiting for return space
+     - It waits in the partition. The swap's write-out, the trailer and ring
+       writes go ahead of it, a ring write only while at most 2,031 lines of
+       its ring hold unclaimed records. No read passes a write.
    * - Full ring
      - The owner holds ``xi_ready`` low until a replay frees a line.
    * - Bucket due while its tile is resident
      - Replayed in place, without a swap.
    * - Memory port: several partitions
      - Round-robin among partitions; the order between partitions is free,
-       each partition's order is kept. A read is issued only when the owner's
-       return buffer has a free beat for it.
+       each partition's order is kept. Every read arrives with its return
+       space counted by its partition, so no read is held at the port.
    * - Read after write on the memory port
      - Returns the written data (controller rule).
    * - Configuration packet against events on link 0

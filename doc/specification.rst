@@ -106,7 +106,7 @@ that evenly spread traffic brings.
 the tile buffers are swapped first: the resident tile (if any) is read out and
 written to the image, and the new tile is loaded from the image (or set to
 zero on its first use in the frame). The bucket's lines are then read back in
-requests of at most four beats, and each record returned on ``mi_`` is added
+requests of at most two beats, and each record returned on ``mi_`` is added
 into its count. A bucket that falls due while its tile is resident is replayed
 in place.
 
@@ -201,7 +201,8 @@ new tile behind it, each new word only after its old word has been read, into
 the copy not read in that cycle. The write-out goes in requests of four beats
 (a header and 16 words) and the load in read requests of four beats, each
 issued only after the four beats' old words have left, so the returned words
-can always be taken. Replay waits for the swap. A frame start marks the buffers
+can always be taken, and only against four return credits (see "Return
+space"). Replay waits for the swap. A frame start marks the buffers
 as holding no tile, so the first replay of a frame always loads (or zeroes) its
 tile and writes nothing back.
 
@@ -217,7 +218,8 @@ the sustained case where every replay needs a swap. The port therefore carries
 for flush scheduling and swap order against the required 1.5.
 
 Each partition reaches the top over 32-bit paths. Headers go one per flush
-line and one per request of at most four beats for replays and swaps.
+line, one per request of at most two beats for replays and one per request of
+four beats for swaps.
 
 .. list-table:: Words per record at T = 4,096
    :header-rows: 1
@@ -228,8 +230,8 @@ line and one per request of at most four beats for replays and swaps.
    * - flush: 4 words and 1 header per 4 records
      - 1.250
      - 0
-   * - replay: 1 header per 16 records
-     - 0.063
+   * - replay: 1 header per 8 records
+     - 0.125
      - 1.000
    * - swap write-out: 1,024 words and 64 headers per 4,096 records
      - 0.266
@@ -238,15 +240,16 @@ line and one per request of at most four beats for replays and swaps.
      - 0.016
      - 0.250
    * - total
-     - 1.594
+     - 1.656
      - 1.250
 
-A partition can take at most 1 / 1.594 = 0.627 records per cycle, 42% of
+A partition can take at most 1 / 1.656 = 0.604 records per cycle, 40% of
 1.5, which covers a centre quarter's 3/8 share (0.5625 records per cycle)
 under a peaked axial sensitivity. At 0.375 records per cycle, flushes use
 0.47 ``mo_`` words per cycle, so a swap's 1,152 words get the other 0.53 and
-take about 2,170 cycles. The replay takes 4,096 cycles at one record per
-cycle. The accumulator is then busy about 6,270 of every 10,920 cycles (57%).
+take about 2,170 cycles. At one record per cycle the replay would take 4,096
+cycles and keep the accumulator busy about 6,270 of every 10,920 cycles
+(57%), but the return space paces it lower, as "Return space" below derives.
 
 The accumulator sets a second limit. It is busy for the replay (one record a
 cycle, ``T`` cycles) and for the swap, so at ``T`` = 4,096 with a swap for
@@ -255,22 +258,68 @@ reference model computes. That covers an even axial share (0.375 records per
 cycle per partition at 1.5 events per cycle) but not a centre quarter's 3/8
 share (0.5625), which needs ``T`` = 8,188 (limit 0.601). The sustained-rate
 test therefore uses an even share, and a scanner with a peaked axial
-sensitivity must program the largest threshold.
+sensitivity must program the largest threshold. Because the replay runs below
+one record a cycle, these limits are upper bounds.
 
 The top issues each partition's requests in that partition's order and
-arbitrates only between partitions. A read is issued only against a free beat
-in the owner's return buffer (eight beats per partition), and a partition
-sends a read header only when it can take every returned word without
-waiting for a later request of its own, so read data is always taken and
-``mc_rdata`` needs no back-pressure. A ring line is reused by a flush only
-after its replay read has been issued ahead of it in the same order, and the
-controller executes commands in order, so the read returns the earlier
-content.
+arbitrates only between partitions. A partition sends a read header only when
+it can take every returned word without waiting for a later request of its
+own, and only against return space that it has reserved itself, so read data
+is always taken and ``mc_rdata`` needs no back-pressure. The top never holds a
+read back, and a read head never blocks the stream behind it at the port.
 
-Long replays are split into requests of four beats so that flushes can go
+Long replays are split into requests of two beats so that flushes can go
 between them. With a single request a 4,096-record replay would hold the
 partition's stream for about 4,096 cycles of ``mi_``, during which 1,536 new
 records arrive against 512 line slots, and the crossbar input would stall.
+
+Return space
+~~~~~~~~~~~~
+
+The top holds eight beats of return space for each partition and does not
+count them. The partition does. It starts with eight credits, spends one for
+each beat of a read header that it puts on ``mo_``, and gets one back with the
+fourth word of each beat taken on ``mi_``. The top frees a beat when it hands
+out that word, which is never later, so every read finds its beat free.
+
+A read without enough credits waits in the partition, and the writes behind
+it go ahead: the packer's ring writes, the swap's write-out and the trailer.
+This is the only reordering, and no read ever passes a write, so a load still
+follows the write-back of its beat and a replay read the flush of its line. A
+ring write passes the replay reads queued in the packer only while at most
+2,031 of its ring's 2,048 lines hold records that no replay has claimed yet.
+The packer claims a line when it queues the read for it, and its queue of
+four reads holds at most eight claimed lines, so a passing write cannot land
+on a line that a queued read has still to read. A write into a fuller ring
+waits until the reads queued ahead of it have gone out. A ring line is therefore reused by a flush only after its replay read has
+been issued ahead of it, and the controller executes commands in order, so the
+read returns the earlier content. The protocol model checks the credits and
+this passing rule, and its seeded faults include a credit given back when the
+scheduler takes the read and a write that passes without that room.
+
+The return space must cover the time for which a beat holds its credit, from
+its header to its last word on ``mi_``. In the top bench's workload run with a
+window of 262,144 cycles, where the controller returns reads 10 to 60 cycles
+after the command and in order, that time is about 68 cycles: 8 to the grant,
+54 in the controller, 6 in the return buffer behind earlier beats and 1 to
+hand over. Eight beats then carry about 0.118 beats per cycle for each
+partition, and an even share at 1.5 events per cycle needs 0.117 (0.094 for
+replay and 0.023 for loads). The return space, not the accumulator, therefore
+paces the replay, at about 0.42 records per cycle in that run. The replay
+falls behind the threshold until replays start with nearly full rings (about
+2,000 of 2,048 lines), so each covers about 8,000 records and needs half the
+swaps per record. The rate settles at 1.53 events per cycle, with a full ring
+holding the crossbar input in up to 14% of cycles.
+
+A replay that keeps up with ``T`` needs about twelve beats a partition. That
+costs about 30% of the top's area and gains no rate, because the port then
+runs 94% busy and limits at about 1.5 events per cycle (run record bench-1).
+Two choices make eight beats enough. Replay reads are requests of two beats,
+so a new read needs only two free credits and can follow as soon as part of an
+earlier one has come back. The top hands a read header to a counter of its own
+at once and packs the words of the write behind it while the read's beats
+wait for the port, and it reloads a partition's head command in the cycle of
+its grant, so one partition can issue a beat in every cycle.
 
 Bucket rings and the threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ THREADS ?= 2
 LIMIT ?= 300
 
 MODELS := protocol accumulator
-PROTOCOL_BUGS := 1 2 3 4 5 6
+PROTOCOL_BUGS := 1 2 3 4 5 6 7 8
 ACCUMULATOR_BUGS := 1 2 3 4 5
 SEEDED := $(PROTOCOL_BUGS:%=protocol-bug%) $(ACCUMULATOR_BUGS:%=accumulator-bug%)
 

@@ -17,11 +17,13 @@ const
 
   -- Seeded faults, 0 for the design:
   --   1 ring line freed when its replay starts, not when its read is issued
-  --   2 scheduler lets a write pass its own partition's read held for return space
+  --   2 scheduler lets a write pass a read of its own partition
   --   3 load read issued before the write-back of its beat, no return reservation
   --   4 frame start keeps the resident tile
   --   5 link 1 counted idle before its detector side confirmed ready low
   --   6 partition 0 idle waits for its link FIFO
+  --   7 return credit given back when the scheduler takes the read, not when its data is taken
+  --   8 flush passes a replay read waiting for return space in a ring without slack
   BUG: 0;
 
 type
@@ -85,6 +87,7 @@ type
     target: bucket_t;
     replay_end: seq_t;
     outstanding: outstanding_t;
+    waiting: boolean;
     resident_valid: boolean;
     resident: bucket_t;
     beat: array [beat_t] of beat_state_t;
@@ -286,6 +289,7 @@ begin
     undefine part[p].target;
     undefine part[p].replay_end;
     part[p].outstanding := 0;
+    part[p].waiting := false;
     part[p].resident_valid := true;
     part[p].resident := 0;
     for i: beat_t do
@@ -367,12 +371,14 @@ ruleset p: part_t do
   endrule;
 endruleset;
 
--- Flush of a bucket line
+-- Flush of a bucket line. A flush passes a replay read that waits for return
+-- space only while its ring has room beyond the line that read has claimed.
 
 ruleset p: part_t; b: bucket_t do
   rule "flush a line"
     (part[p].fill[b] = line_units_for(p, b) | (part[p].drain = FLUSHING & part[p].fill[b] > 0)) &
-    ring_used(p, b) < RING_LINES & stream_space(p)
+    ring_used(p, b) < RING_LINES & stream_space(p) &
+    (!part[p].waiting | ring_used(p, b) + 1 < RING_LINES | BUG = 8)
   ==>
   var r: request_t;
   begin
@@ -442,13 +448,17 @@ ruleset p: part_t; i: beat_t do
 
   rule "load a new beat"
     part[p].accumulator = ACC_SWAP & part[p].used[part[p].target] & stream_space(p) &
-    (part[p].beat[i] = VACANT | (BUG = 3 & part[p].beat[i] = OLD))
+    (part[p].beat[i] = VACANT | (BUG = 3 & part[p].beat[i] = OLD)) &
+    (part[p].return_state = RETURN_FREE | BUG = 3)
   ==>
   var r: request_t;
   begin
     r := request(LOAD, part[p].target);
     r.beat := i;
     push(p, r);
+    if BUG != 3 then
+      part[p].return_state := RETURN_RESERVED;
+    endif;
     if part[p].beat[i] = VACANT then
       part[p].beat[i] := LOADING;
     else
@@ -477,21 +487,30 @@ ruleset p: part_t do
   endrule;
 endruleset;
 
--- Replay reads, one line a request
+-- Replay reads, one line a request. The packer claims the line (its newest
+-- claim, head - 1), and the read waits in the partition until the partition
+-- holds return space for it.
 
 ruleset p: part_t do
+  rule "claim a replay line"
+    replay_reads_allowed(p) & part[p].head[part[p].target] < part[p].replay_end & !part[p].waiting
+  ==>
+  begin
+    part[p].waiting := true;
+    part[p].head[part[p].target] := part[p].head[part[p].target] + 1;
+    part[p].outstanding := part[p].outstanding + 1;
+  endrule;
+
   rule "issue a replay read"
-    replay_reads_allowed(p) & part[p].head[part[p].target] < part[p].replay_end & stream_space(p)
+    part[p].waiting & stream_space(p) & part[p].return_state = RETURN_FREE
   ==>
   var r: request_t;
-  var b: bucket_t;
   begin
-    b := part[p].target;
-    r := request(REPLAY, b);
-    r.seq := part[p].head[b];
+    r := request(REPLAY, part[p].target);
+    r.seq := part[p].head[part[p].target] - 1;
     push(p, r);
-    part[p].head[b] := part[p].head[b] + 1;
-    part[p].outstanding := part[p].outstanding + 1;
+    part[p].return_state := RETURN_RESERVED;
+    part[p].waiting := false;
   endrule;
 
   rule "replay complete"
@@ -544,18 +563,17 @@ ruleset p: part_t do
   endrule;
 endruleset;
 
--- Scheduler: each partition's order, reads only against reserved space
+-- Scheduler: each partition's order. Every read in a stream already holds its
+-- return space, so the scheduler takes the head of a stream unconditionally.
 
 ruleset p: part_t; i: 0..STREAM_DEPTH-1 do
   rule "scheduler issues a request"
     i < part[p].stream_count & store_count < STORE_DEPTH &
-    (i = 0 | (BUG = 2 & !is_read(part[p].stream[i].kind) & is_read(part[p].stream[0].kind) &
-              part[p].return_state != RETURN_FREE)) &
-    (!is_read(part[p].stream[i].kind) | part[p].return_state = RETURN_FREE | BUG = 3)
+    (i = 0 | (BUG = 2 & !is_read(part[p].stream[i].kind) & is_read(part[p].stream[0].kind)))
   ==>
   begin
-    if is_read(part[p].stream[i].kind) & BUG != 3 then
-      part[p].return_state := RETURN_RESERVED;
+    if BUG = 7 & is_read(part[p].stream[i].kind) then
+      part[p].return_state := RETURN_FREE;
     endif;
     store[store_count].part := p;
     store[store_count].request := part[p].stream[i];

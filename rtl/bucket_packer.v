@@ -6,7 +6,8 @@
 // read back into a two-line buffer and queued as ring writes, and replay
 // chunks queue ring reads. A write passes the queued reads unless its ring is
 // so full that it could reuse a line one of them has still to read, and a read
-// never passes a write.
+// never passes a write. Reads can wait here for return space, so a chunk is
+// issued only while the read queue has room and never stalls the records.
 module bucket_packer #(
     parameter BUCKETS = 64
 ) (
@@ -153,6 +154,7 @@ module bucket_packer #(
     wire s2_scan = s2_valid & (s2_op == OP_SCAN);
     wire s2_clear = s2_valid & (s2_op == OP_CLEAR);
     wire s2_complete = (s2_record & (s2_fill == 2'd3)) | (s2_flush & (s2_fill != 2'd0));
+    wire line_start;
 
     wire reader_busy = (reader_left != 2'd0);
     wire line_full = line_used[1];
@@ -162,12 +164,14 @@ module bucket_packer #(
     // that frees it needs this pipeline. The record is dropped here and
     // issued again from the input FIFO.
     wire s2_kill = s2_complete & s2_count[11];
-    wire s2_stall = ~s2_kill & ((s2_complete & (reader_busy | line_full)) | (s2_chunk & job_snapped & read_full));
+    wire s2_stall = ~s2_kill & s2_complete & (reader_busy | line_full);
     wire s2_go = s2_valid & ~s2_kill & ~s2_stall;
 
-    // Chunk size: at most four lines, never across the ring's wrap
-    wire        wrap_near = &s2_head[10:2];
-    wire [2:0]  wrap_room = wrap_near ? (3'd4 - {1'b0, s2_head[1:0]}) : 3'd4;
+    // Chunk size: at most two lines, never across the ring's wrap. A read of
+    // two beats needs only two of the eight return credits, so the next read
+    // can follow as soon as part of an earlier one has come back.
+    wire        wrap_near = &s2_head[10:1];
+    wire [2:0]  wrap_room = wrap_near ? (3'd2 - {2'd0, s2_head[0]}) : 3'd2;
     wire        chunk_short = (job_left < {9'd0, wrap_room});
     wire [2:0]  chunk_lines = job_snapped ? (chunk_short ? job_left[2:0] : wrap_room) : 3'd0;
     wire [11:0] left_after = job_left - {9'd0, chunk_lines};
@@ -257,7 +261,7 @@ module bucket_packer #(
     // Nothing is issued behind a chunk until it has left stage 2
     wire chunk_ahead = (s1_valid & (s1_op == OP_CHUNK)) | (s2_valid & (s2_op == OP_CHUNK));
     wire issue_clear = clear_active & (clear_next != BUCKET_COUNT);
-    wire issue_chunk = ~issue_clear & job_active & ~chunk_pending & (~job_snapped | job_running);
+    wire issue_chunk = ~issue_clear & job_active & ~chunk_pending & (~job_snapped | (job_running & ~read_full));
     wire issue_record = ~issue_clear & ~issue_chunk & rec_allowed & fifo_pending;
     wire issue_flush = ~issue_clear & ~issue_chunk & rec_allowed & ~fifo_pending & flush_active & (flush_next != BUCKET_COUNT);
     wire scan_allowed = scan_enable & ~clear_active & ~flush_active & ~early_q;
@@ -530,7 +534,7 @@ module bucket_packer #(
 
     // Line read-back: slot 0 is read in the cycle that closes the line and
     // slots 1 and 2 in the two cycles after, each ahead of any new write to it
-    wire line_start = s2_go & s2_complete;
+    assign line_start = s2_go & s2_complete;
     wire read_en = line_start | reader_busy;
     wire [8:0] read_addr = line_start ? {s2_bucket, 2'd0} : {reader_bucket, reader_word};
     wire [1:0] start_keep = s2_record ? 2'd3 : s2_fill;

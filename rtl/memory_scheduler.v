@@ -3,16 +3,18 @@
 // Each partition's mo_ stream is parsed into one-beat commands in stream
 // order: write words are packed four to a beat, and a read header becomes one
 // read command per beat. A partition's head command competes with the other
-// partitions and with the top trailer in round-robin order, and a read only
-// competes while that partition's return buffer has an unreserved beat, so a
-// stalled read never blocks another partition. Read beats come back in command
-// order, a tag FIFO names their owner, and each return buffer is unpacked onto
-// mi_ a word per cycle. There is no read back-pressure on the controller.
+// partitions and with the top trailer in round-robin order. The partitions
+// reserve their own return space, so a read head is always eligible and never
+// holds up the stream behind it. Read beats come back in command order, a tag
+// FIFO names their owner, and each return buffer is unpacked onto mi_ a word
+// per cycle. There is no read back-pressure on the controller.
 //
 // The grant is a register. It is computed one cycle ahead from the requesters'
-// next state, so the command mux and the tag and credit counters start from
-// flops and the arbiter's priority logic has a cycle of its own.
-module memory_scheduler (
+// next state, so the command mux and the tag counters start from flops and the
+// arbiter's priority logic has a cycle of its own.
+module memory_scheduler #(
+    parameter RETURN_BEATS = 8
+) (
     input          clk,
     input          rst_n,
 
@@ -40,6 +42,13 @@ module memory_scheduler (
 
     output         empty
 );
+
+    // RETURN_BEATS must match the partitions' own credit count
+    localparam integer SLOT = $clog2(RETURN_BEATS);
+    localparam integer TAGS = 4 * RETURN_BEATS;
+    localparam integer TAG = $clog2(TAGS);
+    localparam [SLOT-1:0] LAST_SLOT = RETURN_BEATS - 1;
+    localparam [TAG-1:0] LAST_TAG = TAGS - 1;
 
     // requesters: partitions 0 to 3, then the top trailer
     wire [4:0]   request_write;
@@ -102,52 +111,75 @@ module memory_scheduler (
                 end
             end
 
-            // request parser and beat assembler
-            reg        active;
-            reg        is_write;
-            reg [1:0]  beats_left;
+            // Request parser. A read header is handed to the read counter at
+            // once, so the words of a write behind it are packed while its
+            // beats wait for the port. The write's beat still follows the
+            // last read beat into the head, which keeps the stream's order.
+            reg        writing;
+            reg [1:0]  write_left;
             reg [1:0]  word_index;
-            reg [23:0] beat_addr;
+            reg [23:0] write_addr;
             reg [31:0] word0;
             reg [31:0] word1;
             reg [31:0] word2;
+            reg        reading;
+            reg [1:0]  read_left;
+            reg [23:0] read_addr;
 
             reg         head_valid;
             reg         head_write;
             reg [23:0]  head_addr;
             reg [127:0] head_data;
 
-            wire last_word = active & is_write & (word_index == 2'd3);
-            wire load_write = main_valid & last_word & ~head_valid;
-            wire load_read = active & ~is_write & ~head_valid;
-            wire load_beat = load_write | load_read;
-            wire store_word = main_valid & active & is_write & ~last_word;
-            wire start_request = main_valid & ~active & main_header;
-
+            // head command, reloaded in the cycle of its grant
+            wire head_free = ~head_valid | grant[p];
+            wire last_word = writing & (word_index == 2'd3);
+            wire load_read = reading & head_free;
+            wire load_write = main_valid & last_word & head_free & ~reading;
+            wire load_beat = load_read | load_write;
+            wire store_word = main_valid & writing & ~last_word;
+            wire start_write = main_valid & ~writing & main_header & main_data[31];
+            wire start_read = main_valid & ~writing & main_header & ~main_data[31] & ~reading;
             // A data word outside a request has no header to place it, so it is
             // taken and dropped rather than left to block the stream.
-            assign pop = main_valid & (~active | (is_write & (~last_word | ~head_valid)));
+            wire stray_word = main_valid & ~writing & ~main_header;
+
+            assign pop = start_write | start_read | store_word | load_write | stray_word;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    active <= 1'b0;
-                    is_write <= 1'b0;
-                    beats_left <= 2'd0;
+                    writing <= 1'b0;
+                    write_left <= 2'd0;
                     word_index <= 2'd0;
-                    beat_addr <= 24'd0;
-                end else if (start_request) begin
-                    active <= 1'b1;
-                    is_write <= main_data[31];
-                    beats_left <= main_data[30:29];
+                    write_addr <= 24'd0;
+                end else if (start_write) begin
+                    writing <= 1'b1;
+                    write_left <= main_data[30:29];
                     word_index <= 2'd0;
-                    beat_addr <= main_data[23:0];
-                end else if (load_beat) begin
-                    active <= (beats_left != 2'd0);
-                    beats_left <= beats_left - 2'd1;
+                    write_addr <= main_data[23:0];
+                end else if (load_write) begin
+                    writing <= (write_left != 2'd0);
+                    write_left <= write_left - 2'd1;
                     word_index <= 2'd0;
-                    beat_addr <= beat_addr + 24'd1;
+                    write_addr <= write_addr + 24'd1;
                 end else if (store_word) begin
                     word_index <= word_index + 2'd1;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    reading <= 1'b0;
+                    read_left <= 2'd0;
+                    read_addr <= 24'd0;
+                end else if (start_read) begin
+                    reading <= 1'b1;
+                    read_left <= main_data[30:29];
+                    read_addr <= main_data[23:0];
+                end else if (load_read) begin
+                    reading <= (read_left != 2'd0);
+                    read_left <= read_left - 2'd1;
+                    read_addr <= read_addr + 24'd1;
                 end
             end
 
@@ -160,60 +192,44 @@ module memory_scheduler (
                     word2 <= main_data;
             end
 
-            // head command waiting for the port
+            wire head_valid_next = load_beat | (head_valid & ~grant[p]);
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     head_valid <= 1'b0;
-                else if (load_beat)
-                    head_valid <= 1'b1;
-                else if (grant[p])
-                    head_valid <= 1'b0;
+                else
+                    head_valid <= head_valid_next;
             end
 
             always @(posedge clk) begin
                 if (load_beat) begin
-                    head_write <= is_write;
-                    head_addr <= beat_addr;
+                    head_write <= load_write;
+                    head_addr <= load_write ? write_addr : read_addr;
                 end
                 if (load_write)
                     head_data <= {main_data, word2, word1, word0};
             end
 
-            // return buffer space not yet reserved by a read
-            reg  [3:0] credits;
-            wire       beat_freed;
-            wire       reserve = grant[p] & ~head_write;
-            wire       credit_next = beat_freed | (credits > 4'd1) | ((credits == 4'd1) & ~reserve);
-            wire       head_valid_next = load_beat | (head_valid & ~grant[p]);
-            wire       head_write_next = load_beat ? is_write : head_write;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    credits <= 4'd8;
-                else
-                    credits <= credits - {3'd0, reserve} + {3'd0, beat_freed};
-            end
-
             assign request_write[p] = head_write;
             assign request_addr[24*p +: 24] = head_addr;
             assign request_data[128*p +: 128] = head_data;
-            assign eligible_next[p] = head_valid_next & (head_write_next | credit_next);
+            assign eligible_next[p] = head_valid_next;
 
-            // return buffer, eight beats
-            reg [127:0] beats [0:7];
-            reg [2:0]   write_ptr;
-            reg [2:0]   read_ptr;
-            reg [3:0]   filled;
-            reg [1:0]   out_word;
-            reg         out_valid;
-            reg [31:0]  out_data;
+            // return buffer
+            reg [127:0]    beats [0:RETURN_BEATS-1];
+            reg [SLOT-1:0] write_ptr;
+            reg [SLOT-1:0] read_ptr;
+            reg [SLOT:0]   filled;
+            reg [1:0]      out_word;
+            reg            out_valid;
+            reg [31:0]     out_data;
 
             wire arrive = return_accept & (return_owner == p);
             wire out_free = ~out_valid | mi_ready[p];
-            wire send = out_free & (filled != 4'd0);
+            wire held = (filled != {(SLOT+1){1'b0}});
+            wire send = out_free & held;
+            wire beat_freed = send & (out_word == 2'd3);
             wire [127:0] read_beat = beats[read_ptr];
-
-            assign beat_freed = send & (out_word == 2'd3);
 
             always @(posedge clk) begin
                 if (arrive)
@@ -222,21 +238,24 @@ module memory_scheduler (
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    write_ptr <= 3'd0;
-                    read_ptr <= 3'd0;
-                    filled <= 4'd0;
+                    write_ptr <= {SLOT{1'b0}};
+                    read_ptr <= {SLOT{1'b0}};
+                    filled <= {(SLOT+1){1'b0}};
                     out_word <= 2'd0;
                     out_valid <= 1'b0;
                 end else begin
                     if (arrive)
-                        write_ptr <= write_ptr + 3'd1;
+                        write_ptr <= (write_ptr == LAST_SLOT) ? {SLOT{1'b0}} : write_ptr + 1'b1;
                     if (beat_freed)
-                        read_ptr <= read_ptr + 3'd1;
+                        read_ptr <= (read_ptr == LAST_SLOT) ? {SLOT{1'b0}} : read_ptr + 1'b1;
                     if (send)
                         out_word <= out_word + 2'd1;
-                    filled <= filled + {3'd0, arrive} - {3'd0, beat_freed};
+                    if (arrive & ~beat_freed)
+                        filled <= filled + 1'b1;
+                    else if (beat_freed & ~arrive)
+                        filled <= filled - 1'b1;
                     if (out_free)
-                        out_valid <= (filled != 4'd0);
+                        out_valid <= held;
                 end
             end
 
@@ -245,10 +264,17 @@ module memory_scheduler (
                     out_data <= read_beat[32*out_word +: 32];
             end
 
+            // Return space is reserved by the partition
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    assert (!(arrive && !beat_freed && filled == RETURN_BEATS));
+                end
+            end
+
             assign mo_ready[p] = ready_q;
             assign mi_valid[p] = out_valid;
             assign mi_data[32*p +: 32] = out_data;
-            assign partition_busy[p] = main_valid | spare_valid | active | head_valid | (filled != 4'd0) | out_valid;
+            assign partition_busy[p] = main_valid | spare_valid | writing | reading | head_valid | held | out_valid;
         end
     endgenerate
 
@@ -373,14 +399,16 @@ module memory_scheduler (
     assign mc_cmd_addr = cmd_addr;
     assign mc_wdata = cmd_data;
 
-    // owner tags of outstanding read beats, 32 at most (8 per partition)
-    reg [1:0] tags [0:31];
-    reg [4:0] tag_write_ptr;
-    reg [4:0] tag_read_ptr;
-    reg [5:0] tag_count;
+    // owner tags of outstanding read beats
+    reg [1:0]     tags [0:TAGS-1];
+    reg [TAG-1:0] tag_write_ptr;
+    reg [TAG-1:0] tag_read_ptr;
+    reg [TAG:0]   tag_count;
+
+    wire tags_held = (tag_count != {(TAG+1){1'b0}});
 
     assign return_owner = tags[tag_read_ptr];
-    assign return_accept = return_valid & (tag_count != 6'd0);
+    assign return_accept = return_valid & tags_held;
 
     always @(posedge clk) begin
         if (pick_read)
@@ -389,15 +417,18 @@ module memory_scheduler (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tag_write_ptr <= 5'd0;
-            tag_read_ptr <= 5'd0;
-            tag_count <= 6'd0;
+            tag_write_ptr <= {TAG{1'b0}};
+            tag_read_ptr <= {TAG{1'b0}};
+            tag_count <= {(TAG+1){1'b0}};
         end else begin
             if (pick_read)
-                tag_write_ptr <= tag_write_ptr + 5'd1;
+                tag_write_ptr <= (tag_write_ptr == LAST_TAG) ? {TAG{1'b0}} : tag_write_ptr + 1'b1;
             if (return_accept)
-                tag_read_ptr <= tag_read_ptr + 5'd1;
-            tag_count <= tag_count + {5'd0, pick_read} - {5'd0, return_accept};
+                tag_read_ptr <= (tag_read_ptr == LAST_TAG) ? {TAG{1'b0}} : tag_read_ptr + 1'b1;
+            if (pick_read & ~return_accept)
+                tag_count <= tag_count + 1'b1;
+            else if (return_accept & ~pick_read)
+                tag_count <= tag_count - 1'b1;
         end
     end
 
@@ -420,7 +451,7 @@ module memory_scheduler (
         if (!rst_n)
             empty_q <= 1'b1;
         else
-            empty_q <= ~(|partition_busy) & ~trailer_valid & ~cmd_valid & ~spare_valid & ~return_valid & (tag_count == 6'd0);
+            empty_q <= ~(|partition_busy) & ~trailer_valid & ~cmd_valid & ~spare_valid & ~return_valid & ~tags_held;
     end
 
     assign empty = empty_q;

@@ -2,13 +2,16 @@
 // One ordered mo_ stream carries the packer's ring requests, the tile swap
 // (write-out and read-in in requests of four beats) and the frame trailer, and
 // a request, once its header is out, keeps the stream until its last word. A
+// read header goes out only against credits for its beats in the top's return
+// buffer, so a read without space waits here while writes go ahead of it. A
 // tag FIFO names the owner of every read word coming back on mi_: replay
 // records go to the accumulator's rec_ port in the cycle they arrive, tile
 // words to load_. The replay sequencer picks a due bucket, takes its line
 // count, swaps its tile in unless it is resident, and then lets its lines be
 // read.
 module part_memory_if #(
-    parameter BUCKETS = 64
+    parameter BUCKETS = 64,
+    parameter RETURN_BEATS = 8
 ) (
     input                clk,
     input                rst_n,
@@ -124,6 +127,11 @@ module part_memory_if #(
     reg        buf1_valid;
     reg        buf1_load;
     reg [31:0] buf1_data;
+
+    // Return-buffer beats in the top not yet claimed by a read header
+    localparam [4:0] CREDITS = RETURN_BEATS;
+
+    reg [4:0]  credits;
 
     wire space = ~out1_valid;
     wire skid_empty = ~out0_valid;
@@ -250,8 +258,10 @@ module part_memory_if #(
 
     // Request selection at a request boundary
     wire swap_phase = (seq == S_SWAP);
-    wire ring_ok = ring_valid & (ring_data[31] | tag_space);
-    wire tile_read_ok = swap_phase & swap_ld & ~read_chunks[6] & (~swap_wb | (read_chunks < write_chunks)) & tag_space;
+    wire ring_room = (credits > {3'd0, ring_data[30:29]});
+    wire tile_room = (credits > 5'd3);
+    wire ring_ok = ring_valid & (ring_data[31] | (tag_space & ring_room));
+    wire tile_read_ok = swap_phase & swap_ld & ~read_chunks[6] & (~swap_wb | (read_chunks < write_chunks)) & tag_space & tile_room;
     wire tile_write_ok = swap_phase & swap_wb & ~write_chunks[6];
     wire tile_ok = tile_read_ok | tile_write_ok;
     wire trailer_ok = (seq == S_TRAILER) & ~trailer_sent;
@@ -362,21 +372,36 @@ module part_memory_if #(
         end
     end
 
+    // The header flag is reset, so that mo_header is never unknown while
+    // mo_valid is low after a reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out0_header <= 1'b0;
+            out1_header <= 1'b0;
+        end else if (pop) begin
+            if (out1_valid)
+                out0_header <= out1_header;
+            else if (push)
+                out0_header <= push_header;
+        end else if (push) begin
+            if (out0_valid)
+                out1_header <= push_header;
+            else
+                out0_header <= push_header;
+        end
+    end
+
     always @(posedge clk) begin
         if (pop) begin
             if (out1_valid) begin
-                out0_header <= out1_header;
                 out0_data <= out1_data;
             end else if (push) begin
-                out0_header <= push_header;
                 out0_data <= push_data;
             end
         end else if (push) begin
             if (out0_valid) begin
-                out1_header <= push_header;
                 out1_data <= push_data;
             end else begin
-                out0_header <= push_header;
                 out0_data <= push_data;
             end
         end
@@ -411,6 +436,18 @@ module part_memory_if #(
                 end
             end
         end
+    end
+
+    // Credits: claimed by a read header, returned with the last word of each
+    // beat taken on mi_. The top frees the beat no later than that.
+    wire [2:0] claim = take_read ? 3'd4 : ((take_ring & ~ring_data[31]) ? {1'b0, ring_data[30:29]} + 3'd1 : 3'd0);
+    wire       beat_back = arrive & (word_in[1:0] == 2'b11);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            credits <= CREDITS;
+        else
+            credits <= credits - {2'd0, claim} + {4'd0, beat_back};
     end
 
     // Return words: straight to their target when nothing waits ahead, so a
