@@ -104,7 +104,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester holds both r
 # Supply feed points for the drop, where the top's TopMetal2 strap pairs
 # (8 um wide, 151.2 um apart, VSS 28 um above VDD) cross the partition's
 # TopMetal1 straps, at the phase that u_part0 sees. Power comes from the
-# bench's workload run.
+# bench's workload run. Written by scripts/partition_feed_points.py.
 [power]
 sources.VDD = [
     ["TopMetal1", 61.48, 102.04], ["TopMetal1", 137.08, 102.04], ["TopMetal1", 212.68, 102.04], ["TopMetal1", 288.28, 102.04],
