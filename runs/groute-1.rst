@@ -53,3 +53,38 @@ the 7.2 um gcell that it shares with the channel. The channels are 98.8 um
 With that floorplan, Metal3's adjustment set to 0.3 and Metal4 and Metal5's
 to 0.1 gave 601 (0.5 and 0.15 gave 1,413). The route stage now uses those
 adjustments, since the channels' wires leave westward on Metal3 and Metal5.
+
+After the clock tree the overflow rose again (CUGR 7,558 on the kept
+floorplan). Two causes were found. The tree builder had put ten delay buffers
+ahead of each bank's clock pin for the macros' insertion delay, so ``A_CLK``
+came 2.3 ns after the first registers and every bank input became a hold path,
+repaired with about 600 delay cells in the pin strips. And the strips, four
+usable rows along each pin edge, overflowed: 110 nets of the top bank had
+their drivers (input buffers, delay cells, 87 tie cells) north of the stack,
+across the bank. The tree is now built with ``-no_insertion_delay``, the pin
+channels are 120.96 um asked for, and each pin strip keeps ten rows (eight
+outside the halo), which leaves twelve rows in the middle of each channel for
+wires alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan and clock tree
+     - Overflow at placement
+     - Overflow after the tree
+     - WNS after the tree (ns)
+   * - 98.8 um channels, 4-row strips, insertion delay
+     - 601
+     - 7,558
+     - -0.372
+   * - same, no insertion delay
+     - 601
+     - 3,946
+     - -0.079
+   * - 128 um channels, 8-row strips, no insertion delay
+     - 1,131
+     - 1,870
+     - -0.124
+
+Only 24 pins of the top bank keep a driver north of the stack in the last
+row. The main flow continues from that floorplan.

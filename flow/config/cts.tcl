@@ -13,6 +13,12 @@ set buffer_distance 100
 set max_clock_fanout 8
 set clock_split_buffer sg13g2_buf_16
 
+# The banks' clock pins are balanced with the registers, without the
+# macros' insertion delay. With it, the tree put ten delay buffers ahead of
+# each bank (A_CLK 2.3 ns after the first registers), which made every bank
+# input a hold path that took about 600 delay cells in the pin channels.
+set cts_macro_options {-no_insertion_delay}
+
 # Repair after the tree
 set slew_margin 20
 set cap_margin 20

@@ -21,7 +21,7 @@ set core_margin 10.08
 # shared channel. The pairs meet back to back with a gap that holds no rows.
 set line_store_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set pin_channel 90.72
+set pin_channel 120.96
 set back_gap 11.34
 set macro_halo 7.56
 
@@ -30,13 +30,15 @@ set macro_halo 7.56
 set gcell_size 7.2
 set pin_edge_offset 1.0
 # Rows kept along each macro pin edge, halo included (two rows are in the
-# halo): room for 64 read registers and about 200 tie cells per bank
-set channel_cell_rows 6
+# halo): room for 64 read registers, about 200 tie cells and the hold and
+# drive buffers of each bank's inputs
+set channel_cell_rows 10
 
 # Pins by side. East pins stay above the macro stack, where the logic is.
 set west_pins {ev_* det_clk det_rst_n}
 set east_pins {xo_* xi_* mo_* mi_* cfg_* st_* acc_commit core_clk core_rst_n}
 set north_pins {scan_* test_mode part_id*}
+set east_pin_clearance 40.0
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
 

@@ -14,7 +14,7 @@ read_sdc $sdc_file
 # dummy inverter and stops (CTS-0118).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
-    -repair_clock_nets -dont_use_dummy_load
+    -repair_clock_nets -dont_use_dummy_load {*}$cts_macro_options
 set_propagated_clock [all_clocks]
 
 # The tree builder leaves the first buffer of some gated branches with 16

@@ -183,8 +183,8 @@ proc port_names {patterns} {
     }
     return $names
 }
-# East pins start a channel's height above the stack, clear of its corner
-set east_low [expr {$stack_top + $macro_halo + $pin_channel}]
+# East pins start a little above the stack, clear of its corner
+set east_low [expr {$stack_top + $macro_halo + $east_pin_clearance}]
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$east_low-$die_y1
 set_io_pin_constraint -pin_names [port_names $north_pins] -region top:*
