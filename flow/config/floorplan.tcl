@@ -4,9 +4,9 @@
 set utilization 0.53
 set aspect_ratio 1.0
 
-# Core width and height in um, fixed at RTL freeze. While empty, the
-# outline follows the synthesized area and the utilization target.
-set core_size {}
+# Core width and height in um, fixed at RTL freeze from the frozen
+# netlist's area and the utilization target (die 1375.20 x 1379.70 um)
+set core_size {1355.04 1357.02}
 
 # Growth from the scan netlist to the placed cells: tie cells, repair
 # buffers and upsizing (11% on the 128-bucket netlist)
