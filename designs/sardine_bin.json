@@ -56,7 +56,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +share=2222",
+      "+test=workload +share=2222 +window=262144",
       "+test=frames +seed=1",
       "+test=frames +seed=2",
       "+test=spread",

@@ -28,7 +28,7 @@ module bin_partition_tb;
     if (!$value$plusargs("part=%d", part_sel)) begin
       case (test_name)
         "config", "vectors": part_sel = 0;
-        "latency", "hot_tile": part_sel = 1;
+        "latency", "hot_tile", "early": part_sel = 1;
         "live_mix", "full_ring": part_sel = 3;
         default: part_sel = 2;
       endcase
@@ -400,8 +400,12 @@ module bin_partition_tb;
   int det_released = 0;        // det edges since both resets are high
   wire drive_ok;               // the bench's own top logic is out of reset (same two-stage release)
 
+  // A flop whose reset net powers up low sees no reset edge in simulation and
+  // clears only on the first core edge, so judging starts just after that edge.
   initial begin
     #1.2;
+    @(posedge core_clk);
+    #0.1;
     checks_on = 1'b1;
   end
 
@@ -963,7 +967,11 @@ module bin_partition_tb;
     logic [127:0] data;
     mi_word_t word;
     region = region_of(address);
-    if (region == 1) ring_read_headers++;
+    if (region == 1) begin
+      ring_read_headers++;
+      if (early_watch && int'(address[17:11]) != early_bucket) early_replay_started(int'(address[17:11]));
+      if (int'(address[17:11]) != replay_bucket) replay_started(int'(address[17:11]));
+    end
     due = core_cycle + rnd_range(mem_latency_min, mem_latency_max);
     if (due < mi_last_due) due = mi_last_due;
     for (int b = 0; b < beats; b++) begin
@@ -1011,6 +1019,84 @@ module bin_partition_tb;
       end
     end
     mi_last_due = due;
+    if (region == 1 && early_watch && ring_rp[int'(address[17:11])] == ring_wp[int'(address[17:11])])
+      early_bucket = -1;
+  endfunction
+
+  // Replay threshold. With early replay off and the frame open, a replay may
+  // start only on a ring that holds ceil(T/4) lines or is full. A replay
+  // queued before a write inside a frame may still be waiting behind a swap,
+  // so the check rests for a while after such a write.
+  localparam int RULE_SETTLE = 4000;
+
+  int threshold_lines = 1024;
+  bit early_enabled = 1'b1;
+  int replay_rule_since = 0;
+  int replay_bucket = -1;
+  int replays_checked = 0;
+
+  function automatic void replay_rule_change(logic [7:0] address, logic [31:0] data);
+    int records;
+    if (address == 8'h06) begin
+      records = int'(data[12:0]);
+      if (records < 4) records = 4;
+      if (records > 8188) records = 8188;
+      threshold_lines = (records + 3) / 4;
+    end else begin
+      early_enabled = data[0];
+    end
+    replay_rule_since = (frame_open_top || draining) ? core_cycle : core_cycle - RULE_SETTLE;
+  endfunction
+
+  function automatic void replay_started(int bucket);
+    int lines;
+    lines = ring_lines(bucket);
+    if (!early_enabled && frame_open_top && !draining && core_cycle - replay_rule_since > RULE_SETTLE) begin
+      replays_checked++;
+      if (fault == 7 && !fault_done) begin
+        fault_done = 1'b1;
+        lines = threshold_lines - 1;
+      end
+      if (lines < threshold_lines)
+        fail($sformatf("replay of bucket %0d with %0d lines, below the threshold of %0d lines, early replay off", bucket,
+                       lines, threshold_lines));
+    end
+    note($sformatf("replay of bucket %0d starts with %0d lines", bucket, lines));
+    replay_bucket = bucket;
+  endfunction
+
+  // Early replay order. While the rings stand still and every bucket is below
+  // the threshold, each replay must start on a ring that holds the most lines.
+  bit early_watch = 1'b0;
+  int early_bucket = -1;
+  int early_replays = 0;
+
+  function automatic int ring_lines(int bucket);
+    if (ring_wp[bucket] == ring_rp[bucket] && ring_state[bucket * LINES + ring_rp[bucket]] == 2'd1) return LINES;
+    return (ring_wp[bucket] - ring_rp[bucket] + LINES) % LINES;
+  endfunction
+
+  function automatic void early_replay_started(int bucket);
+    int most;
+    int fullest;
+    most = 0;
+    fullest = 0;
+    for (int t = 0; t < BUCKETS; t++) begin
+      if (ring_lines(t) > most) begin
+        most = ring_lines(t);
+        fullest = t;
+      end
+    end
+    if (fault == 8 && !fault_done) begin
+      fault_done = 1'b1;
+      most++;
+    end
+    if (ring_lines(bucket) != most)
+      fail($sformatf("early replay of bucket %0d with %0d lines while bucket %0d holds %0d", bucket, ring_lines(bucket),
+                     fullest, most));
+    early_bucket = bucket;
+    early_replays++;
+    note($sformatf("early replay of bucket %0d, %0d lines", bucket, ring_lines(bucket)));
   endfunction
 
   always @(posedge core_clk) begin
@@ -1254,6 +1340,9 @@ module bin_partition_tb;
       mo_allowed = 1'b0;
       after_done = 1'b0;
       frame_number = 0;
+      threshold_lines = 1024;
+      early_enabled = 1'b1;
+      replay_rule_since = core_cycle - RULE_SETTLE;
       idle_must_be_low = 1'b0;
       done_state = DONE_LOW;
       done_seen = 1'b0;
@@ -1284,6 +1373,7 @@ module bin_partition_tb;
   endtask
 
   task automatic send_msg(logic [7:0] address, logic [31:0] data);
+    if (address == 8'h06 || address == 8'h07) replay_rule_change(address, data);
     wr_q.push_back(address);
     wr_q.push_back(data[31:24]);
     wr_q.push_back(data[23:16]);
@@ -1327,6 +1417,7 @@ module bin_partition_tb;
       pend_bucket[t] = 0;
     end
     pend_flush.delete();
+    replay_bucket = -1;
     ring_max_fill = 0;
     image_beats_written = 0;
     ring_read_headers = 0;
@@ -1862,6 +1953,9 @@ module bin_partition_tb;
     start = core_cycle;
     for (int i = 0; i < 12000; i++) begin
       inject(100, rnd_range(0, VOXELS - 1));
+      // a record of another bucket right behind each line-closing one, so that
+      // it waits in the packer behind a line that finds its ring full
+      if (i % 4 == 3) inject(101, rnd_range(0, VOXELS - 1));
       if (i % 8 == 7) wait_queue_below(32);
       if (xi_blocked_max >= 64 && mem_latency_min > 100) begin
         note("xi_ready held low by the full ring; memory back to normal latency");
@@ -1910,6 +2004,93 @@ module bin_partition_tb;
     for (int i = 0; i < 30; i++) inject(23, rnd_range(0, VOXELS - 1));
     drain_frame();
     if (tile_reads[21] != 0) fail("tile 21 loaded from memory on its first use in a new frame");
+  endtask
+
+  task automatic fill_ring(int tile, int lines);
+    for (int i = 0; i < 4 * lines; i++) inject(tile, rnd_range(0, VOXELS - 1));
+  endtask
+
+  // Every record taken, flushed, and the memory port quiet
+  task automatic wait_rings_still(int limit);
+    int start;
+    int quiet;
+    int pending;
+    start = core_cycle;
+    quiet = 0;
+    while (quiet < 32) begin
+      @(posedge core_clk);
+      pending = 0;
+      for (int t = 0; t < BUCKETS; t++) pending += pend_bucket[t];
+      if (inj_q.size() == 0 && loop_q.size() == 0 && !xi_valid && pending == 0 && !mo_valid && mi_q.size() == 0 &&
+          lat_q.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+      if (core_cycle - start > limit) begin
+        fail($sformatf("rings not still %0d cycles after the last record", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // The bound is loose: a replay needs the idle wait, a scan of every bucket
+  // and a tile swap before its first ring read.
+  task automatic wait_early_replays(int limit);
+    int last_reads;
+    int last_change;
+    bit waiting;
+    last_reads = ring_read_headers;
+    last_change = core_cycle;
+    waiting = 1'b1;
+    while (waiting) begin
+      @(posedge core_clk);
+      if (ring_read_headers != last_reads) begin
+        last_reads = ring_read_headers;
+        last_change = core_cycle;
+      end
+      waiting = 1'b0;
+      for (int t = 0; t < BUCKETS; t++)
+        if (ring_lines(t) != 0) waiting = 1'b1;
+      if (waiting && core_cycle - last_change > limit) begin
+        fail($sformatf("no early replay within %0d idle cycles with lines waiting below the threshold", limit));
+        finish_run();
+      end
+    end
+    wait_commits(records_binned, 20000);
+  endtask
+
+  task automatic early_round(int tile [], int lines [], bit off_first);
+    int reads;
+    int first;
+    write_reg(8'h07, 32'd0);
+    start_frame();
+    for (int i = 0; i < tile.size(); i++) fill_ring(tile[i], lines[i]);
+    wait_rings_still(40000);
+    if (off_first) begin
+      reads = ring_read_headers;
+      wait_core(3000);
+      if (ring_read_headers != reads) fail("ring read with early replay off and every bucket below the threshold");
+    end
+    first = early_replays;
+    early_watch = 1'b1;
+    write_reg(8'h07, 32'd1);
+    wait_early_replays(8000);
+    early_watch = 1'b0;
+    if (early_replays - first != tile.size())
+      fail($sformatf("%0d early replays for %0d buckets", early_replays - first, tile.size()));
+    drain_frame();
+  endtask
+
+  task automatic test_early();
+    set_traffic(95, 0, 95, 0, 0, 4, 20);
+    write_reg(8'h06, 32'd4096);
+    phase = "early replay order";
+    early_round('{5, 21, 2, 18, 40}, '{3, 2, 6, 4, 1}, 1'b1);
+    // a tie, and the highest bucket among the fullest
+    phase = "early replay tie";
+    early_round('{63, 47, 16, 0}, '{5, 5, 3, 2}, 1'b0);
+    phase = "early replay last bucket";
+    early_round('{31, 63, 9}, '{1, 4, 2}, 1'b0);
   endtask
 
   task automatic push_cfg(logic [7:0] opcode, logic [7:0] address, logic [31:0] data);
@@ -2168,6 +2349,7 @@ module bin_partition_tb;
       "saturate": test_saturate();
       "full_ring": test_full_ring();
       "hot_tile": test_hot_tile();
+      "early": test_early();
       "config": test_config();
       "vectors": test_vectors();
       "reset_alone": test_reset_alone();
@@ -2178,6 +2360,8 @@ module bin_partition_tb;
     if (frames_checked == 0 && test_name != "unknown") fail("no frame was drained and checked");
     $display("%0d frames checked, %0d records binned, %0d commits, %0d requests, longest mi_ stall %0d, longest xi_ hold %0d",
              frames_checked, records_total, commits_total, requests_total, mi_stall_max, xi_blocked_max);
+    $display("%0d replay starts held to the threshold, %0d early replays held to the fullest ring", replays_checked,
+             early_replays);
     finish_run();
   end
 

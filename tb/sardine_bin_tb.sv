@@ -806,6 +806,10 @@ module sardine_bin_tb;
         end
     endfunction
 
+    real core_edge_time = 0.0;
+
+    always @(posedge core_clk) core_edge_time = $realtime;
+
     // Controller model and core-side monitors
     always @(posedge core_clk) begin
         logic [1:0] fs;
@@ -1366,6 +1370,41 @@ module sardine_bin_tb;
         if (frames_checked != 3) fail($sformatf("%0d frames checked, expected 3", frames_checked));
     endtask
 
+    // Progress means a ring line read somewhere; the bound covers the idle
+    // wait, a scan of every bucket and a tile swap on a shared port.
+    task automatic wait_rings_empty(int limit);
+        int last_reads;
+        int reads;
+        longint last_change;
+        bit waiting;
+        last_reads = 0;
+        last_change = core_cycle;
+        waiting = 1'b1;
+        while (waiting) begin
+            core_cycles(16);
+            reads = 0;
+            waiting = 1'b0;
+            for (int p = 0; p < 4; p++) begin
+                reads = reads + ring_lines_read[p];
+                for (int t = 0; t < 128; t++) if (ring_read[p][t] != ring_written[p][t]) waiting = 1'b1;
+            end
+            if (reads != last_reads) begin
+                last_reads = reads;
+                last_change = core_cycle;
+            end
+            if (waiting && core_cycle - last_change > limit) begin
+                for (int p = 0; p < 4; p++) begin
+                    for (int t = 0; t < 128; t++) begin
+                        if (ring_read[p][t] != ring_written[p][t])
+                            fail($sformatf("part %0d bucket %0d keeps %0d ring lines, no early replay for %0d cycles with the links quiet",
+                                           p, t, ring_written[p][t] - ring_read[p][t], limit));
+                    end
+                end
+                waiting = 1'b0;
+            end
+        end
+    endtask
+
     task automatic run_spread();
         int waiting;
         bit all;
@@ -1393,12 +1432,21 @@ module sardine_bin_tb;
         if (!all) fail("spread: the first replay round did not complete");
         $display("INFO  spread: every bucket replayed once by core cycle %0d, %0d events taken, deepest ring %0d lines",
                  core_cycle, taken_total, max_ring_lines);
-        stream_on[0] = 1'b0;
-        det_cycles(2);
+
+        // Links quiet and every ring below the threshold: early replay must empty them all
+        streams(1'b0, 4'b1111);
+        wait_links_idle(4'b1111, 20000);
+        core_cycles(2000);
+        write_register(REG_REPLAY_CONTROL, 32'd1);
+        wait_rings_empty(8000);
+        $display("INFO  spread: early replay emptied every ring by core cycle %0d", core_cycle);
+
+        streams(1'b1, 4'b1110);
+        core_cycles(300);
         drain_frame(200000);
         streams(1'b0, 4'b1111);
         wait_links_idle(4'b0001, 2000);
-        $display("INFO  spread: 8 tiles per owner, even axial share, REPLAY_THRESHOLD 512, early replay off");
+        $display("INFO  spread: 8 tiles per owner, even axial share, REPLAY_THRESHOLD 512, early replay off, then on with the links quiet");
         $display("FIGURE spread_ring_full_cycles %0d", ring_full_total);
     endtask
 
@@ -1467,9 +1515,21 @@ module sardine_bin_tb;
         stall_pct = 10;
         power_up(200.0);
         start_frame(2000);
-        for (int i = 0; i < count; i++) send(0, vectors[3 * i]);
-        wait_links_idle(4'b0001, 100000);
+        // every partition's MLP gets a quarter of the vectors
+        for (int i = 0; i < count; i++) send(i % 4, vectors[3 * i]);
+        wait_links_idle(4'b1111, 100000);
         drain_frame(400000);
+    endtask
+
+    // Waits for a det_clk edge whose next core_clk edge is low to high ns away
+    task automatic wait_clock_phase(real low, real high);
+        real gap;
+        for (int i = 0; i < 200; i++) begin
+            @(posedge det_clk);
+            gap = core_edge_time + core_period - $realtime;
+            if (gap >= low && gap <= high) return;
+        end
+        fail($sformatf("no det_clk edge within %0.1f to %0.1f ns ahead of a core_clk edge", low, high));
     endtask
 
     task automatic run_det_reset();
@@ -1505,6 +1565,22 @@ module sardine_bin_tb;
             offset = real'(i) * 4.35 + 0.37;
             tag_offset[last_tag[k]] = offset + 0.2 + ($realtime - last_taken_time[k]);
             #(offset);
+            det_reset(80.0);
+            det_cycles(12);
+        end
+
+        // One word through an emptied FIFO, then a reset just after a det_clk
+        // edge that a core_clk edge follows within a nanosecond. A clear that
+        // waited for the next det_clk edge would reach core_clk a cycle after
+        // the zeroed write pointer, and the read side would take a stale entry.
+        for (int i = 0; i < 8; i++) begin
+            int k;
+            k = i % 4;
+            previous = taken_words[k];
+            queue_push(k, next_tag(rand_range(0, 3)));
+            wait_taken(k, previous + 1, 200, "reset at a close clock phase");
+            core_cycles(20);
+            wait_clock_phase(0.5, 1.2);
             det_reset(80.0);
             det_cycles(12);
         end

@@ -5,7 +5,12 @@ set partition_instances {u_part0 u_part1 u_part2 u_part3}
 
 # Partition views
 set partition_routed_stage route
-set partition_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+# The abstract blocks Metal1 to Metal5 over the whole outline. TopMetal1
+# keeps only the partition's supply pins, because the global router also
+# takes TopMetal2 away over a block that is obstructed on TopMetal1, which
+# left the buses no way across the partitions. The top's global route
+# closes TopMetal1 over the partitions by a region adjustment instead.
+set partition_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set partition_supply_layer TopMetal1
 
 # Floorplan
@@ -81,4 +86,5 @@ set top_repair_max_utilization 95
 # Lower layers are derated as the kit's notes advise for the router's
 # sake; TopMetal2 keeps its whole capacity, which the use report measures.
 set groute_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set partition_top_metal1_adjustment 1.0
 set heat_bin 40.0

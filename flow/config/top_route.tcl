@@ -7,8 +7,11 @@ set top_antenna_cell sg13g2_antennanp
 set top_antenna_iterations 5
 set top_antenna_ratio_margin 10
 
-# Global routing stops the stage when this many gcells overflow
+# Global routing stops the stage when this many gcells overflow. Each
+# round of rip-up is long at this size, so the router gets fewer rounds
+# than its default of 50 and leaves the rest to the congestion report.
 set top_max_overflow 0
+set top_congestion_iterations 15
 
 # Repair with global-route parasitics
 set top_groute_slew_margin 20

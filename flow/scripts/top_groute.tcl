@@ -63,7 +63,13 @@ puts "groute: $partition_antennas antenna cells at the partitions"
 foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion -verbose
+foreach name $partition_instances {
+    set box [[$block findInst $name] getBBox]
+    set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] \
+        -layer TopMetal1 -adjustment $partition_top_metal1_adjustment
+}
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -congestion_iterations $top_congestion_iterations \
+    -allow_congestion -verbose
 write_guides $build_dir/7_1_groute.guide
 
 # Overflowing global-route cells, from the congestion report

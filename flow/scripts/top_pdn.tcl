@@ -63,7 +63,19 @@ add_pdn_connect -grid die -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
+# The abstract leaves TopMetal1 to the partitions' supply pins, so the die
+# grid's TopMetal1 straps are kept off the partitions by obstructions that
+# last only while the grid is built.
+set tech_top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set keepoffs {}
+foreach name $partition_instances {
+    set box [[$block findInst $name] getBBox]
+    lappend keepoffs [odb::dbObstruction_create $block $tech_top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 pdngen
+foreach keepoff $keepoffs {
+    odb::dbObstruction_destroy $keepoff
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS
