@@ -421,6 +421,19 @@ registers, with select, forwarding and add at the west end of the stack. The
 memory pins are on the east edge, scan pins on the north edge. Macros are
 placed in R0 and MX only.
 
+A pin channel is about 128 um high, not the 60 um of the first plan. Each
+bank has about 350 pins on its pin edge, and every wire between the channel
+and the rest of the partition leaves through the channel's west end, because
+the banks block Metal1 to Metal4 and the stack meets the core's east edge.
+Rows are kept only in a strip of eight rows (outside the macro halo) along
+each pin edge, for the read registers, the tie cells of the banks' unused
+pins and the buffers of their inputs. The twelve rows between the strips are
+removed, so that no other logic is placed there and the middle of the channel
+is left to wires. Each macro is moved by less than one global-route cell
+(7.2 um) so that its pin edge lies 1.0 um into the cell it shares with the
+channel. The reasons and the figures before and after are in the run records
+(``runs/groute-1.rst``).
+
 Partition utilization is standard-cell area after placement, without fill,
 over the core less the macros, with a target of 53%. Top-logic utilization is
 measured over the column less the keep-out, with a target of 58%.
@@ -473,8 +486,9 @@ exceeded mostly by the accumulator's pin, forwarding and pending registers and
 the MLP's pipeline registers.
 
 The partition's outline is set from its cell area after placement (700,000
-um2) at 53% over the core less the macros (523,000 um2): a core of 1,355 x
-1,357 um and a die of 1,375 x 1,380 um. The die of the top is set from four
+um2) at 53% over the core less the macros (523,000 um2), and was fixed at RTL
+freeze: a core of 1,355.04 x 1,357.02 um and a die of 1,375.20 x 1,379.70 um
+(1.897 mm2). The die of the top is set from four
 such partitions, three channels of at most 40 um and the top-logic column,
 which its cell area at 58% makes wider than the planned 250 um.
 
