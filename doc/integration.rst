@@ -15,6 +15,12 @@ need to hold read data back. ``core_rst_n`` must also reset the controller's
 user side, because the block drops every outstanding read at a core reset and
 would otherwise take stale beats as the data of its next reads.
 
+Each partition's return buffer in the top holds eight beats, and a partition
+sends a read only against its free beats. The sustained rate of 1.5 events a
+cycle was measured with read data returning 10 to 60 cycles after the command
+is taken. A controller with a longer read latency lowers that rate, because a
+partition then waits for its credits longer.
+
 The block uses these beat address regions, which the controller must map to
 its DDR2 space.
 
