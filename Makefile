@@ -86,6 +86,7 @@ route: $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/7_route.odb: flow/scripts/route.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) $(BUILD_DIR)/6_cts.odb flow/sdc/$(DESIGN).sdc
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log $<
+	grep -m 1 'Total wire overflow' $(BUILD_DIR)/logs/7_route.log >> $(BUILD_DIR)/reports/groute.txt
 
 # Fill, extraction, final timing, netlist and GDS
 finish: $(BUILD_DIR)/6_final.gds
@@ -295,3 +296,9 @@ check-top-clock: $(or $(DB),$(TOP_DIR)/6_cts.odb)
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) CHECK_DB=$< CLOCK_CORNER=slow $(OPENROAD) -log $(TOP_DIR)/logs/check_top_clock_slow.log scripts/check_top_clock.tcl
 	$(TOP_ENV) CHECK_DB=$< CLOCK_CORNER=fast $(OPENROAD) -log $(TOP_DIR)/logs/check_top_clock_fast.log scripts/check_top_clock.tcl
+
+# Every level to GDS, the sign-off command at each level and the project's
+# own checks (hours; outside CI)
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
