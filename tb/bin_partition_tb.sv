@@ -833,6 +833,17 @@ module bin_partition_tb;
   int mo_stall_until = 0;
   int mi_last_due = 0;
 
+  // mo_ held off once a ring holds a given number of lines
+  int hold_bucket = -1;
+  int hold_lines = 0;
+  int hold_cycles = 0;
+  int hold_end = 0;
+  int ring_writes_total = 0;
+  int first_read_cycle = 0;
+  int first_read_lines = 0;
+  int reuse_bucket = -1;
+  int reuse_line = -1;
+
   bit mo_in_write = 1'b0;
   int mo_beats_left = 0;
   int mo_word_index = 0;
@@ -894,6 +905,7 @@ module bin_partition_tb;
       if (trailer_mask != 4'd0) fail("ring write after the trailer");
       if (ring_state[bucket * LINES + line] == 2'd1)
         fail($sformatf("flush overwrites bucket %0d line %0d before its replay read", bucket, line));
+      if (bucket == reuse_bucket && line == 0 && ring_state[bucket * LINES] != 2'd0) reuse_line = ring_writes_total;
       if (line != ring_wp[bucket])
         fail($sformatf("flush of bucket %0d to line %0d, ring write pointer at %0d", bucket, line, ring_wp[bucket]));
       ring_wp[bucket] = (line + 1) % LINES;
@@ -919,11 +931,18 @@ module bin_partition_tb;
         end
       end
       if (fill == 0) fail($sformatf("bucket %0d line %0d flushed with no valid record", bucket, line));
+      ring_writes_total++;
       begin
         int used;
         used = (ring_wp[bucket] - ring_rp[bucket] + LINES) % LINES;
         if (used == 0) used = LINES;
         if (used > ring_max_fill) ring_max_fill = used;
+        if (bucket == hold_bucket && used == hold_lines) begin
+          mo_stall_until = core_cycle + hold_cycles;
+          hold_end = mo_stall_until;
+          hold_bucket = -1;
+          note($sformatf("mo_ held off for %0d cycles with %0d lines in bucket %0d's ring", hold_cycles, used, bucket));
+        end
       end
     end else if (region == 2) begin
       tile = int'(address[14:8]);
@@ -1051,6 +1070,8 @@ module bin_partition_tb;
   function automatic void replay_started(int bucket);
     int lines;
     lines = ring_lines(bucket);
+    first_read_cycle = core_cycle;
+    first_read_lines = lines;
     if (!early_enabled && frame_open_top && !draining && core_cycle - replay_rule_since > RULE_SETTLE) begin
       replays_checked++;
       if (fault == 7 && !fault_done) begin
@@ -1334,6 +1355,8 @@ module bin_partition_tb;
       xo_expect.delete();
       mo_in_write = 1'b0;
       mo_stall_until = 0;
+      hold_bucket = -1;
+      ring_writes_total = 0;
       mi_last_due = 0;
       frame_open_top = 1'b0;
       link_gate = GATE_CLOSED;
@@ -1966,7 +1989,49 @@ module bin_partition_tb;
     if (ring_max_fill < LINES - 4) fail($sformatf("ring never filled (at most %0d lines)", ring_max_fill));
     set_traffic(95, 0, 95, 0, 0, 4, 30);
     drain_frame();
+
+    // the first replay read of a full ring queued behind its flushes, with
+    // the next line in each of the two line-buffer entries
+    reuse_round(0);
+    reuse_round(1);
     expect_ring_full = 1'b0;
+  endtask
+
+  // mo_ is held off from the ring's 2,046th line, so the last lines wait in
+  // the packer, the ring fills and the replay's first read queues behind
+  // them. The line after it goes to the ring line that read has still to
+  // fetch, so the read must go out first.
+  task automatic reuse_round(int entry);
+    int bucket;
+    phase = $sformatf("full ring, replay read ahead of line reuse, entry %0d", entry);
+    bucket = 40 + entry;
+    start_frame();
+
+    // the line buffer alternates from reset, so one line of another bucket
+    // sets which entry takes the line after the full ring
+    if (ring_writes_total % 2 != entry)
+      for (int i = 0; i < 4; i++) inject(50, rnd_range(0, VOXELS - 1));
+
+    hold_bucket = bucket;
+    hold_lines = LINES - 2;
+    hold_cycles = 1500;
+    first_read_lines = 0;
+    reuse_bucket = bucket;
+    reuse_line = -1;
+    for (int i = 0; i < 4 * LINES + 64; i++) begin
+      inject(bucket, rnd_range(0, VOXELS - 1));
+      if (i % 8 == 7) wait_queue_below(32);
+    end
+    wait_queue_below(0);
+    if (hold_bucket >= 0) fail($sformatf("bucket %0d's ring never reached %0d lines", bucket, hold_lines));
+    if (first_read_lines != LINES || first_read_cycle < hold_end || first_read_cycle > hold_end + 64)
+      fail($sformatf("first replay read of bucket %0d at cycle %0d with %0d lines, expected a full ring within 64 cycles of the hold ending at %0d",
+                     bucket, first_read_cycle, first_read_lines, hold_end));
+    drain_frame();
+    if (reuse_line < 0 || reuse_line % 2 != entry)
+      fail($sformatf("the line that reuses bucket %0d's first line is line %0d since reset, not in entry %0d", bucket,
+                     reuse_line, entry));
+    reuse_bucket = -1;
   endtask
 
   task automatic test_hot_tile();

@@ -276,6 +276,18 @@ module sardine_bin_tb;
     int outstanding [4];
     int max_outstanding [4];
 
+    // Port held off once a ring holds a given number of lines
+    int hold_part = -1;
+    int watch_part = -1;
+    int hold_bucket = -1;
+    int hold_lines = 0;
+    int hold_cycles = 0;
+    longint hold_end = 0;
+    int ring_writes_total [4];
+    longint first_read_cycle = 0;
+    int first_read_lines = 0;
+    int reuse_line = -1;
+
     // Port trackers, per frame
     int ring_written [4][128];
     int ring_read [4][128];
@@ -598,6 +610,9 @@ module sardine_bin_tb;
             for (int p = 0; p < 4; p++) outstanding[p] = 0;
             lose_frame();
         end
+        for (int p = 0; p < 4; p++) ring_writes_total[p] = 0;
+        hold_part = -1;
+        hold_end = 0;
     end
 
     // A core reset loses the frame in progress and the link-order state
@@ -657,7 +672,15 @@ module sardine_bin_tb;
             if (ring_written[part][bucket] - ring_read[part][bucket] >= 2048) begin
                 fail($sformatf("ring write part %0d bucket %0d line %0d before its replay read", part, bucket, line));
             end
+            if (part == watch_part && bucket == hold_bucket && ring_written[part][bucket] == 2048) reuse_line = ring_writes_total[part];
             ring_written[part][bucket] = ring_written[part][bucket] + 1;
+            ring_writes_total[part] = ring_writes_total[part] + 1;
+            if (part == hold_part && bucket == hold_bucket && ring_written[part][bucket] - ring_read[part][bucket] == hold_lines) begin
+                hold_end = core_cycle + hold_cycles;
+                hold_part = -1;
+                note($sformatf("port held off for %0d cycles with %0d lines in part %0d bucket %0d's ring", hold_cycles,
+                               hold_lines, part, bucket));
+            end
             if (ring_written[part][bucket] - ring_read[part][bucket] > max_ring_lines) begin
                 max_ring_lines = ring_written[part][bucket] - ring_read[part][bucket];
             end
@@ -680,6 +703,10 @@ module sardine_bin_tb;
             // register write needs a while to reach the partitions, so the
             // check waits 200 cycles after one.
             if (bucket != replay_bucket[part]) begin
+                if (part == watch_part && bucket == hold_bucket && ring_read[part][bucket] == 0) begin
+                    first_read_cycle = core_cycle;
+                    first_read_lines = ring_written[part][bucket];
+                end
                 if (!early_replay && fs_seen == 2'd1 && core_cycle - replay_write_cycle > 200 && ring_written[part][bucket] - ring_read[part][bucket] < threshold_lines
                     && max_ring_lines < 2048) begin
                     fail($sformatf("part %0d replays bucket %0d with %0d lines in its ring, below the threshold's %0d", part,
@@ -870,7 +897,7 @@ module sardine_bin_tb;
                 mc_rdata <= {rnd(), rnd(), rnd(), rnd()};
             end
         end
-        mc_cmd_ready <= !chance(stall_pct);
+        mc_cmd_ready <= !chance(stall_pct) && core_cycle >= hold_end;
     end
 
     // Frame-end check of the image and the five trailers
@@ -1480,6 +1507,53 @@ module sardine_bin_tb;
         $display("INFO  hot: one tile per owner, REPLAY_THRESHOLD written as 8191 (reads as 8188), early replay off, deepest ring %0d lines",
                  max_ring_lines);
         $display("FIGURE hot_ring_full_cycles %0d", ring_full_total);
+
+        reuse_frame(1);
+        reuse_frame(0);
+    endtask
+
+    // Part 2's first replay read queued behind its last flushes. Every event
+    // goes to part 2, and the port is held off from its ring's 2,042nd line.
+    // The lines after it fill the scheduler (four beats and a word) and the
+    // partition's own buffers, so the ring fills and the read waits behind
+    // them. The line after the full ring reuses the line that the read has
+    // still to fetch, so the read must reach the port first. The partition's
+    // line buffer alternates from reset, and one line of another tile picks
+    // the entry that the reusing line takes.
+    task automatic reuse_frame(int entry);
+        start_frame(2000);
+        if (ring_writes_total[2] % 2 != entry) begin
+            for (int i = 0; i < 4; i++) send(0, aimed_event(2, tile_set[2][0] + 1, rand_range(0, 2047), 1'b0, 1'b1, 1'b0));
+        end
+        for (int o = 0; o < 4; o++) share_eighths[o] = (o == 2) ? 8 : 0;
+        set_profile(PROFILE_WORKLOAD);
+        hold_bucket = tile_set[2][0];
+        hold_lines = 2042;
+        hold_cycles = 1500;
+        hold_part = 2;
+        watch_part = 2;
+        first_read_lines = 0;
+        reuse_line = -1;
+        streams(1'b1, 4'b1111);
+        while (ring_read[2][hold_bucket] < 64 && core_cycle < 800000) core_cycles(64);
+        stream_on[0] = 1'b0;
+        det_cycles(2);
+        drain_frame(200000);
+        streams(1'b0, 4'b1111);
+        wait_links_idle(4'b0001, 2000);
+        if (hold_part >= 0) fail($sformatf("hot: part 2 bucket %0d never reached %0d lines", hold_bucket, hold_lines));
+        if (first_read_lines != 2048 || first_read_cycle < hold_end || first_read_cycle > hold_end + 64) begin
+            fail($sformatf("hot: part 2's first replay read of bucket %0d at cycle %0d behind %0d lines, expected a full ring within 64 cycles of the hold ending at %0d",
+                           hold_bucket, first_read_cycle, first_read_lines, hold_end));
+        end
+        if (reuse_line < 0 || reuse_line % 2 != entry) begin
+            fail($sformatf("hot: the line that reuses part 2 bucket %0d's first line is line %0d since reset, not in entry %0d",
+                           hold_bucket, reuse_line, entry));
+        end
+        $display("INFO  hot: part 2 bucket %0d full with its first replay read held behind its flushes, line %0d since reset reusing its first line",
+                 hold_bucket, reuse_line);
+        watch_part = -1;
+        for (int o = 0; o < 4; o++) share_eighths[o] = 2;
     endtask
 
     localparam int MAX_VECTORS = 8192;
@@ -1764,6 +1838,7 @@ module sardine_bin_tb;
             tag_next[k] = 0;
             outstanding[k] = 0;
             max_outstanding[k] = 0;
+            ring_writes_total[k] = 0;
             window_ready_cycles[k] = 0;
             share_eighths[k] = 2;
             ev_data[k] = '0;
