@@ -222,13 +222,31 @@ module sardine_bin_tb;
         endcase
     endfunction
 
+    // Each queue is popped in a statement of its own. Verilator 5.046 folds
+    // a case of pop_front() returns into one conditional expression that
+    // pops all four queues, so words queued on the other links were lost.
     function automatic bit [127:0] queue_pop(int link);
+        bit [127:0] item;
+        item = '0;
         case (link)
-            0: return queue0.pop_front();
-            1: return queue1.pop_front();
-            2: return queue2.pop_front();
-            default: return queue3.pop_front();
+            0: begin
+                item = queue0[0];
+                void'(queue0.pop_front());
+            end
+            1: begin
+                item = queue1[0];
+                void'(queue1.pop_front());
+            end
+            2: begin
+                item = queue2[0];
+                void'(queue2.pop_front());
+            end
+            default: begin
+                item = queue3[0];
+                void'(queue3.pop_front());
+            end
         endcase
+        return item;
     endfunction
 
     function automatic void queue_push(int link, bit [127:0] item);
@@ -244,6 +262,8 @@ module sardine_bin_tb;
     int profile [4];
     int gap_pct [4];
     bit holding [4];
+    bit held_from_queue [4];
+    int queued_before [4];
     bit [127:0] hold_word [4];
     longint taken_words [4];
     longint taken_total = 0;
@@ -580,11 +600,22 @@ module sardine_bin_tb;
             end
             if (!holding[k]) begin
                 if (queue_size(k) > 0) begin
+                    for (int j = 0; j < 4; j++) queued_before[j] = queue_size(j);
                     hold_word[k] = queue_pop(k);
                     holding[k] = 1'b1;
+                    held_from_queue[k] = 1'b1;
+
+                    // Exactly one word leaves the queues
+                    for (int j = 0; j < 4; j++) begin
+                        if (queue_size(j) != queued_before[j] - int'(j == k)) begin
+                            fail($sformatf("link %0d pop left link %0d's queue at %0d words, was %0d",
+                                           k, j, queue_size(j), queued_before[j]));
+                        end
+                    end
                 end else if (stream_on[k] && !chance(gap_pct[k])) begin
                     hold_word[k] = generate_word(k);
                     holding[k] = 1'b1;
+                    held_from_queue[k] = 1'b0;
                 end
             end
             ev_valid[k] <= holding[k];
@@ -1831,6 +1862,7 @@ module sardine_bin_tb;
             profile[k] = PROFILE_MIXED;
             gap_pct[k] = 0;
             holding[k] = 1'b0;
+            held_from_queue[k] = 1'b0;
             hold_word[k] = '0;
             taken_words[k] = 0;
             last_taken_time[k] = 0.0;
@@ -1888,6 +1920,14 @@ module sardine_bin_tb;
         endcase
 
         core_cycles(20);
+
+        // Queued words left behind
+        for (int k = 0; k < 4; k++) begin
+            if (queue_size(k) > 0 || (holding[k] && held_from_queue[k])) begin
+                fail($sformatf("link %0d: %0d queued words never taken", k, queue_size(k) + int'(holding[k] && held_from_queue[k])));
+            end
+        end
+
         $display("INFO  %0d frames checked (%0d with the start packet counted as executed), %0d words taken on the links, %0d core cycles, %0d core and %0d detector resets, %0d errors",
                  frames_checked, start_counted, taken_total, core_cycle, core_resets, det_resets, errors);
         if (errors == 0) $display("BENCH PASS");
