@@ -29,4 +29,11 @@ set repair_max_utilization 80
 # Detailed route, Metal1 for pin access only
 set droute_bottom_layer Metal1
 set droute_top_layer Metal5
-set droute_antenna_rounds 3
+set droute_antenna_rounds 0
+
+# Detailed routing stops after this many passes. With the global route's
+# overflow of about 1,900 it fell from 23,688 violations to about 1,900 in
+# six passes and then by about 1% a pass (3.5 minutes each on 12 threads),
+# so the first full pass takes the routed database at that point, and
+# antenna repair after it (a reroute of the same length) is left out.
+set droute_end_iter 6

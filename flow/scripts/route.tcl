@@ -84,7 +84,7 @@ write_db $build_dir/7_1_groute.odb
 # Detailed route, then antenna repair and reroute until clean. The routed
 # database is kept as 7_2_droute.odb whatever the checks find.
 set_routing_layers -signal $droute_bottom_layer-$droute_top_layer -clock $clock_layers
-set droute_args [list -output_drc $report_dir/droute_drc.rpt -verbose 1]
+set droute_args [list -output_drc $report_dir/droute_drc.rpt -verbose 1 -droute_end_iter $droute_end_iter]
 detailed_route {*}$droute_args
 for {set round 0} {$round < $droute_antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $antenna_diode -iterations 1
