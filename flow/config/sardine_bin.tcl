@@ -9,7 +9,8 @@ set partition_routed_stage route
 # keeps only the partition's supply pins, because the global router also
 # takes TopMetal2 away over a block that is obstructed on TopMetal1, which
 # left the buses no way across the partitions. The top's global route
-# closes TopMetal1 over the partitions by a region adjustment instead.
+# halves TopMetal1 over the partitions by a region adjustment instead,
+# which keeps it clear of the partitions' straps at a 37.8 um pitch.
 set partition_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set partition_supply_layer TopMetal1
 
@@ -48,6 +49,16 @@ set north_pins {core_clk core_rst_n test_mode scan_en scan_in[8] scan_out[8]}
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
 set pin_corner_avoidance 20.0
+# A partition's link pins span about 83 um, but each link input also needs
+# two or three hold delay cells, which fill about 400 um of the west
+# margin. Ports at least one TopMetal2 pitch apart spread every link over
+# about 440 um, so that its wires and delay cells run straight east
+# instead of along the margin. Links 1 and 2 then also find a free
+# TopMetal2 track each to cross a west partition.
+set pin_min_distance 4.0
+set link_port_span 440.0
+set link_port_gap 5.0
+set link_crossing_span 560.0
 
 # Power grid
 #
@@ -85,6 +96,8 @@ set top_repair_max_utilization 95
 
 # Lower layers are derated as the kit's notes advise for the router's
 # sake; TopMetal2 keeps its whole capacity, which the use report measures.
-set groute_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set partition_top_metal1_adjustment 1.0
+# Metal2 keeps a little more than the notes' 0.5, because links 1 and 2
+# drop to their pins on it in the vertical channel.
+set groute_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set partition_top_metal1_adjustment 0.5
 set heat_bin 40.0

@@ -1,5 +1,11 @@
 # Top clock tree and repair after it
 
+# det_clk by hand: the buffer, its distance west of each partition pin, and
+# the distance from the port beyond which a pin belongs to the east pair
+set det_clk_buffer sg13g2_buf_16
+set det_clk_pin_offset 12.0
+set det_clk_east_distance 700.0
+
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
 # at most 8 sinks. The trunks cross up to 3 mm of die and are buffered
 # every 100 um.
@@ -19,3 +25,4 @@ set top_cts_slew_margin 20
 set top_cts_cap_margin 20
 set top_cts_setup_margin 0.0
 set top_cts_hold_margin 0.05
+set hold_cell_reach 200.0

@@ -11,7 +11,10 @@ set top_antenna_ratio_margin 10
 # round of rip-up is long at this size, so the router gets fewer rounds
 # than its default of 50 and leaves the rest to the congestion report.
 set top_max_overflow 0
-set top_congestion_iterations 15
+set top_congestion_iterations 30
+# The route after repair starts from scratch, and 30 rounds left two cells
+# in the horizontal channel one track over, so it gets the default 50.
+set top_repair_congestion_iterations 50
 
 # Repair with global-route parasitics
 set top_groute_slew_margin 20

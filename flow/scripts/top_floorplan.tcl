@@ -137,15 +137,38 @@ proc port_names {patterns} {
 proc span {low high} {
     return [format "%.2f-%.2f" $low $high]
 }
-set north_top [expr {$north_y + $partition_height}]
-set north_middle [expr {$north_y + $partition_height / 2}]
-set south_middle [expr {$south_y + $partition_height / 2}]
 
-# Links in segment order, ev0 at the north
-set_io_pin_constraint -pin_names [port_names {ev0_*}] -region left:[span $north_middle $north_top]
-set_io_pin_constraint -pin_names [port_names {ev1_*}] -region left:[span $north_y $north_middle]
-set_io_pin_constraint -pin_names [port_names {ev2_*}] -region left:[span $south_middle [expr {$south_y + $partition_height}]]
-set_io_pin_constraint -pin_names [port_names {ev3_*}] -region left:[span $south_y $south_middle]
+# Links in segment order, ev0 at the north. Links 0 and 3 enter the west
+# partitions straight, level with their link pins, because 98 wires that
+# jog along the 40 um west margin overflow it. Links 1 and 2 sit on the
+# inner side of them, spread over enough TopMetal2 tracks to cross the west
+# partitions side by side.
+proc link_pin_span {name} {
+    set low ""
+    set high ""
+    foreach pin [[[ord::get_db_block] findInst $name] getITerms] {
+        if {![string match ev_* [[$pin getMTerm] getName]]} {
+            continue
+        }
+        set box [$pin getBBox]
+        set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+        set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+    }
+    if {$low eq ""} {
+        error "floorplan: $name has no link pins"
+    }
+    return [list [microns $low] [microns $high]]
+}
+set north_link_low [lindex [link_pin_span u_part0] 0]
+set south_link_high [lindex [link_pin_span u_part3] 1]
+set_io_pin_constraint -pin_names [port_names {ev0_*}] \
+    -region left:[span $north_link_low [expr {$north_link_low + $link_port_span}]]
+set_io_pin_constraint -pin_names [port_names {ev1_*}] \
+    -region left:[span [expr {$north_link_low - $link_port_gap - $link_crossing_span}] [expr {$north_link_low - $link_port_gap}]]
+set_io_pin_constraint -pin_names [port_names {ev2_*}] \
+    -region left:[span [expr {$south_link_high + $link_port_gap}] [expr {$south_link_high + $link_port_gap + $link_crossing_span}]]
+set_io_pin_constraint -pin_names [port_names {ev3_*}] \
+    -region left:[span [expr {$south_link_high - $link_port_span}] $south_link_high]
 set_io_pin_constraint -pin_names [port_names $west_middle_pins] \
     -region left:[span [expr {$south_y + $partition_height}] $north_y]
 
@@ -163,7 +186,8 @@ set_io_pin_constraint -pin_names [port_names {scan_in[4] scan_in[5] scan_out[4] 
 set_io_pin_constraint -pin_names [port_names {scan_in[6] scan_in[7] scan_out[6] scan_out[7]}] -region bottom:$west_span
 set_io_pin_constraint -pin_names [port_names $north_pins] -region top:[span [expr {$east_x + $partition_width}] $die_width]
 
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance $pin_corner_avoidance
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance $pin_corner_avoidance \
+    -min_distance $pin_min_distance
 
 # Every port has a side
 foreach bterm [$block getBTerms] {

@@ -68,6 +68,9 @@ foreach name $partition_instances {
     set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] \
         -layer TopMetal1 -adjustment $partition_top_metal1_adjustment
 }
+# The router writes its congestion report only when cells overflow, so an
+# earlier run's report is removed first.
+file delete $report_dir/groute_congestion.rpt
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -congestion_iterations $top_congestion_iterations \
     -allow_congestion -verbose
 write_guides $build_dir/7_1_groute.guide
@@ -190,9 +193,26 @@ repair_design -slew_margin $top_groute_slew_margin -cap_margin $top_groute_cap_m
     -max_utilization $top_repair_max_utilization
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $top_groute_hold_margin -max_utilization $top_repair_max_utilization
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion.rpt
+
+# The legalizer moves nearly every cell by a site or so, which leaves every
+# net dirty, and an incremental route of all of them ran for over 20
+# minutes in the maze router. A new route takes about three minutes,
+# and it is held to the same overflow limit.
+file delete $report_dir/groute_repair_congestion.rpt
+global_route -congestion_report_file $report_dir/groute_repair_congestion.rpt -congestion_iterations $top_repair_congestion_iterations \
+    -allow_congestion
+set repair_overflow_cells 0
+if {[file exists $report_dir/groute_repair_congestion.rpt]} {
+    set file [open $report_dir/groute_repair_congestion.rpt]
+    set repair_overflow_cells [regexp -all {violation type} [read $file]]
+    close $file
+}
+if {$repair_overflow_cells > $top_max_overflow} {
+    write_db $build_dir/7_1_groute_overflow.odb
+    puts "groute: FAIL, $repair_overflow_cells global-route cells overflow after repair"
+    exit 1
+}
 
 # Antennas of the top's own nets, before detailed routing
 repair_antennas $top_antenna_cell -iterations $top_antenna_iterations -ratio_margin $top_antenna_ratio_margin

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 # Detailed route up to TopMetal2, then antenna repair and reroute until
 # clean. The routed database is kept as 7_2_droute.odb whatever the checks
 # find.
-set droute_args [list -bottom_routing_layer $top_droute_bottom_layer -top_routing_layer $top_droute_top_layer \
-    -output_drc $report_dir/droute_drc.rpt -verbose 1]
+set_routing_layers -signal $top_droute_bottom_layer-$top_droute_top_layer -clock $top_clock_layers
+set droute_args [list -output_drc $report_dir/droute_drc.rpt -verbose 1]
 detailed_route {*}$droute_args
 for {set round 0} {$round < $top_droute_antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $top_antenna_cell -iterations 1

@@ -35,9 +35,9 @@ if {$view eq "lef"} {
 
     # Every layer up to TopMetal1 is blocked over the whole outline, and
     # TopMetal2 is left to the top. The tool's own obstruction starts at the
-    # first row, which would let the top route through the partition's
-    # south margin.
-    set box [$block getBBox]
+    # first row, and the block's bounding box ends at its outermost shape,
+    # so both would let the top route through the partition's south margin.
+    set box [$block getDieArea]
     set outline [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] \
         [microns [$box xMax]] [microns [$box yMax]]]
     set file [open $lef.raw]
@@ -116,13 +116,28 @@ puts $file "# $sdc_file without set_driving_cell"
 puts -nonewline $file $text
 close $file
 set ::sdc_mode func
+# A database with a clock tree but no SPEF still has its tree timed as
+# built, or the model's clock arcs would carry no insertion delay. The tree
+# builder's buffers are named clkbuf_*.
+set has_clock_tree 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        set has_clock_tree 1
+        break
+    }
+}
 if {$routed} {
     read_spef $spef_file
-    set ::clock_tree_built 1
 } else {
     estimate_parasitics -placement
 }
+if {$routed || $has_clock_tree} {
+    set ::clock_tree_built 1
+}
 read_sdc $view_sdc
+if {$routed || $has_clock_tree} {
+    set_propagated_clock [all_clocks]
+}
 
 set lib $views_dir/${partition}_$view.lib
 write_timing_model -library_name ${partition}_$view -cell_name $partition $lib.raw
