@@ -63,6 +63,33 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - not run
      - 698,754
+   * - `groute-1 <groute-1.rst>`_
+     - partition
+     - global route probes (CUGR) of floorplan changes
+     - see record
+     - see record
+     - see record
+     - 3,214 to 601 (placed), 1,870 (clock tree)
+     - not run
+     - see record
+   * - `route-1 <route-1.rst>`_
+     - partition
+     - GDS, full sign-off (SIGNOFF FAIL)
+     - -16.343 / not met (extracted)
+     - -2,014
+     - -1.086 (fast)
+     - 1,931
+     - 1,913 router violations
+     - 799,025
+   * - `top-groute-1 <top-groute-1.rst>`_
+     - top
+     - global route, estimate views
+     - -0.196 after the tree
+     - -6.24
+     - +0.042 (fast)
+     - 22,394 to 0
+     - not run
+     - see record
    * - `bench-1 <bench-1.rst>`_
      - top
      - RTL bench, sustained rate
@@ -82,4 +109,4 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - see record
 
-No run has reached clock tree synthesis, detailed routing or sign-off yet.
+The partition reached GDS and a full sign-off run in route-1; the top has not reached detailed routing's end.
