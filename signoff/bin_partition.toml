@@ -2,14 +2,15 @@
 include = "signoff/bin_partition.limits.toml"
 design = "designs/bin_partition.json"
 
-# Build folder, moved with -D build=FOLDER
+# Build folder, moved with -D build=FOLDER, and a GDS streamed elsewhere with -D gds=FILE
 [vars]
 build = "build/bin_partition"
+gds = "$build/6_final.gds"
 
 [files]
 synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+gds = "$gds"
 
 # Modes, from one SDC that reads SIGNOFF_MODE
 [[mode]]
@@ -72,16 +73,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop at the floorplan, and the scan stage stitches one chain per clock domain from scan_in to scan_out and joins the clock gates' test enables to test_mode; the RTL ties scan_out low"
 
-# Clock domain crossings inside the link FIFO
+# Constant record bits on the crossbar port
+[[allow]]
+what = "constant_output"
+names = ["xo_data[31]"]
+reason = "record bit 31 is the valid flag, which only the packer clears in the padding of a partial line, so every record that leaves the voxelizer carries a 1"
+
+[[allow]]
+what = "constant_output"
+names = ["xo_data[30]"]
+reason = "top bit of the tile field, which stays below 64 because at 64 buckets a quarter holds 32 axial voxels in four tile layers of eight"
+
+[[allow]]
+what = "constant_output"
+names = ["xo_data[0]", "xo_data[1]", "xo_data[2]", "xo_data[3]", "xo_data[4]", "xo_data[5]",
+         "xo_data[6]", "xo_data[7]", "xo_data[8]", "xo_data[9]", "xo_data[10]"]
+reason = "record bits 10 to 0 are a zero field of the record format"
+
+# Clock domain crossings inside the link FIFO. Synthesis names each source
+# flop after the synchronizer input that it drives, and keeps one flop for the
+# Gray and binary copies of each pointer's top bit, since they are equal.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_fifo.read_gray", "u_link_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, two stages into det_clk and three into core_clk"
+from = ["u_link_fifo.read_gray", "u_link_fifo.read_bin[3]"]
+to = ["u_link_fifo.u_read_pointer_sync.chain"]
+reason = "Gray-coded read pointer into det_clk through two stages, its top bit from the binary pointer's flop"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_fifo.core_alive", "u_link_fifo.enable_core", "u_link_fifo.det_open", "u_link_fifo.closed_det"]
-reason = "levels that change once per reset or frame: core out of reset, link enable, FIFO clear and link closed"
+from = ["u_link_fifo.u_write_pointer_sync.d"]
+reason = "Gray-coded write pointer into core_clk through three stages, its top bit shared with the binary pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.u_core_alive_sync.d", "u_link_fifo.u_enable_sync.d"]
+reason = "levels into det_clk that change once per reset or frame: core out of reset and link enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.u_clear_sync.d", "u_link_fifo.u_closed_sync.d"]
+reason = "levels into core_clk that change once per reset or frame: FIFO open after the clear, and link closed"
 
 [[crossing]]
 scheme = "qualified"

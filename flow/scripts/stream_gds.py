@@ -5,11 +5,13 @@ import sys
 
 import klayout.db as db
 
-def_file, gds_file, platform_dir, mem_dir = sys.argv[1:5]
+def_file, gds_file = sys.argv[1:3]
+platform_dir, mem_dir = [os.path.abspath(path) for path in sys.argv[3:5]]
 
-# The LEFs are given with absolute paths. The platform's .lyt counts its own
-# paths from the DEF's folder, and a LEF that is not found there costs the
-# GDS its vias with only a warning.
+# The LEFs are given with absolute paths. KLayout counts a relative LEF path
+# from the DEF's folder, and a LEF that is not found there costs the GDS its
+# vias, or an SRAM its size, with only a warning. Without the size, a
+# mirrored (FS) SRAM is placed one macro height too low.
 technology = db.Technology()
 technology.load(os.path.join(platform_dir, "sg13g2.lyt"))
 options = technology.load_layout_options
@@ -19,6 +21,9 @@ with open(def_file) as handle:
 macro_lefs = [os.path.join(mem_dir, name + ".lef") for name in sorted(masters)]
 config.lef_files = [os.path.join(platform_dir, "lef", "sg13g2_tech.lef"),
                     os.path.join(platform_dir, "lef", "sg13g2_stdcell.lef")] + macro_lefs
+missing = [path for path in config.lef_files if not os.path.isfile(path)]
+if missing:
+    sys.exit("stream: no LEF at %s" % ", ".join(missing))
 config.map_file = os.path.join(platform_dir, "sg13g2.map")
 
 layout = db.Layout()
