@@ -81,17 +81,36 @@ cts: $(BUILD_DIR)/6_cts.odb
 $(BUILD_DIR)/6_cts.odb: flow/scripts/cts.tcl flow/scripts/corners.tcl flow/config/cts.tcl $(CONFIG) $(BUILD_DIR)/5_place.odb flow/sdc/$(DESIGN).sdc
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log $<
 
-# Global route, antenna repair and detailed route
+# Total overflow from the first congestion table of a stage's log
+overflow = set -o pipefail; grep -A 12 -m 1 'Final congestion report' $(1) | grep '^Total' | \
+	awk '{print "global-route overflow", $$NF}' | tee -a $(2) | grep -q overflow
+
+# Global route and repair with its parasitics
+.PHONY: groute
+groute: $(BUILD_DIR)/7_1_groute.odb
+
+$(BUILD_DIR)/7_1_groute.odb: flow/scripts/groute.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) $(BUILD_DIR)/6_cts.odb flow/sdc/$(DESIGN).sdc
+	$(OPENROAD) -log $(BUILD_DIR)/logs/7_1_groute.log $<
+	$(call overflow,$(BUILD_DIR)/logs/7_1_groute.log,$(BUILD_DIR)/reports/groute.txt)
+
+# Global route again, antenna repair and detailed route
 route: $(BUILD_DIR)/7_route.odb
 
-$(BUILD_DIR)/7_route.odb: flow/scripts/route.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) $(BUILD_DIR)/6_cts.odb flow/sdc/$(DESIGN).sdc
+$(BUILD_DIR)/7_route.odb: flow/scripts/route.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) $(BUILD_DIR)/7_1_groute.odb flow/sdc/$(DESIGN).sdc
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log $<
-	grep -m 1 'Total wire overflow' $(BUILD_DIR)/logs/7_route.log >> $(BUILD_DIR)/reports/groute.txt
+	$(call overflow,$(BUILD_DIR)/logs/7_route.log,$(BUILD_DIR)/reports/route.txt)
+
+# Timing ECO on the routed database
+.PHONY: eco
+eco: $(BUILD_DIR)/7_3_eco.odb
+
+$(BUILD_DIR)/7_3_eco.odb: flow/scripts/eco.tcl flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl $(CONFIG) $(BUILD_DIR)/7_route.odb flow/sdc/$(DESIGN).sdc
+	$(OPENROAD) -log $(BUILD_DIR)/logs/7_3_eco.log $<
 
 # Fill, extraction, final timing, netlist and GDS
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: flow/scripts/finish.tcl flow/scripts/corners.tcl flow/config/finish.tcl $(CONFIG) $(BUILD_DIR)/7_route.odb flow/sdc/$(DESIGN).sdc
+$(BUILD_DIR)/6_final.odb: flow/scripts/finish.tcl flow/scripts/corners.tcl flow/config/finish.tcl $(CONFIG) $(BUILD_DIR)/7_3_eco.odb flow/sdc/$(DESIGN).sdc
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_finish.log $<
 
 $(BUILD_DIR)/6_final.gds: flow/scripts/stream_gds.py $(BUILD_DIR)/6_final.odb
@@ -137,20 +156,33 @@ TOP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 TOP_CONFIG = $(CONFIG) flow/config/$(TOP).tcl
 VIEWS = $(VIEWS_DIR)/$(PARTITION).lef $(VIEWS_DIR)/$(PARTITION).v $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(PARTITION)_$(corner).lib)
 
+# The top only reads PARTITION_DB and never runs the partition's stages, even
+# when it is the partition's own 6_final.odb. The stamp holds its path and
+# checksum, and changes (so the views are written again) only with them.
+PARTITION_STAMP = $(VIEWS_DIR)/partition_db.txt
+
+$(PARTITION_STAMP): FORCE
+	@test -f $(PARTITION_DB) || { echo "top: no partition database $(PARTITION_DB)"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	@md5sum $(PARTITION_DB) | cmp -s - $@ || md5sum $(PARTITION_DB) > $@
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-groute top-route top-finish top-flow check-top-floorplan
 
 # Partition views, each in a session of its own
 partition-views: $(VIEWS)
 
-$(VIEWS_DIR)/$(PARTITION).lef: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_DB)
+$(VIEWS_DIR)/$(PARTITION).lef: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_STAMP)
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) VIEW=lef PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_lef.log $<
 
-$(VIEWS_DIR)/$(PARTITION).v: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_DB)
+$(VIEWS_DIR)/$(PARTITION).v: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_STAMP)
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) VIEW=netlist PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_netlist.log $<
 
-$(VIEWS_DIR)/$(PARTITION)_%.lib: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_DB) flow/sdc/$(PARTITION).sdc
+$(VIEWS_DIR)/$(PARTITION)_%.lib: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_STAMP) flow/sdc/$(PARTITION).sdc
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) VIEW=$* PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_$*.log $<
 
@@ -234,7 +266,7 @@ TOP_SCAN_DB ?= $(TOP_DIR)/5_place.odb
 TOP_SCAN_SIM_DIR = $(TOP_DIR)/scan_sim
 .PHONY: top-scan-sim
 
-top-scan-sim: $(TOP_SCAN_DB) $(PARTITION_DB)
+top-scan-sim: $(TOP_SCAN_DB) $(PARTITION_STAMP)
 	mkdir -p $(TOP_SCAN_SIM_DIR)
 	SCAN_DB=$(PARTITION_DB) SCAN_NETLIST=$(TOP_SCAN_SIM_DIR)/$(PARTITION).v $(OPENROAD) -log $(TOP_SCAN_SIM_DIR)/$(PARTITION)_netlist.log scripts/scan_shift/write_netlist.tcl
 	SCAN_DB=$(TOP_SCAN_DB) SCAN_NETLIST=$(TOP_SCAN_SIM_DIR)/netlist.v $(OPENROAD) -log $(TOP_SCAN_SIM_DIR)/netlist.log scripts/scan_shift/write_netlist.tcl

@@ -434,6 +434,17 @@ is left to wires. Each macro is moved by less than one global-route cell
 channel. The reasons and the figures before and after are in the run records
 (``runs/groute-1.rst``).
 
+No signal layer below Metal5 runs north-south over a bank, so a wire between
+two pin channels, or between a channel and the logic north of the stack, has
+to go round the stack's west end. The placer does not see that. During global
+placement only, each pin channel is therefore a fence that holds just the
+cells serving that channel's macros (read registers, tie cells, drivers of
+nets that reach only those macros), and the accumulator's select, forwarding
+and add logic, found as the cone from the read registers to the next
+registers, is fenced in a 60 um strip west of the stack between the two
+channels' mouths. The fences are removed before repair, so buffers may still
+go anywhere. Figures are in ``runs/route-2.rst``.
+
 Partition utilization is standard-cell area after placement, without fill,
 over the core less the macros, with a target of 53%. Top-logic utilization is
 measured over the column less the keep-out, with a target of 58%.

@@ -7,6 +7,7 @@ source flow/config/sardine_bin.tcl
 set corner $::env(CLOCK_CORNER)
 set database $::env(CHECK_DB)
 set view_lib $::env(VIEWS_DIR)/${partition}_$corner.lib
+set view_clocks $::env(VIEWS_DIR)/${partition}_$corner.clock.txt
 set report_file $report_dir/check_top_clock_$corner.txt
 file delete -force $report_file
 
@@ -15,7 +16,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach file [list $database $view_lib $cell_lib($corner) {*}$macro_lib($corner)] {
+foreach file [list $database $view_lib $view_clocks $cell_lib($corner) {*}$macro_lib($corner)] {
     if {![file readable $file]} {
         fail "$file is missing"
     }
@@ -23,9 +24,11 @@ foreach file [list $database $view_lib $cell_lib($corner) {*}$macro_lib($corner)
 
 # Bounds, in ns at the fast corner
 #
-# A partition's registers are taken at its clock pin plus the midpoint of
-# the internal latency range in its timing view, because the partition's own
-# sign-off keeps its port registers near its mean. Between such a register
+# A partition's registers are taken at its clock pin plus the mean internal
+# latency of its port registers, which the views write beside the timing
+# model. The model's own clock tree path spans every register of the
+# partition (1.0 to 4.4 ns at slow on the first routed pass), and only the
+# port registers meet the top's paths. Between such a register
 # and a top register on one of the partition's buses, a difference in
 # latency is skew on a path with a 0 ns minimum budget at the partition pin.
 # Each side of a bus gets 4.35 ns and the top's side needs under 2 ns, so
@@ -68,8 +71,8 @@ foreach clock {core_clk det_clk} {
     }
 }
 
-# Internal latency of each clock pin in the partition's view, rise, as the
-# midpoint of its earliest and latest register
+# Internal latency of each clock pin in the partition's view, rise, and the
+# port registers' mean
 set file [open $view_lib]
 set liberty [read $file]
 close $file
@@ -84,7 +87,14 @@ foreach clock {core_clk det_clk} {
         }
         set tree($clock,$side) [string range $liberty {*}$found]
     }
-    set internal($clock) [expr {($tree($clock,min) + $tree($clock,max)) / 2.0}]
+}
+set file [open $view_clocks]
+set clock_text [read $file]
+close $file
+foreach clock {core_clk det_clk} {
+    if {![regexp -line "^$clock\\s+port\\s+\\d+ registers\\s+\\S+ to\\s+\\S+\\s+mean\\s+(\\S+)\$" $clock_text -> internal($clock)]} {
+        fail "no port-register latency for $clock in $view_clocks"
+    }
 }
 
 # Latency at a clock pin, midway between its early and late arrival
@@ -122,7 +132,7 @@ foreach instance $partition_instances {
         set pin [get_pins $instance/$clock]
         set pin_latency [latency $pin]
         set effective($instance,$clock) [expr {$pin_latency + $internal($clock)}]
-        lappend lines [format "%-8s %-8s pin %6.3f  view %6.3f to %6.3f  registers %6.3f" $clock $instance \
+        lappend lines [format "%-8s %-8s pin %6.3f  view %6.3f to %6.3f  port registers %6.3f" $clock $instance \
                            $pin_latency $tree($clock,min) $tree($clock,max) $effective($instance,$clock)]
     }
 

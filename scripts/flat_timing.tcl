@@ -83,8 +83,10 @@ if {!$estimate} {
             }
         }
     }
+    # Missing parasitics fail the run, but the paths are still timed and
+    # written, so that the figures show what the rest of the layout gives.
     if {$unannotated || $partial} {
-        fail "$unannotated unannotated and $partial partially annotated drivers (${name}_annotation.rpt)"
+        set annotation_failure "$unannotated unannotated and $partial partially annotated drivers (${name}_annotation.rpt)"
     }
     set ::clock_tree_built 1
 }
@@ -139,16 +141,22 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out_dir/${name}_hold.rpt
 check_setup -verbose > $out_dir/${name}_check_setup.rpt
 
-set status [expr {$estimate ? "ESTIMATE" : ($violated ? "FAIL" : "PASS")}]
+set status [expr {$estimate ? "ESTIMATE" : ($violated || [info exists annotation_failure] ? "FAIL" : "PASS")}]
 set file [open $summary w]
 puts $file "# mode corner check group wns_ns tns_ns violating_endpoints"
 foreach line $lines {
     puts $file $line
 }
+if {[info exists annotation_failure]} {
+    puts $file "parasitics $annotation_failure"
+}
 puts $file "status $status"
 close $file
 foreach line $lines {
     puts "flat_timing: $line"
+}
+if {[info exists annotation_failure]} {
+    puts "flat_timing: FAIL $name $annotation_failure"
 }
 puts "flat_timing: $status $name"
 if {$status eq "FAIL"} {

@@ -91,18 +91,17 @@ names = ["xo_data[0]", "xo_data[1]", "xo_data[2]", "xo_data[3]", "xo_data[4]", "
 reason = "record bits 10 to 0 are a zero field of the record format"
 
 # Clock domain crossings inside the link FIFO. Synthesis names each source
-# flop after the synchronizer input that it drives, and keeps one flop for the
-# Gray and binary copies of each pointer's top bit, since they are equal.
+# flop after the synchronizer input that it drives.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_fifo.read_gray", "u_link_fifo.read_bin[3]"]
+from = ["u_link_fifo.read_gray"]
 to = ["u_link_fifo.u_read_pointer_sync.chain"]
-reason = "Gray-coded read pointer into det_clk through two stages, its top bit from the binary pointer's flop"
+reason = "Gray-coded read pointer into det_clk through two stages"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_fifo.u_write_pointer_sync.d"]
-reason = "Gray-coded write pointer into core_clk through three stages, its top bit shared with the binary pointer"
+reason = "Gray-coded write pointer into core_clk through three stages"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -5,6 +5,7 @@ design = "designs/sardine_bin.json"
 [vars]
 build = "build/sardine_bin"
 views = "build/bin_partition/views"
+partition = "build/bin_partition"
 
 [files]
 synth = "$build/1_synth.v"
@@ -25,7 +26,7 @@ sdc = ["flow/sdc/sardine_bin.sdc"]
 [[macro]]
 name = "bin_partition"
 lef = "$views/bin_partition.lef"
-gds = "build/bin_partition/6_final.gds"
+gds = "$partition/6_final.gds"
 lib = { slow = "$views/bin_partition_slow.lib", typical = "$views/bin_partition_typ.lib", fast = "$views/bin_partition_fast.lib" }
 
 # SRAMs inside the partition, from the memory set-up (make mem)

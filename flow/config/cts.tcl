@@ -19,6 +19,15 @@ set clock_split_buffer sg13g2_buf_16
 # input a hold path that took about 600 delay cells in the pin channels.
 set cts_macro_options {-no_insertion_delay}
 
+# Port registers more than skew_target ns ahead of their clock's mean
+# arrival at slow get a buffer ahead of them, round by round. Scan, test,
+# reset and static ports are left out, and so are scan and reset pins.
+set skew_target 0.30
+set skew_rounds 6
+set skew_buffer sg13g2_buf_2
+set skew_skip_ports {core_clk det_clk test_mode scan_en scan_in* scan_out* core_rst_n det_rst_n part_id*}
+set skew_skip_pins {SCE SCD RESET_B}
+
 # Repair after the tree
 set slew_margin 20
 set cap_margin 20

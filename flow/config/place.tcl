@@ -14,6 +14,12 @@ set timing_driven 1
 set timing_driven_options {-keep_resize_below_overflow 0}
 set tie_separation 0.0
 
+# Accumulator datapath fence, west of the bank stack between the two
+# channels' mouths, held during global placement only
+set fence_width 60.0
+set fence_reach 40.0
+set fence_register_pattern {u_accumulator.*}
+
 # Repair after global placement. Slew and capacitance are held below the
 # Liberty limits by these margins in percent, and its default fanout of 8
 # binds every net.

@@ -3,14 +3,17 @@
 set sdc_file flow/sdc/$design.sdc
 set ::sdc_mode func
 
-# Global-route capacity taken from each layer. Metal2 is kept open for pin
-# access, which speeds up detailed routing. Metal3 carries the pin channels'
-# wires west to the logic, so it keeps more of its tracks than Metal2.
-set groute_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Global-route capacity taken from each layer. Metal2 is kept partly open
+# for pin access. West of the bank stack every vertical wire between the
+# logic north and south of it shares one 580 um wide corridor, where Metal2
+# at 0.65 left FastRoute detours of up to 1.1 mm (4.12 m of wire in all);
+# at 0.45, with Metal4 at 0.05, the total fell to 3.93 m.
+set groute_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 
-# CUGR routed the partition globally in seconds with a third of FastRoute's
-# overflow, where FastRoute's rip-up rounds ran for over 30 minutes
-set groute_options {-use_cugr}
+# FastRoute. With the pin channels and the datapath fenced at placement it
+# reached zero overflow after the clock tree in under a minute, where CUGR
+# left 1,922, most of it on Metal4 over the banks.
+set groute_options {}
 
 # Diode on every input port, because the top's wire to a port is not seen
 # by the partition's own antenna check
@@ -19,21 +22,26 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
 
-# Repair with global-route parasitics (off, see route.tcl)
-set repair_after_groute 0
+# Repair with global-route parasitics
 set slew_margin 20
 set cap_margin 20
-set hold_margin 0.03
+set setup_margin 0.0
+set repair_tns_percent 100
+set hold_margin 0.05
 set repair_max_utilization 80
 
 # Detailed route, Metal1 for pin access only
 set droute_bottom_layer Metal1
 set droute_top_layer Metal5
-set droute_antenna_rounds 0
+set droute_antenna_rounds 2
 
-# Detailed routing stops after this many passes. With the global route's
-# overflow of about 1,900 it fell from 23,688 violations to about 1,900 in
-# six passes and then by about 1% a pass (3.5 minutes each on 12 threads),
-# so the first full pass takes the routed database at that point, and
-# antenna repair after it (a reroute of the same length) is left out.
-set droute_end_iter 6
+# Detailed routing stops after this many passes. Over a global route that
+# overflowed by about 1,900 it fell from 23,688 violations to about 1,900
+# in six passes and then by about 1% a pass.
+set droute_end_iter 12
+
+# Timing ECO on the routed database, with extracted parasitics. One round a
+# session at most, because a second global route in a session counts the
+# first one's wires again. A round routes the whole block again (about an
+# hour on 8 threads), so it is off until the routed timing calls for it.
+set eco_rounds 0

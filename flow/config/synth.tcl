@@ -14,3 +14,24 @@ set clock_gate_pins GATE:CLK:GCLK
 set clock_gate_test_pin SCE
 set clock_gate_min_flops 4
 
+# Registers kept apart
+# Synthesis would merge each of these registers with an equal one: the FIFO
+# pointers' Gray and binary top bits, bit 0 of the MLP's sum, difference and
+# magnitude pipelines, the accumulator's prior and pending words, and the
+# packer's read slot. The sign-off comparison with the RTL pairs registers by
+# name and fails behind such a merge, so each keeps its own flop (28 more in
+# all). Both partners are listed because opt_merge still removes a kept flop
+# that equals an unkept one.
+set kept_registers(bin_partition) {
+    u_link_fifo.read_bin u_link_fifo.read_gray
+    u_link_fifo.write_bin u_link_fifo.write_gray
+    u_packer.reader_slot u_packer.tag1_slot
+    u_accumulator.pending_word u_accumulator.prior_word
+    u_mlp.d[xyz][1-7] u_mlp.s[xyz][1-7] u_mlp.u[xyz]1
+}
+
+# State machines of these designs keep the RTL's encoding. Recoded one-hot,
+# a state register keeps its RTL name with bits of another meaning (the
+# partition's frame, engine and seq), and the comparison with the RTL pairs
+# those bits with the RTL's and fails.
+set keep_state_encoding {bin_partition}

@@ -13,6 +13,15 @@ set top_cluster_size 8
 set top_cluster_diameter 60
 set top_buffer_distance 100
 
+# core_clk trunk to the partitions' pins and the delay line ahead of the
+# top's own tree. Each buffer of the trunk costs about 0.2 ns at slow, so
+# the trunk has as few as the wire allows, 700 to 900 um apart.
+set core_clk_pin_offset 8.0
+set core_clk_trunk_stages 2
+set core_clk_branch_stages 3
+set core_clk_delay_buffer sg13g2_buf_4
+set core_clk_trial_stages 8
+
 # The clock gates count as macro sinks beside the partitions' clock pins.
 # Left to itself the builder clusters them across the whole die (2.8 mm),
 # which put clock gates in the column on one branch with a west partition.

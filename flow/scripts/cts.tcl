@@ -56,6 +56,92 @@ foreach net [$block getNets] {
     incr split_nets
 }
 puts "cts: $split_nets clock nets split to a fanout of $max_clock_fanout"
+
+# Port registers near the mean arrival. Sign-off holds each register at a
+# port within 0.5 ns of its clock's mean arrival, and the tree reaches the
+# registers close to its root (the accumulator's result register at the
+# channels' mouths, the link registers at det_clk's pin) up to 0.9 ns early.
+# Each round puts a buffer ahead of the early port registers of a leaf net.
+set port_registers {}
+array unset port_seen
+set port_queue {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [lsearch -glob -nocase $skew_skip_ports [$port getName]] >= 0} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        if {[$port getIoType] eq "INPUT" && [$pin isInputSignal] && [[$pin getMTerm] getName] ni $skew_skip_pins} {
+            lappend port_queue [list forward [$pin getInst]]
+        } elseif {[$port getIoType] eq "OUTPUT" && [$pin isOutputSignal]} {
+            lappend port_queue [list backward [$pin getInst]]
+        }
+    }
+}
+while {[llength $port_queue]} {
+    lassign [lindex $port_queue 0] direction inst
+    set port_queue [lrange $port_queue 1 end]
+    if {[info exists port_seen($direction,[$inst getName])] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set port_seen($direction,[$inst getName]) 1
+    if {[[$inst getMaster] isSequential]} {
+        lappend port_registers $inst
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {$direction eq "forward" && [$pin isOutputSignal] && [$other isInputSignal] && [[$other getMTerm] getName] ni $skew_skip_pins} {
+                lappend port_queue [list forward [$other getInst]]
+            } elseif {$direction eq "backward" && [$pin isInputSignal] && [$other isOutputSignal]} {
+                lappend port_queue [list backward [$other getInst]]
+            }
+        }
+    }
+}
+set port_registers [lsort -unique $port_registers]
+
+set skew_buffers 0
+for {set round 1} {$round <= $skew_rounds} {incr round} {
+    estimate_parasitics -placement
+    set early {}
+    foreach clock {core_clk det_clk} {
+        lassign [::clock_arrival::measure $clock] name latencies means
+        set mean [dict get $means slow]
+        foreach inst $port_registers {
+            set pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "is_clock==1"]
+            if {[llength $pin] != 1 || ![dict exists $latencies $pin slow]} {
+                continue
+            }
+            if {[dict get $latencies $pin slow] < $mean - $skew_target * 1e-9} {
+                dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+            }
+        }
+    }
+    if {![dict size $early]} {
+        break
+    }
+    dict for {net insts} $early {
+        set x 0
+        set y 0
+        set names {}
+        foreach inst $insts {
+            lassign [$inst getLocation] px py
+            incr x $px
+            incr y $py
+            lappend names "[string map {\\ {}} [$inst getName]]/CLK"
+        }
+        set location [list [expr {$x / [llength $insts] / double($dbu)}] [expr {$y / [llength $insts] / double($dbu)}]]
+        incr skew_buffers
+        insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $names] -location $location \
+            -buffer_name port_skew_$skew_buffers -net_name port_skew_net_$skew_buffers
+    }
+}
+puts "cts: $skew_buffers buffers ahead of early port registers in [expr {$round - 1}] rounds"
 detailed_placement
 
 # Repair mode by mode, each with its own hold. In the flow's mode scan_en

@@ -3,7 +3,7 @@ source flow/config/common.tcl
 source flow/config/finish.tcl
 source flow/scripts/corners.tcl
 
-read_corner_views $build_dir/7_route.odb {slow fast}
+read_corner_views $build_dir/7_3_eco.odb {slow fast}
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 

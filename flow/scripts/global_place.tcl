@@ -16,11 +16,22 @@ foreach tie [list $tie_high $tie_low] {
     repair_tie_fanout -separation $tie_separation $library/$cell/$port
 }
 
+source flow/config/floorplan.tcl
+source flow/scripts/fence.tcl
+
 if {$timing_driven} {
     estimate_parasitics -placement
     global_placement -timing_driven -density $place_density {*}$timing_driven_options
 } else {
     global_placement -density $place_density
+}
+
+# Later repair and legalization are free of the fence
+foreach group $fence_groups {
+    odb::dbGroup_destroy $group
+}
+foreach region $fence_regions {
+    odb::dbRegion_destroy $region
 }
 
 source flow/scripts/scan_stitch.tcl

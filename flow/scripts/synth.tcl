@@ -33,7 +33,21 @@ hierarchy -check -top $design
 # Immediate assertions in the wrappers are for the benches.
 chformal -remove
 
-synth -top $design -flatten
+# Kept registers, marked on their flops before the first opt pass
+if {[info exists kept_registers($design)]} {
+    yosys proc
+    flatten
+    foreach register $kept_registers($design) {
+        select -assert-min 1 w:$register {%ci1:+[Q]} w:* %d
+        setattr -set keep 1 w:$register {%ci1:+[Q]} w:* %d
+    }
+}
+
+set synth_options {}
+if {$design in $keep_state_encoding} {
+    lappend synth_options -nofsm
+}
+synth -top $design -flatten {*}$synth_options
 opt_clean -purge
 
 # Clock gates. The test enable is tied low here and joined to test_mode with

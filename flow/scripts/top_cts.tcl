@@ -15,13 +15,36 @@ set block [ord::get_db_block]
 set ::sdc_mode flow
 read_sdc flow/sdc/$design.sdc
 
-# Clock tree on core_clk and det_clk. The builder takes each partition's
-# clock pin with the internal latency that its timing model gives (the
-# model's clock tree path), so that the top's registers meet the
-# partitions' registers rather than their pins. Dummy loads are left out,
-# because with two corners loaded the builder finds no master for them
-# (CTS-0118). The builder is run on every clock, since with -clk_nets it
-# leaves the clock gates' outputs without a tree.
+proc microns {units} {
+    return [expr {$units / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc pin_centre {pin} {
+    set box [$pin getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# The partitions' core_clk pins leave the builder's tree
+#
+# Given the partitions as macro sinks, the builder balanced the top's
+# registers against the latest register inside a partition (the view's
+# max_clock_tree_path, 4.4 ns at slow) and reached the partitions' pins
+# through 2.8 ns of its macro tree, which put the top's registers at
+# 5.5 ns. The partitions' pins are taken off core_clk here and get a trunk
+# of their own after the tree, and the builder clocks only the top's sinks.
+set core_clk_partition_pins {}
+foreach name $partition_instances {
+    set pin [[$block findInst $name] findITerm core_clk]
+    $pin disconnect
+    lappend core_clk_partition_pins $pin
+}
+
+# Clock tree on core_clk and det_clk. Dummy loads are left out, because
+# with two corners loaded the builder finds no master for them (CTS-0118).
+# The builder is run on every clock, since with -clk_nets it leaves the
+# clock gates' outputs without a tree.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $top_cluster_size \
     -sink_clustering_max_diameter $top_cluster_diameter -macro_clustering_size $top_macro_cluster_size \
     -macro_clustering_max_diameter $top_macro_cluster_diameter -distance_between_buffers $top_buffer_distance \
@@ -35,16 +58,13 @@ set_propagated_clock [all_clocks]
 # pin and two repeaters on the way to the east pair. The tree builder
 # balances all four through the middle of the die, so its det_clk tree is
 # taken out again.
-proc microns {units} {
-    return [expr {$units / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-proc dbu {microns} {
-    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-proc insert_clock_buffer {name input_net loads x y} {
+proc insert_clock_buffer {name input_net loads x y {master ""}} {
     global block det_clk_buffer
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $det_clk_buffer] $name]
-    set output_net [odb::dbNet_create $block $name]
+    if {$master eq ""} {
+        set master $det_clk_buffer
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output_net [odb::dbNet_create $block ${name}_output]
     $output_net setSigType CLOCK
     foreach load $loads {
         $load disconnect
@@ -56,11 +76,6 @@ proc insert_clock_buffer {name input_net loads x y} {
     $inst setPlacementStatus PLACED
     return [$inst findITerm A]
 }
-proc pin_centre {pin} {
-    set box [$pin getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 set det_clk_net [$block findNet det_clk]
 set built_nets [list $det_clk_net]
 set built_insts {}
@@ -106,6 +121,124 @@ foreach name $partition_instances {
 set branch [insert_clock_buffer det_clk_branch $det_clk_net $east_loads $branch_x $port_y]
 set repeater [insert_clock_buffer det_clk_repeater $det_clk_net [list $branch] [expr {($port_x + $branch_x) / 2}] $port_y]
 insert_clock_buffer det_clk_root $det_clk_net [concat $west_loads [list $repeater]] [expr {$port_x + $det_clk_pin_offset}] $port_y
+
+# core_clk trunk to the partitions
+#
+# From the port buffer the trunk runs down the gap between the east
+# partitions and the column to the middle of the horizontal channel, and
+# branches there: north and south along the gap to the east partitions'
+# pins, west along the channel and then along the vertical channel to the
+# west partitions' pins. Every branch gets the same number of buffers, so
+# that the longer west branches differ only in wire.
+set core_clk_net [$block findNet core_clk]
+set port_buffer ""
+if {[llength [$core_clk_net getITerms]] == 1} {
+    set port_buffer [[lindex [$core_clk_net getITerms] 0] getInst]
+    set core_clk_net [[$port_buffer findITerm X] getNet]
+}
+set north_east [[$block findInst u_part1] getBBox]
+set south_east [[$block findInst u_part2] getBBox]
+set north_west [[$block findInst u_part0] getBBox]
+set column_gap_x [expr {[microns [$north_east xMax]] + $column_gap / 2}]
+set vertical_channel_x [expr {([microns [$north_west xMax]] + [microns [$north_east xMin]]) / 2}]
+set channel_y [expr {([microns [$south_east yMax]] + [microns [$north_east yMin]]) / 2}]
+lassign [pin_centre [lindex [[$block findBTerm core_clk] getBPins] 0]] port_x port_y
+
+# Buffers spaced evenly along a path of corner points, the last one at the
+# load pin. Returns the first buffer's input.
+proc clock_path {prefix input_net load_pin points stages} {
+    set length 0.0
+    set segments {}
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} {
+            break
+        }
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend segments [list $x0 $y0 $x1 $y1 $length $step]
+        set length [expr {$length + $step}]
+    }
+    set loads [list $load_pin]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set distance [expr {$length * $stage / double($stages)}]
+        foreach segment $segments {
+            lassign $segment x0 y0 x1 y1 start step
+            if {$distance <= $start + $step} {
+                set fraction [expr {$step > 0 ? ($distance - $start) / $step : 0.0}]
+                set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+                set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+                break
+            }
+        }
+        set input [insert_clock_buffer ${prefix}_$stage $input_net $loads $x $y]
+        set loads [list $input]
+    }
+    return [lindex $loads 0]
+}
+
+set branch_inputs {}
+foreach pin $core_clk_partition_pins {
+    set name [[$pin getInst] getName]
+    $pin connect $core_clk_net
+    lassign [pin_centre $pin] x y
+    if {$x > $vertical_channel_x + $core_clk_pin_offset} {
+        set points [list $column_gap_x $channel_y $column_gap_x $y [expr {$x + $core_clk_pin_offset}] $y]
+    } else {
+        set points [list $column_gap_x $channel_y $vertical_channel_x $channel_y $vertical_channel_x $y \
+                        [expr {$x + $core_clk_pin_offset}] $y]
+    }
+    lappend branch_inputs [clock_path core_clk_$name $core_clk_net $pin $points $core_clk_branch_stages]
+}
+clock_path core_clk_trunk $core_clk_net [lindex $branch_inputs 0] \
+    [list $port_x [expr {$port_y - $core_clk_pin_offset}] $column_gap_x [expr {$port_y - $core_clk_pin_offset}] \
+         $column_gap_x $channel_y] $core_clk_trunk_stages
+set trunk_output [[[$block findInst core_clk_trunk_$core_clk_trunk_stages] findITerm X] getNet]
+foreach input [lrange $branch_inputs 1 end] {
+    $input disconnect
+    $input connect $trunk_output
+}
+puts "cts: core_clk trunk to the partitions, $core_clk_trunk_stages buffers and $core_clk_branch_stages on each branch"
+
+# Delay line ahead of the builder's tree
+#
+# The top's registers must meet the partitions' port registers, which sit
+# the partition's own latency behind its pin (the views' clock report
+# gives their mean at each corner). The builder's tree, fed straight from
+# the port, is earlier than that, so a line of buffers goes between the
+# port buffer and the builder's tree. Its length is set from the delay of
+# a trial line at both corners, for the fast corner, where the skew to the
+# partitions costs hold repair on the buses.
+set ::clock_tree_built 1
+read_sdc flow/sdc/$design.sdc
+set_propagated_clock [all_clocks]
+set tree_inputs {}
+foreach pin [$core_clk_net getITerms] {
+    if {[$pin isInputSignal] && ![string match core_clk_trunk_* [[$pin getInst] getName]]} {
+        lappend tree_inputs $pin
+    }
+}
+set line_x $port_x
+set line_y [expr {$port_y - 2 * $core_clk_pin_offset}]
+estimate_parasitics -placement
+set before [core_clk_offsets]
+build_core_clk_delay_line $core_clk_trial_stages $core_clk_net $tree_inputs $line_x $line_y $core_clk_delay_buffer
+estimate_parasitics -placement
+set trial [core_clk_offsets]
+foreach corner {slow fast} {
+    lassign [dict get $before $corner] top_before target
+    set top_trial [lindex [dict get $trial $corner] 0]
+    set stage_delay($corner) [expr {($top_trial - $top_before) / $core_clk_trial_stages}]
+    set missing($corner) [expr {$target - $top_before}]
+    puts [format "cts: core_clk %s, top registers %.3f ns, partitions' port registers %.3f ns, %.3f ns a stage" \
+              $corner $top_before $target $stage_delay($corner)]
+}
+set stages [expr {max(0, round($missing(fast) / $stage_delay(fast)))}]
+build_core_clk_delay_line $stages $core_clk_net $tree_inputs $line_x $line_y $core_clk_delay_buffer
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    lassign [dict get [core_clk_offsets] $corner] top target
+    puts [format "cts: core_clk %s with %d delay buffers, top registers %.3f ns, partitions' port registers %.3f ns" \
+              $corner $stages $top $target]
+}
 
 detailed_placement
 global_connect

@@ -34,6 +34,41 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit("gds: no cell %s in %s" % (args.top, args.def_file))
 
+# Each block must sit where the DEF puts it. Its box from the LEF's size,
+# under the transformation that the reader gave the instance, is compared
+# with the DEF's placement, mirrored instances included, because a layout
+# whose extent differs from its abstract moves when mirrored about it.
+sizes = {}
+for lef in args.lef:
+    with open(lef) as file:
+        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([0-9.]+) BY ([0-9.]+) ;", file.read(), re.S):
+            sizes[name] = (float(width), float(height))
+with open(args.def_file) as file:
+    text = file.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text).group(1))
+placements = {}
+for name, master, x, y, orientation in re.findall(
+        r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.M):
+    if master in sizes:
+        placements[name] = (master, int(x) / units, int(y) / units, orientation)
+if args.lef and not placements:
+    sys.exit("gds: no block of %s placed in %s" % (", ".join(sizes), args.def_file))
+for instance in top.each_inst():
+    name = instance.property("name") or instance.property(1)
+    master = instance.cell.name
+    if master not in sizes:
+        continue
+    width, height = sizes[master]
+    box = instance.dcplx_trans * db.DBox(0, 0, width, height)
+    matches = [key for key, (cell, x, y, orientation) in placements.items()
+               if cell == master and abs(box.left - x) < 1e-3 and abs(box.bottom - y) < 1e-3]
+    if len(matches) != 1:
+        sys.exit("gds: %s instance at %s (%s) matches no placement in the DEF" % (master, box, instance.dcplx_trans))
+    print("gds: %s %s at %.3f %.3f as in the DEF (%s)" % (master, matches[0], box.left, box.bottom, placements[matches[0]][3]))
+    del placements[matches[0]]
+if placements:
+    sys.exit("gds: no instance found for %s" % ", ".join(sorted(placements)))
+
 # Cell views from the LEFs are emptied, then filled from the GDS files
 vias = 0
 for cell in layout.each_cell():

@@ -186,6 +186,52 @@ if {$overflow_cells > $top_max_overflow} {
     exit 1
 }
 
+# core_clk delay line on global-route parasitics
+#
+# The tree step sets the line's length on placement parasitics, which take
+# every clock wire at the platform's average clock resistance. The routed
+# trunk to the partitions runs on other layers, so the line is set again
+# here from its own delay, for the fast corner as before.
+estimate_parasitics -global_routing
+set line {}
+foreach inst [$block getInsts] {
+    if {[regexp {^core_clk_delay_(\d+)$} [$inst getName] -> index]} {
+        lappend line [list $index $inst]
+    }
+}
+set line [lmap entry [lsort -integer -index 0 $line] {lindex $entry 1}]
+if {![llength $line]} {
+    error "groute: no core_clk delay line"
+}
+set first [lindex $line 0]
+set last [lindex $line end]
+set line_input [[$first findITerm A] getNet]
+set tree_inputs [lsearch -all -inline -not [[[$last findITerm X] getNet] getITerms] [$last findITerm X]]
+lassign [$first getLocation] line_x line_y
+set offsets [core_clk_offsets]
+foreach corner {slow fast} {
+    lassign [dict get $offsets $corner] top target
+    set line_delay [expr {[pin_latency [$last getName]/X $corner] - [pin_latency [$first getName]/A $corner]}]
+    set stage_delay($corner) [expr {$line_delay / [llength $line]}]
+    set missing($corner) [expr {$target - $top}]
+    puts [format "groute: core_clk %s with %d delay buffers, top registers %.3f ns, partitions' port registers %.3f ns, %.3f ns a stage" \
+              $corner [llength $line] $top $target $stage_delay($corner)]
+}
+set stages [expr {max(1, [llength $line] + round($missing(fast) / $stage_delay(fast)))}]
+if {$stages != [llength $line]} {
+    set master [[$first getMaster] getName]
+    global_route -start_incremental
+    build_core_clk_delay_line $stages $line_input $tree_inputs [expr {$line_x / double($dbu)}] [expr {$line_y / double($dbu)}] $master
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        lassign [dict get [core_clk_offsets] $corner] top target
+        puts [format "groute: core_clk %s with %d delay buffers, top registers %.3f ns, partitions' port registers %.3f ns" \
+                  $corner $stages $top $target]
+    }
+}
+
 # Timing with global-route parasitics, then electrical and hold repair
 estimate_parasitics -global_routing
 report_stage_timing $report_dir/groute_timing.txt "global-route parasitics, before repair" w
@@ -199,25 +245,34 @@ detailed_placement
 # net dirty, and an incremental route of all of them ran for over 20
 # minutes in the maze router. A new route takes about three minutes,
 # and it is held to the same overflow limit.
-file delete $report_dir/groute_repair_congestion.rpt
-global_route -congestion_report_file $report_dir/groute_repair_congestion.rpt -congestion_iterations $top_repair_congestion_iterations \
-    -allow_congestion
-set repair_overflow_cells 0
-if {[file exists $report_dir/groute_repair_congestion.rpt]} {
-    set file [open $report_dir/groute_repair_congestion.rpt]
-    set repair_overflow_cells [regexp -all {violation type} [read $file]]
-    close $file
+proc route_again {name} {
+    global report_dir top_repair_congestion_iterations top_max_overflow build_dir
+    set congestion $report_dir/groute_${name}_congestion.rpt
+    file delete $congestion
+    global_route -congestion_report_file $congestion -congestion_iterations $top_repair_congestion_iterations \
+        -allow_congestion
+    set overflow_cells 0
+    if {[file exists $congestion]} {
+        set file [open $congestion]
+        set overflow_cells [regexp -all {violation type} [read $file]]
+        close $file
+    }
+    if {$overflow_cells > $top_max_overflow} {
+        write_db $build_dir/7_1_groute_overflow.odb
+        puts "groute: FAIL, $overflow_cells global-route cells overflow after $name"
+        exit 1
+    }
 }
-if {$repair_overflow_cells > $top_max_overflow} {
-    write_db $build_dir/7_1_groute_overflow.odb
-    puts "groute: FAIL, $repair_overflow_cells global-route cells overflow after repair"
-    exit 1
-}
+route_again repair
 
-# Antennas of the top's own nets, before detailed routing
+# Antennas of the top's own nets, before detailed routing. The diodes'
+# legalization also moves cells off their routes, and an estimate on those
+# routes put det_clk at u_part2 at 3.6 ns (1.2 ns as built) with a hold
+# slack of -2.2 ns, so the design is routed once more.
 repair_antennas $top_antenna_cell -iterations $top_antenna_iterations -ratio_margin $top_antenna_ratio_margin
 check_placement -verbose -report_file_name $report_dir/groute_check_placement.rpt
 global_connect
+route_again antennas
 estimate_parasitics -global_routing
 report_stage_timing $report_dir/groute_timing.txt "global-route parasitics, after repair and antenna cells" a
 report_top_clocks $report_dir/groute_clocks.txt "global-route parasitics, after repair"

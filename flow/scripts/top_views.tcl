@@ -139,8 +139,58 @@ if {$routed || $has_clock_tree} {
     set_propagated_clock [all_clocks]
 }
 
+# The SDC's set_load comes after the SPEF, and a load set after the SPEF is
+# timed wrongly until the SPEF is read again.
+if {$routed} {
+    read_spef $spef_file
+}
+
 set lib $views_dir/${partition}_$view.lib
 write_timing_model -library_name ${partition}_$view -cell_name $partition $lib.raw
+
+# Latency of the port registers
+#
+# The model's clock tree path spans every register of the partition, from
+# 1.0 to 4.4 ns at slow on the first routed pass. The top's paths meet only
+# the port registers, and the top's tree is balanced against their mean,
+# which is written beside the model. The model itself is left as written,
+# because the timer also reads its clock tree path.
+proc latency {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+set port_groups {
+    core_clk {xo_ready xi_valid xi_data[*] mo_ready mi_valid mi_data[*] cfg_req_ready cfg_wr_valid cfg_wr_data[*]}
+             {xo_valid xo_data[*] xo_dest[*] xi_ready mo_valid mo_data[*] mo_header mi_ready cfg_req_valid cfg_req_data[*] st_idle st_done acc_commit}
+    det_clk  {ev_valid ev_data[*]} {ev_ready}
+}
+set clock_report [open $views_dir/${partition}_$view.clock.txt w]
+puts $clock_report "# $partition at the $view corner, clock latency in ns, $stamp"
+foreach {clock inputs outputs} $port_groups {
+    set port_insts {}
+    foreach inst [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] \
+                      [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells -flat]] {
+        dict set port_insts [get_full_name $inst] 1
+    }
+    set every {}
+    set ports {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set value [latency $pin]
+        lappend every $value
+        if {[dict exists $port_insts [get_full_name [$pin instance]]]} {
+            lappend ports $value
+        }
+    }
+    if {![llength $ports]} {
+        error "views: no port register found on $clock"
+    }
+    set port_min [tcl::mathfunc::min {*}$ports]
+    set port_max [tcl::mathfunc::max {*}$ports]
+    puts $clock_report [format "%-8s all %5d registers  %6.3f to %6.3f  mean %6.3f" $clock [llength $every] \
+        [tcl::mathfunc::min {*}$every] [tcl::mathfunc::max {*}$every] [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]]
+    puts $clock_report [format "%-8s port %4d registers  %6.3f to %6.3f  mean %6.3f" $clock [llength $ports] \
+        $port_min $port_max [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]]
+}
+close $clock_report
 
 # The model as written lacks the semicolon after the cell's area, and has
 # the supplies as signal inputs: they become pg_pins.

@@ -1,0 +1,72 @@
+# Global route of the partition and repair with its parasitics
+source flow/config/common.tcl
+source flow/config/route.tcl
+source flow/scripts/corners.tcl
+
+read_corner_views $build_dir/6_cts.odb {slow fast}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Port diodes, placed at the pin and legalized
+set diode_master [[ord::get_db] findMaster $port_diode]
+set core [$block getCoreArea]
+set port_diodes 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    set diode [odb::dbInst_create $block $diode_master port_diode_[incr port_diodes]]
+    [$diode findITerm A] connect [$port getNet]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
+puts "groute: $port_diodes port diodes"
+
+# Global route
+foreach {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route {*}$groute_options -allow_congestion -verbose
+estimate_parasitics -global_routing
+set report [open $report_dir/groute.txt w]
+puts $report "global-route parasitics, before repair"
+lassign [corner_slack slow max] worst total
+puts $report [format "setup at slow  WNS %8.3f ns  TNS %10.3f ns" $worst $total]
+lassign [corner_slack fast min] worst total
+puts $report [format "hold at fast   WNS %8.3f ns  TNS %10.3f ns" $worst $total]
+close $report
+
+# Repair with global-route parasitics, in each sign-off mode as after the
+# tree. The new cells are routed by the next stage's global route, in a
+# session of its own, because a second global route in this one counted the
+# first one's wires again.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+set ::sdc_mode shift
+read_sdc $sdc_file
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+set ::sdc_mode func
+read_sdc $sdc_file
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name $report_dir/groute_check_placement.rpt
+write_db $build_dir/7_1_groute.odb
+
+set report [open $report_dir/groute.txt a]
+lassign [cell_area] area utilization
+puts $report [format "after repair, cell area %.0f um2, utilization %.1f %%" $area $utilization]
+close $report
+report_mode_timing $report_dir/groute.txt $sdc_file shift "global-route parasitics, after repair, before rerouting"
+report_mode_timing $report_dir/groute.txt $sdc_file func "global-route parasitics, after repair, before rerouting"
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $report_dir/groute_worst_setup.txt
