@@ -18,11 +18,24 @@ MEM_STAMP = $(MEM_DIR)/shapes.txt
 
 .PHONY: mem check-memories synth floorplan pdn scan global-place place picture flow check-floorplan clean-flow
 
+# Source files count by content. Each has a checksum stamp in build/sums
+# that is rewritten only when the file changes, and the stages depend on the
+# stamps, so a fresh checkout or a touched file rebuilds nothing.
+SUMS = build/sums
+src = $(addprefix $(SUMS)/,$(addsuffix .md5,$(1)))
+
+$(SUMS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 # Memory set-up
 mem: $(MEM_STAMP)
 
-$(MEM_STAMP): flow/scripts/mem_setup.tcl
-	tclsh $< $(MEM_DIR)
+$(MEM_STAMP): $(call src,flow/scripts/mem_setup.tcl)
+	tclsh flow/scripts/mem_setup.tcl $(MEM_DIR)
 
 check-memories: $(MEM_STAMP)
 	tclsh flow/scripts/check_memories.tcl build $(MEM_DIR)
@@ -30,46 +43,46 @@ check-memories: $(MEM_STAMP)
 # Synthesis
 synth: $(BUILD_DIR)/1_synth.v
 
-$(BUILD_DIR)/1_synth.v: flow/scripts/synth.tcl flow/config/synth.tcl $(CONFIG) $(RTL_FILES) $(MEM_STAMP)
+$(BUILD_DIR)/1_synth.v: $(call src,flow/scripts/synth.tcl flow/config/synth.tcl $(CONFIG) $(RTL_FILES)) $(MEM_STAMP)
 	mkdir -p $(BUILD_DIR)/logs
-	$(YOSYS) -l $(BUILD_DIR)/logs/1_synth.log -c $<
+	$(YOSYS) -l $(BUILD_DIR)/logs/1_synth.log -c flow/scripts/synth.tcl
 
 # Floorplan, macros and pins
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
-$(BUILD_DIR)/2_floorplan.odb: flow/scripts/floorplan.tcl flow/config/floorplan.tcl $(CONFIG) $(BUILD_DIR)/1_synth.v
-	$(OPENROAD) -log $(BUILD_DIR)/logs/2_floorplan.log $<
+$(BUILD_DIR)/2_floorplan.odb: $(call src,flow/scripts/floorplan.tcl flow/config/floorplan.tcl $(CONFIG)) $(BUILD_DIR)/1_synth.v
+	$(OPENROAD) -log $(BUILD_DIR)/logs/2_floorplan.log flow/scripts/floorplan.tcl
 
 # Power grid
 pdn: $(BUILD_DIR)/3_pdn.odb
 
-$(BUILD_DIR)/3_pdn.odb: flow/scripts/pdn.tcl flow/config/pdn.tcl $(CONFIG) $(BUILD_DIR)/2_floorplan.odb
-	$(OPENROAD) -log $(BUILD_DIR)/logs/3_pdn.log $<
+$(BUILD_DIR)/3_pdn.odb: $(call src,flow/scripts/pdn.tcl flow/config/pdn.tcl $(CONFIG)) $(BUILD_DIR)/2_floorplan.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/3_pdn.log flow/scripts/pdn.tcl
 
 # Scan
 scan: $(BUILD_DIR)/4_scan.odb
 
-$(BUILD_DIR)/4_scan.odb: flow/scripts/scan.tcl flow/config/scan.tcl $(CONFIG) $(BUILD_DIR)/3_pdn.odb
-	$(OPENROAD) -log $(BUILD_DIR)/logs/4_scan.log $<
+$(BUILD_DIR)/4_scan.odb: $(call src,flow/scripts/scan.tcl flow/config/scan.tcl $(CONFIG)) $(BUILD_DIR)/3_pdn.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/4_scan.log flow/scripts/scan.tcl
 
 # Global placement
 global-place: $(BUILD_DIR)/5_1_global_place.odb
 
-$(BUILD_DIR)/5_1_global_place.odb: flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/timing.tcl flow/config/place.tcl flow/config/scan.tcl $(CONFIG) $(BUILD_DIR)/4_scan.odb flow/sdc/$(DESIGN).sdc
-	$(OPENROAD) -log $(BUILD_DIR)/logs/5_1_global_place.log $<
+$(BUILD_DIR)/5_1_global_place.odb: $(call src,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/timing.tcl flow/config/place.tcl flow/config/scan.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/4_scan.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_1_global_place.log flow/scripts/global_place.tcl
 
 # Repair, legalization and the placed design's checks
 place: $(BUILD_DIR)/5_place.odb
 
-$(BUILD_DIR)/5_place.odb: flow/scripts/place.tcl flow/scripts/timing.tcl flow/config/place.tcl $(CONFIG) $(BUILD_DIR)/5_1_global_place.odb flow/sdc/$(DESIGN).sdc
-	$(OPENROAD) -log $(BUILD_DIR)/logs/5_place.log $<
+$(BUILD_DIR)/5_place.odb: $(call src,flow/scripts/place.tcl flow/scripts/timing.tcl flow/config/place.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/5_1_global_place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_place.log flow/scripts/place.tcl
 
 # Layout picture. OpenROAD's save_image crashes without a display here, so
 # KLayout draws the placed DEF.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 picture: $(BUILD_DIR)/reports/place.png
 
-$(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/5_place.odb flow/scripts/layout_image.py
+$(BUILD_DIR)/reports/place.png: $(call src,flow/scripts/layout_image.py) $(BUILD_DIR)/5_place.odb
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/5_place.def $@ --width 800 \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(foreach lef,$(abspath $(wildcard $(MEM_DIR)/*.lef)),--lef $(lef))
@@ -78,8 +91,8 @@ $(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/5_place.odb flow/scripts/layout_ima
 .PHONY: cts route finish
 cts: $(BUILD_DIR)/6_cts.odb
 
-$(BUILD_DIR)/6_cts.odb: flow/scripts/cts.tcl flow/scripts/corners.tcl flow/config/cts.tcl $(CONFIG) $(BUILD_DIR)/5_place.odb flow/sdc/$(DESIGN).sdc
-	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log $<
+$(BUILD_DIR)/6_cts.odb: $(call src,flow/scripts/cts.tcl flow/scripts/corners.tcl flow/config/cts.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/5_place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log flow/scripts/cts.tcl
 
 # Total overflow from the first congestion table of a stage's log
 overflow = set -o pipefail; grep -A 12 -m 1 'Final congestion report' $(1) | grep '^Total' | \
@@ -89,32 +102,32 @@ overflow = set -o pipefail; grep -A 12 -m 1 'Final congestion report' $(1) | gre
 .PHONY: groute
 groute: $(BUILD_DIR)/7_1_groute.odb
 
-$(BUILD_DIR)/7_1_groute.odb: flow/scripts/groute.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) $(BUILD_DIR)/6_cts.odb flow/sdc/$(DESIGN).sdc
-	$(OPENROAD) -log $(BUILD_DIR)/logs/7_1_groute.log $<
+$(BUILD_DIR)/7_1_groute.odb: $(call src,flow/scripts/groute.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/6_cts.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/7_1_groute.log flow/scripts/groute.tcl
 	$(call overflow,$(BUILD_DIR)/logs/7_1_groute.log,$(BUILD_DIR)/reports/groute.txt)
 
 # Global route again, antenna repair and detailed route
 route: $(BUILD_DIR)/7_route.odb
 
-$(BUILD_DIR)/7_route.odb: flow/scripts/route.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) $(BUILD_DIR)/7_1_groute.odb flow/sdc/$(DESIGN).sdc
-	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log $<
+$(BUILD_DIR)/7_route.odb: $(call src,flow/scripts/route.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_1_groute.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log flow/scripts/route.tcl
 	$(call overflow,$(BUILD_DIR)/logs/7_route.log,$(BUILD_DIR)/reports/route.txt)
 
 # Timing ECO on the routed database
 .PHONY: eco
 eco: $(BUILD_DIR)/7_3_eco.odb
 
-$(BUILD_DIR)/7_3_eco.odb: flow/scripts/eco.tcl flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl $(CONFIG) $(BUILD_DIR)/7_route.odb flow/sdc/$(DESIGN).sdc
-	$(OPENROAD) -log $(BUILD_DIR)/logs/7_3_eco.log $<
+$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/7_3_eco.log flow/scripts/eco.tcl
 
 # Fill, extraction, final timing, netlist and GDS
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: flow/scripts/finish.tcl flow/scripts/corners.tcl flow/config/finish.tcl $(CONFIG) $(BUILD_DIR)/7_3_eco.odb flow/sdc/$(DESIGN).sdc
-	$(OPENROAD) -log $(BUILD_DIR)/logs/8_finish.log $<
+$(BUILD_DIR)/6_final.odb: $(call src,flow/scripts/finish.tcl flow/scripts/corners.tcl flow/config/finish.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_3_eco.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_finish.log flow/scripts/finish.tcl
 
-$(BUILD_DIR)/6_final.gds: flow/scripts/stream_gds.py $(BUILD_DIR)/6_final.odb
-	set -o pipefail; $(PYTHON_EXE) $< $(BUILD_DIR)/6_final.def $@ $(PLATFORM_DIR) $(MEM_DIR) 2>&1 | tee $(BUILD_DIR)/logs/8_gds.log
+$(BUILD_DIR)/6_final.gds: $(call src,flow/scripts/stream_gds.py) $(BUILD_DIR)/6_final.odb
+	set -o pipefail; $(PYTHON_EXE) flow/scripts/stream_gds.py $(BUILD_DIR)/6_final.def $@ $(PLATFORM_DIR) $(MEM_DIR) 2>&1 | tee $(BUILD_DIR)/logs/8_gds.log
 
 flow: place picture
 
@@ -166,93 +179,90 @@ $(PARTITION_STAMP): FORCE
 	@mkdir -p $(VIEWS_DIR)
 	@md5sum $(PARTITION_DB) | cmp -s - $@ || md5sum $(PARTITION_DB) > $@
 
-.PHONY: FORCE
-FORCE:
-
 .PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-groute top-route top-finish top-flow check-top-floorplan
 
 # Partition views, each in a session of its own
 partition-views: $(VIEWS)
 
-$(VIEWS_DIR)/$(PARTITION).lef: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_STAMP)
+$(VIEWS_DIR)/$(PARTITION).lef: $(call src,flow/scripts/top_views.tcl $(TOP_CONFIG)) $(PARTITION_STAMP)
 	mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) VIEW=lef PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_lef.log $<
+	$(TOP_ENV) VIEW=lef PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_lef.log flow/scripts/top_views.tcl
 
-$(VIEWS_DIR)/$(PARTITION).v: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_STAMP)
+$(VIEWS_DIR)/$(PARTITION).v: $(call src,flow/scripts/top_views.tcl $(TOP_CONFIG)) $(PARTITION_STAMP)
 	mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) VIEW=netlist PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_netlist.log $<
+	$(TOP_ENV) VIEW=netlist PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_netlist.log flow/scripts/top_views.tcl
 
-$(VIEWS_DIR)/$(PARTITION)_%.lib: flow/scripts/top_views.tcl $(TOP_CONFIG) $(PARTITION_STAMP) flow/sdc/$(PARTITION).sdc
+$(VIEWS_DIR)/$(PARTITION)_%.lib: $(call src,flow/scripts/top_views.tcl $(TOP_CONFIG) flow/sdc/$(PARTITION).sdc) $(PARTITION_STAMP)
 	mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) VIEW=$* PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_$*.log $<
+	$(TOP_ENV) VIEW=$* PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_$*.log flow/scripts/top_views.tcl
 
 # Top synthesis, the partition as a black box
 top-synth: $(TOP_DIR)/1_synth.v
 
-$(TOP_DIR)/1_synth.v: flow/scripts/synth.tcl flow/config/synth.tcl $(TOP_CONFIG) designs/$(TOP).json $(TOP_RTL_FILES) $(MEM_STAMP)
+$(TOP_DIR)/1_synth.v: $(call src,flow/scripts/synth.tcl flow/config/synth.tcl $(TOP_CONFIG) designs/$(TOP).json $(TOP_RTL_FILES)) $(MEM_STAMP)
 	mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) RTL_FILES="$(TOP_RTL_FILES)" $(YOSYS) -l $(TOP_DIR)/logs/1_synth.log -c $<
+	$(TOP_ENV) RTL_FILES="$(TOP_RTL_FILES)" $(YOSYS) -l $(TOP_DIR)/logs/1_synth.log -c flow/scripts/synth.tcl
 
 # Top floorplan: partitions, keep-out, column and pins
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 
-$(TOP_DIR)/2_floorplan.odb: flow/scripts/top_floorplan.tcl $(TOP_CONFIG) $(TOP_DIR)/1_synth.v $(VIEWS_DIR)/$(PARTITION).lef $(VIEWS_DIR)/$(PARTITION)_slow.lib
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/2_floorplan.log $<
+$(TOP_DIR)/2_floorplan.odb: $(call src,flow/scripts/top_floorplan.tcl $(TOP_CONFIG)) $(TOP_DIR)/1_synth.v $(VIEWS_DIR)/$(PARTITION).lef $(VIEWS_DIR)/$(PARTITION)_slow.lib
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/2_floorplan.log flow/scripts/top_floorplan.tcl
 
 # Top power grid
 top-pdn: $(TOP_DIR)/3_pdn.odb
 
-$(TOP_DIR)/3_pdn.odb: flow/scripts/top_pdn.tcl $(TOP_CONFIG) $(TOP_DIR)/2_floorplan.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/3_pdn.log $<
+$(TOP_DIR)/3_pdn.odb: $(call src,flow/scripts/top_pdn.tcl $(TOP_CONFIG)) $(TOP_DIR)/2_floorplan.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/3_pdn.log flow/scripts/top_pdn.tcl
 
 # Top scan chain
 top-scan: $(TOP_DIR)/4_scan.odb
 
-$(TOP_DIR)/4_scan.odb: flow/scripts/top_scan.tcl flow/config/scan.tcl $(TOP_CONFIG) $(TOP_DIR)/3_pdn.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/4_scan.log $<
+$(TOP_DIR)/4_scan.odb: $(call src,flow/scripts/top_scan.tcl flow/config/scan.tcl $(TOP_CONFIG)) $(TOP_DIR)/3_pdn.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/4_scan.log flow/scripts/top_scan.tcl
 
 # Top global placement
 top-global-place: $(TOP_DIR)/5_1_global_place.odb
 
-$(TOP_DIR)/5_1_global_place.odb: flow/scripts/top_global_place.tcl flow/scripts/scan_stitch.tcl flow/config/scan.tcl $(TOP_CONFIG) $(TOP_DIR)/4_scan.odb flow/sdc/$(TOP).sdc
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_1_global_place.log $<
+$(TOP_DIR)/5_1_global_place.odb: $(call src,flow/scripts/top_global_place.tcl flow/scripts/scan_stitch.tcl flow/config/scan.tcl $(TOP_CONFIG) flow/sdc/$(TOP).sdc) $(TOP_DIR)/4_scan.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_1_global_place.log flow/scripts/top_global_place.tcl
 
 # Top repair and legalization, timed with the partitions' models
 top-place: $(TOP_DIR)/5_place.odb
 
-$(TOP_DIR)/5_place.odb: flow/scripts/top_place.tcl flow/scripts/timing.tcl $(TOP_CONFIG) $(TOP_DIR)/5_1_global_place.odb flow/sdc/$(TOP).sdc
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_place.log $<
+$(TOP_DIR)/5_place.odb: $(call src,flow/scripts/top_place.tcl flow/scripts/timing.tcl $(TOP_CONFIG) flow/sdc/$(TOP).sdc) $(TOP_DIR)/5_1_global_place.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_place.log flow/scripts/top_place.tcl
 
 # Top clock tree, repair after it and hold at the fast corner
-TOP_STAGE_TCL = flow/scripts/corners.tcl flow/scripts/top_reports.tcl $(TOP_CONFIG) flow/sdc/$(TOP).sdc $(VIEWS)
+TOP_STAGE_TCL = $(call src,flow/scripts/corners.tcl flow/scripts/top_reports.tcl $(TOP_CONFIG) flow/sdc/$(TOP).sdc) $(VIEWS)
 top-cts: $(TOP_DIR)/6_cts.odb
 
-$(TOP_DIR)/6_cts.odb: flow/scripts/top_cts.tcl flow/config/top_cts.tcl $(TOP_STAGE_TCL) $(TOP_DIR)/5_place.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_cts.log $<
+$(TOP_DIR)/6_cts.odb: $(call src,flow/scripts/top_cts.tcl flow/config/top_cts.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/5_place.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_cts.log flow/scripts/top_cts.tcl
 
 # Top global route: antenna cells at the partitions, overflow and TopMetal2
 # over the partitions
 top-groute: $(TOP_DIR)/7_1_groute.odb
 
-$(TOP_DIR)/7_1_groute.odb: flow/scripts/top_groute.tcl flow/scripts/top_picture.py flow/config/top_route.tcl $(TOP_STAGE_TCL) $(TOP_DIR)/6_cts.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_1_groute.log $<
+$(TOP_DIR)/7_1_groute.odb: $(call src,flow/scripts/top_groute.tcl flow/scripts/top_picture.py flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/6_cts.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_1_groute.log flow/scripts/top_groute.tcl
 
 # Top detailed route and antenna repair
 top-route: $(TOP_DIR)/7_route.odb
 
-$(TOP_DIR)/7_route.odb: flow/scripts/top_route.tcl flow/config/top_route.tcl $(TOP_STAGE_TCL) $(TOP_DIR)/7_1_groute.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_route.log $<
+$(TOP_DIR)/7_route.odb: $(call src,flow/scripts/top_route.tcl flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_1_groute.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_route.log flow/scripts/top_route.tcl
 
 # Top fill, final database and timing, and the GDS with the partitions and
 # SRAMs merged
 PARTITION_GDS ?= build/$(PARTITION)/6_final.gds
 top-finish: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/6_final.odb: flow/scripts/top_finish.tcl $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/8_finish.log $<
+$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/8_finish.log flow/scripts/top_finish.tcl
 
-$(TOP_DIR)/6_final.gds: flow/scripts/top_gds.py $(TOP_DIR)/6_final.odb $(MEM_STAMP)
-	$(PYTHON_EXE) $< $(TOP_DIR)/6_final.def $@ --top $(TOP) --platform $(PLATFORM_DIR) \
+$(TOP_DIR)/6_final.gds: $(call src,flow/scripts/top_gds.py) $(TOP_DIR)/6_final.odb $(MEM_STAMP)
+	$(PYTHON_EXE) flow/scripts/top_gds.py $(TOP_DIR)/6_final.def $@ --top $(TOP) --platform $(PLATFORM_DIR) \
 		--lef $(VIEWS_DIR)/$(PARTITION).lef --gds $(MEM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
 		--gds $(MEM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.gds --block-gds $(PARTITION_GDS) 2>&1 | tee $(TOP_DIR)/logs/8_gds.log
 

@@ -37,8 +37,9 @@ step partition_signoff signoff run signoff/bin_partition.toml -j $threads --out 
 step top_signoff signoff run signoff/sardine_bin.toml -j $threads --out build/signoff/sardine_bin
 
 # The project's own checks
-step partition_floorplan make check-floorplan DB=build/bin_partition/6_final.odb THREADS=$threads
-step top_floorplan make check-top-floorplan DB=build/sardine_bin/6_final.odb THREADS=$threads
+# Utilization targets are defined on the placed databases
+step partition_floorplan make check-floorplan DB=build/bin_partition/5_place.odb THREADS=$threads
+step top_floorplan make check-top-floorplan DB=build/sardine_bin/5_place.odb THREADS=$threads
 step top_clock make check-top-clock DB=build/sardine_bin/6_final.odb THREADS=$threads
 step partition_scan make scan-sim SCAN_DB=build/bin_partition/6_final.odb THREADS=$threads
 step top_scan make top-scan-sim TOP_SCAN_DB=build/sardine_bin/6_final.odb THREADS=$threads

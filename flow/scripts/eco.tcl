@@ -45,7 +45,9 @@ proc extracted_timing {title} {
 # Each round repairs setup and hold on extracted parasitics, legalizes the
 # new and resized cells alone, and routes the block again. Rerouting only
 # the nets of changed cells stopped the router on non-orthogonal wires left
-# at moved pins (DRT-1010).
+# at moved pins (DRT-1010). Extraction drops the router's patches, so the
+# database is written before it, and with no round the routed one goes on.
+set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [extracted_timing "extracted parasitics, before ECO round $round"] setup_worst hold_ok
     if {$setup_worst >= 0 && $hold_ok} {
@@ -99,6 +101,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $droute_end_iter
     }
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    incr rounds_run
+    write_db $build_dir/7_3_eco.odb
+}
+if {$rounds_run == 0} {
+    file copy -force $build_dir/7_route.odb $build_dir/7_3_eco.odb
 }
 if {$round > $eco_rounds} {
     extracted_timing [expr {$eco_rounds ? "extracted parasitics, after ECO round $eco_rounds" : "extracted parasitics, no ECO round"}]
@@ -113,4 +120,3 @@ set report [open $report_file a]
 puts $report [format "router violations  %d" $violations]
 puts $report [format "antenna nets       %d" $antennas]
 close $report
-write_db $build_dir/7_3_eco.odb

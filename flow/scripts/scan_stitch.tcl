@@ -140,6 +140,19 @@ proc first_stage {inst} {
     return 0
 }
 
+# A flop whose output already drives a port. Ending a chain there puts
+# scan_out on the port's own net, and the netlist writer then names that net
+# after one port and the flop's net after the other, which makes a loop.
+proc drives_port {inst} {
+    global scan_out_port
+    foreach pin [[output_net $inst] getBTerms] {
+        if {![string match "$scan_out_port*" [$pin getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Nearest neighbour over a grid of bins. The search goes out ring by ring
 # until no closer flop can lie further out, or the rings leave the grid.
 set bin_size [expr {20 * $dbu}]
@@ -245,11 +258,11 @@ foreach index $chains {
     set chain [end_towards $chain [port_centre [scan_port $scan_out_port $index]]]
 
     set last [llength $chain]
-    while {$last > 0 && [first_stage [lindex $chain $last-1]]} {
+    while {$last > 0 && ([first_stage [lindex $chain $last-1]] || [drives_port [lindex $chain $last-1]])} {
         incr last -1
     }
     if {$last == 0} {
-        error "scan_stitch: chain $index holds only synchronizer first stages"
+        error "scan_stitch: chain $index holds only synchronizer first stages and port registers"
     }
     set chain [concat [lrange $chain 0 $last-2] [lrange $chain $last end] [lindex $chain $last-1]]
 
