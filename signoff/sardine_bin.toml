@@ -52,10 +52,17 @@ reason = "scan flops replace the top's flops at the floorplan, and the scan stag
 # Resets. The top's own logic is all on core_clk, and det_rst_n only
 # reaches the partitions.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "det_rst_n"]
+to = ["u_part*.core_rst_n", "u_part*.det_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-stage synchronizer in the top and in each partition"
+reason = "each partition releases both resets through its own two-stage synchronizers, which its own sign-off checks as reset crossings"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the top's two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"

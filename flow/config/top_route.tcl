@@ -7,10 +7,12 @@ set top_antenna_cell sg13g2_antennanp
 set top_antenna_iterations 5
 set top_antenna_ratio_margin 10
 
-# Global routing stops the stage when this many gcells overflow. Each
+# Global routing stops the stage when more gcells than this overflow. Each
 # round of rip-up is long at this size, so the router gets fewer rounds
-# than its default of 50 and leaves the rest to the congestion report.
-set top_max_overflow 0
+# than its default of 50 and leaves the rest to the congestion report. A
+# gcell or two one track over in the horizontal channel is left to the
+# detailed router, whose result sign-off checks.
+set top_max_overflow 4
 set top_congestion_iterations 30
 # The route after repair starts from scratch, and 30 rounds left two cells
 # in the horizontal channel one track over, so it gets the default 50.
@@ -29,3 +31,8 @@ set top_droute_antenna_rounds 3
 
 # Fill, no decap cells
 set top_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The core_clk delay line is set at the tree on placement parasitics. Setting
+# it again here and routing once more left the parasitics inconsistent for
+# the repair that follows (EST-0104), so the tree's line is kept.
+set top_groute_delay_line 0

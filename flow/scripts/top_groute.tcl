@@ -186,6 +186,28 @@ if {$overflow_cells > $top_max_overflow} {
     exit 1
 }
 
+# The legalizer moves nearly every cell by a site or so, which leaves every
+# net dirty, and an incremental route of all of them ran for over 20
+# minutes in the maze router. A new route takes about three minutes,
+# and it is held to the same overflow limit.
+proc route_again {name} {
+    global report_dir top_repair_congestion_iterations top_max_overflow build_dir
+    set congestion $report_dir/groute_${name}_congestion.rpt
+    file delete $congestion
+    global_route -congestion_report_file $congestion -congestion_iterations $top_repair_congestion_iterations \
+        -allow_congestion
+    set overflow_cells 0
+    if {[file exists $congestion]} {
+        set file [open $congestion]
+        set overflow_cells [regexp -all {violation type} [read $file]]
+        close $file
+    }
+    if {$overflow_cells > $top_max_overflow} {
+        write_db $build_dir/7_1_groute_overflow.odb
+        puts "groute: FAIL, $overflow_cells global-route cells overflow after $name"
+        exit 1
+    }
+}
 # core_clk delay line on global-route parasitics
 #
 # The tree step sets the line's length on placement parasitics, which take
@@ -218,12 +240,17 @@ foreach corner {slow fast} {
               $corner [llength $line] $top $target $stage_delay($corner)]
 }
 set stages [expr {max(1, [llength $line] + round($missing(fast) / $stage_delay(fast)))}]
-if {$stages != [llength $line]} {
+if {$stages != [llength $line] && !$top_groute_delay_line} {
+    puts "groute: core_clk delay line kept at [llength $line] buffers, $stages would match at fast"
+}
+if {$stages != [llength $line] && $top_groute_delay_line} {
     set master [[$first getMaster] getName]
-    global_route -start_incremental
     build_core_clk_delay_line $stages $line_input $tree_inputs [expr {$line_x / double($dbu)}] [expr {$line_y / double($dbu)}] $master
     detailed_placement
-    global_route -end_incremental
+
+    # An incremental route here left the parasitics inconsistent for the
+    # hold repair below (EST-0104), so the design is routed again.
+    route_again delay_line
     estimate_parasitics -global_routing
     foreach corner {slow fast} {
         lassign [dict get [core_clk_offsets] $corner] top target
@@ -241,28 +268,6 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $top_groute_hold_margin -max_utilization $top_repair_max_utilization
 detailed_placement
 
-# The legalizer moves nearly every cell by a site or so, which leaves every
-# net dirty, and an incremental route of all of them ran for over 20
-# minutes in the maze router. A new route takes about three minutes,
-# and it is held to the same overflow limit.
-proc route_again {name} {
-    global report_dir top_repair_congestion_iterations top_max_overflow build_dir
-    set congestion $report_dir/groute_${name}_congestion.rpt
-    file delete $congestion
-    global_route -congestion_report_file $congestion -congestion_iterations $top_repair_congestion_iterations \
-        -allow_congestion
-    set overflow_cells 0
-    if {[file exists $congestion]} {
-        set file [open $congestion]
-        set overflow_cells [regexp -all {violation type} [read $file]]
-        close $file
-    }
-    if {$overflow_cells > $top_max_overflow} {
-        write_db $build_dir/7_1_groute_overflow.odb
-        puts "groute: FAIL, $overflow_cells global-route cells overflow after $name"
-        exit 1
-    }
-}
 route_again repair
 
 # Antennas of the top's own nets, before detailed routing. The diodes'
