@@ -121,7 +121,9 @@ that covers the case; "open" means that it has not run yet.
      - moderate
      - Read data registered at each pair's pins; select and add at the west
        end of the stack.
-     - runs/place-2.rst: +1.76 ns on the placed loop
+     - runs/place-2.rst: +1.76 ns on the placed loop; runs/route-2.rst:
+       the select, forwarding and add cone fenced between the channels'
+       mouths at placement
    * - C1
      - A word right behind the drain packet on link 0 keeps partition 0's
        FIFO non-empty, so the drain never ends.

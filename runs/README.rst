@@ -81,6 +81,24 @@ estimates. Records of the runs are in the files named in the first column.
      - 1,931
      - 1,913 router violations
      - 799,025
+   * - `route-2 <route-2.rst>`_
+     - partition
+     - GDS, fences at placement, clean detailed route
+     - -1.897 / +0.945 (extracted)
+     - -23.1
+     - +0.029 (fast)
+     - 0
+     - 1 router violation, 0 antenna nets
+     - 813,065
+   * - `top-route-1 <top-route-1.rst>`_
+     - top
+     - GDS, sign-off without drc (SIGNOFF FAIL), on route-1 views
+     - -3.446 / not met (extracted)
+     - -32.2
+     - -0.097 (fast)
+     - 0
+     - 0 router violations, 1 antenna net
+     - see record
    * - `top-groute-1 <top-groute-1.rst>`_
      - top
      - global route, estimate views
@@ -109,4 +127,4 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - see record
 
-The partition reached GDS and a full sign-off run in route-1; the top has not reached detailed routing's end.
+The partition reached GDS and a full sign-off run in route-1 and again, routed clean, in route-2. The top reached GDS in top-route-1.
