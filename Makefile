@@ -117,13 +117,13 @@ $(BUILD_DIR)/7_route.odb: $(call src,flow/scripts/route.tcl flow/scripts/corners
 .PHONY: eco
 eco: $(BUILD_DIR)/7_3_eco.odb
 
-$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
+$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_3_eco.log flow/scripts/eco.tcl
 
 # Fill, extraction, final timing, netlist and GDS
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(call src,flow/scripts/finish.tcl flow/scripts/corners.tcl flow/config/finish.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_3_eco.odb
+$(BUILD_DIR)/6_final.odb: $(call src,flow/scripts/finish.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/finish.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_3_eco.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_finish.log flow/scripts/finish.tcl
 
 $(BUILD_DIR)/6_final.gds: $(call src,flow/scripts/stream_gds.py) $(BUILD_DIR)/6_final.odb
@@ -192,7 +192,7 @@ $(VIEWS_DIR)/$(PARTITION).v: $(call src,flow/scripts/top_views.tcl $(TOP_CONFIG)
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) VIEW=netlist PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_netlist.log flow/scripts/top_views.tcl
 
-$(VIEWS_DIR)/$(PARTITION)_%.lib: $(call src,flow/scripts/top_views.tcl $(TOP_CONFIG) flow/sdc/$(PARTITION).sdc) $(PARTITION_STAMP)
+$(VIEWS_DIR)/$(PARTITION)_%.lib: $(call src,flow/scripts/top_views.tcl flow/scripts/parasitics.tcl $(TOP_CONFIG) flow/sdc/$(PARTITION).sdc) $(PARTITION_STAMP)
 	mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) VIEW=$* PARTITION_DB=$(PARTITION_DB) $(OPENROAD) -log $(TOP_DIR)/logs/views_$*.log flow/scripts/top_views.tcl
 
@@ -258,7 +258,7 @@ $(TOP_DIR)/7_route.odb: $(call src,flow/scripts/top_route.tcl flow/config/top_ro
 PARTITION_GDS ?= build/$(PARTITION)/6_final.gds
 top-finish: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
+$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl flow/scripts/parasitics.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/8_finish.log flow/scripts/top_finish.tcl
 
 $(TOP_DIR)/6_final.gds: $(call src,flow/scripts/top_gds.py) $(TOP_DIR)/6_final.odb $(MEM_STAMP)

@@ -3,6 +3,7 @@
 # VIEWS_DIR, CHECK_DB and CLOCK_CORNER (fast or slow)
 source flow/config/common.tcl
 source flow/config/sardine_bin.tcl
+source flow/scripts/parasitics.tcl
 
 set corner $::env(CLOCK_CORNER)
 set database $::env(CHECK_DB)
@@ -60,7 +61,18 @@ set ::clock_tree_built 1
 set ::sdc_mode func
 read_sdc flow/sdc/$design.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# A routed database is judged on its extracted parasitics, which are
+# written beside it; any other on the placement estimate, which put the
+# west partitions' pins 0.44 ns behind the east ones at fast on top-route-1,
+# where the extracted trunk reads 0.14 ns.
+set spef_file [file rootname $database].spef
+if {[file readable $spef_file]} {
+    read_corner_spef $spef_file [list $corner] 1
+    set parasitics "extracted, [file tail $spef_file] at the $corner corner's capacitance"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
 set block [ord::get_db_block]
 
 # A clock port that still drives its sinks directly has no tree.
@@ -204,7 +216,7 @@ foreach instance $partition_instances {
 }
 
 set file [open $report_file w]
-puts $file "# $database, $corner corner, latencies in ns"
+puts $file "# $database, $corner corner, latencies in ns, parasitics: $parasitics"
 foreach line $lines {
     puts $file $line
     puts "check_top_clock: $line"

@@ -2,6 +2,7 @@
 # usage: sta scripts/flat_timing.tcl, with the FLAT_* variables that make flat-timing sets
 source flow/config/common.tcl
 source flow/config/sardine_bin.tcl
+source flow/scripts/parasitics.tcl
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -55,10 +56,15 @@ foreach instance $partition_instances {
 
 # Parasitics of each level, the partition's once for every instance
 if {!$estimate} {
-    read_spef $top_spef
+    # Each level's SPEF with the corner's capacitance, as sign-off reads it
+    set scaled [corner_spef $top_spef $corner]
+    read_spef $scaled
+    file delete $scaled
+    set scaled [corner_spef $partition_spef $corner]
     foreach instance $partition_instances {
-        read_spef -path $instance $partition_spef
+        read_spef -path $instance $scaled
     }
+    file delete $scaled
     set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
     set report [open $out_dir/${name}_annotation.rpt w]
     puts $report $annotation

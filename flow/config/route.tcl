@@ -40,8 +40,4 @@ set droute_antenna_rounds 2
 # in six passes and then by about 1% a pass.
 set droute_end_iter 12
 
-# Timing ECO on the routed database, with extracted parasitics. One round a
-# session at most, because a second global route in a session counts the
-# first one's wires again. A round routes the whole block again (about an
-# hour on 8 threads), so it is off until the routed timing calls for it.
-set eco_rounds 0
+# The timing ECO's settings are in flow/config/eco.tcl.

@@ -2,7 +2,9 @@
 source flow/config/common.tcl
 source flow/config/route.tcl
 source flow/config/finish.tcl
+source flow/config/eco.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/parasitics.tcl
 
 read_corner_views $build_dir/7_route.odb {slow fast}
 source $platform_dir/setRC.tcl
@@ -24,9 +26,7 @@ proc extracted_timing {title} {
     global rcx_rules spef_file report_file sdc_file
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef_file
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef_file
-    }
+    read_corner_spef $spef_file {slow fast}
     report_mode_timing $report_file $sdc_file shift $title
     report_mode_timing $report_file $sdc_file func $title
     set hold_ok 1
@@ -40,6 +40,79 @@ proc extracted_timing {title} {
         }
     }
     return [list [lindex [corner_slack slow max] 0] $hold_ok]
+}
+
+# Port registers on extracted parasitics
+#
+# Sign-off holds every register on a port path within 0.5 ns of its clock's
+# mean arrival, scan ports included. The tree stage reaches the registers
+# behind data ports only, so the first register of a chain, behind scan_in,
+# can stay early (route-2: u_link_fifo.u_core_alive_sync.q[0], det_clk,
+# 0.94 ns). Registers behind every port but the clocks, resets and static
+# test and identity inputs are measured here, by the timer's own fan-in and
+# fan-out, and each early one gets buffers ahead of its clock pin until it
+# is within eco_skew_target of the mean.
+proc port_skew_buffers {round} {
+    global eco_skew_skip_ports eco_skew_target eco_skew_buffer eco_skew_buffer_delay eco_skew_max_buffers report_file
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set skipped 0
+        foreach pattern $eco_skew_skip_ports {
+            if {[string match $pattern $name]} {
+                set skipped 1
+            }
+        }
+        if {$skipped} {
+            continue
+        }
+        # The supply ports stop the timer's fan-in search (signal 11)
+        switch [get_property $port direction] {
+            input {lappend inputs $port}
+            output {lappend outputs $port}
+        }
+    }
+    set block [ord::get_db_block]
+    set registers {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                      [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set added 0
+    set report [open $report_file a]
+    foreach clock {core_clk det_clk} {
+        lassign [::clock_arrival::measure $clock] name latencies means
+        set mean [dict get $means slow]
+        dict for {pin corners} $latencies {
+            set inst_name [get_full_name [$pin instance]]
+            if {![dict exists $registers $inst_name] || ![dict exists $corners slow]} {
+                continue
+            }
+            set early [expr {($mean - [dict get $corners slow]) * 1e9}]
+            if {$early <= $eco_skew_target} {
+                continue
+            }
+            set count [expr {min($eco_skew_max_buffers, int(ceil(($early - $eco_skew_target) / $eco_skew_buffer_delay)))}]
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance $inst_name in the database"
+            }
+            lassign [$inst getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            set pin_name [get_full_name $pin]
+            for {set index 1} {$index <= $count} {incr index} {
+                insert_buffer -buffer_cell $eco_skew_buffer -load_pins [get_pins $pin_name] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name eco_skew_${round}_${added} -net_name eco_skew_net_${round}_${added}
+                incr added
+            }
+            puts $report [format "ECO round %d: %s %.3f ns before the %s mean at slow, %d buffers" \
+                              $round $inst_name $early $clock $count]
+        }
+    }
+    close $report
+    puts "eco: $added port-skew buffers"
 }
 
 # Each round repairs setup and hold on extracted parasitics, legalizes the
@@ -61,6 +134,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             $inst setPlacementStatus LOCKED
         }
     }
+    port_skew_buffers $round
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
@@ -69,6 +143,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
     set ::sdc_mode func
     read_sdc $sdc_file
+
+    # Resized cells stay locked with the rest, and detailed placement then
+    # left 244 of them overlapping their neighbours on route-3
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+            [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     detailed_placement
 
     set changed 0

@@ -2,6 +2,7 @@
 source flow/config/common.tcl
 source flow/config/finish.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/parasitics.tcl
 
 read_corner_views $build_dir/7_3_eco.odb {slow fast}
 source $platform_dir/setRC.tcl
@@ -30,9 +31,7 @@ write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+read_corner_spef $build_dir/6_final.spef {slow fast}
 
 # Final timing in both sign-off modes
 set ::clock_tree_built 1

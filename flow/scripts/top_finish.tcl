@@ -3,6 +3,7 @@ source flow/config/common.tcl
 source flow/config/sardine_bin.tcl
 source flow/config/top_route.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/parasitics.tcl
 source flow/scripts/top_reports.tcl
 
 read_corner_views $build_dir/7_route.odb {slow fast}
@@ -35,9 +36,7 @@ write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+read_corner_spef $build_dir/6_final.spef {slow fast}
 
 # Final timing in both sign-off modes, then the clocks in the functional one
 set ::clock_tree_built 1

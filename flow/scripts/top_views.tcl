@@ -6,6 +6,7 @@
 # which hides hold misses at the top.
 source flow/config/common.tcl
 source flow/config/sardine_bin.tcl
+source flow/scripts/parasitics.tcl
 
 set view $::env(VIEW)
 set source_db $::env(PARTITION_DB)
@@ -127,7 +128,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$routed} {
-    read_spef $spef_file
+    read_corner_spef $spef_file [list $view] 1
 } else {
     estimate_parasitics -placement
 }
@@ -142,7 +143,7 @@ if {$routed || $has_clock_tree} {
 # The SDC's set_load comes after the SPEF, and a load set after the SPEF is
 # timed wrongly until the SPEF is read again.
 if {$routed} {
-    read_spef $spef_file
+    read_corner_spef $spef_file [list $view] 1
 }
 
 set lib $views_dir/${partition}_$view.lib

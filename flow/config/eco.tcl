@@ -1,0 +1,22 @@
+# Timing ECO settings
+
+# Rounds of repair on the routed database, with extracted parasitics. One
+# round a session at most, because a second global route in a session
+# counts the first one's wires again. A round routes the whole block again
+# (about two hours on 8 threads). It is off: on route-2 one round took
+# setup from -2.127 to -1.553 ns, but the block then routed with 221
+# violations and 10 antenna nets, and the fill stage found cells that
+# detailed placement had left illegal (runs/route-3.rst).
+set eco_rounds 0
+
+# Port registers more than eco_skew_target ns before their clock's mean
+# arrival at slow get up to eco_skew_max_buffers buffers ahead of their
+# clock pin in each round. Clock, reset and static ports are left out.
+set eco_skew_target 0.35
+set eco_skew_buffer sg13g2_buf_2
+
+# Delay of each buffer in a chain ahead of one clock pin, at slow. Five
+# moved u_link_fifo.u_core_alive_sync.q[0] by 0.466 ns on route-2.
+set eco_skew_buffer_delay 0.09
+set eco_skew_max_buffers 8
+set eco_skew_skip_ports {core_clk det_clk core_rst_n det_rst_n test_mode scan_en part_id*}
