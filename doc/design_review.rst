@@ -85,7 +85,10 @@ that covers the case; "open" means that it has not run yet.
      - serious
      - Configuration travels a byte per cycle; sparse top straps over the
        partitions.
-     - open: top global route with TopMetal2 use per east partition
+     - runs/top-route-2.rst: the top's global route uses 18% of the 345
+       TopMetal2 tracks over the north-east partition and 10% over the
+       south-east one, with no overflow on TopMetal2
+       (runs/top_groute2_topmetal2.png)
    * - R9
      - A 1.2 mm partition cannot hold the registers at 53%.
      - serious
@@ -108,7 +111,9 @@ that covers the case; "open" means that it has not run yet.
      - moderate
      - Synchronizers bypassed in ``test_mode``; no chain ends on a
        synchronizer's first stage.
-     - open: scan shift simulation through every chain
+     - ``make scan-sim`` shifts through both chains of the routed
+       partition (route-2) and all nine chains of a placed top;
+       ``make scan-sim-broken`` fails on a rewired chain
    * - R13
      - A core reset with reads outstanding returns stale beats as new data.
      - moderate

@@ -99,6 +99,24 @@ estimates. Records of the runs are in the files named in the first column.
      - 0
      - 0 router violations, 1 antenna net
      - see record
+   * - `route-3 <route-3.rst>`_
+     - partition
+     - one ECO round on route-2, no final stage
+     - -1.553 / not read
+     - -57.8
+     - +0.046 (fast)
+     - not read
+     - 221 router violations, 10 antenna nets
+     - not read
+   * - `top-route-2 <top-route-2.rst>`_
+     - top
+     - GDS on route-2's views, sign-off without drc
+     - -5.556 (det_clk link)
+     - -52.2
+     - -1.539 (fast)
+     - 0, then 20 after repair
+     - 0 router violations, 3 antenna nets
+     - see record
    * - `top-groute-1 <top-groute-1.rst>`_
      - top
      - global route, estimate views
@@ -127,4 +145,4 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - see record
 
-The partition reached GDS and a full sign-off run in route-1 and again, routed clean, in route-2. The top reached GDS in top-route-1.
+The partition reached GDS and a full sign-off run in route-1 and again, routed clean, in route-2. The top reached GDS in top-route-1 and, against route-2's views, in top-route-2.

@@ -19,7 +19,7 @@ The picture is the routed `bin_partition` of run `route-2` in `runs/`: the
 four 256x64 banks in two facing pairs and the two-port 512x32 below them at
 the east edge, with the logic west and north of them. The placed partition
 of the same run is in `runs/partition_place.png` and the routed top level of
-run `top-route-1` in `runs/top_route.png`.
+run `top-route-2` in `runs/top_route.png`.
 
 ## Targets and results
 
@@ -28,29 +28,32 @@ The RTL has been frozen since commit 6ca8711; later commits change
 synthesis and flow scripts, testbenches and documents only. Partition figures
 are from run route-2 (`make finish`, commit 8aa0cff), and sign-off figures
 from `signoff run` on the database named with them. Top figures are from
-run top-route-1 (commit 0508bad), which was built against the views of the
-partition's first routed pass (route-1), not route-2's. "Estimate" marks
-figures from placement or global-route parasitics.
+run top-route-2 (scripts of commit 39a4453, built against route-2's views)
+and its sign-off run without drc, recorded in `runs/signoff.csv`. Since
+commit 39a4453 the flow reads extracted parasitics with sign-off's corner
+capacitance (12% up at slow, 12% down at fast); route-2's flow figures
+below predate that and read the slow corner better than sign-off does.
+"Estimate" marks figures from placement or global-route parasitics.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency` |
 | Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.530 events a cycle over 262,144 cycles | top bench `test=workload`, `runs/bench-1.rst` |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.404 ns routed and extracted in the flow, -2.127 ns at sign-off; top: -3.526 ns into the route-1 partition models | `runs/route-2.rst`, `runs/top-route-1.rst` |
-| Detector clock 10 ns, slow corner, setup | WNS >= 0 | partition +1.091 ns (extracted) | `runs/route-2.rst` |
-| Hold, fast corner | WNS >= 0 | partition +0.041 ns in the flow, +0.030 ns at sign-off (extracted); top -0.106 ns on one scan input | `runs/route-2.rst`, `runs/top-route-1.rst` |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.404 ns routed and extracted in the flow, -2.127 ns at sign-off (-1.553 ns after one ECO round, route-3, which did not route clean); top: down to -1.211 ns on core_clk paths in the flow's final report (top-route-2) | `runs/route-2.rst`, `runs/route-3.rst`, `runs/top-route-2.rst` |
+| Detector clock 10 ns, slow corner, setup | WNS >= 0 | partition +1.091 ns (extracted); top -5.570 ns at sign-off, from `ev1_data[32]` into u_part1 | `runs/route-2.rst`, `runs/top-route-2.rst` |
+| Hold, fast corner | WNS >= 0 | partition +0.041 ns in the flow, +0.030 ns at sign-off (extracted); top -1.538 ns at sign-off on the links into the east partitions | `runs/route-2.rst`, `runs/top-route-2.rst` |
 | Partition routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets | `runs/route-2.rst` |
-| Top routing | no overflow, no violation | overflow 0, 0 router violations, 1 antenna net | `runs/top-route-1.rst` |
+| Top routing | no overflow, no violation | overflow 0 at the first route and 20 gcells after repair; 0 router violations, 3 antenna nets | `runs/top-route-2.rst` |
 | Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 61.9% final | `make check-floorplan` |
-| Top-logic utilization | 58% | 59.7% placed, 71.7% final | `runs/top-route-1.rst` |
+| Top-logic utilization | 58% | 59.7% placed (top-route-2), 71.7% final (top-route-1) | `runs/top-route-1.rst`, `runs/top-route-2.rst` |
 | Partition size | about 17,000 cells | 29,820 logic cells, 36,650 in all, at 64 buckets | synthesis |
 | Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,216 in all | synthesis |
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
 | Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 96.9% | `signoff --only coverage`, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | `signoff --only mutants`, CI |
-| Static IR drop | 2% partition, 1% top | top 0.15%; partition 0.09% | sign-off runs |
+| Static IR drop | 2% partition, 1% top | top 0.15% (top-route-1), partition 0.09% | sign-off runs |
 | Sign-off | SIGNOFF PASS at both levels | not signed off (SIGNOFF FAIL at both levels) | see below |
 
 ## What is closed and what is open
@@ -96,24 +99,37 @@ Open, each with its figure in `signoff/pending`:
   slew and 37 capacitance pins on the accumulator's long nets) and clocks
   (one det_clk register 0.94 ns early). Routing, antenna, DRC, LVS, IR drop
   (0.09%), structure, equiv, rtl, crossings, gatesim, power, bench, coverage
-  and mutants pass. The ECO stage, which would repair the remaining nets, is
-  off (one round routes the block again, about an hour).
+  and mutants pass.
 
-- The top (run top-route-1) was placed and routed against the route-1
-  partition's views and signed off without drc: SIGNOFF FAIL on antenna (one
-  net, ratio 645), slack (setup -3.526 ns into the route-1 partition models,
-  hold -0.106 ns on one scan input), electrical (delay and antenna cells on
-  long wires), lvs (the route-1 partition GDS had the mirrored SRAMs
-  misplaced), levels and record. It has not been built against route-2's
-  views, and its drc has not been run. Its crossings entry for the
-  partitions' reset pins was added after the run and passes on its database
-  with `--only crossings`.
-- Flat timing across the hierarchy (`make flat-timing`) has run on the routed
-  netlists of top-route-1 and route-1, and fails in every mode and corner
-  because 129 drivers at the partition pins are only partly annotated; its
-  figures are those of the route-1 partition.
-- `make check-top-clock` fails at the fast corner on top-route-1 (insertion
-  2.618 ns against 1.80, the west trunk 0.44 ns after the east one).
+- One ECO round on route-2 (run route-3) read the block at exactly
+  sign-off's -2.127 ns once the flow scaled the extracted capacitance per
+  corner, and repaired it to -1.553 ns, but the full reroute took nearly two
+  hours and ended with 221 router violations and 10 antenna nets, and 244
+  resized cells were left overlapping because they stayed locked through
+  detailed placement. The ECO stage now unlocks resized cells; that fix has
+  not been run, and `eco_rounds` is 0.
+- The top (run top-route-2) was built against route-2's views and routed
+  with no violation and 3 antenna nets. Its sign-off without drc (`signoff
+  run signoff/sardine_bin.toml -D build=build/top2 -D
+  views=build/top2/views_s -D partition=build/bin_final2 --record`) gives
+  SIGNOFF FAIL on antenna (3 nets, worst ratio 1,226 on a link hold cell),
+  slack (setup -5.570 ns, hold -1.965 ns, all on links and buses into
+  partitions), electrical (antenna and hold cells on long link wires), lvs
+  (the partition is not signed off, so its GDS is not taken as clean) and
+  levels. Clocks, routing, IR drop, gatesim, power, crossings and every RTL
+  check pass. The cause of the slack misses is the top's clock routing: on
+  the final database the west partitions' core_clk trunks and the east
+  partitions' det_clk branches arrive 1.2 to 1.6 ns after the others at
+  fast, where the trunk read 0.14 ns apart in top-route-1, and
+  `make check-top-clock` fails on skew, insertion delay and det_clk offset.
+  The trunks' routes are not held, and the global-route stage repaired hold
+  on estimates that had lost 1,001 routes after antenna repair. Global route
+  after repair left 20 gcells one or two tracks over at the east partitions'
+  link pins, and the stage's gate was raised to 24 to reach detailed
+  routing. The top's drc has not been run.
+- Flat timing across the hierarchy (`make flat-timing`) has only run on
+  top-route-1 with route-1, where it failed in every mode and corner because
+  129 drivers at the partition pins are only partly annotated.
 - `make signoff` (`scripts/signoff_all.sh`) chains every level, the sign-off
   command and the project's checks; it has not been run from a clean
   checkout.
@@ -130,23 +146,44 @@ Weaknesses found and not yet mended:
 - The top smoke test in `tests/units/top` fails its back-to-back drain and
   start case against its own behavioural partition; the real partition passes
   the same case in the partition bench (`test=config`).
-- Mutants that survive and have no test yet. With the present synthesis the
-  partition's draw leaves `part_memory_if.v` lines 153 (`idle_cycles[6]`
-  inverted), 484 (`buf_pop` inverted) and 497 (`buf1_load` stuck at 1),
-  `bucket_packer.v` line 577 (`reader_left[1]` inverted) and, in control,
-  line 542 (`~fill_wrap` stuck at 1). At the top, four survivors were argued
+- Five partition mutants survive and have no test, because none can be
+  caught at the ports under legal traffic. The arguments below were worked
+  out cycle by cycle from the RTL; sign-off's prover left each undecided.
+  `part_memory_if.v` line 497 (`buf1_load` stuck at 1) only writes the
+  load flag on edges that clear `buf1_valid`, and it is read only while
+  `buf1_valid` is set. Line 153 (`idle_cycles[6]` inverted) changes bit 6
+  alone, and bit 8 still rises after exactly 256 quiet cycles.
+  `bucket_packer.v` line 577 (`reader_left[1]` inverted) counts 2, 3, 0
+  instead of 2, 1, 0, and only `reader_left != 0` is read. Line 542, in
+  control (`~fill_wrap` stuck at 1), writes slot 3 of a line in the
+  two-port store, which is never read, since the fourth word comes from
+  `line_q`. Line 484 (`buf_pop` inverted for `buf1_data`) is not
+  equivalent: it leaves `buf1_data` stale when a read word arrives while
+  `buf0` holds one. That needs a read word that the partition did not ask
+  for, because replay reads start only after the tile swap and tile words
+  are always taken on arrival; the bench's coverage shows the return
+  buffer's branches (lines 473 to 497) never taken. The return buffer is
+  thus dead under the interface's rules, and slot 3 of each line store
+  entry is never read. At the top, four survivors were argued
   equivalent: the packet split's `event_valid` reset, `part_control`'s
   `address_q` bit 0, the accumulator's `write_pending` and a scheduler bit
   that only the trailer's bit 31 carries.
 - The early-replay candidate stays fixed from its last full scan until it is
   taken, so under traffic the bucket replayed early may no longer be the
   fullest.
-- One det_clk register, `u_link_fifo.u_core_alive_sync.q[0]`, is not found
-  by the tree stage's port-register search (its path to a port runs through
-  reset logic) and is 0.93 ns ahead of the mean arrival at slow.
-- The ECO stage routes the whole block again in each round (about an hour),
-  because rerouting only the changed nets stopped the router on
+- One det_clk register, `u_link_fifo.u_core_alive_sync.q[0]`, the first
+  register of the det_clk scan chain, is not found by the tree stage's
+  port-register search, which skips scan ports, and is 0.94 ns ahead of the
+  mean arrival at slow. The ECO stage's own search reaches it. The tree
+  stage's skip list is matched the wrong way round (a port name is used as
+  the pattern), so only exactly named ports are skipped there.
+- The ECO stage routes the whole block again in each round (about two hours
+  in route-3), because rerouting only the changed nets stopped the router on
   non-orthogonal wires; it is off by default.
+- The ECO round of route-3 delayed the clock of
+  `u_link_fifo.u_core_alive_sync.q[0]` and then put hold cells between that
+  synchronizer's stages. Route-3 was not signed off, so the crossings check
+  has not judged them.
 - The top's global-route stage keeps the core_clk delay line that the tree
   stage set, because setting it again there and routing once more left the
   parasitics inconsistent for the repair (EST-0104).
@@ -178,7 +215,7 @@ fresh clone).
 |---|---|
 | `make mem` | run-time SRAM views in `build/mem`, without the 512x64 |
 | `make synth floorplan pdn scan global-place place` | partition stages in `build/bin_partition` |
-| `make cts groute route eco finish` | clock tree, global route with repair, detailed route, timing ECO (rounds set in `flow/config/route.tcl`, none by default), fill, extraction, netlist and GDS of the partition |
+| `make cts groute route eco finish` | clock tree, global route with repair, detailed route, timing ECO (rounds set in `flow/config/eco.tcl`, none by default), fill, extraction, netlist and GDS of the partition |
 | `make check-floorplan [DB=...]` | floorplan and scan targets on a partition database |
 | `make partition-views` | the partition's LEF, netlist and per-corner Liberty for the top |
 | `make top-synth top-floorplan top-pdn top-scan top-place` | top stages in `build/sardine_bin` |
