@@ -208,8 +208,8 @@ set-up, sign-off's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through placement with its checks, the early
 sign-off run at each level, and the memory check, and ends with a line
 `N passed, N failed`. From an empty build folder it took about 15 minutes on
-this machine (12 passed, 0 failed, 888 s of steps, on commit 8d419db in a
-fresh clone).
+this machine (12 passed, 0 failed, 904 s of steps, on commit 39a4453 in a
+fresh clone; later commits change documents only).
 
 | Target | What it builds or checks |
 |---|---|
