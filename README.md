@@ -126,7 +126,8 @@ Open, each with its figure in `signoff/pending`:
   on estimates that had lost 1,001 routes after antenna repair. Global route
   after repair left 20 gcells one or two tracks over at the east partitions'
   link pins, and the stage's gate was raised to 24 to reach detailed
-  routing. The top's drc has not been run.
+  routing. The top's drc (`--only drc`, 6 jobs, on top-route-2) was
+  started and had not finished after 62 minutes; it has no result.
 - Flat timing across the hierarchy (`make flat-timing`) has only run on
   top-route-1 with route-1, where it failed in every mode and corner because
   129 drivers at the partition pins are only partly annotated.
