@@ -117,7 +117,7 @@ $(BUILD_DIR)/7_route.odb: $(call src,flow/scripts/route.tcl flow/scripts/corners
 .PHONY: eco
 eco: $(BUILD_DIR)/7_3_eco.odb
 
-$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
+$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_3_eco.log flow/scripts/eco.tcl
 
 # Fill, extraction, final timing, netlist and GDS
@@ -179,7 +179,7 @@ $(PARTITION_STAMP): FORCE
 	@mkdir -p $(VIEWS_DIR)
 	@md5sum $(PARTITION_DB) | cmp -s - $@ || md5sum $(PARTITION_DB) > $@
 
-.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-groute top-route top-finish top-flow check-top-floorplan
+.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-line top-groute top-route top-finish top-flow check-top-floorplan
 
 # Partition views, each in a session of its own
 partition-views: $(VIEWS)
@@ -240,11 +240,17 @@ top-cts: $(TOP_DIR)/6_cts.odb
 $(TOP_DIR)/6_cts.odb: $(call src,flow/scripts/top_cts.tcl flow/config/top_cts.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/5_place.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_cts.log flow/scripts/top_cts.tcl
 
+# Top core_clk delay line, set again on global-route parasitics
+top-line: $(TOP_DIR)/6_1_line.odb
+
+$(TOP_DIR)/6_1_line.odb: $(call src,flow/scripts/top_line.tcl flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/6_cts.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_1_line.log flow/scripts/top_line.tcl
+
 # Top global route: antenna cells at the partitions, overflow and TopMetal2
 # over the partitions
 top-groute: $(TOP_DIR)/7_1_groute.odb
 
-$(TOP_DIR)/7_1_groute.odb: $(call src,flow/scripts/top_groute.tcl flow/scripts/top_picture.py flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/6_cts.odb
+$(TOP_DIR)/7_1_groute.odb: $(call src,flow/scripts/top_groute.tcl flow/scripts/top_picture.py flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/6_1_line.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_1_groute.log flow/scripts/top_groute.tcl
 
 # Top detailed route and antenna repair

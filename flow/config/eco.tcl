@@ -7,7 +7,7 @@
 # setup from -2.127 to -1.553 ns, but the block then routed with 221
 # violations and 10 antenna nets, and the fill stage found cells that
 # detailed placement had left illegal (runs/route-3.rst).
-set eco_rounds 0
+set eco_rounds 1
 
 # Port registers more than eco_skew_target ns before their clock's mean
 # arrival at slow get up to eco_skew_max_buffers buffers ahead of their
@@ -20,3 +20,7 @@ set eco_skew_buffer sg13g2_buf_2
 set eco_skew_buffer_delay 0.09
 set eco_skew_max_buffers 8
 set eco_skew_skip_ports {core_clk det_clk core_rst_n det_rst_n test_mode scan_en part_id*}
+
+# Setup margin of the ECO's repair, for the wires that the rerouted nets
+# gain over their estimate
+set eco_setup_margin 0.15

@@ -82,7 +82,9 @@ set top_chain 8
 # Placement and global route. The top routes up to TopMetal2, which carries
 # the long buses over the partitions.
 set top_signal_layers Metal2-TopMetal2
-set top_clock_layers Metal2-Metal5
+# Clocks take TopMetal2 too, which the far leaf of each pair of partitions
+# needs to cross the near partition (the tree stage)
+set top_clock_layers Metal2-TopMetal2
 set top_place_density 0.65
 set top_tie_separation 0.0
 

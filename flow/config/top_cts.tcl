@@ -1,10 +1,10 @@
 # Top clock tree and repair after it
 
 # det_clk by hand: the buffer, its distance west of each partition pin, and
-# the distance from the port beyond which a pin belongs to the east pair
+# the height of a pair's buffer over the leaf buffer beside it
 set det_clk_buffer sg13g2_buf_16
 set det_clk_pin_offset 12.0
-set det_clk_east_distance 700.0
+set det_clk_pair_rise 7.56
 
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
 # at most 8 sinks. The trunks cross up to 3 mm of die and are buffered
@@ -15,10 +15,12 @@ set top_buffer_distance 100
 
 # core_clk trunk to the partitions' pins and the delay line ahead of the
 # top's own tree. Each buffer of the trunk costs about 0.2 ns at slow, so
-# the trunk has as few as the wire allows, 700 to 900 um apart.
+# the trunk has as few as the wire allows, 600 to 900 um apart. A branch
+# has its buffers along the gap, the last one its pair's buffer, and then
+# a leaf buffer at each pin.
 set core_clk_pin_offset 8.0
 set core_clk_trunk_stages 2
-set core_clk_branch_stages 3
+set core_clk_branch_stages 2
 set core_clk_delay_buffer sg13g2_buf_4
 set core_clk_trial_stages 8
 

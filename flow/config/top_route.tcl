@@ -35,8 +35,3 @@ set top_droute_antenna_rounds 3
 
 # Fill, no decap cells
 set top_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# The core_clk delay line is set at the tree on placement parasitics. Setting
-# it again here and routing once more left the parasitics inconsistent for
-# the repair that follows (EST-0104), so the tree's line is kept.
-set top_groute_delay_line 0

@@ -6,7 +6,9 @@ source flow/config/eco.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/parasitics.tcl
 
-read_corner_views $build_dir/7_route.odb {slow fast}
+# A later round starts from an earlier round's database (ECO_INPUT)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/7_route.odb"}]
+read_corner_views $eco_input {slow fast}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -16,16 +18,20 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-define_process_corner -ext_model_index 0 X
 set spef_file $build_dir/7_3_eco.spef
 set report_file $report_dir/eco.txt
 close [open $report_file w]
 set drc_report $report_dir/droute_drc.rpt
 
-proc extracted_timing {title} {
-    global rcx_rules spef_file report_file sdc_file
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef_file
+# Extraction runs in a session of its own (extract.tcl), on the database
+# as written, and this session reads its SPEF
+set extractions 0
+proc extracted_timing {title database} {
+    global spef_file report_file sdc_file build_dir extractions
+    set ::env(EXTRACT_DB) $database
+    set ::env(EXTRACT_SPEF) $spef_file
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+        -log $build_dir/logs/7_3_eco_extract_[incr extractions].log flow/scripts/extract.tcl > /dev/null 2>@ stderr
     read_corner_spef $spef_file {slow fast}
     report_mode_timing $report_file $sdc_file shift $title
     report_mode_timing $report_file $sdc_file func $title
@@ -40,6 +46,97 @@ proc extracted_timing {title} {
         }
     }
     return [list [lindex [corner_slack slow max] 0] $hold_ok]
+}
+
+# Clock pins of a synchronizer's stages in the receiving domain (chain and
+# q; d is the sending register)
+proc synchronizer_clock_pins {synchronizer} {
+    set pins {}
+    foreach cell [get_cells -quiet "$synchronizer.chain*"] {
+        lappend pins [get_full_name $cell]/CLK
+    }
+    foreach cell [get_cells -quiet "$synchronizer.q*"] {
+        lappend pins [get_full_name $cell]/CLK
+    }
+    if {![llength $pins]} {
+        error "eco: no stages found for $synchronizer"
+    }
+    return $pins
+}
+
+# The wires between a synchronizer's stages. They are held through the
+# electrical and setup repair. Hold repair needs them free, because in
+# shift mode they also feed other registers' scan inputs, and a delayed
+# synchronizer's first stage needs hold delay on its own scan input (the
+# previous stage's wire of another synchronizer); the check after repair
+# makes sure that every stage's D input keeps its driver.
+proc synchronizer_nets {} {
+    set nets {}
+    foreach cell [get_cells -quiet "*_sync.chain*"] {
+        lappend nets [get_nets -of_objects [get_pins [get_full_name $cell]/Q]]
+    }
+    if {![llength $nets]} {
+        error "eco: no synchronizer stage found"
+    }
+    return $nets
+}
+proc synchronizer_drivers {} {
+    set drivers {}
+    foreach cell [concat [get_cells -quiet "*_sync.chain*"] [get_cells -quiet "*_sync.q*"]] {
+        set name [get_full_name $cell]
+        set pins [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/D]] -filter "direction == output"]
+        if {[llength $pins] != 1} {
+            error "eco: the D input of $name has [llength $pins] drivers"
+        }
+        dict set drivers $name [get_full_name $pins]
+    }
+    if {![dict size $drivers]} {
+        error "eco: no synchronizer stage found"
+    }
+    return $drivers
+}
+proc check_synchronizer_stages {before} {
+    set after [synchronizer_drivers]
+    dict for {name driver} $before {
+        if {[dict get $after $name] ne $driver} {
+            error "eco: [dict get $after $name] came between $driver and $name"
+        }
+    }
+    puts "eco: [dict size $after] synchronizer stages driven as before"
+}
+
+# Nets whose wires the detailed router cannot read back
+#
+# A path point with an extension of its own, as the router writes at some
+# SRAM and port pins, is read back as a diagonal wire (DRT-1010), which
+# stops the router. In route-2 the DEF had 2,002 such points. Those nets are
+# routed again with the changed ones.
+proc nets_with_extensions {def_file} {
+    write_def $def_file
+    set file [open $def_file]
+    set in_nets 0
+    set net ""
+    set nets {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            break
+        } elseif {$in_nets} {
+            if {[regexp {^\s*- (\S+)} $line -> name]} {
+                set net $name
+            }
+            if {[regexp {\( \S+ \S+ -?\d+ \)} $line]} {
+                dict set nets $net 1
+            }
+        }
+    }
+    close $file
+    file delete $def_file
+    if {!$in_nets} {
+        error "eco: no NETS section in $def_file"
+    }
+    return [dict keys $nets]
 }
 
 # Port registers on extracted parasitics
@@ -80,6 +177,7 @@ proc port_skew_buffers {round} {
         dict set registers [get_full_name $cell] 1
     }
     set added 0
+    set delayed {}
     set report [open $report_file a]
     foreach clock {core_clk det_clk} {
         lassign [::clock_arrival::measure $clock] name latencies means
@@ -100,49 +198,85 @@ proc port_skew_buffers {round} {
             }
             lassign [$inst getLocation] x y
             set dbu [$block getDbUnitsPerMicron]
-            set pin_name [get_full_name $pin]
-            for {set index 1} {$index <= $count} {incr index} {
-                insert_buffer -buffer_cell $eco_skew_buffer -load_pins [get_pins $pin_name] \
-                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                    -buffer_name eco_skew_${round}_${added} -net_name eco_skew_net_${round}_${added}
-                incr added
+            # A synchronizer's stages are each delayed as much, or hold
+            # repair puts delay cells between them (route-3)
+            set pin_names [list [get_full_name $pin]]
+            if {[regexp {^(.*_sync)\.(chain|q)\[} $inst_name -> synchronizer]} {
+                if {[dict exists $delayed $synchronizer]} {
+                    continue
+                }
+                dict set delayed $synchronizer 1
+                set pin_names [synchronizer_clock_pins $synchronizer]
             }
-            puts $report [format "ECO round %d: %s %.3f ns before the %s mean at slow, %d buffers" \
-                              $round $inst_name $early $clock $count]
+            foreach pin_name $pin_names {
+                for {set index 1} {$index <= $count} {incr index} {
+                    insert_buffer -buffer_cell $eco_skew_buffer -load_pins [get_pins $pin_name] \
+                        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                        -buffer_name eco_skew_${round}_${added} -net_name eco_skew_net_${round}_${added}
+                    incr added
+                }
+            }
+            puts $report [format "ECO round %d: %s %.3f ns before the %s mean at slow, %d buffers ahead of %d clock pins" \
+                              $round $inst_name $early $clock $count [llength $pin_names]]
         }
     }
     close $report
     puts "eco: $added port-skew buffers"
 }
 
-# Each round repairs setup and hold on extracted parasitics, legalizes the
-# new and resized cells alone, and routes the block again. Rerouting only
-# the nets of changed cells stopped the router on non-orthogonal wires left
-# at moved pins (DRT-1010). Extraction drops the router's patches, so the
-# database is written before it, and with no round the routed one goes on.
+# Connections of every cell: master, location and the net on each pin
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pins {}
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL"} {
+                lappend pins [[$pin getMTerm] getName] [$net getName]
+            }
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+    }
+    return $state
+}
+
+# A round repairs setup and hold on extracted parasitics, legalizes the new
+# and resized cells alone, and routes again only the nets whose pins
+# changed: every net of a new, resized, moved or reconnected cell, and the
+# nets that a removed cell left. Their wires are destroyed and they get new
+# guides from an incremental global route; every other wire is kept. A
+# round that rerouted the whole block took two hours on route-2 and ended
+# with 221 violations (runs/route-3.rst). A session runs one round; a
+# second round starts from the first one's database (ECO_INPUT).
 set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    lassign [extracted_timing "extracted parasitics, before ECO round $round"] setup_worst hold_ok
+    lassign [extracted_timing "extracted parasitics, before ECO round $round" $eco_input] setup_worst hold_ok
     if {$setup_worst >= 0 && $hold_ok} {
         break
     }
 
-    set before {}
+    set before [cell_state]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         if {![[$inst getMaster] isBlock]} {
             $inst setPlacementStatus LOCKED
         }
     }
+    global_route -start_incremental
+    set synchronizer_inputs [synchronizer_drivers]
     port_skew_buffers $round
+    set held_nets [synchronizer_nets]
+    set_dont_touch $held_nets
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
+        -max_utilization $repair_max_utilization
+    unset_dont_touch $held_nets
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
     set ::sdc_mode shift
     read_sdc $sdc_file
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
     set ::sdc_mode func
     read_sdc $sdc_file
+    check_synchronizer_stages $synchronizer_inputs
 
     # Resized cells stay locked with the rest, and detailed placement then
     # left 244 of them overlapping their neighbours on route-3
@@ -154,33 +288,58 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     detailed_placement
-
-    set changed 0
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            incr changed
-        }
     }
     global_connect
-    puts "eco: round $round, $changed new or changed cells"
-    set report [open $report_file a]
-    puts $report "ECO round $round: $changed new or changed cells"
-    close $report
 
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    # Nets to route again
+    set after [cell_state]
+    set changed 0
+    set dirty {}
+    dict for {name entry} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+            incr changed
+            foreach {pin net} [lindex $entry 2] {
+                dict set dirty $net 1
+            }
         }
     }
-    global_route {*}$groute_options -allow_congestion -verbose
+    dict for {name entry} $before {
+        if {![dict exists $after $name]} {
+            incr changed
+            foreach {pin net} [lindex $entry 2] {
+                dict set dirty $net 1
+            }
+        }
+    }
+    set extended [nets_with_extensions $build_dir/7_3_eco_wires.def]
+    foreach name $extended {
+        dict set dirty $name 1
+    }
+    set rerouted 0
+    foreach name [dict keys $dirty] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" && [lsearch -exact $extended $name] >= 0} {
+            error "eco: no net $name in the database"
+        }
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    global_route -end_incremental
+    puts "eco: round $round, $changed new, changed or removed cells, $rerouted nets rerouted ([llength $extended] for their pin extensions)"
+    set report [open $report_file a]
+    puts $report "ECO round $round: $changed new, changed or removed cells, wires of $rerouted nets destroyed and routed again, [llength $extended] of them for their pin extensions"
+    close $report
+
     set_routing_layers -signal $droute_bottom_layer-$droute_top_layer -clock $clock_layers
     set drc_report $report_dir/eco_drc.rpt
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $droute_end_iter
-    if {[check_antennas]} {
+    for {set antenna_round 0} {$antenna_round < $droute_antenna_rounds && [check_antennas]} {incr antenna_round} {
         repair_antennas $antenna_diode -iterations 1
         detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $droute_end_iter
     }
@@ -189,10 +348,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     write_db $build_dir/7_3_eco.odb
 }
 if {$rounds_run == 0} {
-    file copy -force $build_dir/7_route.odb $build_dir/7_3_eco.odb
+    file copy -force $eco_input $build_dir/7_3_eco.odb
 }
 if {$round > $eco_rounds} {
-    extracted_timing [expr {$eco_rounds ? "extracted parasitics, after ECO round $eco_rounds" : "extracted parasitics, no ECO round"}]
+    extracted_timing [expr {$eco_rounds ? "extracted parasitics, after ECO round $eco_rounds" : "extracted parasitics, no ECO round"}] \
+        $build_dir/7_3_eco.odb
 }
 file delete $spef_file
 

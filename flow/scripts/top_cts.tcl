@@ -54,8 +54,8 @@ set_propagated_clock [all_clocks]
 # det_clk has no register at the top, so the link budgets count from the
 # port and every picosecond of top tree up to a partition's det_clk pin
 # needs as much hold delay on that link. The four pins get the shortest
-# path that we can build by hand: a strong buffer at the port, one at each
-# pin and two repeaters on the way to the east pair. The tree builder
+# path that we can build by hand: a strong buffer at the port, one for each
+# pair of partitions and one at each pin (below). The tree builder
 # balances all four through the middle of the die, so its det_clk tree is
 # taken out again.
 proc insert_clock_buffer {name input_net loads x y {master ""}} {
@@ -104,32 +104,65 @@ foreach net [lrange $built_nets 1 end] {
 }
 puts "cts: det_clk rebuilt, [llength $built_insts] buffers of the tree builder removed"
 
-lassign [pin_centre [lindex [[$block findBTerm det_clk] getBPins] 0]] port_x port_y
-set west_loads {}
-set east_loads {}
-foreach name $partition_instances {
-    set pin [[$block findInst $name] findITerm det_clk]
-    lassign [pin_centre $pin] x y
-    set leaf [insert_clock_buffer det_clk_leaf_$name $det_clk_net [list $pin] [expr {$x - $det_clk_pin_offset}] $y]
-    if {$x - $port_x < $det_clk_east_distance} {
-        lappend west_loads $leaf
-    } else {
-        lappend east_loads $leaf
-        set branch_x [expr {$x - $det_clk_pin_offset}]
+# Each pair of partitions in a row, west and east, has its clock pins at
+# the same height: core_clk on their east edges, det_clk on their west
+# edges. A pair gets one buffer in the margin beside the nearer partition,
+# and that buffer drives one leaf buffer at each pin: the near one a few
+# microns away, the far one across the near partition on TopMetal2, the
+# only layer that the partition's abstract leaves to the top. In
+# top-route-2 the far pins were reached through the 40 um vertical channel,
+# where the router sent the clock nets round detours of up to 4 mm among
+# the link wires, and the far partitions' clocks arrived 1.2 to 1.6 ns late
+# at fast.
+proc pin_pairs {clock} {
+    global block partition_instances
+    set pins {}
+    foreach name $partition_instances {
+        set pin [[$block findInst $name] findITerm $clock]
+        lassign [pin_centre $pin] x y
+        lappend pins [list $name $pin $x $y]
     }
+    set pairs {}
+    foreach entry [lsort -real -index 3 $pins] {
+        lassign $entry name pin x y
+        set row [expr {[llength $pairs] ? [lindex $pairs end 0] : ""}]
+        if {$row ne "" && abs($row - $y) < 1.0} {
+            lset pairs end 1 [lsort -real -index 2 [concat [lindex $pairs end 1] [list $entry]]]
+        } else {
+            lappend pairs [list $y [list $entry]]
+        }
+    }
+    foreach pair $pairs {
+        if {[llength [lindex $pair 1]] != 2} {
+            error "cts: $clock pins of the partitions are not in pairs at one height"
+        }
+    }
+    return $pairs
 }
-set branch [insert_clock_buffer det_clk_branch $det_clk_net $east_loads $branch_x $port_y]
-set repeater [insert_clock_buffer det_clk_repeater $det_clk_net [list $branch] [expr {($port_x + $branch_x) / 2}] $port_y]
-insert_clock_buffer det_clk_root $det_clk_net [concat $west_loads [list $repeater]] [expr {$port_x + $det_clk_pin_offset}] $port_y
+
+# det_clk: the port buffer drives one buffer a pair in the west margin
+lassign [pin_centre [lindex [[$block findBTerm det_clk] getBPins] 0]] port_x port_y
+set pair_inputs {}
+foreach pair [pin_pairs det_clk] {
+    lassign $pair y entries
+    set leaves {}
+    foreach entry $entries {
+        lassign $entry name pin x
+        lappend leaves [insert_clock_buffer det_clk_leaf_$name $det_clk_net [list $pin] [expr {$x - $det_clk_pin_offset}] $y]
+    }
+    set west_x [lindex $entries 0 2]
+    lappend pair_inputs [insert_clock_buffer det_clk_pair_[lindex $entries 0 0] $det_clk_net $leaves \
+        [expr {$west_x - $det_clk_pin_offset}] [expr {$y + $det_clk_pair_rise}]]
+}
+insert_clock_buffer det_clk_root $det_clk_net $pair_inputs [expr {$port_x + $det_clk_pin_offset}] $port_y
 
 # core_clk trunk to the partitions
 #
 # From the port buffer the trunk runs down the gap between the east
 # partitions and the column to the middle of the horizontal channel, and
-# branches there: north and south along the gap to the east partitions'
-# pins, west along the channel and then along the vertical channel to the
-# west partitions' pins. Every branch gets the same number of buffers, so
-# that the longer west branches differ only in wire.
+# branches there north and south along the gap to each pair's height, where
+# the pair's buffer drives the two leaf buffers. Both branches have the
+# same length and the same number of buffers.
 set core_clk_net [$block findNet core_clk]
 set port_buffer ""
 if {[llength [$core_clk_net getITerms]] == 1} {
@@ -138,15 +171,13 @@ if {[llength [$core_clk_net getITerms]] == 1} {
 }
 set north_east [[$block findInst u_part1] getBBox]
 set south_east [[$block findInst u_part2] getBBox]
-set north_west [[$block findInst u_part0] getBBox]
 set column_gap_x [expr {[microns [$north_east xMax]] + $column_gap / 2}]
-set vertical_channel_x [expr {([microns [$north_west xMax]] + [microns [$north_east xMin]]) / 2}]
 set channel_y [expr {([microns [$south_east yMax]] + [microns [$north_east yMin]]) / 2}]
 lassign [pin_centre [lindex [[$block findBTerm core_clk] getBPins] 0]] port_x port_y
 
 # Buffers spaced evenly along a path of corner points, the last one at the
-# load pin. Returns the first buffer's input.
-proc clock_path {prefix input_net load_pin points stages} {
+# end of the path, driving the loads. Returns the first buffer's input.
+proc clock_path {prefix input_net loads points stages} {
     set length 0.0
     set segments {}
     foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
@@ -157,7 +188,6 @@ proc clock_path {prefix input_net load_pin points stages} {
         lappend segments [list $x0 $y0 $x1 $y1 $length $step]
         set length [expr {$length + $step}]
     }
-    set loads [list $load_pin]
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
         set distance [expr {$length * $stage / double($stages)}]
         foreach segment $segments {
@@ -177,18 +207,20 @@ proc clock_path {prefix input_net load_pin points stages} {
 
 set branch_inputs {}
 foreach pin $core_clk_partition_pins {
-    set name [[$pin getInst] getName]
     $pin connect $core_clk_net
-    lassign [pin_centre $pin] x y
-    if {$x > $vertical_channel_x + $core_clk_pin_offset} {
-        set points [list $column_gap_x $channel_y $column_gap_x $y [expr {$x + $core_clk_pin_offset}] $y]
-    } else {
-        set points [list $column_gap_x $channel_y $vertical_channel_x $channel_y $vertical_channel_x $y \
-                        [expr {$x + $core_clk_pin_offset}] $y]
-    }
-    lappend branch_inputs [clock_path core_clk_$name $core_clk_net $pin $points $core_clk_branch_stages]
 }
-clock_path core_clk_trunk $core_clk_net [lindex $branch_inputs 0] \
+foreach pair [pin_pairs core_clk] {
+    lassign $pair y entries
+    set leaves {}
+    foreach entry $entries {
+        lassign $entry name pin x
+        lappend leaves [insert_clock_buffer core_clk_leaf_$name $core_clk_net [list $pin] [expr {$x + $core_clk_pin_offset}] $y]
+    }
+    set east_name [lindex $entries 1 0]
+    lappend branch_inputs [clock_path core_clk_pair_$east_name $core_clk_net $leaves \
+        [list $column_gap_x $channel_y $column_gap_x $y] $core_clk_branch_stages]
+}
+clock_path core_clk_trunk $core_clk_net [list [lindex $branch_inputs 0]] \
     [list $port_x [expr {$port_y - $core_clk_pin_offset}] $column_gap_x [expr {$port_y - $core_clk_pin_offset}] \
          $column_gap_x $channel_y] $core_clk_trunk_stages
 set trunk_output [[[$block findInst core_clk_trunk_$core_clk_trunk_stages] findITerm X] getNet]
@@ -196,7 +228,7 @@ foreach input [lrange $branch_inputs 1 end] {
     $input disconnect
     $input connect $trunk_output
 }
-puts "cts: core_clk trunk to the partitions, $core_clk_trunk_stages buffers and $core_clk_branch_stages on each branch"
+puts "cts: core_clk trunk to the partitions, $core_clk_trunk_stages buffers, $core_clk_branch_stages on each branch and a leaf at each pin"
 
 # Delay line ahead of the builder's tree
 #
@@ -206,7 +238,8 @@ puts "cts: core_clk trunk to the partitions, $core_clk_trunk_stages buffers and 
 # the port, is earlier than that, so a line of buffers goes between the
 # port buffer and the builder's tree. Its length is set from the delay of
 # a trial line at both corners, for the fast corner, where the skew to the
-# partitions costs hold repair on the buses.
+# partitions costs hold repair on the buses. The line stage sets its length
+# again on global-route parasitics.
 set ::clock_tree_built 1
 read_sdc flow/sdc/$design.sdc
 set_propagated_clock [all_clocks]

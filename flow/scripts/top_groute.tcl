@@ -6,7 +6,7 @@ source flow/config/top_route.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/top_reports.tcl
 
-read_corner_views $build_dir/6_cts.odb {slow fast}
+read_corner_views $build_dir/6_1_line.odb {slow fast}
 foreach corner {slow fast} {
     read_liberty -corner $corner $::env(VIEWS_DIR)/${partition}_$corner.lib
 }
@@ -208,57 +208,6 @@ proc route_again {name} {
         exit 1
     }
 }
-# core_clk delay line on global-route parasitics
-#
-# The tree step sets the line's length on placement parasitics, which take
-# every clock wire at the platform's average clock resistance. The routed
-# trunk to the partitions runs on other layers, so the line is set again
-# here from its own delay, for the fast corner as before.
-estimate_parasitics -global_routing
-set line {}
-foreach inst [$block getInsts] {
-    if {[regexp {^core_clk_delay_(\d+)$} [$inst getName] -> index]} {
-        lappend line [list $index $inst]
-    }
-}
-set line [lmap entry [lsort -integer -index 0 $line] {lindex $entry 1}]
-if {![llength $line]} {
-    error "groute: no core_clk delay line"
-}
-set first [lindex $line 0]
-set last [lindex $line end]
-set line_input [[$first findITerm A] getNet]
-set tree_inputs [lsearch -all -inline -not [[[$last findITerm X] getNet] getITerms] [$last findITerm X]]
-lassign [$first getLocation] line_x line_y
-set offsets [core_clk_offsets]
-foreach corner {slow fast} {
-    lassign [dict get $offsets $corner] top target
-    set line_delay [expr {[pin_latency [$last getName]/X $corner] - [pin_latency [$first getName]/A $corner]}]
-    set stage_delay($corner) [expr {$line_delay / [llength $line]}]
-    set missing($corner) [expr {$target - $top}]
-    puts [format "groute: core_clk %s with %d delay buffers, top registers %.3f ns, partitions' port registers %.3f ns, %.3f ns a stage" \
-              $corner [llength $line] $top $target $stage_delay($corner)]
-}
-set stages [expr {max(1, [llength $line] + round($missing(fast) / $stage_delay(fast)))}]
-if {$stages != [llength $line] && !$top_groute_delay_line} {
-    puts "groute: core_clk delay line kept at [llength $line] buffers, $stages would match at fast"
-}
-if {$stages != [llength $line] && $top_groute_delay_line} {
-    set master [[$first getMaster] getName]
-    build_core_clk_delay_line $stages $line_input $tree_inputs [expr {$line_x / double($dbu)}] [expr {$line_y / double($dbu)}] $master
-    detailed_placement
-
-    # An incremental route here left the parasitics inconsistent for the
-    # hold repair below (EST-0104), so the design is routed again.
-    route_again delay_line
-    estimate_parasitics -global_routing
-    foreach corner {slow fast} {
-        lassign [dict get [core_clk_offsets] $corner] top target
-        puts [format "groute: core_clk %s with %d delay buffers, top registers %.3f ns, partitions' port registers %.3f ns" \
-                  $corner $stages $top $target]
-    }
-}
-
 # Timing with global-route parasitics, then electrical and hold repair
 estimate_parasitics -global_routing
 report_stage_timing $report_dir/groute_timing.txt "global-route parasitics, before repair" w
