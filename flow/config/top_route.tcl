@@ -27,6 +27,11 @@ set top_groute_slew_margin 20
 set top_groute_cap_margin 20
 set top_groute_hold_margin 0.03
 
+# Setup repair at global route, with a margin for what the detailed route
+# adds: top-route-3 had none and went from -0.499 ns at global route to
+# -1.085 ns extracted, on weak gates driving long wires
+set top_groute_setup_margin 0.3
+
 # Detailed route, Metal1 for pin access only, TopMetal2 for the buses over
 # the partitions
 set top_droute_bottom_layer Metal1

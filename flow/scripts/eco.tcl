@@ -6,7 +6,10 @@ source flow/config/eco.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/parasitics.tcl
 
-# A later round starts from an earlier round's database (ECO_INPUT)
+# A later round starts from an earlier round's database (ECO_INPUT). With
+# ECO_REROUTE_ONLY set a round repairs nothing and only routes again the
+# nets that the router cannot read back or that run on Metal1 along an SRAM.
+set eco_reroute_only [expr {[info exists ::env(ECO_REROUTE_ONLY)] && $::env(ECO_REROUTE_ONLY)}]
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/7_route.odb"}]
 read_corner_views $eco_input {slow fast}
 source $platform_dir/setRC.tcl
@@ -105,18 +108,46 @@ proc check_synchronizer_stages {before} {
     puts "eco: [dict size $after] synchronizer stages driven as before"
 }
 
-# Nets whose wires the detailed router cannot read back
+# Nets whose wires the detailed router cannot read back, or that run on
+# Metal1 along an SRAM's edge
 #
 # A path point with an extension of its own, as the router writes at some
 # SRAM and port pins, is read back as a diagonal wire (DRT-1010), which
 # stops the router. In route-2 the DEF had 2,002 such points. Those nets are
 # routed again with the changed ones.
-proc nets_with_extensions {def_file} {
+#
+# The router keeps Metal1 wires 0.18 um from an SRAM's top and bottom edge,
+# where the SRAM's own Metal1 needs 0.22 um along a run of over 1 um (M1.e):
+# route-4's reroute left two such wires, which sign-off's drc found. Metal1
+# is blocked in a band along those edges (macro_metal1_bands), and nets that
+# already have a Metal1 wire in a band are routed again.
+set macro_band 0.5
+proc macro_metal1_bands {} {
+    global macro_band
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer Metal1]
+    set band [expr {round($macro_band * $dbu)}]
+    set bands {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach {y0 y1} [list [expr {[$box yMin] - $band}] [$box yMin] [$box yMax] [expr {[$box yMax] + $band}]] {
+            odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
+            lappend bands [list [$box xMin] $y0 [$box xMax] $y1]
+        }
+    }
+    return $bands
+}
+proc nets_to_reroute {def_file bands} {
     write_def $def_file
     set file [open $def_file]
     set in_nets 0
     set net ""
-    set nets {}
+    set extended {}
+    set banded {}
     while {[gets $file line] >= 0} {
         if {[regexp {^NETS } $line]} {
             set in_nets 1
@@ -127,7 +158,21 @@ proc nets_with_extensions {def_file} {
                 set net $name
             }
             if {[regexp {\( \S+ \S+ -?\d+ \)} $line]} {
-                dict set nets $net 1
+                dict set extended $net 1
+            }
+            if {[regexp {(?:NEW|ROUTED) Metal1 \( (\d+) (\d+) [^)]*\) \( (\d+|\*) (\d+|\*)} $line -> x0 y0 x1 y1]} {
+                if {$x1 eq "*"} {
+                    set x1 $x0
+                }
+                if {$y1 eq "*"} {
+                    set y1 $y0
+                }
+                foreach band $bands {
+                    lassign $band bx0 by0 bx1 by1
+                    if {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+                        dict set banded $net 1
+                    }
+                }
             }
         }
     }
@@ -136,7 +181,7 @@ proc nets_with_extensions {def_file} {
     if {!$in_nets} {
         error "eco: no NETS section in $def_file"
     }
-    return [dict keys $nets]
+    return [list [dict keys $extended] [dict keys $banded]]
 }
 
 # Port registers on extracted parasitics
@@ -251,7 +296,7 @@ proc cell_state {} {
 set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [extracted_timing "extracted parasitics, before ECO round $round" $eco_input] setup_worst hold_ok
-    if {$setup_worst >= 0 && $hold_ok} {
+    if {$setup_worst >= 0 && $hold_ok && !$eco_reroute_only} {
         break
     }
 
@@ -263,19 +308,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     global_route -start_incremental
     set synchronizer_inputs [synchronizer_drivers]
-    port_skew_buffers $round
-    set held_nets [synchronizer_nets]
-    set_dont_touch $held_nets
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
-        -max_utilization $repair_max_utilization
-    unset_dont_touch $held_nets
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-    set ::sdc_mode shift
-    read_sdc $sdc_file
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-    set ::sdc_mode func
-    read_sdc $sdc_file
+    if {!$eco_reroute_only} {
+        port_skew_buffers $round
+        set held_nets [synchronizer_nets]
+        set_dont_touch $held_nets
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
+            -max_utilization $repair_max_utilization
+        unset_dont_touch $held_nets
+        repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+        set ::sdc_mode shift
+        read_sdc $sdc_file
+        repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+        set ::sdc_mode func
+        read_sdc $sdc_file
+    }
     check_synchronizer_stages $synchronizer_inputs
 
     # Resized cells stay locked with the rest, and detailed placement then
@@ -315,14 +362,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             }
         }
     }
-    set extended [nets_with_extensions $build_dir/7_3_eco_wires.def]
-    foreach name $extended {
+    lassign [nets_to_reroute $build_dir/7_3_eco_wires.def [macro_metal1_bands]] extended banded
+    foreach name [concat $extended $banded] {
         dict set dirty $name 1
     }
     set rerouted 0
     foreach name [dict keys $dirty] {
         set net [$block findNet $name]
-        if {$net eq "NULL" && [lsearch -exact $extended $name] >= 0} {
+        if {$net eq "NULL" && [lsearch -exact [concat $extended $banded] $name] >= 0} {
             error "eco: no net $name in the database"
         }
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -331,9 +378,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     global_route -end_incremental
-    puts "eco: round $round, $changed new, changed or removed cells, $rerouted nets rerouted ([llength $extended] for their pin extensions)"
+    puts "eco: round $round, $changed new, changed or removed cells, $rerouted nets rerouted ([llength $extended] for their pin extensions, [llength $banded] for Metal1 along an SRAM)"
     set report [open $report_file a]
-    puts $report "ECO round $round: $changed new, changed or removed cells, wires of $rerouted nets destroyed and routed again, [llength $extended] of them for their pin extensions"
+    puts $report "ECO round $round: $changed new, changed or removed cells, wires of $rerouted nets destroyed and routed again, [llength $extended] of them for their pin extensions and [llength $banded] for Metal1 along an SRAM"
     close $report
 
     set_routing_layers -signal $droute_bottom_layer-$droute_top_layer -clock $clock_layers

@@ -208,11 +208,13 @@ proc route_again {name} {
         exit 1
     }
 }
-# Timing with global-route parasitics, then electrical and hold repair
+# Timing with global-route parasitics, then electrical, setup and hold repair
 estimate_parasitics -global_routing
 report_stage_timing $report_dir/groute_timing.txt "global-route parasitics, before repair" w
 repair_design -slew_margin $top_groute_slew_margin -cap_margin $top_groute_cap_margin \
     -max_utilization $top_repair_max_utilization
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $top_groute_setup_margin -repair_tns 100 -max_utilization $top_repair_max_utilization
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $top_groute_hold_margin -max_utilization $top_repair_max_utilization
 detailed_placement
