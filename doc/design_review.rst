@@ -85,10 +85,10 @@ that covers the case; "open" means that it has not run yet.
      - serious
      - Configuration travels a byte per cycle; sparse top straps over the
        partitions.
-     - runs/top-route-2.rst: the top's global route uses 18% of the 345
-       TopMetal2 tracks over the north-east partition and 10% over the
-       south-east one, with no overflow on TopMetal2
-       (runs/top_groute2_topmetal2.png)
+     - runs/top-route-3.rst: the top's global route uses 19% of the free
+       TopMetal2 tracks over the north-east partition and 12% over the
+       south-east one, clock leaves included, with no overflow
+       (runs/top_groute3_topmetal2.png)
    * - R9
      - A 1.2 mm partition cannot hold the registers at 53%.
      - serious

@@ -108,6 +108,24 @@ estimates. Records of the runs are in the files named in the first column.
      - not read
      - 221 router violations, 10 antenna nets
      - not read
+   * - `route-4 <route-4.rst>`_
+     - partition
+     - one incremental ECO round on route-2, then a Metal1 reroute, to GDS
+     - -1.939 / not read
+     - -129.2
+     - +0.046 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets
+     - 816,734
+   * - `top-route-3 <top-route-3.rst>`_
+     - top
+     - synthesis to GDS, paired clock leaves, against route-4's views
+     - -1.085 / see record
+     - -18.8
+     - -0.027 (fast)
+     - 0
+     - drc not run; 0 router violations, 1 antenna net
+     - see record
    * - `top-route-2 <top-route-2.rst>`_
      - top
      - GDS on route-2's views, sign-off without drc
@@ -145,4 +163,4 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - see record
 
-The partition reached GDS and a full sign-off run in route-1 and again, routed clean, in route-2. The top reached GDS in top-route-1 and, against route-2's views, in top-route-2.
+The partition reached GDS and a full sign-off run in route-1, route-2 and route-4. The top reached GDS in top-route-1, top-route-2 and top-route-3, the last against route-4's views.

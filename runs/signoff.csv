@@ -1,32 +1,32 @@
 name,figure,value
 bin_partition,bench_replay_latency_cycles,4
-bin_partition,cell_area_um2,813608
+bin_partition,cell_area_um2,816701
 bin_partition,core_area_um2,1.83882e+06
 bin_partition,die_area_um2,1.89736e+06
 bin_partition,excepted_endpoints,7442
 bin_partition,exceptions,12
-bin_partition,hold_slack_ns,0.029963
+bin_partition,hold_slack_ns,0.046365
 bin_partition,max_delays_ns,58.695
 bin_partition,period_ns,8.695
-bin_partition,power_mw,28.4335
-bin_partition,setup_slack_ns,-2.12737
+bin_partition,power_mw,28.5372
+bin_partition,setup_slack_ns,-1.93832
 bin_partition,synth_cells,36650
 bin_partition,timed_endpoints,33842
-bin_partition,wire_length_um,3.00518e+06
+bin_partition,wire_length_um,3.03853e+06
 sardine_bin,bench_cycles,318013
 sardine_bin,bench_hot_ring_full_cycles,2491
 sardine_bin,bench_spread_ring_full_cycles,0
 sardine_bin,bench_sustained_events_per_cycle,1.5304
-sardine_bin,cell_area_um2,767669
+sardine_bin,cell_area_um2,766745
 sardine_bin,core_area_um2,9.17967e+06
 sardine_bin,die_area_um2,9.31063e+06
-sardine_bin,excepted_endpoints,1116
+sardine_bin,excepted_endpoints,1118
 sardine_bin,exceptions,12
-sardine_bin,hold_slack_ns,-1.96488
+sardine_bin,hold_slack_ns,-0.026651
 sardine_bin,max_delays_ns,58.695
 sardine_bin,period_ns,8.695
-sardine_bin,power_mw,147.45
-sardine_bin,setup_slack_ns,-5.56995
+sardine_bin,power_mw,146.442
+sardine_bin,setup_slack_ns,-1.08484
 sardine_bin,synth_cells,18212
-sardine_bin,timed_endpoints,30191
-sardine_bin,wire_length_um,3.6448e+06
+sardine_bin,timed_endpoints,30192
+sardine_bin,wire_length_um,3.35836e+06

@@ -70,4 +70,10 @@ clocks. The hand-built trunks need their routes held: on a layer of their
 own or as pre-routed nets, before the signal route.
 
 Sign-off without drc is recorded under ``runs/signoff.csv`` and summed up in
-the README. Not run: drc at the top, flat timing, the top scan simulation.
+the README. That sign-off read its views from ``build/top2/views_s``, and a
+``make check-top-clock`` started with that folder as ``VIEWS_DIR`` and the
+default ``PARTITION_DB`` rewrote the folder from another partition database
+(``build/bin_partition``) during the first two minutes of the run, so the
+views that its timing read are not known for certain. Its setup figure
+(-5.570 ns) agrees with the flow's own final report on route-2's views
+(-5.556 ns). The hand-built trunk is replaced in top-route-3. Not run: drc at the top, flat timing, the top scan simulation.

@@ -1,12 +1,10 @@
 # Timing ECO settings
 
 # Rounds of repair on the routed database, with extracted parasitics. One
-# round a session at most, because a second global route in a session
-# counts the first one's wires again. A round routes the whole block again
-# (about two hours on 8 threads). It is off: on route-2 one round took
-# setup from -2.127 to -1.553 ns, but the block then routed with 221
-# violations and 10 antenna nets, and the fill stage found cells that
-# detailed placement had left illegal (runs/route-3.rst).
+# round a session; a further round starts from the last one's database
+# (ECO_INPUT). A round reroutes only the nets it touches (route-4: 56
+# minutes on 8 threads, 0 violations; route-3's full reroute took two
+# hours and left 221).
 set eco_rounds 1
 
 # Port registers more than eco_skew_target ns before their clock's mean

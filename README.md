@@ -17,43 +17,44 @@ two-port 512x32, twenty macros in all.
 
 The picture is the routed `bin_partition` of run `route-2` in `runs/`: the
 four 256x64 banks in two facing pairs and the two-port 512x32 below them at
-the east edge, with the logic west and north of them. The placed partition
-of the same run is in `runs/partition_place.png` and the routed top level of
-run `top-route-2` in `runs/top_route.png`.
+the east edge, with the logic west and north of them (route-4 changes only
+wires and a few hundred cells of it). The placed partition of the same run
+is in `runs/partition_place.png` and the routed top level of run
+`top-route-3` in `runs/top_route.png`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
 The RTL has been frozen since commit 6ca8711; later commits change
 synthesis and flow scripts, testbenches and documents only. Partition figures
-are from run route-2 (`make finish`, commit 8aa0cff), and sign-off figures
-from `signoff run` on the database named with them. Top figures are from
-run top-route-2 (scripts of commit 39a4453, built against route-2's views)
-and its sign-off run without drc, recorded in `runs/signoff.csv`. Since
-commit 39a4453 the flow reads extracted parasitics with sign-off's corner
-capacitance (12% up at slow, 12% down at fast); route-2's flow figures
-below predate that and read the slow corner better than sign-off does.
-"Estimate" marks figures from placement or global-route parasitics.
+are from run route-4 (route-2's routed database, commit 8aa0cff, with one
+incremental ECO round and a Metal1 reroute, scripts of commits b70f44e and
+50019fc), top figures from run top-route-3 (`make top-finish`, commit
+b70f44e, against route-4's views), and sign-off figures from `signoff run`
+on the databases named there, recorded in `runs/signoff.csv`. The flow reads
+extracted parasitics with sign-off's corner capacitance (12% up at slow,
+12% down at fast). "Estimate" marks figures from placement or global-route
+parasitics.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency` |
 | Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.530 events a cycle over 262,144 cycles | top bench `test=workload`, `runs/bench-1.rst` |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.404 ns routed and extracted in the flow, -2.127 ns at sign-off (-1.553 ns after one ECO round, route-3, which did not route clean); top: down to -1.211 ns on core_clk paths in the flow's final report (top-route-2) | `runs/route-2.rst`, `runs/route-3.rst`, `runs/top-route-2.rst` |
-| Detector clock 10 ns, slow corner, setup | WNS >= 0 | partition +1.091 ns (extracted); top -5.570 ns at sign-off, from `ev1_data[32]` into u_part1 | `runs/route-2.rst`, `runs/top-route-2.rst` |
-| Hold, fast corner | WNS >= 0 | partition +0.041 ns in the flow, +0.030 ns at sign-off (extracted); top -1.538 ns at sign-off on the links into the east partitions | `runs/route-2.rst`, `runs/top-route-2.rst` |
-| Partition routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets | `runs/route-2.rst` |
-| Top routing | no overflow, no violation | overflow 0 at the first route and 20 gcells after repair; 0 router violations, 3 antenna nets | `runs/top-route-2.rst` |
-| Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 61.9% final | `make check-floorplan` |
-| Top-logic utilization | 58% | 59.7% placed (top-route-2), 71.7% final (top-route-1) | `runs/top-route-1.rst`, `runs/top-route-2.rst` |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.938 ns at sign-off (route-4 before its Metal1 reroute; -2.127 ns on route-2); top: -1.085 ns at sign-off, on the top's own paths (top-route-3; -5.570 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-3.rst` |
+| Detector clock 10 ns, slow corner, setup | WNS >= 0 | partition met; top met at sign-off (top-route-3) | `runs/route-4.rst`, `runs/top-route-3.rst` |
+| Hold, fast corner | WNS >= 0 | partition +0.046 ns (flow, extracted); top -0.027 ns at sign-off on `scan_in[0]` into u_part0 (-1.538 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-3.rst` |
+| Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets; sign-off's drc found 2 M1.e spacings along SRAM edges after the ECO round, which the Metal1 reroute addresses | `runs/route-4.rst` |
+| Top routing | no overflow, no violation | overflow 0; 0 router violations, 1 antenna net | `runs/top-route-3.rst` |
+| Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 62.1% final (route-4) | `make check-floorplan`, `runs/route-4.rst` |
+| Top-logic utilization | 58% | 59.7% placed (top-route-3), 71.7% final (top-route-1) | `runs/top-route-1.rst`, `runs/top-route-3.rst` |
 | Partition size | about 17,000 cells | 29,820 logic cells, 36,650 in all, at 64 buckets | synthesis |
 | Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,216 in all | synthesis |
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
 | Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 96.9% | `signoff --only coverage`, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | `signoff --only mutants`, CI |
-| Static IR drop | 2% partition, 1% top | top 0.15% (top-route-1), partition 0.09% | sign-off runs |
+| Static IR drop | 2% partition, 1% top | top 0.14% (top-route-3), partition 0.09% (route-4) | sign-off runs |
 | Sign-off | SIGNOFF PASS at both levels | not signed off (SIGNOFF FAIL at both levels) | see below |
 
 ## What is closed and what is open
@@ -92,48 +93,49 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- The partition (route-2, sign-off on `build/bin_final2`, runs/signoff.csv
-  recorded) gives SIGNOFF FAIL only through rows of `signoff/pending` that
-  this run no longer fails and the three open checks: slack (setup
-  -2.127 ns at slow, 253 endpoints, hold met at +0.030 ns), electrical (66
-  slew and 37 capacitance pins on the accumulator's long nets) and clocks
-  (one det_clk register 0.94 ns early). Routing, antenna, DRC, LVS, IR drop
-  (0.09%), structure, equiv, rtl, crossings, gatesim, power, bench, coverage
-  and mutants pass.
-
-- One ECO round on route-2 (run route-3) read the block at exactly
-  sign-off's -2.127 ns once the flow scaled the extracted capacitance per
-  corner, and repaired it to -1.553 ns, but the full reroute took nearly two
-  hours and ended with 221 router violations and 10 antenna nets, and 244
-  resized cells were left overlapping because they stayed locked through
-  detailed placement. The ECO stage now unlocks resized cells; that fix has
-  not been run, and `eco_rounds` is 0.
-- The top (run top-route-2) was built against route-2's views and routed
-  with no violation and 3 antenna nets. Its sign-off without drc (`signoff
-  run signoff/sardine_bin.toml -D build=build/top2 -D
-  views=build/top2/views_s -D partition=build/bin_final2 --record`) gives
-  SIGNOFF FAIL on antenna (3 nets, worst ratio 1,226 on a link hold cell),
-  slack (setup -5.570 ns, hold -1.965 ns, all on links and buses into
-  partitions), electrical (antenna and hold cells on long link wires), lvs
-  (the partition is not signed off, so its GDS is not taken as clean) and
-  levels. Clocks, routing, IR drop, gatesim, power, crossings and every RTL
-  check pass. The cause of the slack misses is the top's clock routing: on
-  the final database the west partitions' core_clk trunks and the east
-  partitions' det_clk branches arrive 1.2 to 1.6 ns after the others at
-  fast, where the trunk read 0.14 ns apart in top-route-1, and
-  `make check-top-clock` fails on skew, insertion delay and det_clk offset.
-  The trunks' routes are not held, and the global-route stage repaired hold
-  on estimates that had lost 1,001 routes after antenna repair. Global route
-  after repair left 20 gcells one or two tracks over at the east partitions'
-  link pins, and the stage's gate was raised to 24 to reach detailed
-  routing. The top's drc (`--only drc`, 6 jobs, on top-route-2) was
-  started and had not finished after 62 minutes; it has no result.
+- The partition (route-4: route-2 with one incremental ECO round,
+  `build/bin_final4`, sign-off recorded in `runs/signoff.csv`) gives
+  SIGNOFF FAIL on drc (two M1.e spacings, Metal1 wires that the round's
+  reroute ran 0.18 um from an SRAM edge), slack (setup -1.938 ns at slow,
+  217 endpoints; hold met) and electrical (21 slew and 16 capacitance pins
+  on accumulator nets, and 105 ports with no buffer between them and the
+  logic, since the flow buffers no port). Its clocks check now passes: the
+  round delayed the det_clk port register that failed it, together with the
+  other stage of its synchronizer. Routing, antenna, LVS, IR drop (0.09%),
+  structure, equiv, rtl, crossings, gatesim, power, bench, coverage and
+  mutants pass. The round improved WNS by 0.19 ns only: its new buffers
+  were routed after every kept wire and came out longer than repair
+  estimated. A second pass of the stage without repair
+  (`ECO_REROUTE_ONLY=1`, `build/bin_final6`) blocks Metal1 along the SRAM
+  edges and routes the ten nets that ran there again (0 violations, setup
+  -1.939 ns); its sign-off is in the run record (runs/route-4.rst).
+- The top (top-route-3, built against route-4's views) no longer misses on
+  its clocks: each pair of partitions gets one buffer that drives a leaf at
+  each pin, the far one across the near partition on TopMetal2, and a stage
+  of its own sets the core_clk delay line from a global route. `make
+  check-top-clock` passes on the routed database for the first time. Its
+  sign-off without drc (`signoff run signoff/sardine_bin.toml -D
+  build=build/top6 -D views=build/top6/views -D partition=build/bin_final4
+  --record --only` every group but drc) leaves open: slack (setup -1.085 ns
+  at slow on the top's own paths, weak gates on long wires into a clock gate
+  and the scheduler's read pointers; hold -0.027 ns on `scan_in[0]`),
+  antenna (one net, ratio 448), electrical (two antenna cells at partition
+  pins, 14 crossbar registers over 600 fF, 172 ports with no buffer), lvs
+  and levels (the partition is not signed off). Clocks, routing, IR drop,
+  gatesim, power, crossings, placement, structure, equiv, rtl, bench,
+  coverage and mutants pass. The global-route stage now repairs setup with
+  a 0.3 ns margin (commit 50019fc), since top-route-3 repaired none after
+  the tree; the top has no ECO stage on its routed database.
+- The top's drc has no result. On top-route-2 two of its decks finished
+  with no error in 68 minutes; the deck that needs about 20 GB was ended by
+  the out-of-memory killer while other runs shared the machine.
 - Flat timing across the hierarchy (`make flat-timing`) has only run on
   top-route-1 with route-1, where it failed in every mode and corner because
   129 drivers at the partition pins are only partly annotated.
 - `make signoff` (`scripts/signoff_all.sh`) chains every level, the sign-off
   command and the project's checks; it has not been run from a clean
-  checkout.
+  checkout, and the ECO's second pass (`ECO_REROUTE_ONLY`) is not part of
+  it.
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
@@ -172,22 +174,20 @@ Weaknesses found and not yet mended:
 - The early-replay candidate stays fixed from its last full scan until it is
   taken, so under traffic the bucket replayed early may no longer be the
   fullest.
-- One det_clk register, `u_link_fifo.u_core_alive_sync.q[0]`, the first
-  register of the det_clk scan chain, is not found by the tree stage's
-  port-register search, which skips scan ports, and is 0.94 ns ahead of the
-  mean arrival at slow. The ECO stage's own search reaches it. The tree
-  stage's skip list is matched the wrong way round (a port name is used as
-  the pattern), so only exactly named ports are skipped there.
-- The ECO stage routes the whole block again in each round (about two hours
-  in route-3), because rerouting only the changed nets stopped the router on
-  non-orthogonal wires; it is off by default.
-- The ECO round of route-3 delayed the clock of
-  `u_link_fifo.u_core_alive_sync.q[0]` and then put hold cells between that
-  synchronizer's stages. Route-3 was not signed off, so the crossings check
-  has not judged them.
-- The top's global-route stage keeps the core_clk delay line that the tree
-  stage set, because setting it again there and routing once more left the
-  parasitics inconsistent for the repair (EST-0104).
+- The tree stage's port-register search skips scan ports, so the first
+  register of the det_clk scan chain (`u_link_fifo.u_core_alive_sync.q[0]`,
+  the synchronizer's last stage) stays 0.94 ns early until the ECO stage
+  delays it. The tree stage's skip list is matched the wrong way round (a
+  port name is used as the pattern), so only exactly named ports are
+  skipped there.
+- The ECO stage keeps every wire it does not touch, but its new nets are
+  routed round the kept ones and came out longer than repair estimated:
+  route-4's round took WNS only from -2.127 to -1.938 ns, and TNS grew.
+  The detailed router reads back the wires it wrote with a pin extension as
+  diagonal (DRT-1010), so each round reroutes those nets too (about 1,900).
+- Neither level buffers its ports (electrical's port_buffers item).
+- u_part0's core_clk leaf in top-route-3 is 0.2 ns later than the other
+  three at fast; its net was not examined.
 - The flow scripts of the two levels still repeat each other in places
   (placement, the floorplan checks and the stage headers).
 
@@ -216,11 +216,11 @@ fresh clone; later commits change documents only).
 |---|---|
 | `make mem` | run-time SRAM views in `build/mem`, without the 512x64 |
 | `make synth floorplan pdn scan global-place place` | partition stages in `build/bin_partition` |
-| `make cts groute route eco finish` | clock tree, global route with repair, detailed route, timing ECO (rounds set in `flow/config/eco.tcl`, none by default), fill, extraction, netlist and GDS of the partition |
+| `make cts groute route eco finish` | clock tree, global route with repair, detailed route, timing ECO (one round a run, set in `flow/config/eco.tcl`; `ECO_INPUT` starts a further round from an ECO database, `ECO_REROUTE_ONLY=1` reroutes without repair), fill, extraction, netlist and GDS of the partition |
 | `make check-floorplan [DB=...]` | floorplan and scan targets on a partition database |
 | `make partition-views` | the partition's LEF, netlist and per-corner Liberty for the top |
 | `make top-synth top-floorplan top-pdn top-scan top-place` | top stages in `build/sardine_bin` |
-| `make top-cts top-groute top-route top-finish` | the top's clock tree, routing and GDS |
+| `make top-cts top-line top-groute top-route top-finish` | the top's clock tree, its core_clk delay line on a global route, routing and GDS |
 | `make check-top-floorplan [DB=...]`, `make check-top-clock` | floorplan targets and clock latency and skew at the top |
 | `make scan-sim`, `make scan-sim-broken`, `make top-scan-sim` | scan shift simulation through every chain |
 | `make xsim` | four-state reset simulation of both levels in Icarus |
