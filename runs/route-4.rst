@@ -61,3 +61,39 @@ a 2.2 ns slew. Repair sized and placed it on an estimate, and its net was
 routed after every kept wire, round them. The new nets are longer than the
 estimate; a second round, started from this database, repairs them on their
 extracted wires.
+
+Sign-off of the round
+---------------------
+
+``signoff run signoff/bin_partition.toml -D build=build/bin_final4``
+(27 minutes on 4 jobs) gave SIGNOFF FAIL. Open: slack (setup -1.938 ns at
+slow, 217 endpoints; hold met at every corner) and electrical (21 slew and
+16 capacitance pins, worst ``fanout29417/X`` 430 fF against 300; 105 ports
+with no buffer between them and the logic). Failed: drc, two M1.e
+spacings (0.18 um where 0.22 um is needed along a run of over 1 um) between
+Metal1 wires that the reroute laid along an SRAM's bottom and top edge and
+the SRAM's own Metal1; and clocks only through its pending row, which
+nothing fails under any more (the row is removed): the det_clk port-register
+skew that route-2 failed now passes. Routing, antenna, LVS, IR drop
+(0.09%), structure, equiv, rtl, crossings (the delayed synchronizer
+included), gatesim, power, bench, coverage and mutants pass.
+
+Metal1 reroute
+--------------
+
+The ECO stage now blocks Metal1 in a 0.5 um band along each SRAM's top and
+bottom edge and reroutes the nets that already have Metal1 there. A pass
+without repair (``ECO_INPUT=build/bin_final6/7_route_in.odb``, a copy of the
+round's database, ``ECO_REROUTE_ONLY=1``, 4 threads, commit 50019fc's
+script) routed 10 such nets again, with the 1,892 nets that have pin
+extensions, in 41 minutes: 0 violations, 0 antenna nets, setup -1.939 ns
+(TNS -129.2), hold +0.046 ns at fast. The top of top-route-3 was built
+against the round's database before this pass.
+
+``signoff run signoff/bin_partition.toml -D build=build/bin_final6
+--record`` (33 minutes on 4 jobs, other runs sharing the machine) gives
+SIGNOFF OPEN: 27 checks pass, drc included, and only slack (setup -1.939 ns
+at slow, 217 endpoints, -129.2 ns in all) and electrical (22 slew and 17
+capacitance pins, worst ``fanout29417/X`` 431.8 fF; 105 ports with no
+buffer) stay open, each under its row of ``signoff/pending``. This database
+is route-4's result and the partition of record.

@@ -41,10 +41,10 @@ parasitics.
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency` |
 | Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.530 events a cycle over 262,144 cycles | top bench `test=workload`, `runs/bench-1.rst` |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.938 ns at sign-off (route-4 before its Metal1 reroute; -2.127 ns on route-2); top: -1.085 ns at sign-off, on the top's own paths (top-route-3; -5.570 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-3.rst` |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.939 ns at sign-off (route-4; -2.127 ns on route-2); top: -1.085 ns at sign-off, on the top's own paths (top-route-3; -5.570 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-3.rst` |
 | Detector clock 10 ns, slow corner, setup | WNS >= 0 | partition met; top met at sign-off (top-route-3) | `runs/route-4.rst`, `runs/top-route-3.rst` |
 | Hold, fast corner | WNS >= 0 | partition +0.046 ns (flow, extracted); top -0.027 ns at sign-off on `scan_in[0]` into u_part0 (-1.538 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-3.rst` |
-| Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets; sign-off's drc found 2 M1.e spacings along SRAM edges after the ECO round, which the Metal1 reroute addresses | `runs/route-4.rst` |
+| Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-4) | `runs/route-4.rst` |
 | Top routing | no overflow, no violation | overflow 0; 0 router violations, 1 antenna net | `runs/top-route-3.rst` |
 | Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 62.1% final (route-4) | `make check-floorplan`, `runs/route-4.rst` |
 | Top-logic utilization | 58% | 59.7% placed (top-route-3), 71.7% final (top-route-1) | `runs/top-route-1.rst`, `runs/top-route-3.rst` |
@@ -55,7 +55,7 @@ parasitics.
 | Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 96.9% | `signoff --only coverage`, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | `signoff --only mutants`, CI |
 | Static IR drop | 2% partition, 1% top | top 0.14% (top-route-3), partition 0.09% (route-4) | sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | not signed off (SIGNOFF FAIL at both levels) | see below |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: partition SIGNOFF OPEN (slack, electrical), top without drc open on slack, antenna, electrical, lvs and levels | see below |
 
 ## What is closed and what is open
 
@@ -93,22 +93,22 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- The partition (route-4: route-2 with one incremental ECO round,
-  `build/bin_final4`, sign-off recorded in `runs/signoff.csv`) gives
-  SIGNOFF FAIL on drc (two M1.e spacings, Metal1 wires that the round's
-  reroute ran 0.18 um from an SRAM edge), slack (setup -1.938 ns at slow,
-  217 endpoints; hold met) and electrical (21 slew and 16 capacitance pins
-  on accumulator nets, and 105 ports with no buffer between them and the
-  logic, since the flow buffers no port). Its clocks check now passes: the
-  round delayed the det_clk port register that failed it, together with the
-  other stage of its synchronizer. Routing, antenna, LVS, IR drop (0.09%),
-  structure, equiv, rtl, crossings, gatesim, power, bench, coverage and
-  mutants pass. The round improved WNS by 0.19 ns only: its new buffers
-  were routed after every kept wire and came out longer than repair
-  estimated. A second pass of the stage without repair
-  (`ECO_REROUTE_ONLY=1`, `build/bin_final6`) blocks Metal1 along the SRAM
-  edges and routes the ten nets that ran there again (0 violations, setup
-  -1.939 ns); its sign-off is in the run record (runs/route-4.rst).
+- The partition (route-4: route-2 with one incremental ECO round and a
+  Metal1 reroute pass, `build/bin_final6`, sign-off recorded in
+  `runs/signoff.csv`) gives SIGNOFF OPEN: 27 checks pass, drc, clocks,
+  routing, antenna, LVS, IR drop (0.09%), structure, equiv, rtl, crossings,
+  gatesim, power, bench, coverage and mutants among them, and only two stay
+  open under their pending rows: slack (setup -1.939 ns at slow, 217
+  endpoints; hold met) and electrical (22 slew and 17 capacitance pins on
+  accumulator nets, and 105 ports with no buffer between them and the
+  logic, since the flow buffers no port). The round delayed the det_clk
+  port register that failed route-2's clocks check, together with the other
+  stage of its synchronizer. It improved WNS by 0.19 ns only: its new
+  buffers were routed after every kept wire and came out longer than repair
+  estimated. Its first database (`build/bin_final4`, the one the top was
+  built against) failed drc on two M1.e spacings, Metal1 wires that the
+  reroute ran 0.18 um from an SRAM edge; the pass blocks Metal1 along the
+  SRAM edges and routed those nets again (runs/route-4.rst).
 - The top (top-route-3, built against route-4's views) no longer misses on
   its clocks: each pair of partitions gets one buffer that drives a leaf at
   each pin, the far one across the near partition on TopMetal2, and a stage
