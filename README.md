@@ -208,9 +208,10 @@ It runs the model self-test, the four-state reset simulation, the memory
 set-up, sign-off's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through placement with its checks, the early
 sign-off run at each level, and the memory check, and ends with a line
-`N passed, N failed`. From an empty build folder it took about 15 minutes on
-this machine (12 passed, 0 failed, 904 s of steps, on commit 39a4453 in a
-fresh clone; later commits change documents only).
+`N passed, N failed`. From an empty build folder it took about 19 minutes on
+this machine with other runs sharing it (12 passed, 0 failed, 1,149 s of
+steps, on commit e27ba16 in a fresh clone; later commits change documents
+only).
 
 | Target | What it builds or checks |
 |---|---|
