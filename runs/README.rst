@@ -126,6 +126,24 @@ estimates. Records of the runs are in the files named in the first column.
      - 0
      - drc not run; 0 router violations, 1 antenna net
      - see record
+   * - `route-5 <route-5.rst>`_
+     - partition
+     - second ECO round from route-4, Metal1 reroute, to GDS
+     - -1.772 / not read
+     - -19.2
+     - +0.051 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets; sign-off's drc passes
+     - not read
+   * - `top-route-4 <top-route-4.rst>`_
+     - top
+     - top-route-3 with setup repair at global route, route to GDS
+     - -0.553 / see record
+     - -2.4
+     - -0.066 (fast)
+     - 0
+     - drc not run; 0 router violations, 0 antenna nets
+     - see record
    * - `top-route-2 <top-route-2.rst>`_
      - top
      - GDS on route-2's views, sign-off without drc
@@ -163,4 +181,4 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - see record
 
-The partition reached GDS and a full sign-off run in route-1, route-2 and route-4. The top reached GDS in top-route-1, top-route-2 and top-route-3, the last against route-4's views.
+The partition reached GDS and a full sign-off run in route-1, route-2, route-4 and route-5. The top reached GDS in top-route-1 to top-route-4, the last two against route-4's views.

@@ -17,16 +17,16 @@ sardine_bin,bench_cycles,318013
 sardine_bin,bench_hot_ring_full_cycles,2491
 sardine_bin,bench_spread_ring_full_cycles,0
 sardine_bin,bench_sustained_events_per_cycle,1.5304
-sardine_bin,cell_area_um2,766745
+sardine_bin,cell_area_um2,767297
 sardine_bin,core_area_um2,9.17967e+06
 sardine_bin,die_area_um2,9.31063e+06
-sardine_bin,excepted_endpoints,1118
+sardine_bin,excepted_endpoints,1120
 sardine_bin,exceptions,12
-sardine_bin,hold_slack_ns,-0.026651
+sardine_bin,hold_slack_ns,-0.065786
 sardine_bin,max_delays_ns,58.695
 sardine_bin,period_ns,8.695
-sardine_bin,power_mw,146.442
-sardine_bin,setup_slack_ns,-1.08484
+sardine_bin,power_mw,146.462
+sardine_bin,setup_slack_ns,-0.553434
 sardine_bin,synth_cells,18212
-sardine_bin,timed_endpoints,30192
-sardine_bin,wire_length_um,3.35836e+06
+sardine_bin,timed_endpoints,30193
+sardine_bin,wire_length_um,3.355e+06

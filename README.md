@@ -29,8 +29,9 @@ The RTL has been frozen since commit 6ca8711; later commits change
 synthesis and flow scripts, testbenches and documents only. Partition figures
 are from run route-4 (route-2's routed database, commit 8aa0cff, with one
 incremental ECO round and a Metal1 reroute, scripts of commits b70f44e and
-50019fc), top figures from run top-route-3 (`make top-finish`, commit
-b70f44e, against route-4's views), and sign-off figures from `signoff run`
+50019fc), top figures from run top-route-4 (top-route-3's `make top-finish`,
+commit b70f44e, against route-4's views, from its delay line onward with
+commit 50019fc's setup repair at global route), and sign-off figures from `signoff run`
 on the databases named there, recorded in `runs/signoff.csv`. The flow reads
 extracted parasitics with sign-off's corner capacitance (12% up at slow,
 12% down at fast). "Estimate" marks figures from placement or global-route
@@ -41,11 +42,11 @@ parasitics.
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency` |
 | Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.530 events a cycle over 262,144 cycles | top bench `test=workload`, `runs/bench-1.rst` |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.939 ns at sign-off (route-4; -2.127 ns on route-2); top: -1.085 ns at sign-off, on the top's own paths (top-route-3; -5.570 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-3.rst` |
-| Detector clock 10 ns, slow corner, setup | WNS >= 0 | partition met; top met at sign-off (top-route-3) | `runs/route-4.rst`, `runs/top-route-3.rst` |
-| Hold, fast corner | WNS >= 0 | partition +0.046 ns (flow, extracted); top -0.027 ns at sign-off on `scan_in[0]` into u_part0 (-1.538 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-3.rst` |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.939 ns at sign-off (route-4; -2.127 ns on route-2); top: -0.553 ns at sign-off, on the top's own paths (top-route-4; -1.085 ns on top-route-3, -5.570 ns on top-route-2); partition after a second ECO round -1.772 ns (route-5) | `runs/route-4.rst`, `runs/route-5.rst`, `runs/top-route-4.rst` |
+| Detector clock 10 ns, slow corner, setup | WNS >= 0 | partition met; top met at sign-off (top-route-4) | `runs/route-4.rst`, `runs/top-route-4.rst` |
+| Hold, fast corner | WNS >= 0 | partition +0.046 ns (flow, extracted); top -0.066 ns at sign-off on `scan_in[0]` into u_part0 (-0.027 ns on top-route-3, -1.538 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-4.rst` |
 | Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-4) | `runs/route-4.rst` |
-| Top routing | no overflow, no violation | overflow 0; 0 router violations, 1 antenna net | `runs/top-route-3.rst` |
+| Top routing | no overflow, no violation | overflow 0; 0 router violations, 0 antenna nets (top-route-4) | `runs/top-route-4.rst` |
 | Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 62.1% final (route-4) | `make check-floorplan`, `runs/route-4.rst` |
 | Top-logic utilization | 58% | 59.7% placed (top-route-3), 71.7% final (top-route-1) | `runs/top-route-1.rst`, `runs/top-route-3.rst` |
 | Partition size | about 17,000 cells | 29,820 logic cells, 36,650 in all, at 64 buckets | synthesis |
@@ -54,8 +55,8 @@ parasitics.
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
 | Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 96.9% | `signoff --only coverage`, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | `signoff --only mutants`, CI |
-| Static IR drop | 2% partition, 1% top | top 0.14% (top-route-3), partition 0.09% (route-4) | sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: partition SIGNOFF OPEN (slack, electrical), top without drc open on slack, antenna, electrical, lvs and levels | see below |
+| Static IR drop | 2% partition, 1% top | top 0.15% (top-route-4), partition 0.09% (route-4) | sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: partition SIGNOFF OPEN (slack, electrical), top without drc open on slack, electrical, lvs and levels | see below |
 
 ## What is closed and what is open
 
@@ -109,23 +110,29 @@ Open, each with its figure in `signoff/pending`:
   built against) failed drc on two M1.e spacings, Metal1 wires that the
   reroute ran 0.18 um from an SRAM edge; the pass blocks Metal1 along the
   SRAM edges and routed those nets again (runs/route-4.rst).
-- The top (top-route-3, built against route-4's views) no longer misses on
-  its clocks: each pair of partitions gets one buffer that drives a leaf at
-  each pin, the far one across the near partition on TopMetal2, and a stage
-  of its own sets the core_clk delay line from a global route. `make
-  check-top-clock` passes on the routed database for the first time. Its
-  sign-off without drc (`signoff run signoff/sardine_bin.toml -D
-  build=build/top6 -D views=build/top6/views -D partition=build/bin_final4
-  --record --only` every group but drc) leaves open: slack (setup -1.085 ns
-  at slow on the top's own paths, weak gates on long wires into a clock gate
-  and the scheduler's read pointers; hold -0.027 ns on `scan_in[0]`),
-  antenna (one net, ratio 448), electrical (two antenna cells at partition
-  pins, 14 crossbar registers over 600 fF, 172 ports with no buffer), lvs
-  and levels (the partition is not signed off). Clocks, routing, IR drop,
-  gatesim, power, crossings, placement, structure, equiv, rtl, bench,
-  coverage and mutants pass. The global-route stage now repairs setup with
-  a 0.3 ns margin (commit 50019fc), since top-route-3 repaired none after
-  the tree; the top has no ECO stage on its routed database.
+- The top (top-route-4, built against route-4's views) no longer misses
+  on its clocks: each pair of partitions gets one buffer that drives a leaf
+  at each pin, the far one across the near partition on TopMetal2, and a
+  stage of its own sets the core_clk delay line from a global route
+  (top-route-3); the global-route stage now also repairs setup with a 0.3 ns
+  margin (top-route-4). Its sign-off without drc (`signoff run
+  signoff/sardine_bin.toml -D build=build/top7 -D views=build/top6/views -D
+  partition=build/bin_final4 --record --only` every group but drc) passes
+  24 checks, clocks, routing, antenna, IR drop (0.15%), gatesim, power,
+  crossings, placement, structure, equiv, rtl, bench, coverage and mutants
+  among them, and leaves open: slack (setup -0.553 ns at slow on 8 of the
+  top's own endpoints, crossbar head registers and `mi_data`; hold
+  -0.066 ns on `scan_in[0]` into u_part0), electrical (7 antenna cells at
+  partition pins over the slew limit, 13 crossbar registers over 600 fF,
+  172 ports with no buffer), lvs and levels (the merged partition, route-4's
+  first database, is not signed off). `make check-top-clock` passed on
+  top-route-3 and fails on top-route-4 by 0.034 ns: u_part0's core_clk pin
+  arrives 0.2 ns after the other three at fast, and its leaf net was not
+  examined. The top has no ECO stage on its routed database.
+- A second partition ECO round (route-5, `build/bin_final7`, not recorded)
+  gives SIGNOFF OPEN with setup -1.772 ns (41 endpoints, -19.2 ns in all)
+  and 12 slew and 8 capacitance pins; the top has not been built against
+  it.
 - The top's drc has no result. On top-route-2 two of its decks finished
   with no error in 68 minutes; the deck that needs about 20 GB was ended by
   the out-of-memory killer while other runs shared the machine.
@@ -186,8 +193,8 @@ Weaknesses found and not yet mended:
   The detailed router reads back the wires it wrote with a pin extension as
   diagonal (DRT-1010), so each round reroutes those nets too (about 1,900).
 - Neither level buffers its ports (electrical's port_buffers item).
-- u_part0's core_clk leaf in top-route-3 is 0.2 ns later than the other
-  three at fast; its net was not examined.
+- u_part0's core_clk leaf is 0.2 ns later than the other three at fast in
+  top-route-3 and top-route-4; its net was not examined.
 - The flow scripts of the two levels still repeat each other in places
   (placement, the floorplan checks and the stage headers).
 
