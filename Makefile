@@ -117,7 +117,7 @@ $(BUILD_DIR)/7_route.odb: $(call src,flow/scripts/route.tcl flow/scripts/corners
 .PHONY: eco
 eco: $(BUILD_DIR)/7_3_eco.odb
 
-$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
+$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_3_eco.log flow/scripts/eco.tcl
 
 # Fill, extraction, final timing, netlist and GDS
@@ -230,7 +230,7 @@ $(TOP_DIR)/5_1_global_place.odb: $(call src,flow/scripts/top_global_place.tcl fl
 # Top repair and legalization, timed with the partitions' models
 top-place: $(TOP_DIR)/5_place.odb
 
-$(TOP_DIR)/5_place.odb: $(call src,flow/scripts/top_place.tcl flow/scripts/timing.tcl $(TOP_CONFIG) flow/sdc/$(TOP).sdc) $(TOP_DIR)/5_1_global_place.odb
+$(TOP_DIR)/5_place.odb: $(call src,flow/scripts/top_place.tcl flow/scripts/timing.tcl flow/scripts/port_buffers.tcl $(TOP_CONFIG) flow/sdc/$(TOP).sdc) $(TOP_DIR)/5_1_global_place.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_place.log flow/scripts/top_place.tcl
 
 # Top clock tree, repair after it and hold at the fast corner
@@ -314,12 +314,18 @@ xsim: $(MEM_STAMP)
 
 # Flat timing of the top with the four partitions in full, one sta session
 # for each mode and corner. With FLAT_ESTIMATE=1 the netlists are timed
-# without SPEF, and the results are marked as estimates.
+# without SPEF, and the results are marked as estimates. The netlists are
+# written again from each level's final database with the antenna cells
+# kept, since the extracted wires of a net can run through an antenna
+# cell's pin, and a netlist without that cell leaves the loads beyond it
+# unannotated (top-route-4: 259 drivers).
 FLAT_DIR ?= build/flat_timing
-FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
-FLAT_PARTITION_NETLIST ?= build/$(PARTITION)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
-FLAT_PARTITION_SPEF ?= build/$(PARTITION)/6_final.spef
+FLAT_TOP_DB ?= $(TOP_DIR)/6_final.odb
+FLAT_PARTITION_DB ?= $(PARTITION_DB)
+FLAT_TOP_NETLIST = $(FLAT_DIR)/$(TOP).v
+FLAT_PARTITION_NETLIST = $(FLAT_DIR)/$(PARTITION).v
+FLAT_TOP_SPEF ?= $(basename $(FLAT_TOP_DB)).spef
+FLAT_PARTITION_SPEF ?= $(basename $(FLAT_PARTITION_DB)).spef
 FLAT_ESTIMATE ?= 0
 FLAT_RUNS = func:slow func:fast shift:slow shift:fast
 FLAT_ENV = DESIGN=$(TOP) BUILD_DIR=$(FLAT_DIR) FLAT_OUT=$(FLAT_DIR) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
@@ -328,6 +334,8 @@ FLAT_ENV = DESIGN=$(TOP) BUILD_DIR=$(FLAT_DIR) FLAT_OUT=$(FLAT_DIR) FLAT_ESTIMAT
 .PHONY: flat-timing
 flat-timing: $(MEM_STAMP)
 	mkdir -p $(FLAT_DIR)
+	FLAT_DB=$(FLAT_TOP_DB) FLAT_NETLIST=$(FLAT_TOP_NETLIST) $(OPENROAD) -log $(FLAT_DIR)/netlist_top.log scripts/flat_netlist.tcl
+	FLAT_DB=$(FLAT_PARTITION_DB) FLAT_NETLIST=$(FLAT_PARTITION_NETLIST) $(OPENROAD) -log $(FLAT_DIR)/netlist_partition.log scripts/flat_netlist.tcl
 	status=0; \
 	for run in $(FLAT_RUNS); do \
 	    log=$(FLAT_DIR)/$${run/:/_}.log; \

@@ -101,8 +101,56 @@ if {!$estimate} {
 # leaves the crossings to the partition, whose SDC bounds every path between
 # core_clk and det_clk to the shorter period without clock latency. The top
 # has no det_clk register, so the same clock-wide bound holds flat.
+#
+# The port budgets count from the mean clock arrival at the top's own
+# registers (at_mean_arrival in the SDC). Flat, the partitions' registers
+# would join that mean and move every port budget by their tree's insertion
+# delay (top-route-4: det_clk, which has no register at the top, 2.0 ns
+# later than at sign-off). The SDC is read here with a reference that counts
+# the top's registers only, as the hierarchical sign-off does.
+proc flat_at_mean_arrival {clock} {
+    global partition_instances
+    # Before the mean, as the sign-off helper does: the clocks are
+    # propagated once the tree is built (every database timed here)
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach instance $partition_instances {
+            if {[string match $instance/* $name]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            lappend pins [list $name [get_property $pin arrival_max_rise]]
+        }
+    }
+    if {![llength $pins]} {
+        return [list -clock $clock]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+    set ranked [lsort -real -index 0 [lmap pin $pins {list [expr {abs([lindex $pin 1] - $mean)}] [lindex $pin 0]}]]
+    set reference [lindex $ranked 0 1]
+    puts "flat_timing: $clock port budgets from $reference, [llength $pins] top registers, mean arrival [format %.3f $mean] ns"
+    return [list -clock $clock -reference_pin [get_pins $reference]]
+}
+set file [open flow/sdc/sardine_bin.sdc]
+set sdc_text [read $file]
+close $file
+if {![regsub -all {\[at_mean_arrival } $sdc_text {[flat_at_mean_arrival } sdc_text]} {
+    fail "no at_mean_arrival found in flow/sdc/sardine_bin.sdc"
+}
+set flat_sdc $out_dir/${name}.sdc
+set file [open $flat_sdc w]
+puts $file "# flow/sdc/sardine_bin.sdc with the port budgets counted from the top's registers (scripts/flat_timing.tcl)"
+puts -nonewline $file $sdc_text
+close $file
 set ::env(SIGNOFF_MODE) $mode
-source flow/sdc/sardine_bin.sdc
+source $flat_sdc
 set crossing_bound [expr {min($core_period, $det_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks det_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks det_clk] -to [get_clocks core_clk]

@@ -22,3 +22,17 @@ set eco_skew_skip_ports {core_clk det_clk core_rst_n det_rst_n test_mode scan_en
 # Setup margin of the ECO's repair, for the wires that the rerouted nets
 # gain over their estimate
 set eco_setup_margin 0.15
+
+# Useful skew: a register that misses setup at slow and has outgoing slack
+# to give gets up to eco_useful_skew_max_cells cells ahead of its clock
+# pin, for its miss plus eco_useful_skew_margin. Cells with their delay at
+# slow for a single register load, longest first; each is taken while at
+# least three quarters of its delay is still wanted.
+set eco_useful_skew 1
+set eco_useful_skew_margin 0.15
+set eco_useful_skew_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.10}
+set eco_useful_skew_max_cells 6
+
+# Ports that the round does not buffer: the clocks, whose ports drive the
+# root of their tree
+set eco_port_buffer_skip {core_clk det_clk}

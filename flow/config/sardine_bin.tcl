@@ -95,6 +95,9 @@ set top_setup_margin 0.0
 set top_repair_tns_percent 100
 # The partitions count as macros in the utilization, which starts near 80%.
 set top_repair_max_utilization 95
+# Ports that get no buffer of their own: the clocks, whose ports drive the
+# root of their tree
+set top_port_buffer_skip {core_clk det_clk}
 
 # Lower layers are derated as the kit's notes advise for the router's
 # sake; TopMetal2 keeps its whole capacity, which the use report measures.

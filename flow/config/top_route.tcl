@@ -22,9 +22,13 @@ set top_congestion_iterations 30
 # in the horizontal channel one track over, so it gets the default 50.
 set top_repair_congestion_iterations 50
 
-# Repair with global-route parasitics
-set top_groute_slew_margin 20
-set top_groute_cap_margin 20
+# Repair with global-route parasitics. On top-route-4 the routed crossbar
+# nets to the partitions came out up to half as long again as their global
+# route, and 13 of their drivers (u_crossbar.dst_data, 718 fF against 600)
+# and 7 antenna cells at partition pins broke the limits at sign-off with
+# margins of 20%.
+set top_groute_slew_margin 40
+set top_groute_cap_margin 40
 set top_groute_hold_margin 0.03
 
 # Setup repair at global route, with a margin for what the detailed route

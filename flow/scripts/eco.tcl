@@ -5,6 +5,7 @@ source flow/config/finish.tcl
 source flow/config/eco.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/parasitics.tcl
+source flow/scripts/port_buffers.tcl
 
 # A later round starts from an earlier round's database (ECO_INPUT). With
 # ECO_REROUTE_ONLY set a round repairs nothing and only routes again the
@@ -184,18 +185,10 @@ proc nets_to_reroute {def_file bands} {
     return [list [dict keys $extended] [dict keys $banded]]
 }
 
-# Port registers on extracted parasitics
-#
-# Sign-off holds every register on a port path within 0.5 ns of its clock's
-# mean arrival, scan ports included. The tree stage reaches the registers
-# behind data ports only, so the first register of a chain, behind scan_in,
-# can stay early (route-2: u_link_fifo.u_core_alive_sync.q[0], det_clk,
-# 0.94 ns). Registers behind every port but the clocks, resets and static
-# test and identity inputs are measured here, by the timer's own fan-in and
-# fan-out, and each early one gets buffers ahead of its clock pin until it
-# is within eco_skew_target of the mean.
-proc port_skew_buffers {round} {
-    global eco_skew_skip_ports eco_skew_target eco_skew_buffer eco_skew_buffer_delay eco_skew_max_buffers report_file
+# Registers behind a data port, by the timer's own fan-in and fan-out.
+# Clock, reset and static ports are left out (eco_skew_skip_ports).
+proc port_registers {} {
+    global eco_skew_skip_ports
     set inputs {}
     set outputs {}
     foreach port [get_ports *] {
@@ -215,12 +208,28 @@ proc port_skew_buffers {round} {
             output {lappend outputs $port}
         }
     }
-    set block [ord::get_db_block]
     set registers {}
     foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
                       [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
         dict set registers [get_full_name $cell] 1
     }
+    return $registers
+}
+
+# Port registers on extracted parasitics
+#
+# Sign-off holds every register on a port path within 0.5 ns of its clock's
+# mean arrival, scan ports included. The tree stage reaches the registers
+# behind data ports only, so the first register of a chain, behind scan_in,
+# can stay early (route-2: u_link_fifo.u_core_alive_sync.q[0], det_clk,
+# 0.94 ns). Registers behind every port but the clocks, resets and static
+# test and identity inputs are measured here, by the timer's own fan-in and
+# fan-out, and each early one gets buffers ahead of its clock pin until it
+# is within eco_skew_target of the mean.
+proc port_skew_buffers {round} {
+    global eco_skew_target eco_skew_buffer eco_skew_buffer_delay eco_skew_max_buffers report_file
+    set block [ord::get_db_block]
+    set registers [port_registers]
     set added 0
     set delayed {}
     set report [open $report_file a]
@@ -269,6 +278,104 @@ proc port_skew_buffers {round} {
     puts "eco: $added port-skew buffers"
 }
 
+# Useful skew on extracted parasitics
+#
+# A register whose setup check fails at slow in the functional mode, and
+# whose own outgoing paths have slack to give, gets delay cells ahead of its
+# clock pin. On route-5 the worst endpoints were u_mlp.offset_z8, at the end
+# of a ripple carry of some forty gates (-1.77 ns), clocked 0.76 ns before
+# their launching registers u_mlp.fraction7 by a shallower gated branch,
+# while their own outgoing paths had 3.2 ns to spare. The delay asked for is
+# the miss plus eco_useful_skew_margin, and at most the outgoing slack less
+# that margin. A register behind a data port may move only up to
+# eco_skew_target after its clock's mean arrival, which sign-off's clocks
+# check bounds. Macros, clock gates and synchronizer stages are left alone.
+# Cells are added one at a time, and the clock pin's arrival is timed again
+# after each. Hold repair follows in the same round.
+proc useful_skew_buffers {round} {
+    global eco_useful_skew_margin eco_useful_skew_cells eco_useful_skew_max_cells eco_skew_target report_file
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port_regs [port_registers]
+    set means {}
+    foreach clock {core_clk det_clk} {
+        lassign [::clock_arrival::measure $clock] name latencies clock_means
+        dict set means $clock [expr {[dict get $clock_means slow] * 1e9}]
+    }
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        if {![regexp {^(.*)/D$} [get_full_name $pin] -> inst_name]} {
+            continue
+        }
+        if {[regexp {_sync\.(chain|q|d)\[} $inst_name]} {
+            continue
+        }
+        dict set candidates $inst_name [expr {-[get_property $path slack]}]
+    }
+    set added 0
+    set moved 0
+    set report [open $report_file a]
+    dict for {inst_name miss} $candidates {
+        set clock_pin [get_pins $inst_name/CLK]
+        if {[llength $clock_pin] != 1} {
+            continue
+        }
+        set clocks [get_property $clock_pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
+        }
+        set clock [get_full_name $clocks]
+        set outgoing [find_timing_paths -path_delay max -corner slow -from $clock_pin -group_path_count 1]
+        set room [expr {[llength $outgoing] ? [get_property [lindex $outgoing 0] slack] - $eco_useful_skew_margin : 1e9}]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {[dict exists $port_regs $inst_name]} {
+            set room [expr {min($room, [dict get $means $clock] + $eco_skew_target - $arrival)}]
+        }
+        set wanted [expr {min($miss + $eco_useful_skew_margin, $room)}]
+        if {$wanted < 0.05} {
+            puts $report [format "ECO round %d: %s misses by %.3f ns, no room to delay its clock (%.3f ns)" \
+                              $round $inst_name $miss $room]
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name in the database"
+        }
+        lassign [$inst getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set target [expr {$arrival + $wanted}]
+        set cells {}
+        while {[llength $cells] < $eco_useful_skew_max_cells} {
+            set now [get_property [get_pins $inst_name/CLK] arrival_max_rise]
+            set left [expr {$target - $now}]
+            set cell_type ""
+            foreach {candidate delay} $eco_useful_skew_cells {
+                if {$left >= 0.75 * $delay} {
+                    set cell_type $candidate
+                    break
+                }
+            }
+            if {$cell_type eq ""} {
+                break
+            }
+            insert_buffer -buffer_cell $cell_type -load_pins [get_pins $inst_name/CLK] -location $location \
+                -buffer_name eco_useful_${round}_${added} -net_name eco_useful_net_${round}_${added}
+            lappend cells $cell_type
+            incr added
+        }
+        if {[llength $cells]} {
+            incr moved
+        }
+        set now [get_property [get_pins $inst_name/CLK] arrival_max_rise]
+        puts $report [format "ECO round %d: %s misses by %.3f ns, outgoing room %.3f ns, clock delayed %.3f ns by %s" \
+                          $round $inst_name $miss $room [expr {$now - $arrival}] [join $cells " "]]
+    }
+    close $report
+    puts "eco: useful skew, $added cells ahead of $moved clock pins"
+}
+
 # Connections of every cell: master, location and the net on each pin
 proc cell_state {} {
     set state {}
@@ -309,7 +416,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     set synchronizer_inputs [synchronizer_drivers]
     if {!$eco_reroute_only} {
+        buffer_unbuffered_ports eco_port_${round} $eco_port_buffer_skip
         port_skew_buffers $round
+        if {$eco_useful_skew} {
+            useful_skew_buffers $round
+        }
         set held_nets [synchronizer_nets]
         set_dont_touch $held_nets
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization

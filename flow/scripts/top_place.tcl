@@ -2,6 +2,7 @@
 source flow/config/common.tcl
 source flow/config/sardine_bin.tcl
 source flow/scripts/timing.tcl
+source flow/scripts/port_buffers.tcl
 
 read_db $build_dir/5_1_global_place.odb
 read_liberty $cell_lib(slow)
@@ -67,6 +68,10 @@ close $file
 if {$setup_issues} {
     lappend failures "check_setup reports $setup_issues problems"
 }
+
+# A buffer at each port, between the port and the logic or partition pin
+# behind it (sign-off's electrical check; top-route-4 had 172 ports without)
+buffer_unbuffered_ports port_buffer $top_port_buffer_skip
 
 # Electrical and setup repair, then legalization. The channels are open
 # again for the repeaters.

@@ -1,0 +1,125 @@
+# A buffer at each port
+#
+# Sign-off's electrical check wants a buffer, inverter or delay cell
+# between each switching port and the logic behind it. An input port whose
+# loads are not all such cells gets a buffer that takes over every load; an
+# output port that is driven by anything but such a cell of its own gets a
+# buffer between its net and the port. Tied outputs do not switch, and
+# antenna cells on a port's net are no load. The clock ports, which drive
+# the root buffer of their tree, are named in skip_ports; ports with no net
+# or no logic are left alone.
+#
+# The buffers are placed at the port's pin and left PLACED for the next
+# detailed_placement. Returns the number of buffers added.
+proc buffer_unbuffered_ports {prefix skip_ports {buffer_cell sg13g2_buf_4}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} {
+        error "port buffers: no cell $buffer_cell"
+    }
+    set added 0
+    # Inputs first, so that a port that feeds another port straight through
+    # leaves that output on the input's net, where the output pass finds it
+    foreach direction {INPUT OUTPUT} {
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getIoType] ne $direction} {
+                continue
+            }
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set skipped 0
+            foreach pattern $skip_ports {
+                if {[string match $pattern [$bterm getName]]} {
+                    set skipped 1
+                }
+            }
+            if {$skipped} {
+                continue
+            }
+            set loads {}
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                    continue
+                }
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    lappend drivers $iterm
+                } else {
+                    lappend loads $iterm
+                }
+            }
+            set other_ports [expr {[llength [$net getBTerms]] - 1}]
+            if {$direction eq "INPUT"} {
+                if {![llength $loads]} {
+                    continue
+                }
+                set buffered 1
+                foreach iterm $loads {
+                    if {![port_buffer_master [[$iterm getInst] getMaster]]} {
+                        set buffered 0
+                    }
+                }
+            } else {
+                # A tied output does not switch; an output with neither a
+                # driver nor another port is not driven
+                if {[llength $drivers] == 1 &&
+                    [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+                    continue
+                }
+                if {[llength $drivers] == 0 && $other_ports == 0} {
+                    continue
+                }
+                set buffered [expr {[llength $drivers] == 1 && [llength $loads] == 0 && $other_ports == 0 &&
+                                    [port_buffer_master [[[lindex $drivers 0] getInst] getMaster]]}]
+            }
+            if {$buffered} {
+                continue
+            }
+            port_buffer_insert $block $master $bterm $net $loads ${prefix}_$added ${prefix}_net_$added
+            incr added
+        }
+    }
+    puts "port buffers: $added ports buffered with $buffer_cell"
+    return $added
+}
+
+# One buffer at a port. For an input it takes over the given loads; for an
+# output it comes between the net and the port.
+proc port_buffer_insert {block master bterm net loads name net_name} {
+    # Location: the port's pin, pulled inside the core
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+
+    set inst [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block $net_name]
+    if {$inst eq "NULL" || $new_net eq "NULL"} {
+        error "port buffers: cannot create $name"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+    } else {
+        $bterm disconnect
+        $bterm connect $new_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+}
+
+# Cells that sign-off takes for a buffer at a port: buffers, inverters and
+# delay cells
+proc port_buffer_master {master} {
+    set name [$master getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] ||
+                  [string match sg13g2_dlygate* $name]}]
+}
