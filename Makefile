@@ -123,7 +123,7 @@ $(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/port_buff
 # Fill, extraction, final timing, netlist and GDS
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(call src,flow/scripts/finish.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/finish.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_3_eco.odb
+$(BUILD_DIR)/6_final.odb: $(call src,flow/scripts/finish.tcl flow/scripts/port_buffers.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/finish.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_3_eco.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_finish.log flow/scripts/finish.tcl
 
 $(BUILD_DIR)/6_final.gds: $(call src,flow/scripts/stream_gds.py) $(BUILD_DIR)/6_final.odb
@@ -264,7 +264,7 @@ $(TOP_DIR)/7_route.odb: $(call src,flow/scripts/top_route.tcl flow/config/top_ro
 PARTITION_GDS ?= build/$(PARTITION)/6_final.gds
 top-finish: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl flow/scripts/parasitics.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
+$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl flow/scripts/port_buffers.tcl flow/scripts/parasitics.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/8_finish.log flow/scripts/top_finish.tcl
 
 $(TOP_DIR)/6_final.gds: $(call src,flow/scripts/top_gds.py) $(TOP_DIR)/6_final.odb $(MEM_STAMP)

@@ -13,6 +13,14 @@ source flow/scripts/port_buffers.tcl
 set eco_reroute_only [expr {[info exists ::env(ECO_REROUTE_ONLY)] && $::env(ECO_REROUTE_ONLY)}]
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/7_route.odb"}]
 read_corner_views $eco_input {slow fast}
+
+# A database from before name_port_net has ports whose nets another net's
+# name shadows in the netlist. Those nets are renamed here, and the round
+# starts from the renamed database, which its extraction reads.
+if {[name_port_nets]} {
+    set eco_input $build_dir/7_3_eco_named.odb
+    write_db $eco_input
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

@@ -114,6 +114,49 @@ proc port_buffer_insert {block master bterm net loads name net_name} {
     }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $new_net
+    name_port_net $block $bterm
+}
+
+# Names of the ports' nets
+#
+# A Verilog netlist joins a port and any net of the port's name. When an
+# output's buffer takes the port onto a new net, the net that the port
+# leaves keeps the port's name, and the written netlist has the port driven
+# by both its register and its buffer: route-6's first database showed 48
+# such outputs to sign-off's structure and equiv checks. The port's net
+# takes the port's name and the net it left a name of its own. Returns 1
+# if a net was renamed.
+proc name_port_net {block bterm} {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+        return 0
+    }
+    set other [$block findNet $name]
+    if {$other eq "NULL"} {
+        return 0
+    }
+    set index 0
+    while {[$block findNet port_core_net_$index] ne "NULL"} {
+        incr index
+    }
+    $other rename port_core_net_$index
+    $net rename $name
+    if {[[$bterm getNet] getName] ne $name} {
+        error "port buffers: cannot name the net of port $name"
+    }
+    return 1
+}
+
+# Every port's net, for a database written before name_port_net existed
+proc name_port_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach bterm [$block getBTerms] {
+        incr renamed [name_port_net $block $bterm]
+    }
+    puts "port buffers: $renamed port nets renamed after their ports"
+    return $renamed
 }
 
 # Cells that sign-off takes for a buffer at a port: buffers, inverters and

@@ -4,6 +4,7 @@ source flow/config/sardine_bin.tcl
 source flow/config/top_route.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/parasitics.tcl
+source flow/scripts/port_buffers.tcl
 source flow/scripts/top_reports.tcl
 
 read_corner_views $build_dir/7_route.odb {slow fast}
@@ -17,6 +18,10 @@ set block [ord::get_db_block]
 filler_placement $top_fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/finish_check_placement.rpt
+
+# Each port's net carries the port's name, so that the netlist keeps a
+# buffered output apart from the net behind its buffer (port_buffers.tcl)
+name_port_nets
 
 # The database and DEF go out before extraction, which drops the router's
 # patches.
