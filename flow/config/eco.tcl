@@ -36,3 +36,10 @@ set eco_useful_skew_max_cells 6
 # Ports that the round does not buffer: the clocks, whose ports drive the
 # root of their tree
 set eco_port_buffer_skip {core_clk det_clk}
+
+# Cells that the round's repair may not use. A new net has no parasitics
+# until it is routed, and repair sized its buffers for none: in route-6 and
+# route-7 the worst path ran through a sg13g2_buf_1 that the round's
+# electrical repair had added, which drove 246 and 286 fF once routed
+# (1.0 and 1.4 ns).
+set eco_dont_use {sg13g2_buf_1}

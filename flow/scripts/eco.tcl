@@ -431,6 +431,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
         set held_nets [synchronizer_nets]
         set_dont_touch $held_nets
+        foreach cell $eco_dont_use {
+            set_dont_use [get_lib_cells */$cell]
+        }
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
             -max_utilization $repair_max_utilization
