@@ -44,3 +44,11 @@ set top_droute_antenna_rounds 3
 
 # Fill, no decap cells
 set top_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# TopMetal2 wide-line spacing (the deck's TM2.bR): lines wider than
+# top_tm2_wide_width um over a run of more than top_tm2_wide_run um keep
+# others 5 um away, and the router, which keeps the LEF's 2 um, is held off
+# by an obstruction of top_tm2_wide_clearance um along each long edge
+set top_tm2_wide_width 2.5
+set top_tm2_wide_run 50.0
+set top_tm2_wide_clearance 3.0

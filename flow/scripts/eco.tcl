@@ -44,6 +44,12 @@ proc extracted_timing {title database} {
     set ::env(EXTRACT_SPEF) $spef_file
     exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
         -log $build_dir/logs/7_3_eco_extract_[incr extractions].log flow/scripts/extract.tcl > /dev/null 2>@ stderr
+    # Placement estimates first, which the extracted parasitics then replace
+    # on every net they annotate. A net that repair changes or adds is
+    # estimated again from placement; with no estimate at all, repair timed
+    # new nets without wires (EST-0027), and route-6's and route-7's new
+    # fanout buffers drove 246 and 286 fF once routed.
+    estimate_parasitics -placement
     read_corner_spef $spef_file {slow fast}
     report_mode_timing $report_file $sdc_file shift $title
     report_mode_timing $report_file $sdc_file func $title

@@ -59,6 +59,44 @@ detailed_placement
 global_connect
 puts "groute: $partition_antennas antenna cells at the partitions"
 
+# TopMetal2 beside the wide supply straps
+#
+# The kit's deck wants 5 um between a TopMetal2 line and one wider than
+# 2.5 um along a parallel run of more than 50 um (TM2.bR). The LEF has only
+# the 2 um spacing, and top-route-4's GDS had 20 signal wires that ran
+# across a partition 2.3 to 4.7 um from an 8 um supply strap. A TopMetal2
+# obstruction along each long edge of every wide strap, beside which the
+# router keeps its 2 um, holds them 5 um away.
+set tm2_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set tm2_bands 0
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getTechLayer] ne $tm2_layer} {
+                continue
+            }
+            set width [expr {min([$shape getDX], [$shape getDY]) / double($dbu)}]
+            set length [expr {max([$shape getDX], [$shape getDY]) / double($dbu)}]
+            if {$width <= $top_tm2_wide_width || $length <= $top_tm2_wide_run} {
+                continue
+            }
+            set band [expr {round($top_tm2_wide_clearance * $dbu)}]
+            if {[$shape getDX] > [$shape getDY]} {
+                odb::dbObstruction_create $block $tm2_layer [$shape xMin] [expr {[$shape yMin] - $band}] [$shape xMax] [$shape yMin]
+                odb::dbObstruction_create $block $tm2_layer [$shape xMin] [$shape yMax] [$shape xMax] [expr {[$shape yMax] + $band}]
+            } else {
+                odb::dbObstruction_create $block $tm2_layer [expr {[$shape xMin] - $band}] [$shape yMin] [$shape xMin] [$shape yMax]
+                odb::dbObstruction_create $block $tm2_layer [$shape xMax] [$shape yMin] [expr {[$shape xMax] + $band}] [$shape yMax]
+            }
+            incr tm2_bands 2
+        }
+    }
+}
+if {!$tm2_bands} {
+    error "groute: no wide TopMetal2 strap found"
+}
+puts "groute: $tm2_bands TopMetal2 obstructions beside the wide straps"
+
 # Global route
 foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
