@@ -43,3 +43,7 @@ set eco_port_buffer_skip {core_clk det_clk}
 # electrical repair had added, which drove 246 and 286 fF once routed
 # (1.0 and 1.4 ns).
 set eco_dont_use {sg13g2_buf_1}
+
+# Buffer for a driver over the slew or capacitance limit that has no larger
+# size (upsize_electrical_drivers)
+set eco_electrical_buffer sg13g2_buf_4

@@ -390,6 +390,92 @@ proc useful_skew_buffers {round} {
     puts "eco: useful skew, $added cells ahead of $moved clock pins"
 }
 
+# Drivers of the pins over the slew or capacitance limit, one size up
+#
+# On extracted parasitics, electrical repair found route-7's 13 slew and 46
+# capacitance violations and changed nothing, since it times the nets it
+# repairs by their placement estimate, where they are within the limits.
+# Sign-off then read 12 slew and 2 capacitance pins over at slow (worst
+# _41427_/Y, 2.93 ns against 2.51). Each pin that the timer reports over a
+# limit at slow has the cell that drives its net replaced by the next
+# stronger cell of the same function, or, where the library has none, a
+# buffer beside it that drives its loads. Returns the number of changes.
+proc upsize_electrical_drivers {round} {
+    global report_file eco_electrical_buffer
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        # Names hold brackets, which a pattern reads as a class: the pin is
+        # found among its cell's pins by its full name
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_part]} {
+            continue
+        }
+        set pin {}
+        foreach candidate [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $inst_part]]] {
+            if {[get_full_name $candidate] eq $pin_name} {
+                set pin $candidate
+            }
+        }
+        if {[llength $pin] != 1} {
+            error "eco: no pin $pin_name"
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        if {[llength $driver] == 1} {
+            dict set drivers [get_full_name [$driver instance]] 1
+        }
+    }
+    set replaced 0
+    set buffered 0
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set report [open $report_file a]
+    foreach inst_name [dict keys $drivers] {
+        set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+        set master [get_property $cell ref_name]
+        set larger {}
+        if {[regexp {^(sg13g2_.*)_(\d+)$} $master -> family size]} {
+            foreach lib_cell [get_lib_cells */${family}_*] {
+                if {[regexp "^${family}_(\\d+)\$" [get_name $lib_cell] -> other] && $other > $size} {
+                    lappend larger [list $other [get_name $lib_cell]]
+                }
+            }
+        }
+        if {[llength $larger]} {
+            set target [lindex [lsort -integer -index 0 $larger] 0 1]
+            replace_cell $cell $target
+            puts $report "ECO round $round: $inst_name drives a pin over a limit, $master replaced by $target"
+            incr replaced
+            continue
+        }
+        # No larger size: a buffer beside the driver takes over its loads
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength $output] != 1} {
+            puts $report "ECO round $round: $inst_name ($master) drives a pin over a limit and is left as it is"
+            continue
+        }
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $eco_electrical_buffer -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_electrical_${round}_$buffered -net_name eco_electrical_net_${round}_$buffered
+        puts $report "ECO round $round: $inst_name ($master) drives a pin over a limit and has no larger size, $eco_electrical_buffer inserted for its [llength $loads] loads"
+        incr buffered
+    }
+    close $report
+    puts "eco: $replaced drivers of pins over a limit sized up, $buffered buffered"
+    return [expr {$replaced + $buffered}]
+}
+
 # Connections of every cell: master, location and the net on each pin
 proc cell_state {} {
     set state {}
@@ -441,6 +527,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             set_dont_use [get_lib_cells */$cell]
         }
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+        upsize_electrical_drivers $round
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
             -max_utilization $repair_max_utilization
         unset_dont_touch $held_nets
