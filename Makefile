@@ -179,7 +179,7 @@ $(PARTITION_STAMP): FORCE
 	@mkdir -p $(VIEWS_DIR)
 	@md5sum $(PARTITION_DB) | cmp -s - $@ || md5sum $(PARTITION_DB) > $@
 
-.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-line top-groute top-route top-finish top-flow check-top-floorplan
+.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-line top-groute top-route top-eco top-finish top-flow check-top-floorplan
 
 # Partition views, each in a session of its own
 partition-views: $(VIEWS)
@@ -259,12 +259,20 @@ top-route: $(TOP_DIR)/7_route.odb
 $(TOP_DIR)/7_route.odb: $(call src,flow/scripts/top_route.tcl flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_1_groute.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_route.log flow/scripts/top_route.tcl
 
+# Top timing ECO on the routed database: the partition's ECO stage with the
+# top's settings (flow/scripts/eco.tcl)
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/7_3_eco.odb
+
+$(TOP_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_3_eco.log flow/scripts/eco.tcl
+
 # Top fill, final database and timing, and the GDS with the partitions and
 # SRAMs merged
 PARTITION_GDS ?= build/$(PARTITION)/6_final.gds
 top-finish: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl flow/scripts/port_buffers.tcl flow/scripts/parasitics.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
+$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl flow/scripts/port_buffers.tcl flow/scripts/parasitics.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_3_eco.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/8_finish.log flow/scripts/top_finish.tcl
 
 $(TOP_DIR)/6_final.gds: $(call src,flow/scripts/top_gds.py) $(TOP_DIR)/6_final.odb $(MEM_STAMP)

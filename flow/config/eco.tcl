@@ -47,3 +47,10 @@ set eco_dont_use {sg13g2_buf_1}
 # Buffer for a driver over the slew or capacitance limit that has no larger
 # size (upsize_electrical_drivers)
 set eco_electrical_buffer sg13g2_buf_4
+
+# Setup repair in the round resizes and swaps pins, and adds no buffer and
+# clones no gate: in route-10 and route-11 the buffers that setup repair
+# inserted on the u_mlp carry path came out of routing with up to 74 fF and
+# 0.45 ns each, and route-11 ended 0.55 ns worse than it started. Useful
+# skew and sizing remain.
+set eco_setup_repair_options {-skip_buffering -skip_gate_cloning}

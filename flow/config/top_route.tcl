@@ -52,3 +52,6 @@ set top_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set top_tm2_wide_width 2.5
 set top_tm2_wide_run 50.0
 set top_tm2_wide_clearance 3.0
+
+# Detailed-route iterations of the top's ECO round (the router's default)
+set top_eco_droute_end_iter 64

@@ -1,4 +1,4 @@
-# Timing ECO on the routed partition, timed with extracted parasitics
+# Timing ECO on a routed level, timed with extracted parasitics
 source flow/config/common.tcl
 source flow/config/route.tcl
 source flow/config/finish.tcl
@@ -7,12 +7,36 @@ source flow/scripts/corners.tcl
 source flow/scripts/parasitics.tcl
 source flow/scripts/port_buffers.tcl
 
+# The top runs the same round with its own routing and repair settings and
+# the partitions timed by their models. The partition's own steps (port
+# registers' skew, synchronizer stages, Metal1 along the SRAMs) stay there.
+set top_level [expr {$design eq "sardine_bin"}]
+if {$top_level} {
+    source flow/config/sardine_bin.tcl
+    source flow/config/top_route.tcl
+    set signal_layers $top_signal_layers
+    set clock_layers $top_clock_layers
+    set droute_bottom_layer $top_droute_bottom_layer
+    set droute_top_layer $top_droute_top_layer
+    set droute_antenna_rounds $top_droute_antenna_rounds
+    set droute_end_iter $top_eco_droute_end_iter
+    set antenna_diode $top_antenna_cell
+    set slew_margin $top_groute_slew_margin
+    set cap_margin $top_groute_cap_margin
+    set repair_max_utilization $top_repair_max_utilization
+}
+
 # A later round starts from an earlier round's database (ECO_INPUT). With
 # ECO_REROUTE_ONLY set a round repairs nothing and only routes again the
 # nets that the router cannot read back or that run on Metal1 along an SRAM.
 set eco_reroute_only [expr {[info exists ::env(ECO_REROUTE_ONLY)] && $::env(ECO_REROUTE_ONLY)}]
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/7_route.odb"}]
 read_corner_views $eco_input {slow fast}
+if {$top_level} {
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $::env(VIEWS_DIR)/${partition}_$corner.lib
+    }
+}
 
 # A database from before name_port_net has ports whose nets another net's
 # name shadows in the netlist. Those nets are renamed here, and the round
@@ -314,7 +338,10 @@ proc useful_skew_buffers {round} {
     set means {}
     foreach clock {core_clk det_clk} {
         lassign [::clock_arrival::measure $clock] name latencies clock_means
-        dict set means $clock [expr {[dict get $clock_means slow] * 1e9}]
+        # A clock with no register at this level (det_clk at the top) has no mean
+        if {[dict exists $clock_means slow]} {
+            dict set means $clock [expr {[dict get $clock_means slow] * 1e9}]
+        }
     }
     set candidates {}
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
@@ -344,7 +371,7 @@ proc useful_skew_buffers {round} {
         set outgoing [find_timing_paths -path_delay max -corner slow -from $clock_pin -group_path_count 1]
         set room [expr {[llength $outgoing] ? [get_property [lindex $outgoing 0] slack] - $eco_useful_skew_margin : 1e9}]
         set arrival [get_property $clock_pin arrival_max_rise]
-        if {[dict exists $port_regs $inst_name]} {
+        if {[dict exists $port_regs $inst_name] && [dict exists $means $clock]} {
             set room [expr {min($room, [dict get $means $clock] + $eco_skew_target - $arrival)}]
         }
         set wanted [expr {min($miss + $eco_useful_skew_margin, $room)}]
@@ -514,23 +541,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     global_route -start_incremental
-    set synchronizer_inputs [synchronizer_drivers]
+    set synchronizer_inputs [expr {$top_level ? {} : [synchronizer_drivers]}]
     if {!$eco_reroute_only} {
         buffer_unbuffered_ports eco_port_${round} $eco_port_buffer_skip
-        port_skew_buffers $round
+        if {!$top_level} {
+            port_skew_buffers $round
+        }
         if {$eco_useful_skew} {
             useful_skew_buffers $round
         }
-        set held_nets [synchronizer_nets]
-        set_dont_touch $held_nets
+        set held_nets [expr {$top_level ? {} : [synchronizer_nets]}]
+        if {[llength $held_nets]} {
+            set_dont_touch $held_nets
+        }
         foreach cell $eco_dont_use {
             set_dont_use [get_lib_cells */$cell]
         }
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
         upsize_electrical_drivers $round
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
-            -max_utilization $repair_max_utilization
-        unset_dont_touch $held_nets
+            -max_utilization $repair_max_utilization {*}$eco_setup_repair_options
+        if {[llength $held_nets]} {
+            unset_dont_touch $held_nets
+        }
         repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
         set ::sdc_mode shift
         read_sdc $sdc_file
@@ -538,7 +571,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set ::sdc_mode func
         read_sdc $sdc_file
     }
-    check_synchronizer_stages $synchronizer_inputs
+    if {!$top_level} {
+        check_synchronizer_stages $synchronizer_inputs
+    }
 
     # Resized cells stay locked with the rest, and detailed placement then
     # left 244 of them overlapping their neighbours on route-3
@@ -577,7 +612,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             }
         }
     }
-    lassign [nets_to_reroute $build_dir/7_3_eco_wires.def [macro_metal1_bands]] extended banded
+    lassign [nets_to_reroute $build_dir/7_3_eco_wires.def [expr {$top_level ? {} : [macro_metal1_bands]}]] extended banded
     foreach name [concat $extended $banded] {
         dict set dirty $name 1
     }
