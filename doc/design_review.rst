@@ -85,10 +85,12 @@ that covers the case; "open" means that it has not run yet.
      - serious
      - Configuration travels a byte per cycle; sparse top straps over the
        partitions.
-     - runs/top-route-3.rst: the top's global route uses 19% of the free
+     - runs/top-route-6.rst: the top's global route uses 21% of the free
        TopMetal2 tracks over the north-east partition and 12% over the
-       south-east one, clock leaves included, with no overflow
-       (runs/top_groute3_topmetal2.png)
+       south-east one, clock leaves included, with no overflow, while
+       keeping every TopMetal2 wire 5 um from the supply straps
+       (runs/top_groute6_topmetal2.png; 19% and 12% in top-route-3 without
+       that clearance)
    * - R9
      - A 1.2 mm partition cannot hold the registers at 53%.
      - serious

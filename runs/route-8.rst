@@ -31,7 +31,7 @@ drives 284 fF once routed: the buffer's placement, not its size, makes the
 wire. Repair had timed its new net with no wire at all (EST-0027).
 
 ``signoff run signoff/bin_partition.toml -D build=build/bin_final10
---record`` (2 jobs, 34 minutes with other runs on the machine) gives
+--record`` (2 jobs, 56 minutes with other runs on the machine) gives
 SIGNOFF OPEN: every check passes, structure, equiv, rtl, lvs, drc, clocks,
 gatesim, power and IR drop among them, but slack (setup -0.482 ns at slow,
 50 of 13,512 endpoints, -11.2 ns in all; hold met) and electrical (12 slew

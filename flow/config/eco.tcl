@@ -54,3 +54,11 @@ set eco_electrical_buffer sg13g2_buf_4
 # 0.45 ns each, and route-11 ended 0.55 ns worse than it started. Useful
 # skew and sizing remain.
 set eco_setup_repair_options {-skip_buffering -skip_gate_cloning}
+
+# Drivers that sign-off finds over a limit while the round's own timer has
+# them just within it, sized up as the others. Sign-off read route-13's
+# u_accumulator.pin_data[233] at 300.7 fF against 300, the flow under 300.
+set eco_upsize_instances {}
+if {$design eq "bin_partition"} {
+    set eco_upsize_instances {{u_accumulator.pin_data[233]$_DFF_P_}}
+}

@@ -428,7 +428,7 @@ proc useful_skew_buffers {round} {
 # stronger cell of the same function, or, where the library has none, a
 # buffer beside it that drives its loads. Returns the number of changes.
 proc upsize_electrical_drivers {round} {
-    global report_file eco_electrical_buffer
+    global report_file eco_electrical_buffer eco_upsize_instances
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
@@ -459,6 +459,9 @@ proc upsize_electrical_drivers {round} {
         if {[llength $driver] == 1} {
             dict set drivers [get_full_name [$driver instance]] 1
         }
+    }
+    foreach inst_name $eco_upsize_instances {
+        dict set drivers $inst_name 1
     }
     set replaced 0
     set buffered 0
@@ -530,7 +533,7 @@ proc cell_state {} {
 set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [extracted_timing "extracted parasitics, before ECO round $round" $eco_input] setup_worst hold_ok
-    if {$setup_worst >= 0 && $hold_ok && !$eco_reroute_only} {
+    if {$setup_worst >= 0 && $hold_ok && !$eco_reroute_only && ![llength $eco_upsize_instances]} {
         break
     }
 
