@@ -54,12 +54,13 @@ asynchronously and must be held for at least 80 ns. Either reset clears the
 link FIFOs, so the words in them are lost. A detector reset alone keeps the
 frame open.
 
-Each clock enters at one port buffer. Inside, ``core_clk`` reaches the
-partitions' port registers and the top's registers about 3.5 ns after its
-port at the slow corner and 1.6 ns at the fast one, and ``det_clk`` reaches
-the link registers about 2.0 and 0.9 ns after its port (run top-route-3,
-extracted, ``make check-top-clock``). The chip's clock tree should balance
-the block against these figures.
+Each clock enters at one port buffer, and every other port that switches
+has a buffer of its own next to its pin. Inside, ``core_clk`` reaches the
+top's registers 3.0 to 4.1 ns after its port at the slow corner and 1.3 to
+1.8 ns at the fast one, and the partitions' port registers lie within
+0.3 ns of them. ``det_clk`` reaches the link registers about 2.0 and 0.9 ns
+after its port (run top-route-6, extracted, ``make check-top-clock``). The chip's
+clock tree should balance the block against these figures.
 
 Test
 ----

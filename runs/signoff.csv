@@ -1,18 +1,18 @@
 name,figure,value
 bin_partition,bench_replay_latency_cycles,4
-bin_partition,cell_area_um2,816734
+bin_partition,cell_area_um2,822538
 bin_partition,core_area_um2,1.83882e+06
 bin_partition,die_area_um2,1.89736e+06
 bin_partition,excepted_endpoints,7442
 bin_partition,exceptions,12
-bin_partition,hold_slack_ns,0.046362
+bin_partition,hold_slack_ns,0.048382
 bin_partition,max_delays_ns,58.695
 bin_partition,period_ns,8.695
-bin_partition,power_mw,28.5377
-bin_partition,setup_slack_ns,-1.9389
+bin_partition,power_mw,28.9605
+bin_partition,setup_slack_ns,0.02935
 bin_partition,synth_cells,36650
 bin_partition,timed_endpoints,33842
-bin_partition,wire_length_um,3.03871e+06
+bin_partition,wire_length_um,3.05941e+06
 sardine_bin,bench_cycles,318013
 sardine_bin,bench_hot_ring_full_cycles,2491
 sardine_bin,bench_spread_ring_full_cycles,0
