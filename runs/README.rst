@@ -144,6 +144,96 @@ estimates. Records of the runs are in the files named in the first column.
      - 0
      - drc not run; 0 router violations, 0 antenna nets
      - see record
+   * - `route-6 <route-6.rst>`_
+     - partition
+     - third ECO round: useful skew, port buffers
+     - -0.750 / not read
+     - -3.19
+     - -0.030 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets; netlist joined 48 outputs (fixed)
+     - not read
+   * - `route-7 <route-7.rst>`_
+     - partition
+     - fourth ECO round, worse
+     - -1.111 / not read
+     - -53.6
+     - +0.050 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets
+     - not read
+   * - `route-8 <route-8.rst>`_
+     - partition
+     - fourth round again without buf_1
+     - -0.482 / met
+     - -11.2
+     - +0.051 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets; sign-off OPEN
+     - 820,713
+   * - `route-9 <route-9.rst>`_
+     - partition
+     - fifth round, new nets estimated
+     - -0.264 / met
+     - -1.03
+     - +0.006 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets
+     - 821,965
+   * - `route-10 <route-10.rst>`_
+     - partition
+     - sixth round, drivers over a limit sized up
+     - -0.066 / met
+     - -0.21
+     - +0.050 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets
+     - 822,359
+   * - `route-11 <route-11.rst>`_
+     - partition
+     - seventh and eighth rounds (route-12 worse)
+     - -0.016 / met
+     - -0.016
+     - +0.050 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets
+     - 822,526
+   * - `route-13 <route-13.rst>`_
+     - partition
+     - round from route-11, sizing and skew only
+     - +0.029 / met
+     - 0
+     - +0.048 (fast)
+     - not read
+     - 0 router violations, 0 antenna nets
+     - 822,538
+   * - `route-14 <route-14.rst>`_
+     - partition
+     - last round, one register sized up; partition of record
+     - +0.048 / met (sign-off)
+     - 0
+     - +0.051 (fast, sign-off)
+     - not read
+     - 0 router violations, 0 antenna nets; sign-off OPEN, drc passes
+     - 822,578
+   * - `top-route-5 <top-route-5.rst>`_
+     - top
+     - port buffers, 40% repair margins, to GDS
+     - -0.315 / met
+     - -2.2
+     - +0.016 (fast)
+     - 4 cells
+     - 0 router violations, 1 antenna net; not signed off
+     - see record
+   * - `top-route-6 <top-route-6.rst>`_
+     - top
+     - TopMetal2 clearance, two ECO rounds; top of record
+     - +0.185 / met (sign-off)
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets; drc no result
+     - see record
    * - `top-route-2 <top-route-2.rst>`_
      - top
      - GDS on route-2's views, sign-off without drc
@@ -181,4 +271,4 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - see record
 
-The partition reached GDS and a full sign-off run in route-1, route-2, route-4 and route-5. The top reached GDS in top-route-1 to top-route-4, the last two against route-4's views.
+The partition reached GDS and a full sign-off run in route-1, route-2, route-4, route-5, route-8 and route-14. The top reached GDS in top-route-1 to top-route-6; top-route-6 is signed off against route-14's views and GDS.

@@ -83,3 +83,44 @@ inserted 16 buffers and 2 hold cells (86 cells changed, 1,776 nets).
 ``check-top-clock`` passes after the first round: the partitions' bus
 registers lie within 0.284 ns of their partition (bound 0.30), and the
 insertion delay is 1.772 ns at fast (bound 1.80).
+
+Sign-off without drc (``signoff run signoff/sardine_bin.toml -D
+build=build/top11 -D views=build/bin_final16/views -D
+partition=build/bin_final16 --record --only`` every group but drc, 6 jobs,
+about 22 minutes with the partition's sign-off on the machine) is recorded
+in ``runs/signoff.csv``. 26 checks pass: slack (setup +0.185 ns at slow on
+``u_scheduler.part[1].read_ptr[0]`` to ``mi_data[43]``, hold +0.053 ns at
+fast in both modes), electrical (port buffers included), routing, antenna,
+IR drop (0.14%), power (34.0 mW at typical, the partitions by their
+Liberty figures), crossings, structure, equiv, rtl, gatesim, bench, coverage
+and mutants among them. Open: clocks (2 of 6,824 clock pins over the 150 ps
+slew limit at typical, worst ``mc_cmd_addr[17]`` at 171 ps: its leaf
+buffer ``clkbuf_5_22_0__11091_``, a ``buf_16`` with 9 loads and 204 fF,
+leaves at 43 ps, and the long wire to this pin takes the rest; the other
+pin was not examined)
+and lvs and levels, which take the partition only once its own sign-off
+passes. drc was not run on this database.
+
+Flat timing of this database with four copies of route-14 (``make
+flat-timing FLAT_DIR=build/flat_final TOP_DIR=build/top11
+PARTITION_DB=build/bin_final16/6_final.odb``) passes in every mode and
+corner, with every driver annotated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - setup core_clk / det_clk
+     - hold core_clk / det_clk
+   * - func, slow
+     - +0.048 / +0.660 ns
+     - +0.219 / +0.279 ns
+   * - func, fast
+     - not timed
+     - +0.051 / +0.089 ns
+   * - shift, slow
+     - +25.272 / +25.160 ns
+     - +0.220 / +0.278 ns
+   * - shift, fast
+     - not timed
+     - +0.051 / +0.089 ns

@@ -15,48 +15,49 @@ two-port 512x32, twenty macros in all.
 
 ![Routed partition](runs/partition_route.png)
 
-The picture is the routed `bin_partition` of run `route-2` in `runs/`: the
+The picture is the routed `bin_partition` of run `route-14` in `runs/`: the
 four 256x64 banks in two facing pairs and the two-port 512x32 below them at
-the east edge, with the logic west and north of them (route-4 changes only
-wires and a few hundred cells of it). The placed partition of the same run
-is in `runs/partition_place.png` and the routed top level of run
-`top-route-3` in `runs/top_route.png`.
+the east edge, with the logic west and north of them. The placed partition
+of run route-2 is in `runs/partition_place.png` and the routed top level of
+run `top-route-6` in `runs/top_route.png`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
 The RTL has been frozen since commit 6ca8711; later commits change
-synthesis and flow scripts, testbenches and documents only. Partition figures
-are from run route-4 (route-2's routed database, commit 8aa0cff, with one
-incremental ECO round and a Metal1 reroute, scripts of commits b70f44e and
-50019fc), top figures from run top-route-4 (top-route-3's `make top-finish`,
-commit b70f44e, against route-4's views, from its delay line onward with
-commit 50019fc's setup repair at global route), and sign-off figures from `signoff run`
-on the databases named there, recorded in `runs/signoff.csv`. The flow reads
-extracted parasitics with sign-off's corner capacitance (12% up at slow,
-12% down at fast). "Estimate" marks figures from placement or global-route
-parasitics.
+synthesis and flow scripts, testbenches and documents only. The partition of
+record is route-14 (`build/bin_final16`): route-2's routed database (`make
+finish`, commit 8aa0cff) after nine rounds of the ECO stage (route-4 to route-14), each from the
+last one's routed database, the last with the scripts of commit 118b417.
+The top of record is top-route-6 (`build/top11`): top-route-5's placement
+and clock tree (`make top-finish`, commit 26534b2), routed again with
+commit 15c24de and two rounds of the ECO stage, with route-14's GDS merged.
+Sign-off figures come from `signoff run` on those databases, recorded in
+`runs/signoff.csv`. The flow reads extracted parasitics with sign-off's
+corner capacitance (12% up at slow, 12% down at fast).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency` |
 | Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.530 events a cycle over 262,144 cycles | top bench `test=workload`, `runs/bench-1.rst` |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition: -1.939 ns at sign-off (route-4; -2.127 ns on route-2); top: -0.553 ns at sign-off, on the top's own paths (top-route-4; -1.085 ns on top-route-3, -5.570 ns on top-route-2); partition after a second ECO round -1.772 ns (route-5) | `runs/route-4.rst`, `runs/route-5.rst`, `runs/top-route-4.rst` |
-| Detector clock 10 ns, slow corner, setup | WNS >= 0 | partition met; top met at sign-off (top-route-4) | `runs/route-4.rst`, `runs/top-route-4.rst` |
-| Hold, fast corner | WNS >= 0 | partition +0.046 ns (flow, extracted); top -0.066 ns at sign-off on `scan_in[0]` into u_part0 (-0.027 ns on top-route-3, -1.538 ns on top-route-2) | `runs/route-4.rst`, `runs/top-route-4.rst` |
-| Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-4) | `runs/route-4.rst` |
-| Top routing | no overflow, no violation | overflow 0; 0 router violations, 0 antenna nets (top-route-4) | `runs/top-route-4.rst` |
-| Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 62.1% final (route-4) | `make check-floorplan`, `runs/route-4.rst` |
-| Top-logic utilization | 58% | 59.7% placed (top-route-3), 71.7% final (top-route-1) | `runs/top-route-1.rst`, `runs/top-route-3.rst` |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | met at sign-off: partition +0.048 ns (route-14, `u_mlp` carry path; -1.939 ns on route-4), top +0.185 ns on its own paths with the partitions by their models (top-route-6; -0.553 ns on top-route-4); flat +0.048 ns | `runs/route-14.rst`, `runs/top-route-6.rst` |
+| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at sign-off at both levels; flat +0.660 ns | `runs/route-14.rst`, `runs/top-route-6.rst` |
+| Hold, fast corner | WNS >= 0 | met at sign-off: partition +0.051 ns, top +0.053 ns, in both modes; flat +0.051 ns | `runs/route-14.rst`, `runs/top-route-6.rst` |
+| Flat timing across the hierarchy | WNS >= 0, every mode and corner | met: setup +0.048 ns (core_clk) and +0.660 ns (det_clk) at slow, hold +0.051 ns at fast, in both modes, every driver annotated (route-14 in top-route-6) | `make flat-timing`, `runs/top-route-6.rst` |
+| Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-14) | `runs/route-14.rst` |
+| Top routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets (top-route-6); drc has no result | `runs/top-route-6.rst` |
+| Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 62.5% final (route-14) | `make check-floorplan`, `runs/route-14.rst` |
+| Top-logic utilization | 58% | 60.1% placed (top-route-5 and -6, port buffers included) | `make check-top-floorplan` |
 | Partition size | about 17,000 cells | 29,820 logic cells, 36,650 in all, at 64 buckets | synthesis |
 | Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,216 in all | synthesis |
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
-| Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 96.9% | `signoff --only coverage`, CI |
+| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.272 ns, 1.771 ns (top-route-6) | `make check-top-clock` |
+| Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 97.0% | `signoff --only coverage`, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | `signoff --only mutants`, CI |
-| Static IR drop | 2% partition, 1% top | top 0.15% (top-route-4), partition 0.09% (route-4) | sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: partition SIGNOFF OPEN (slack, electrical), top without drc open on slack, electrical, lvs and levels | see below |
+| Static IR drop | 2% partition, 1% top | partition 0.09% (route-14), top 0.14% (top-route-6) | sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: partition SIGNOFF OPEN, 27 checks pass, open clocks (port skew) and electrical (one pin at 300.0 fF); top, every group but drc, 26 checks pass, open clocks (two clock pins' slew), lvs and levels; top drc has no result | see below |
 
 ## What is closed and what is open
 
@@ -74,75 +75,74 @@ Closed:
   meet their bars at both levels and run in CI.
 - The partition outline is fixed at RTL freeze: core 1,355.04 x 1,357.02 um,
   die 1,375.20 x 1,379.70 um (1.897 mm2).
-- Both levels go through every stage to GDS (`make finish`, `make
-  top-finish`). The partition routes with no global-route overflow and
-  ends detailed routing with no violation and no antenna net: during global placement the pin channels and the
+- Both levels go through every stage to GDS. The partition routes with no
+  global-route overflow and ends detailed routing with no violation and no
+  antenna net: during global placement the pin channels and the
   accumulator's datapath are fenced so that no wire has to cross a bank
   (`runs/route-2.rst`, specification "Floorplan").
+- Setup and hold are met at sign-off at both levels, and flat timing of the
+  whole block in OpenSTA (`make flat-timing`: each level's final netlist and
+  SPEF, the partitions' netlists written again with their antenna cells,
+  port budgets counted from the top's registers as at sign-off) meets setup
+  and hold in both modes at both corners.
+- Every port that switches has a buffer of its own at both levels
+  (sign-off's port_buffers item passes), and neither level has a pin over
+  the slew limit.
+- The ECO stage (`make eco`, `make top-eco`) closes timing on a routed
+  database at either level. A round delays the clock of each register that
+  misses setup and has slack on its own outgoing paths (useful skew, which
+  took the partition's ripple-carry endpoints in `u_mlp` from -1.77 ns to
+  met), buffers every port that meets logic, sizes up or buffers the
+  drivers of pins over a limit, repairs setup by sizing and pin swaps only,
+  repairs hold in both modes, and routes again only the nets it touched
+  (`runs/route-6.rst` to `runs/route-14.rst`).
+- The top keeps every TopMetal2 wire 5 um from the supply straps, which the
+  kit's TM2.bR rule asks and its LEF does not (`runs/top-route-6.rst`).
 - Scan chains are stitched by location after global placement, one per clock
   domain, and end neither on a synchronizer's first stage nor on a port
   register. The scan shift simulation (`make scan-sim`, review finding R12)
-  passes through both chains of the routed partition of route-2 and all nine chains of a placed top, and fails on a broken chain (`make scan-sim-broken`).
+  passes through both chains of the routed partition of route-14, and
+  fails on a broken chain (`make scan-sim-broken`). On the routed top
+  of top-route-6, with route-14's netlist in each partition, the simulation
+  was started and had not finished after 50 minutes when this was written,
+  so the top's chains have passed only on a placed top (top-route-2's
+  placement).
 - The four-state reset simulation in Icarus (`make xsim`) finds no unknown
   control output after reset at either level; it found `mo_header` unknown
   before that register got its reset.
-- Sign-off's structure, crossings and rtl checks pass at the partition once
-  synthesis keeps the registers and state encodings that the RTL keeps apart
-  and the crossing entries name the flops that synthesis keeps. The GDS
-  stream places the mirrored SRAMs where the database has them.
 - Make reruns a stage only when the content of one of its inputs changes.
 
 Open, each with its figure in `signoff/pending`:
 
-- The partition (route-4: route-2 with one incremental ECO round and a
-  Metal1 reroute pass, `build/bin_final6`, sign-off recorded in
-  `runs/signoff.csv`) gives SIGNOFF OPEN: 27 checks pass, drc, clocks,
-  routing, antenna, LVS, IR drop (0.09%), structure, equiv, rtl, crossings,
-  gatesim, power, bench, coverage and mutants among them, and only two stay
-  open under their pending rows: slack (setup -1.939 ns at slow, 217
-  endpoints; hold met) and electrical (22 slew and 17 capacitance pins on
-  accumulator nets, and 105 ports with no buffer between them and the
-  logic, since the flow buffers no port). The round delayed the det_clk
-  port register that failed route-2's clocks check, together with the other
-  stage of its synchronizer. It improved WNS by 0.19 ns only: its new
-  buffers were routed after every kept wire and came out longer than repair
-  estimated. Its first database (`build/bin_final4`, the one the top was
-  built against) failed drc on two M1.e spacings, Metal1 wires that the
-  reroute ran 0.18 um from an SRAM edge; the pass blocks Metal1 along the
-  SRAM edges and routed those nets again (runs/route-4.rst).
-- The top (top-route-4, built against route-4's views) no longer misses
-  on its clocks: each pair of partitions gets one buffer that drives a leaf
-  at each pin, the far one across the near partition on TopMetal2, and a
-  stage of its own sets the core_clk delay line from a global route
-  (top-route-3); the global-route stage now also repairs setup with a 0.3 ns
-  margin (top-route-4). Its sign-off without drc (`signoff run
-  signoff/sardine_bin.toml -D build=build/top7 -D views=build/top6/views -D
-  partition=build/bin_final4 --record --only` every group but drc) passes
-  24 checks, clocks, routing, antenna, IR drop (0.15%), gatesim, power,
-  crossings, placement, structure, equiv, rtl, bench, coverage and mutants
-  among them, and leaves open: slack (setup -0.553 ns at slow on 8 of the
-  top's own endpoints, crossbar head registers and `mi_data`; hold
-  -0.066 ns on `scan_in[0]` into u_part0), electrical (7 antenna cells at
-  partition pins over the slew limit, 13 crossbar registers over 600 fF,
-  172 ports with no buffer), lvs and levels (the merged partition, route-4's
-  first database, is not signed off). `make check-top-clock` passed on
-  top-route-3 and fails on top-route-4 by 0.034 ns: u_part0's core_clk pin
-  arrives 0.2 ns after the other three at fast, and its leaf net was not
-  examined. The top has no ECO stage on its routed database.
-- A second partition ECO round (route-5, `build/bin_final7`, not recorded)
-  gives SIGNOFF OPEN with setup -1.772 ns (41 endpoints, -19.2 ns in all)
-  and 12 slew and 8 capacitance pins; the top has not been built against
-  it.
-- The top's drc has no result. On top-route-2 two of its decks finished
-  with no error in 68 minutes; the deck that needs about 20 GB was ended by
-  the out-of-memory killer while other runs shared the machine.
-- Flat timing across the hierarchy (`make flat-timing`) has only run on
-  top-route-1 with route-1, where it failed in every mode and corner because
-  129 drivers at the partition pins are only partly annotated.
+- The partition (route-14, `build/bin_final16`) gives SIGNOFF OPEN: every
+  check passes, slack, drc, lvs, routing, antenna, IR drop, structure,
+  equiv, rtl, crossings, gatesim, power, bench, coverage and mutants among
+  them, except clocks and electrical. Clocks: 24 of 455 port registers lie
+  more than 0.5 ns from core_clk's mean at slow (worst
+  `u_packet_split.packet_bytes[20]`, 1.107 ns late), because the ECO's
+  useful skew delayed them over several rounds and its window for port
+  registers leaves out the static and reset ports, behind which sign-off
+  still counts them.
+  Electrical: one register output, `u_accumulator.pin_data[180]`, at
+  300.0 fF against 300. The next round would take the delay cells off those
+  port registers, count every data port in the window, and keep register
+  outputs a few percent under their limit.
+- The top (top-route-6, `build/top11`, sign-off without drc) is open on
+  clocks (2 of 6,824 clock pins over the 150 ps slew limit at typical,
+  worst `mc_cmd_addr[17]` at 171 ps, at the end of a long leaf wire of a
+  buffer with 9 loads) and on lvs and levels,
+  which take the partition only once its own sign-off passes.
+- The top's drc has no result. Its flat deck grew to 28.5 GB in top-route-4's
+  run before the out-of-memory killer ended it, with other runs on the
+  47 GB machine; it needs the machine to itself for several hours. The same
+  run's tiled back deck found the TopMetal2 spacing misses that top-route-6
+  now avoids, and 16,384 off-grid Metal1 pin markers inside the kit's SRAM
+  cells, which the partition's own drc does not report.
 - `make signoff` (`scripts/signoff_all.sh`) chains every level, the sign-off
   command and the project's checks; it has not been run from a clean
-  checkout, and the ECO's second pass (`ECO_REROUTE_ONLY`) is not part of
-  it.
+  checkout. The partition of record took nine ECO rounds, each started by
+  hand from the last one's database (`ECO_INPUT`), while `make` runs one, so
+  a clean build does not reproduce route-14's database exactly.
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
@@ -187,14 +187,18 @@ Weaknesses found and not yet mended:
   delays it. The tree stage's skip list is matched the wrong way round (a
   port name is used as the pattern), so only exactly named ports are
   skipped there.
-- The ECO stage keeps every wire it does not touch, but its new nets are
-  routed round the kept ones and came out longer than repair estimated:
-  route-4's round took WNS only from -2.127 to -1.938 ns, and TNS grew.
-  The detailed router reads back the wires it wrote with a pin extension as
-  diagonal (DRT-1010), so each round reroutes those nets too (about 1,900).
-- Neither level buffers its ports (electrical's port_buffers item).
-- u_part0's core_clk leaf is 0.2 ns later than the other three at fast in
-  top-route-3 and top-route-4; its net was not examined.
+- The detailed router reads back the wires it wrote with a pin extension as
+  diagonal (DRT-1010), so every ECO round routes those nets again (about
+  1,900 at the partition, 1,700 at the top). That makes each round's result
+  move by up to half a nanosecond on unrelated paths (route-11 to route-12).
+- Repair cannot time a net it adds before it is routed; the ECO stage
+  estimates such nets from placement, and its setup repair adds no buffer
+  (route-7: a new fanout buffer drove 286 fF once routed).
+- The ECO's useful skew may move a top register on a partition bus by up to
+  its setup room; `make check-top-clock` then bounds it (0.284 ns of 0.30
+  after top-route-6's first round).
+- An ECO session ended with an error after writing its last report, because
+  its script was edited while it ran (top-route-6's second round).
 - The flow scripts of the two levels still repeat each other in places
   (placement, the floorplan checks and the stage headers).
 
@@ -215,9 +219,9 @@ It runs the model self-test, the four-state reset simulation, the memory
 set-up, sign-off's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through placement with its checks, the early
 sign-off run at each level, and the memory check, and ends with a line
-`N passed, N failed`. From an empty build folder it took about 19 minutes on
-this machine with other runs sharing it (12 passed, 0 failed, 1,149 s of
-steps, on commit e27ba16 in a fresh clone; later commits change documents
+`N passed, N failed`. From an empty build folder it took about 18 minutes on
+this machine with other runs sharing it (12 passed, 0 failed, 1,094 s of
+steps, on commit 0e35b0c in a fresh clone; later commits change documents
 only).
 
 | Target | What it builds or checks |
@@ -228,11 +232,11 @@ only).
 | `make check-floorplan [DB=...]` | floorplan and scan targets on a partition database |
 | `make partition-views` | the partition's LEF, netlist and per-corner Liberty for the top |
 | `make top-synth top-floorplan top-pdn top-scan top-place` | top stages in `build/sardine_bin` |
-| `make top-cts top-line top-groute top-route top-finish` | the top's clock tree, its core_clk delay line on a global route, routing and GDS |
+| `make top-cts top-line top-groute top-route top-eco top-finish` | the top's clock tree, its core_clk delay line on a global route, routing, a timing ECO round (the partition's stage with the top's settings) and GDS |
 | `make check-top-floorplan [DB=...]`, `make check-top-clock` | floorplan targets and clock latency and skew at the top |
 | `make scan-sim`, `make scan-sim-broken`, `make top-scan-sim` | scan shift simulation through every chain |
 | `make xsim` | four-state reset simulation of both levels in Icarus |
-| `make flat-timing` | flat timing of the top with the four partitions in OpenSTA |
+| `make flat-timing [FLAT_TOP_DB=... PARTITION_DB=...]` | flat timing of the top with the four partitions in OpenSTA, netlists written again from both final databases |
 | `make check-memories` | fails if any netlist instances the withdrawn shape |
 | `make model`, `make model-seeded` | the Murphi models and their seeded faults (outside CI) |
 | `make signoff` | every level to GDS, the sign-off command at each level and the checks above (hours) |
