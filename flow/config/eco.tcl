@@ -9,7 +9,13 @@ set eco_rounds 1
 
 # Port registers more than eco_skew_target ns before their clock's mean
 # arrival at slow get up to eco_skew_max_buffers buffers ahead of their
-# clock pin in each round. Clock, reset and static ports are left out.
+# clock pin in each round. The clock and reset ports are left out: the
+# reset synchronizers' stages stand apart from the tree's mean by design,
+# and sign-off's clocks check leaves them out too (route-14: 455 core_clk
+# and 778 det_clk port registers there, the same here without them). The
+# static and test ports count: until route-14 part_id, test_mode and
+# scan_en were left out too, and useful skew delayed 24 registers behind
+# part_id up to 1.1 ns past the mean.
 set eco_skew_target 0.35
 set eco_skew_buffer sg13g2_buf_2
 
@@ -17,7 +23,7 @@ set eco_skew_buffer sg13g2_buf_2
 # moved u_link_fifo.u_core_alive_sync.q[0] by 0.466 ns on route-2.
 set eco_skew_buffer_delay 0.09
 set eco_skew_max_buffers 8
-set eco_skew_skip_ports {core_clk det_clk core_rst_n det_rst_n test_mode scan_en part_id*}
+set eco_skew_skip_ports {core_clk det_clk core_rst_n det_rst_n}
 
 # Setup margin of the ECO's repair, for the wires that the rerouted nets
 # gain over their estimate
@@ -55,10 +61,25 @@ set eco_electrical_buffer sg13g2_buf_4
 # skew and sizing remain.
 set eco_setup_repair_options {-skip_buffering -skip_gate_cloning}
 
-# Drivers that sign-off finds over a limit while the round's own timer has
-# them just within it, sized up as the others. Sign-off read route-13's
-# u_accumulator.pin_data[233] at 300.7 fF against 300, the flow under 300.
+# Clock pins over this slew at slow get a buffer of their own near them
+# (split_long_clock_leaves). 0.175 ns at slow stands for about 135 ps at
+# typical, under sign-off's 150 ps there: top-route-6's two pins over it
+# read 0.210 ns at slow and 171 ps at typical, route-14's worst 0.168 ns.
+set eco_clock_leaf_slew 0.175
+set eco_clock_leaf_buffer sg13g2_buf_8
+
+# Pins within this share of their slew or capacitance limit count as over
+# it, and their drivers are sized up: sign-off read route-13's
+# u_accumulator.pin_data[233] at 300.7 fF and route-14's pin_data[180] at
+# 300.0 fF against 300, where the round's own timer had each just under.
+# The timer's eco_electrical_pins worst pins of each kind are read.
+set eco_electrical_margin 0.03
+set eco_electrical_pins 1000
+
+# Cell outputs slower than this at slow, on a path that misses setup, get
+# their driver sized up or buffered (slow_path_drivers): route-15's worst
+# paths ran through outputs at 1.19 and 1.61 ns
+set eco_path_slew 0.8
+
+# Drivers sized up in a round whatever their pins read (instance names)
 set eco_upsize_instances {}
-if {$design eq "bin_partition"} {
-    set eco_upsize_instances {{u_accumulator.pin_data[233]$_DFF_P_}}
-}

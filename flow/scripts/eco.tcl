@@ -316,6 +316,120 @@ proc port_skew_buffers {round} {
     puts "eco: $added port-skew buffers"
 }
 
+# Port registers late on their clock's mean
+#
+# Useful skew may delay a port register's clock up to eco_skew_target after
+# its clock's mean arrival. Until route-14 its window left out the
+# registers behind part_id, which sign-off's clocks check counts: 24 of
+# u_packet_split.packet_bytes came out up to 1.107 ns after core_clk's mean
+# at slow, with 0.9 ns of setup slack left at their inputs. Each port
+# register later than the mean by more than eco_skew_target loses the
+# round's own delay cells ahead of its clock pin (eco_useful_*), nearest the
+# pin first, until it is within eco_skew_target, or has none left.
+proc late_port_registers {} {
+    set registers [port_registers]
+    set late {}
+    foreach clock {core_clk det_clk} {
+        lassign [::clock_arrival::measure $clock] name latencies means
+        if {![dict exists $means slow]} {
+            continue
+        }
+        set mean [expr {[dict get $means slow] * 1e9}]
+        dict for {pin corners} $latencies {
+            set inst_name [get_full_name [$pin instance]]
+            if {![dict exists $registers $inst_name] || ![dict exists $corners slow]} {
+                continue
+            }
+            set late_by [expr {[dict get $corners slow] * 1e9 - $mean}]
+            if {$late_by > $::eco_skew_target} {
+                dict set late [get_full_name $pin] [list $clock $mean $late_by]
+            }
+        }
+    }
+    return $late
+}
+
+# The cells are chosen from each one's own delay and removed before the
+# incremental global route starts: removed inside it, the first removal
+# stopped the route (GRT-0703), with or without the nets' wires and guides.
+# Their nets' wires are destroyed; the net that keeps the register's clock
+# pin keeps its guides, which reached the first removed cell, placed at the
+# register, and the detailed router routes it again. Returns the cells,
+# nearest the pin first.
+proc plan_late_skew_cells {} {
+    global eco_skew_target report_file
+    set block [ord::get_db_block]
+    set plan {}
+    set report [open $report_file a]
+    dict for {pin_name entry} [late_port_registers] {
+        lassign $entry clock mean late_by
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+        if {[llength $pin] != 1} {
+            error "eco: no pin $pin_name"
+        }
+        set cells {}
+        set left $late_by
+        set load $pin
+        while {$left > $eco_skew_target} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                break
+            }
+            set cell [$driver instance]
+            set cell_name [get_full_name $cell]
+            if {![string match eco_useful_* $cell_name]} {
+                break
+            }
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set delay [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+            lappend cells [list $cell_name [get_property $cell ref_name] $delay]
+            set left [expr {$left - $delay}]
+            set load $input
+        }
+        foreach item $cells {
+            lappend plan [lindex $item 0]
+        }
+        puts $report [format "ECO round: %s %.3f ns after the %s mean at slow, %s" $pin_name $late_by $clock \
+                          [expr {[llength $cells] ? "delay cells to remove: [join $cells {, }], about [format %.3f $left] ns after it then" : "no delay cell of the ECO ahead of it"}]]
+    }
+    close $report
+    foreach cell_name $plan {
+        set inst [$block findInst $cell_name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $cell_name in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    return $plan
+}
+
+# The resizer bypasses each planned cell and keeps the parasitics
+# consistent; cells deleted in the database directly stopped the round
+# (EST-0104). With no name, or one that matches nothing, remove_buffers
+# would take every buffer, the tree too, so each removal is counted.
+proc remove_late_skew_cells {plan} {
+    set block [ord::get_db_block]
+    foreach cell_name $plan {
+        if {$cell_name eq "" || [$block findInst $cell_name] eq "NULL"} {
+            error "eco: no instance '$cell_name' to remove"
+        }
+        set count [llength [$block getInsts]]
+        remove_buffers $cell_name
+        if {[llength [$block getInsts]] != $count - 1} {
+            error "eco: removing $cell_name changed [expr {$count - [llength [$block getInsts]]}] cells"
+        }
+    }
+    puts "eco: [llength $plan] delay cells removed ahead of late port registers"
+}
+
 # Useful skew on extracted parasitics
 #
 # A register whose setup check fails at slow in the functional mode, and
@@ -417,7 +531,72 @@ proc useful_skew_buffers {round} {
     puts "eco: useful skew, $added cells ahead of $moved clock pins"
 }
 
-# Drivers of the pins over the slew or capacitance limit, one size up
+# Clock pins at the end of long leaf wires
+#
+# top-route-6's sign-off read two clock pins over 150 ps of slew at typical
+# (mc_cmd_addr[17] and [18], 171 ps; 0.210 ns at slow): their leaf buffer
+# clkbuf_5_22_0__11091_ stood 620 um away. Each clock pin whose slew at
+# slow exceeds eco_clock_leaf_slew, on a net that a buffer drives, is moved
+# behind a new buffer (eco_clock_leaf_buffer) at the centre of such pins of
+# that net. Returns the number of buffers added.
+proc slow_clock_pins {} {
+    global eco_clock_leaf_slew
+    set block [ord::get_db_block]
+    set slow_pins {}
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $eco_clock_leaf_slew} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $net] != 1 || [llength $driver] != 1 ||
+            ![string match sg13g2_buf_* [get_property [$driver instance] ref_name]]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for [get_full_name $pin]"
+        }
+        set box [$inst getBBox]
+        dict lappend slow_pins [get_full_name $net] \
+            [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $slew]
+    }
+    return $slow_pins
+}
+
+proc split_long_clock_leaves {round} {
+    global eco_clock_leaf_slew eco_clock_leaf_buffer report_file
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set added 0
+    set report [open $report_file a]
+    dict for {net_name entries} [slow_clock_pins] {
+        set loads {}
+        set x 0.0
+        set y 0.0
+        set names {}
+        foreach entry $entries {
+            lassign $entry pin px py slew
+            lappend loads $pin
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+            lappend names [format "%s (%.3f ns)" [get_full_name $pin] $slew]
+        }
+        set count [llength $loads]
+        set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+        insert_buffer -buffer_cell $eco_clock_leaf_buffer -load_pins $loads -location $location \
+            -buffer_name eco_clock_leaf_${round}_$added -net_name eco_clock_leaf_net_${round}_$added
+        puts $report [format "ECO round %d: clock net %s, %s added at (%.1f %.1f) for its pins over %.3f ns at slow: %s" \
+                          $round $net_name $eco_clock_leaf_buffer {*}$location $eco_clock_leaf_slew [join $names {, }]]
+        incr added
+    }
+    close $report
+    puts "eco: $added clock leaf buffers"
+    return $added
+}
+
+# Drivers of the pins over the slew or capacitance limit, or within
+# eco_electrical_margin of it, one size up
 #
 # On extracted parasitics, electrical repair found route-7's 13 slew and 46
 # capacitance violations and changed nothing, since it times the nets it
@@ -426,15 +605,21 @@ proc useful_skew_buffers {round} {
 # _41427_/Y, 2.93 ns against 2.51). Each pin that the timer reports over a
 # limit at slow has the cell that drives its net replaced by the next
 # stronger cell of the same function, or, where the library has none, a
-# buffer beside it that drives its loads. Returns the number of changes.
-proc upsize_electrical_drivers {round} {
-    global report_file eco_electrical_buffer eco_upsize_instances
+# buffer beside it that drives its loads. Sign-off read route-13's and
+# route-14's registers up to 1% over the capacitance limit where this
+# round's timer had them just within it, so pins within eco_electrical_margin
+# of a limit count as over it. Returns the number of changes.
+proc electrical_drivers {} {
+    global eco_upsize_instances eco_electrical_margin eco_electrical_pins
     sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
+    report_check_types -max_slew -max_capacitance -max_count $eco_electrical_pins -digits 4
     set text [sta::redirect_string_end]
     set drivers {}
     foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin_name limit slack]} {
+            continue
+        }
+        if {$slack >= $eco_electrical_margin * $limit} {
             continue
         }
         # Names hold brackets, which a pattern reads as a class: the pin is
@@ -463,6 +648,49 @@ proc upsize_electrical_drivers {round} {
     foreach inst_name $eco_upsize_instances {
         dict set drivers $inst_name 1
     }
+    return $drivers
+}
+
+# Drivers of slow stages on paths that miss setup
+#
+# Setup repair in a round sizes and adds no buffer, and the library has no
+# larger o21ai or nor2 than those on route-15's worst paths, from mi_data[25]
+# to u_accumulator.bank[0].u_sram.wdata[25] and [57] (-0.308 and -0.196 ns
+# at sign-off's capacitance): _40614_ (o21ai_1, 123 fF, slew 1.19 ns) and
+# _58905_ (nor2_2, 236 fF, 1.61 ns, 1.71 ns of delay). Each cell output on
+# a path that misses setup at slow whose slew exceeds eco_path_slew is
+# returned, to be sized up or buffered as the electrical drivers are.
+proc slow_path_drivers {} {
+    global eco_path_slew
+    set drivers {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {![regexp {^(.*)/([^/]+)$} $name -> inst_name]} {
+                continue
+            }
+            set cell_pin {}
+            foreach candidate [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $inst_name]]] {
+                if {[get_full_name $candidate] eq $name} {
+                    set cell_pin $candidate
+                }
+            }
+            if {[llength $cell_pin] == 1 && [get_property $cell_pin direction] eq "output" &&
+                [get_property $cell_pin slew_max] > $eco_path_slew} {
+                dict set drivers $inst_name 1
+            }
+        }
+    }
+    return $drivers
+}
+
+proc upsize_electrical_drivers {round {drivers {}} {reason "drives a pin over a limit"}} {
+    global report_file eco_electrical_buffer
+    if {![dict size $drivers]} {
+        set drivers [electrical_drivers]
+    }
     set replaced 0
     set buffered 0
     set block [ord::get_db_block]
@@ -482,14 +710,14 @@ proc upsize_electrical_drivers {round} {
         if {[llength $larger]} {
             set target [lindex [lsort -integer -index 0 $larger] 0 1]
             replace_cell $cell $target
-            puts $report "ECO round $round: $inst_name drives a pin over a limit, $master replaced by $target"
+            puts $report "ECO round $round: $inst_name $reason, $master replaced by $target"
             incr replaced
             continue
         }
         # No larger size: a buffer beside the driver takes over its loads
         set output [get_pins -of_objects $cell -filter "direction == output"]
         if {[llength $output] != 1} {
-            puts $report "ECO round $round: $inst_name ($master) drives a pin over a limit and is left as it is"
+            puts $report "ECO round $round: $inst_name ($master) $reason and is left as it is"
             continue
         }
         set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
@@ -498,11 +726,11 @@ proc upsize_electrical_drivers {round} {
         insert_buffer -buffer_cell $eco_electrical_buffer -load_pins $loads \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name eco_electrical_${round}_$buffered -net_name eco_electrical_net_${round}_$buffered
-        puts $report "ECO round $round: $inst_name ($master) drives a pin over a limit and has no larger size, $eco_electrical_buffer inserted for its [llength $loads] loads"
+        puts $report "ECO round $round: $inst_name ($master) $reason and has no larger size, $eco_electrical_buffer inserted for its [llength $loads] loads"
         incr buffered
     }
     close $report
-    puts "eco: $replaced drivers of pins over a limit sized up, $buffered buffered"
+    puts "eco: $replaced drivers sized up, $buffered buffered ($reason)"
     return [expr {$replaced + $buffered}]
 }
 
@@ -533,7 +761,10 @@ proc cell_state {} {
 set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [extracted_timing "extracted parasitics, before ECO round $round" $eco_input] setup_worst hold_ok
-    if {$setup_worst >= 0 && $hold_ok && !$eco_reroute_only && ![llength $eco_upsize_instances]} {
+    # A round runs while timing misses, a port register is late, a clock
+    # pin's slew is high, or a pin is over or near an electrical limit
+    if {$setup_worst >= 0 && $hold_ok && !$eco_reroute_only && ![dict size [electrical_drivers]] &&
+        ![dict size [slow_clock_pins]] && ($top_level || ![dict size [late_port_registers]])} {
         break
     }
 
@@ -543,10 +774,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # Each pass plans from the cells' delays; a register that is still
+    # late after one is planned again
+    for {set pass 0} {!$top_level && !$eco_reroute_only && $pass < 3} {incr pass} {
+        set plan [plan_late_skew_cells]
+        if {![llength $plan]} {
+            break
+        }
+        remove_late_skew_cells $plan
+    }
     global_route -start_incremental
     set synchronizer_inputs [expr {$top_level ? {} : [synchronizer_drivers]}]
     if {!$eco_reroute_only} {
         buffer_unbuffered_ports eco_port_${round} $eco_port_buffer_skip
+        split_long_clock_leaves $round
         if {!$top_level} {
             port_skew_buffers $round
         }
@@ -562,6 +803,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
         upsize_electrical_drivers $round
+        set slow_drivers [slow_path_drivers]
+        if {[dict size $slow_drivers]} {
+            upsize_electrical_drivers $round $slow_drivers "drives a slow stage of a path that misses setup"
+        }
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
             -max_utilization $repair_max_utilization {*}$eco_setup_repair_options
         if {[llength $held_nets]} {
