@@ -59,7 +59,7 @@ has a buffer of its own next to its pin. Inside, ``core_clk`` reaches the
 top's registers 3.0 to 4.1 ns after its port at the slow corner and 1.3 to
 1.8 ns at the fast one, and the partitions' port registers lie within
 0.3 ns of them. ``det_clk`` reaches the link registers about 2.0 and 0.9 ns
-after its port (run top-route-6, extracted, ``make check-top-clock``). The chip's
+after its port (run top-route-7, extracted, ``make check-top-clock``). The chip's
 clock tree should balance the block against these figures.
 
 Test

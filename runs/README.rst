@@ -209,7 +209,7 @@ estimates. Records of the runs are in the files named in the first column.
      - 822,538
    * - `route-14 <route-14.rst>`_
      - partition
-     - last round, one register sized up; partition of record
+     - last round, one register sized up
      - +0.048 / met (sign-off)
      - 0
      - +0.051 (fast, sign-off)
@@ -227,12 +227,39 @@ estimates. Records of the runs are in the files named in the first column.
      - see record
    * - `top-route-6 <top-route-6.rst>`_
      - top
-     - TopMetal2 clearance, two ECO rounds; top of record
+     - TopMetal2 clearance, two ECO rounds
      - +0.185 / met (sign-off)
      - 0
      - +0.053 (fast, sign-off)
      - 0
      - 0 router violations, 0 antenna nets; drc no result
+     - see record
+   * - `route-15 <route-15.rst>`_
+     - partition
+     - ECO round: late port registers lose their delay cells
+     - -0.286 / met (flow)
+     - -0.46
+     - +0.051 (fast, flow)
+     - not read
+     - 0 router violations, 0 antenna nets; not signed off
+     - 821,965
+   * - `route-16 <route-16.rst>`_
+     - partition
+     - ECO round: slow stages buffered; partition of record
+     - +0.044 / met (sign-off)
+     - 0
+     - +0.051 (fast, sign-off)
+     - not read
+     - 0 router violations, 0 antenna nets; SIGNOFF PASS
+     - 821,970
+   * - `top-route-7 <top-route-7.rst>`_
+     - top
+     - one ECO round on route-16's views, long clock leaf buffered; top of record
+     - +0.184 / met (sign-off)
+     - 0
+     - +0.053 (fast, sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets; SIGNOFF PASS
      - see record
    * - `top-route-2 <top-route-2.rst>`_
      - top
@@ -271,4 +298,4 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - see record
 
-The partition reached GDS and a full sign-off run in route-1, route-2, route-4, route-5, route-8 and route-14. The top reached GDS in top-route-1 to top-route-6; top-route-6 is signed off against route-14's views and GDS.
+The partition reached GDS and a full sign-off run in route-1, route-2, route-4, route-5, route-8, route-14 and route-16; route-16 passes. The top reached GDS in top-route-1 to top-route-7; top-route-7 is signed off against route-16's views and GDS.

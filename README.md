@@ -15,23 +15,25 @@ two-port 512x32, twenty macros in all.
 
 ![Routed partition](runs/partition_route.png)
 
-The picture is the routed `bin_partition` of run `route-14` in `runs/`: the
+The picture is the routed `bin_partition` of run `route-16` in `runs/`: the
 four 256x64 banks in two facing pairs and the two-port 512x32 below them at
 the east edge, with the logic west and north of them. The placed partition
 of run route-2 is in `runs/partition_place.png` and the routed top level of
-run `top-route-6` in `runs/top_route.png`.
+run `top-route-7` in `runs/top_route.png`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
 The RTL has been frozen since commit 6ca8711; later commits change
 synthesis and flow scripts, testbenches and documents only. The partition of
-record is route-14 (`build/bin_final16`): route-2's routed database (`make
-finish`, commit 8aa0cff) after nine rounds of the ECO stage (route-4 to route-14), each from the
-last one's routed database, the last with the scripts of commit 118b417.
-The top of record is top-route-6 (`build/top11`): top-route-5's placement
-and clock tree (`make top-finish`, commit 26534b2), routed again with
-commit 15c24de and two rounds of the ECO stage, with route-14's GDS merged.
+record is route-16 (`build/bin_final18`): route-2's routed database (`make
+finish`, commit 8aa0cff) after eleven rounds of the ECO stage (route-4 to
+route-16), each from the last one's routed database, the last two with the
+scripts of commit 1d723d3. The top of record is top-route-7
+(`build/top12`): top-route-5's placement and clock tree (`make top-finish`,
+commit 26534b2), routed again with commit 15c24de, two rounds of the ECO
+stage (top-route-6) and a third against route-16's views (commit 1d723d3),
+with route-16's GDS merged.
 Sign-off figures come from `signoff run` on those databases, recorded in
 `runs/signoff.csv`. The flow reads extracted parasitics with sign-off's
 corner capacitance (12% up at slow, 12% down at fast).
@@ -41,23 +43,23 @@ corner capacitance (12% up at slow, 12% down at fast).
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency` |
 | Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.530 events a cycle over 262,144 cycles | top bench `test=workload`, `runs/bench-1.rst` |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | met at sign-off: partition +0.048 ns (route-14, `u_mlp` carry path; -1.939 ns on route-4), top +0.185 ns on its own paths with the partitions by their models (top-route-6; -0.553 ns on top-route-4); flat +0.048 ns | `runs/route-14.rst`, `runs/top-route-6.rst` |
-| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at sign-off at both levels; flat +0.660 ns | `runs/route-14.rst`, `runs/top-route-6.rst` |
-| Hold, fast corner | WNS >= 0 | met at sign-off: partition +0.051 ns, top +0.053 ns, in both modes; flat +0.051 ns | `runs/route-14.rst`, `runs/top-route-6.rst` |
-| Flat timing across the hierarchy | WNS >= 0, every mode and corner | met: setup +0.048 ns (core_clk) and +0.660 ns (det_clk) at slow, hold +0.051 ns at fast, in both modes, every driver annotated (route-14 in top-route-6) | `make flat-timing`, `runs/top-route-6.rst` |
-| Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-14) | `runs/route-14.rst` |
-| Top routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets (top-route-6); drc has no result | `runs/top-route-6.rst` |
-| Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 62.5% final (route-14) | `make check-floorplan`, `runs/route-14.rst` |
-| Top-logic utilization | 58% | 60.1% placed (top-route-5 and -6, port buffers included) | `make check-top-floorplan` |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | met at sign-off: partition +0.044 ns (route-16, `u_mlp` carry path; -1.939 ns on route-4), top +0.184 ns on its own paths with the partitions by their models (top-route-7); flat +0.045 ns | `runs/route-16.rst`, `runs/top-route-7.rst` |
+| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at sign-off at both levels; flat +0.657 ns | `runs/route-16.rst`, `runs/top-route-7.rst` |
+| Hold, fast corner | WNS >= 0 | met at sign-off: partition +0.051 ns, top +0.053 ns, in both modes; flat +0.051 ns | `runs/route-16.rst`, `runs/top-route-7.rst` |
+| Flat timing across the hierarchy | WNS >= 0, every mode and corner | met: setup +0.045 ns (core_clk) and +0.657 ns (det_clk) at slow, hold +0.051 ns at fast, in both modes (route-16 in top-route-7) | `make flat-timing`, `runs/top-route-7.rst` |
+| Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-16) | `runs/route-16.rst` |
+| Top routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets; sign-off's drc passes, main and extra rules (top-route-7) | `runs/top-route-7.rst` |
+| Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 62.5% final (route-16) | `make check-floorplan`, `runs/route-16.rst` |
+| Top-logic utilization | 58% | 60.1% placed (top-route-5 to -7, port buffers included) | `make check-top-floorplan` |
 | Partition size | about 17,000 cells | 29,820 logic cells, 36,650 in all, at 64 buckets | synthesis |
 | Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,216 in all | synthesis |
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
-| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.272 ns, 1.771 ns (top-route-6) | `make check-top-clock` |
+| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.290 ns, 1.774 ns (top-route-7) | `make check-top-clock` |
 | Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 97.0% | `signoff --only coverage`, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | `signoff --only mutants`, CI |
-| Static IR drop | 2% partition, 1% top | partition 0.09% (route-14), top 0.14% (top-route-6) | sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: partition SIGNOFF OPEN, 27 checks pass, open clocks (port skew) and electrical (one pin at 300.0 fF); top, every group but drc, 26 checks pass, open clocks (two clock pins' slew), lvs and levels; top drc has no result | see below |
+| Static IR drop | 2% partition, 1% top | partition 0.095% (route-16), top 0.142% (top-route-7) | sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (route-16, 29 checks); top SIGNOFF PASS (top-route-7, 30 checks); the flat timing, scan and clock checks of the project are listed below | see below |
 
 ## What is closed and what is open
 
@@ -80,6 +82,12 @@ Closed:
   antenna net: during global placement the pin channels and the
   accumulator's datapath are fenced so that no wire has to cross a bank
   (`runs/route-2.rst`, specification "Floorplan").
+- Both levels are signed off: `signoff run` gives SIGNOFF PASS on the
+  partition of route-16 (29 checks) and on the top of top-route-7 (30
+  checks), every group in both modes, each recorded in `runs/signoff.csv`.
+  The top's drc runs the kit's main and extra rules with each partition as
+  a black box, which its own passing run covers; lvs and levels take the
+  partition by that run on the same GDS file.
 - Setup and hold are met at sign-off at both levels, and flat timing of the
   whole block in OpenSTA (`make flat-timing`: each level's final netlist and
   SPEF, the partitions' netlists written again with their antenna cells,
@@ -95,54 +103,41 @@ Closed:
   met), buffers every port that meets logic, sizes up or buffers the
   drivers of pins over a limit, repairs setup by sizing and pin swaps only,
   repairs hold in both modes, and routes again only the nets it touched
-  (`runs/route-6.rst` to `runs/route-14.rst`).
+  (`runs/route-6.rst` to `runs/route-16.rst`). It also takes its own delay
+  cells off a port register that has moved more than 0.35 ns after its
+  clock's mean, sizes up or buffers the drivers of pins within 3% of a
+  limit and of slow stages on failing paths, and buffers clock pins at the
+  end of long leaf wires (`runs/route-15.rst`, `runs/top-route-7.rst`).
 - The top keeps every TopMetal2 wire 5 um from the supply straps, which the
   kit's TM2.bR rule asks and its LEF does not (`runs/top-route-6.rst`).
 - Scan chains are stitched by location after global placement, one per clock
   domain, and end neither on a synchronizer's first stage nor on a port
   register. The scan shift simulation (`make scan-sim`, review finding R12)
-  passes through both chains of the routed partition of route-14, and
-  fails on a broken chain (`make scan-sim-broken`). On the routed top
-  of top-route-6, with route-14's netlist in each partition, the simulation
-  was started and had not finished after 50 minutes when this was written,
-  so the top's chains have passed only on a placed top (top-route-2's
-  placement).
+  passes through both chains of the routed partition of route-16, and
+  fails on a broken chain (`make scan-sim-broken`). On the routed top of
+  top-route-6, with route-14's netlist in each partition, it passes through
+  all nine chains (13,712 shift cycles, about one hour in Icarus). On
+  top-route-7 with route-16's netlists it was still running when this was
+  written; that round changed no scan connection at either level.
 - The four-state reset simulation in Icarus (`make xsim`) finds no unknown
   control output after reset at either level; it found `mo_header` unknown
   before that register got its reset.
 - Make reruns a stage only when the content of one of its inputs changes.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- The partition (route-14, `build/bin_final16`) gives SIGNOFF OPEN: every
-  check passes, slack, drc, lvs, routing, antenna, IR drop, structure,
-  equiv, rtl, crossings, gatesim, power, bench, coverage and mutants among
-  them, except clocks and electrical. Clocks: 24 of 455 port registers lie
-  more than 0.5 ns from core_clk's mean at slow (worst
-  `u_packet_split.packet_bytes[20]`, 1.107 ns late), because the ECO's
-  useful skew delayed them over several rounds and its window for port
-  registers leaves out the static and reset ports, behind which sign-off
-  still counts them.
-  Electrical: one register output, `u_accumulator.pin_data[180]`, at
-  300.0 fF against 300. The next round would take the delay cells off those
-  port registers, count every data port in the window, and keep register
-  outputs a few percent under their limit.
-- The top (top-route-6, `build/top11`, sign-off without drc) is open on
-  clocks (2 of 6,824 clock pins over the 150 ps slew limit at typical,
-  worst `mc_cmd_addr[17]` at 171 ps, at the end of a long leaf wire of a
-  buffer with 9 loads) and on lvs and levels,
-  which take the partition only once its own sign-off passes.
-- The top's drc has no result. Its flat deck grew to 28.5 GB in top-route-4's
-  run before the out-of-memory killer ended it, with other runs on the
-  47 GB machine; it needs the machine to itself for several hours. The same
-  run's tiled back deck found the TopMetal2 spacing misses that top-route-6
-  now avoids, and 16,384 off-grid Metal1 pin markers inside the kit's SRAM
-  cells, which the partition's own drc does not report.
+- Nothing is open at sign-off, and `signoff/pending` is empty. Left out of
+  the sign-off runs, and written down here: the kit's density rules (no
+  metal fill is drawn at either level; fill is left to the chip's
+  assembly), and the antenna check on the partition's inputs at the top
+  (the partition's abstract carries no antenna area; the top puts an
+  antenna cell beside each of them and each gate they drive).
 - `make signoff` (`scripts/signoff_all.sh`) chains every level, the sign-off
   command and the project's checks; it has not been run from a clean
-  checkout. The partition of record took nine ECO rounds, each started by
-  hand from the last one's database (`ECO_INPUT`), while `make` runs one, so
-  a clean build does not reproduce route-14's database exactly.
+  checkout. The partition of record took eleven ECO rounds, each started by
+  hand from the last one's database (`ECO_INPUT`), and the top three, while
+  `make` runs one at each level, so a clean build does not reproduce the
+  databases of record exactly, and its sign-off result is not known.
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
@@ -195,8 +190,18 @@ Weaknesses found and not yet mended:
   estimates such nets from placement, and its setup repair adds no buffer
   (route-7: a new fanout buffer drove 286 fF once routed).
 - The ECO's useful skew may move a top register on a partition bus by up to
-  its setup room; `make check-top-clock` then bounds it (0.284 ns of 0.30
-  after top-route-6's first round).
+  its setup room; `make check-top-clock` then bounds it (0.290 ns of 0.30
+  on top-route-7).
+- The ECO removes its delay cells from late port registers before the
+  incremental global route starts, since the route stopped (GRT-0703) when
+  they were removed inside it. The clock net that takes the register's pin
+  keeps its old guides, which reached the first removed cell at the
+  register, and the detailed router connects the pin from them (route-15
+  and route-16: 0 violations, 0 opens at sign-off); the global router does
+  not route that net again.
+- The ECO's thresholds (3% of a limit, 0.8 ns of slew on a failing path,
+  0.175 ns of clock slew at slow) come from the figures of route-14 and
+  top-route-6 and are not derived from the specification.
 - An ECO session ended with an error after writing its last report, because
   its script was edited while it ran (top-route-6's second round).
 - The flow scripts of the two levels still repeat each other in places
