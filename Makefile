@@ -113,12 +113,15 @@ $(BUILD_DIR)/7_route.odb: $(call src,flow/scripts/route.tcl flow/scripts/corners
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log flow/scripts/route.tcl
 	$(call overflow,$(BUILD_DIR)/logs/7_route.log,$(BUILD_DIR)/reports/route.txt)
 
-# Timing ECO on the routed database
+# Timing ECO on the routed database, in rounds until one finds nothing to
+# repair (flow/scripts/eco_rounds.sh). The partition of record took eleven.
+ECO_ROUNDS ?= 12
+TOP_ECO_ROUNDS ?= 4
 .PHONY: eco
 eco: $(BUILD_DIR)/7_3_eco.odb
 
-$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
-	$(OPENROAD) -log $(BUILD_DIR)/logs/7_3_eco.log flow/scripts/eco.tcl
+$(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
+	flow/scripts/eco_rounds.sh $(BUILD_DIR) $(ECO_ROUNDS) $(OPENROAD)
 
 # Fill, extraction, final timing, netlist and GDS
 finish: $(BUILD_DIR)/6_final.gds
@@ -264,8 +267,8 @@ $(TOP_DIR)/7_route.odb: $(call src,flow/scripts/top_route.tcl flow/config/top_ro
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/7_3_eco.odb
 
-$(TOP_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_3_eco.log flow/scripts/eco.tcl
+$(TOP_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
+	$(TOP_ENV) flow/scripts/eco_rounds.sh $(TOP_DIR) $(TOP_ECO_ROUNDS) $(OPENROAD)
 
 # Top fill, final database and timing, and the GDS with the partitions and
 # SRAMs merged

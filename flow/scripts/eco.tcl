@@ -894,6 +894,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 if {$rounds_run == 0} {
     file copy -force $eco_input $build_dir/7_3_eco.odb
+    # eco_rounds.sh stops at this line
+    set report [open $report_file a]
+    puts $report "nothing left to repair"
+    close $report
 }
 if {$round > $eco_rounds} {
     extracted_timing [expr {$eco_rounds ? "extracted parasitics, after ECO round $eco_rounds" : "extracted parasitics, no ECO round"}] \
