@@ -37,10 +37,10 @@ fast, in both modes.
 
 The scan shift simulation through both chains of route-16 (written from
 ``build/bin_final18/6_final.odb``) passes: 11,456 shift cycles at 25 MHz,
-359 s in Icarus. The top's simulation (nine chains, the four partitions
-from route-16's netlist) was started on this database; see the README for
-whether it finished. On top-route-6's database, with route-14's netlists,
-it passed: 13,712 shift cycles, 3,565 s.
+359 s in Icarus. The top's simulation through all nine chains, the four partitions from
+route-16's netlist, passes on this database: 13,712 shift cycles, 3,304 s of simulation
+in Icarus (3,565 s on top-route-6's database with route-14's netlists,
+which passed too).
 
 Sign-off
 --------

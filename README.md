@@ -115,10 +115,9 @@ Closed:
   register. The scan shift simulation (`make scan-sim`, review finding R12)
   passes through both chains of the routed partition of route-16, and
   fails on a broken chain (`make scan-sim-broken`). On the routed top of
-  top-route-6, with route-14's netlist in each partition, it passes through
-  all nine chains (13,712 shift cycles, about one hour in Icarus). On
-  top-route-7 with route-16's netlists it was still running when this was
-  written; that round changed no scan connection at either level.
+  top-route-7, with route-16's netlist in each partition, it passes through
+  all nine chains (13,712 shift cycles, 3,304 s of simulation in Icarus), as it did on
+  top-route-6 with route-14's.
 - The four-state reset simulation in Icarus (`make xsim`) finds no unknown
   control output after reset at either level; it found `mo_header` unknown
   before that register got its reset.
@@ -133,11 +132,15 @@ Open:
   (the partition's abstract carries no antenna area; the top puts an
   antenna cell beside each of them and each gate they drive).
 - `make signoff` (`scripts/signoff_all.sh`) chains every level, the sign-off
-  command and the project's checks; it has not been run from a clean
-  checkout. The partition of record took eleven ECO rounds, each started by
-  hand from the last one's database (`ECO_INPUT`), and the top three, while
-  `make` runs one at each level, so a clean build does not reproduce the
-  databases of record exactly, and its sign-off result is not known.
+  command and the project's checks; it has not been run to its end from a
+  clean checkout. The partition of record took eleven ECO rounds and the
+  top three, each started by hand from the last one's database
+  (`ECO_INPUT`), mostly with earlier versions of the ECO script. `make eco`
+  and `make top-eco` now run rounds until one finds nothing left to repair
+  (at most 12 and 4); a round on route-16's database stops at once. A clean
+  build starts its rounds from a fresh route with today's scripts, so it
+  does not reproduce the databases of record, and its sign-off result is
+  not known. CLEANBUILD
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
@@ -224,20 +227,20 @@ It runs the model self-test, the four-state reset simulation, the memory
 set-up, sign-off's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through placement with its checks, the early
 sign-off run at each level, and the memory check, and ends with a line
-`N passed, N failed`. From an empty build folder it took about 18 minutes on
-this machine with other runs sharing it (12 passed, 0 failed, 1,094 s of
-steps, on commit 0e35b0c in a fresh clone; later commits change documents
-only).
+`N passed, N failed`. From an empty build folder it took about 15 minutes on
+this machine with other runs sharing it (12 passed, 0 failed, 865 s of
+steps, on commit 331bbb3 in a fresh clone; later commits change the ECO
+targets, which CI does not run, and documents).
 
 | Target | What it builds or checks |
 |---|---|
 | `make mem` | run-time SRAM views in `build/mem`, without the 512x64 |
 | `make synth floorplan pdn scan global-place place` | partition stages in `build/bin_partition` |
-| `make cts groute route eco finish` | clock tree, global route with repair, detailed route, timing ECO (one round a run, set in `flow/config/eco.tcl`; `ECO_INPUT` starts a further round from an ECO database, `ECO_REROUTE_ONLY=1` reroutes without repair), fill, extraction, netlist and GDS of the partition |
+| `make cts groute route eco finish` | clock tree, global route with repair, detailed route, timing ECO (rounds of one session each until one finds nothing to repair, at most `ECO_ROUNDS`; settings in `flow/config/eco.tcl`; `ECO_INPUT` gives the first round's database, `ECO_REROUTE_ONLY=1` reroutes without repair), fill, extraction, netlist and GDS of the partition |
 | `make check-floorplan [DB=...]` | floorplan and scan targets on a partition database |
 | `make partition-views` | the partition's LEF, netlist and per-corner Liberty for the top |
 | `make top-synth top-floorplan top-pdn top-scan top-place` | top stages in `build/sardine_bin` |
-| `make top-cts top-line top-groute top-route top-eco top-finish` | the top's clock tree, its core_clk delay line on a global route, routing, a timing ECO round (the partition's stage with the top's settings) and GDS |
+| `make top-cts top-line top-groute top-route top-eco top-finish` | the top's clock tree, its core_clk delay line on a global route, routing, timing ECO rounds (the partition's stage with the top's settings, at most `TOP_ECO_ROUNDS`) and GDS |
 | `make check-top-floorplan [DB=...]`, `make check-top-clock` | floorplan targets and clock latency and skew at the top |
 | `make scan-sim`, `make scan-sim-broken`, `make top-scan-sim` | scan shift simulation through every chain |
 | `make xsim` | four-state reset simulation of both levels in Icarus |
