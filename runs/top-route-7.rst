@@ -72,3 +72,26 @@ record have nothing to judge. Its figures:
   electrical, antenna (the partition's inputs have no antenna area in its
   abstract and are not checked there), routing, gatesim, bench, coverage
   and mutants.
+
+Antenna check by the stricter deck
+----------------------------------
+
+Sign-off's antenna check does not see a net that crosses a partition's
+edge (the abstract carries no antenna area), and the kit's own antenna
+deck passes a gate for a diode that only a higher metal joins. The kit's
+``antenna.drc``, changed as sign-off's notes on IHP describe so that it
+does not, was run by hand once on this GDS (KLayout, 4 threads, 17
+minutes, 2.7 GB; the deck and its report stay in the build folder). It
+marks five gates, each on every layer from the one where its cumulative
+sum first passes the limit upward (48 markers), at ratios of 200.1 to
+203.8 against 200:
+
+- the hold cells ``hold10600`` (x 26.5, y 2,299 um, west of ``u_part0``)
+  and ``hold11102`` (x 1,445.9, y 643 um, in the channel west of
+  ``u_part2``), at 203.8 and 201.0;
+- ``fanout7883`` (2,891.6, 1,422) and ``_15278_`` (2,865, 447) in the top's
+  logic column, at 200.5 and 200.3;
+- one gate inside ``u_part2`` at (2,791.3, 220), at 200.1.
+
+Sign-off's notes on IHP say a ratio up to 220 may stand; the markers are
+not mended and are listed in the README.

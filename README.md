@@ -202,6 +202,12 @@ Weaknesses found and not yet mended:
   register, and the detailed router connects the pin from them (route-15
   and route-16: 0 violations, 0 opens at sign-off); the global router does
   not route that net again.
+- The kit's antenna deck, made stricter so that a diode that only a
+  higher metal joins does not count, run once by hand on top-route-7's GDS,
+  marks five gates at cumulative ratios of 200.1 to 203.8 against 200: two
+  hold cells of the top in the channels, two top logic cells, and one gate
+  inside a partition (`runs/top-route-7.rst`). Sign-off's antenna check and
+  the kit's deck pass; these are not mended.
 - The ECO's thresholds (3% of a limit, 0.8 ns of slew on a failing path,
   0.175 ns of clock slew at slow) come from the figures of route-14 and
   top-route-6 and are not derived from the specification.
