@@ -74,7 +74,7 @@ $(BUILD_DIR)/5_1_global_place.odb: $(call src,flow/scripts/global_place.tcl flow
 # Repair, legalization and the placed design's checks
 place: $(BUILD_DIR)/5_place.odb
 
-$(BUILD_DIR)/5_place.odb: $(call src,flow/scripts/place.tcl flow/scripts/timing.tcl flow/config/place.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/5_1_global_place.odb
+$(BUILD_DIR)/5_place.odb: $(call src,flow/scripts/place.tcl flow/scripts/port_buffers.tcl flow/scripts/timing.tcl flow/config/place.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/5_1_global_place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_place.log flow/scripts/place.tcl
 
 # Layout picture. OpenROAD's save_image crashes without a display here, so

@@ -35,3 +35,7 @@ set remove_rebuffer_chains 1
 # Synthesis may name the result register after the bank input it drives.
 set loop_from {u_accumulator.pin_data*}
 set loop_to {u_accumulator.sum_value* u_accumulator.bank*.u_sram.wdata*}
+
+# Ports that placement does not buffer: the clocks, whose ports drive the
+# root of their tree
+set port_buffer_skip {core_clk det_clk}

@@ -2,6 +2,7 @@
 source flow/config/common.tcl
 source flow/config/place.tcl
 source flow/scripts/timing.tcl
+source flow/scripts/port_buffers.tcl
 
 read_views $build_dir/5_1_global_place.odb
 source $platform_dir/setRC.tcl
@@ -24,6 +25,13 @@ close $file
 if {$setup_issues ne ""} {
     lappend failures "check_setup reports problems"
 }
+
+# A buffer at each port, between the port and the logic behind it, as the
+# top places them (sign-off's electrical check). Until now the ECO stage
+# added them on the routed partition; from a clean route it buffered 99
+# ports there and the round stopped at its next timing query (EST-0104),
+# since the buffers are made in the database directly.
+buffer_unbuffered_ports port_buffer $port_buffer_skip
 
 # Electrical and setup repair, then legalization
 estimate_parasitics -placement
