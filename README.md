@@ -49,7 +49,7 @@ corner capacitance (12% up at slow, 12% down at fast).
 | Flat timing across the hierarchy | WNS >= 0, every mode and corner | met: setup +0.045 ns (core_clk) and +0.657 ns (det_clk) at slow, hold +0.051 ns at fast, in both modes (route-16 in top-route-7) | `make flat-timing`, `runs/top-route-7.rst` |
 | Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-16) | `runs/route-16.rst` |
 | Top routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets; sign-off's drc passes, main and extra rules (top-route-7) | `runs/top-route-7.rst` |
-| Partition utilization | 53% | 53.4% placed (`make check-floorplan`), 62.5% final (route-16) | `make check-floorplan`, `runs/route-16.rst` |
+| Partition utilization | 53% | 53.4% placed (`make check-floorplan`, route-2's placement; 53.7% with the port buffers that placement now adds), 62.5% final (route-16) | `make check-floorplan`, `runs/route-16.rst` |
 | Top-logic utilization | 58% | 60.1% placed (top-route-5 to -7, port buffers included) | `make check-top-floorplan` |
 | Partition size | about 17,000 cells | 29,820 logic cells, 36,650 in all, at 64 buckets | synthesis |
 | Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,216 in all | synthesis |
@@ -140,7 +140,18 @@ Open:
   (at most 12 and 4); a round on route-16's database stops at once. A clean
   build starts its rounds from a fresh route with today's scripts, so it
   does not reproduce the databases of record, and its sign-off result is
-  not known. CLEANBUILD
+  not known. One clean build was started (`make finish` in a fresh clone
+  of commit ae87003, 8 threads): synthesis to detailed route took 77
+  minutes and ended with global-route overflow 0, 14 router violations and
+  1 antenna net, and -0.751 ns of setup at global route (-2.164 ns at
+  sign-off's capacitance before the first ECO round). That round buffered
+  99 ports on the routed database and stopped at its next timing query
+  (EST-0104), because port buffers are made in the database directly,
+  which the round's parasitics do not follow. Placement now buffers every
+  port, as the top's does (commit 4d596b0: 255 ports, utilization 53.7%,
+  check-floorplan and the early sign-off run pass on a clean placement);
+  a clean build has not been run past placement since, so whether `make`
+  alone reaches a routed, signed-off partition is not known.
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
@@ -208,6 +219,13 @@ Weaknesses found and not yet mended:
   hold cells of the top in the channels, two top logic cells, and one gate
   inside a partition (`runs/top-route-7.rst`). Sign-off's antenna check and
   the kit's deck pass; these are not mended.
+- The ECO stage still buffers a port that has no buffer, with cells made
+  in the database directly, and a round that does so stops at its next
+  timing query (EST-0104). No database of record needed it; placement now
+  buffers every port first.
+- The partition's route stage left 14 router violations and 1 antenna
+  net in the clean build of commit ae87003, where route-2 had none; the
+  ECO rounds that route-2 went through were not reached there.
 - The ECO's thresholds (3% of a limit, 0.8 ns of slew on a failing path,
   0.175 ns of clock slew at slow) come from the figures of route-14 and
   top-route-6 and are not derived from the specification.
