@@ -251,10 +251,9 @@ It runs the model self-test, the four-state reset simulation, the memory
 set-up, sign-off's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through placement with its checks, the early
 sign-off run at each level, and the memory check, and ends with a line
-`N passed, N failed`. From an empty build folder it took about 15 minutes on
-this machine with other runs sharing it (12 passed, 0 failed, 865 s of
-steps, on commit 331bbb3 in a fresh clone; later commits change the ECO
-targets, which CI does not run, and documents).
+`N passed, N failed`. From an empty build folder it took about 13 minutes on
+this machine (12 passed, 0 failed, 726 s of steps, on commit 4d596b0 in a
+fresh clone; later commits change documents only).
 
 | Target | What it builds or checks |
 |---|---|
