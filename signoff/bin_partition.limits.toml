@@ -33,3 +33,10 @@ uncertainty_ns = [0.05, 0.30]
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: the die that 53% utilization over the core
+# less the macros gives (1,375.20 x 1,379.70 um at freeze), with room for
+# the last changes that a report or a failing test calls for
+[[goal]]
+figure = "die_area_um2"
+max = 1910000

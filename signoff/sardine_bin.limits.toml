@@ -68,3 +68,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_sustained_events_per_cycle"
 min = 1.45
+
+# Outline fixed at RTL freeze: four partitions, channels of at most 40 um
+# and a top-logic column at 58% utilization less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 9400000
