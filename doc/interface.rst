@@ -408,6 +408,14 @@ starts from zero counts. Counts saturate at 65,535.
 Counters are 32 bits, wrap, and are cleared by a frame start (the frame number
 is incremented by a start and cleared only by ``core_rst_n``).
 
+Coincidences dropped outside a frame (beat 1, word 2) are the exception. They
+are counted from ``core_rst_n`` or from the last start. A start copies the
+count into the trailer of the frame it opens, a drop counted in the start's
+own cycle included, and then clears the counter. Frame N's trailer therefore
+reports the coincidences dropped between the start of frame N-1 (or reset) and
+the start of frame N, which are those that link 0 took between the drain of
+frame N-1 and the start packet of frame N. Partitions 1 to 3 report 0.
+
 Partition ports (``bin_partition``)
 -----------------------------------
 

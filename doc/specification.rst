@@ -87,6 +87,49 @@ clamped to half the line. For example, crystals at (0, 0, 100) and
 ``tof = 16`` and ``TOF_SCALE = 16`` the point moves 16 mm towards B, to
 z = 216.
 
+``mlp_unit`` is a pipeline of nine stages that takes one event a cycle. A
+stage advances when it is empty or the stage after it advances, so a low
+``out_ready`` fills the stages behind it without losing a cycle when it
+rises again. With the pipeline idle and ``out_ready`` high, an event taken
+at clock edge E (``in_valid`` and ``in_ready`` high) raises ``out_valid`` at
+edge E+8 and is taken from the output at edge E+9. The MLP's latency is
+therefore nine cycles, one for each stage.
+
+.. list-table:: MLP stages
+   :header-rows: 1
+
+   * - Stage
+     - Registered result
+   * - 1
+     - ``d`` and ``s`` of the crystal pair, ``|d|``, TOF times ``TOF_SCALE``
+   * - 2
+     - largest component and sum of ``|d|``
+   * - 3
+     - length estimate ``L``
+   * - 4
+     - exponent of ``L`` and the table's reciprocal
+   * - 5
+     - TOF times the reciprocal's upper and lower bytes
+   * - 6
+     - full TOF product
+   * - 7
+     - fraction, shifted by the exponent and clamped
+   * - 8
+     - each of ``dx``, ``dy``, ``dz`` times the fraction's upper and lower
+       six bits
+   * - 9
+     - point, from the two products and ``s`` in one three-input add
+
+Both multiplications are split into two partial products that are
+registered and summed in the next stage. Stage 9 forms the point as
+(s * 2^11 + d * fraction) / 2^12 rounded down, which equals the crystal sum
+plus the offset, halved, so the point is exact to the bit. With the offset
+product in one stage (15 by 12 bits, carried to bit 26), stage 8 was a
+ripple of about forty gates and the partition's worst path after routing, at
+-1.772 ns before the ECO's useful skew (run record route-5). Split, the
+unit's longest register-to-register path at the slow corner without wires
+fell from 5.47 to 4.95 ns (``make -C tests/units/frontend timing``).
+
 ``voxelizer`` subtracts the origin, shifts by the voxel size and tests the
 field of view of 64 x 64 x 256 voxels (with 128 buckets). The axial quarter
 gives the owner, and the tile is 16 x 16 x 8 voxels, so each partition owns
@@ -342,6 +385,26 @@ always taken. A start clears bucket pointers, lines, tile-used bits and the
 resident tile in every partition, increments the frame number and clears the
 counters. ``cfg_req_ready`` is low during a start and a drain, so link 0
 stalls behind them.
+
+The count of coincidences dropped outside a frame is kept differently,
+because those drops happen between frames. Partition 0 counts them from
+reset or from the last start. A start copies the count into the trailer
+word of the frame it opens and then clears the counter, and a drop counted
+in the same cycle as the start goes into the copy. The trailer of frame N
+therefore reports the coincidences dropped between the start of frame N-1
+(or reset) and the start of frame N, which in practice are those that link 0
+took between the drain of frame N-1 and the start packet of frame N. Drops
+after the drain of frame N appear in the trailer of frame N+1. For example,
+after reset 5 coincidences and then a start packet give 5 in the first
+frame's trailer, and 3 coincidences between its drain and the next start
+give 3 in the second frame's trailer.
+
+No drop can miss the copy of the start behind it. A coincidence that link 0
+takes at edge T is counted at T+1. A start packet right behind it is taken at
+T+1 at the earliest, and after its six bytes to ``config_regs`` and the
+five-byte broadcast back, the start makes its copy at edge T+15 at the
+earliest. From the start packet until the frame opens, ``packet_split``
+takes no link word, so no drop falls between the packet and the copy.
 
 A drain first closes the frame. Partition 0's ``packet_split`` takes no link
 word after the drain packet until the frame is closed, and links 1 to 3 drop

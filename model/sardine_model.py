@@ -186,6 +186,11 @@ class Partition:
         self.index = index
         self.frame_number = 0
         self.detector_resets = 0
+        # Link 0 coincidences dropped while the frame is closed. A start moves
+        # the count into the trailer word, so a trailer reports the drops
+        # ahead of its own start.
+        self.closed_drops = 0
+        self.dropped_closed = 0
         self.clear_frame()
 
     def clear_frame(self):
@@ -193,7 +198,6 @@ class Partition:
         self.tiles_used = set()
         self.taken = 0
         self.outside_fov = 0
-        self.dropped_closed = 0
         self.dropped_config = 0
         self.binned = 0
         self.saturated = 0
@@ -263,7 +267,7 @@ class Binner:
             self.config(data)
             return
         if self.state == CLOSED:
-            part.dropped_closed += 1
+            part.closed_drops += 1
             return
 
         part.taken += 1
@@ -293,6 +297,8 @@ class Binner:
                 part.frame_number = self.frame_number
                 part.detector_resets = 0
                 part.clear_frame()
+                part.dropped_closed = part.closed_drops
+                part.closed_drops = 0
             self.executed += 1
             self.state = OPEN
         elif opcode == OP_DRAIN and self.state == OPEN:
@@ -445,7 +451,7 @@ def selftest():
     check("quarter 1 count", binner.histogram(1, 122)[1280], 1)
     check("threshold 0 reads 4", binner.regs.threshold, 4)
     part0 = binner.parts[0].trailer()
-    check("partition 0 beat 1", part0[1], [COUNT_MAX + 2, 0, 0, 0])
+    check("partition 0 beat 1", part0[1], [COUNT_MAX + 2, 0, 1, 0])
     check("partition 0 beat 2 fixed words", part0[2][:2], [COUNT_MAX + 2, 2])
     check("partition 0 used map", part0[0], [1 << 10, 0, 0, 0])
     check("partition 1 beat 1", binner.parts[1].trailer()[1], [1, 1, 0, 0])
@@ -454,6 +460,41 @@ def selftest():
     check("top trailer", binner.ddr[TOP_TRAILER],
           beat_words([1, 3, 2, TRAILER_MAGIC]))
     check("image beat 0 lane 0", binner.ddr[image_address(0, 10, 0)] & 0xFFFF, COUNT_MAX)
+
+    # Drops outside a frame go to the trailer of the next frame
+    def dropped_word(binner, part=0):
+        return field(binner.ddr[TRAILER_BASE + 4 * part + 1], 95, 64)
+
+    binner = Binner()
+    event = make_event((-100, 0, 500), (100, 0, 500), 0)
+    for _ in range(2):
+        binner.word(0, event)
+    binner.word(0, make_config(OP_START))
+    binner.word(0, event)
+    binner.word(0, make_config(OP_DRAIN))
+    for _ in range(3):
+        binner.word(0, event)
+    binner.word(0, make_event((128, 0, 0), (128, 0, 0), 0))
+    binner.word(0, make_config(OP_DRAIN))
+    binner.word(0, KIND_RESERVED << 94)
+    binner.word(0, 0)
+    binner.word(0, make_config(OP_WRITE, 0x01, 16))
+    check("dropped before frame 1", dropped_word(binner), 2)
+    binner.word(0, make_config(OP_START))
+    binner.word(0, event)
+    binner.word(0, make_config(OP_START))
+    binner.word(0, make_config(OP_DRAIN))
+    binner.word(0, make_config(OP_START))
+    check("dropped between frames 1 and 2", dropped_word(binner), 4)
+    binner.word(0, make_config(OP_DRAIN))
+    binner.word(0, event)
+    check("nothing dropped ahead of frame 3", dropped_word(binner), 0)
+    check("other partitions drop nothing", [dropped_word(binner, k) for k in (1, 2, 3)], [0, 0, 0])
+    binner.core_reset()
+    binner.word(0, make_config(OP_START))
+    binner.word(0, make_config(OP_DRAIN))
+    binner.finish()
+    check("core reset clears the drops", dropped_word(binner), 0)
 
     # Port budget at T = 4096
     budget = port_budget(4096)

@@ -296,41 +296,56 @@ module mlp_unit (
         end
     end
 
-    // Stage 8: offsets along the LOR
+    // Stage 8: partial products along the LOR
+    // The fraction splits into its signed upper and unsigned lower six bits.
+    // Bits 5:0 of the lower product never reach bit 11 of the whole product,
+    // so they are not kept.
+    wire signed [5:0] fraction_upper = fraction7[11:6];
+    wire signed [6:0] fraction_lower = {1'b0, fraction7[5:0]};
+
+    wire signed [20:0] upper_x = dx7 * fraction_upper;
+    wire signed [20:0] upper_y = dy7 * fraction_upper;
+    wire signed [20:0] upper_z = dz7 * fraction_upper;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [26:0] offset_x = dx7 * fraction7;
-    wire signed [26:0] offset_y = dy7 * fraction7;
-    wire signed [26:0] offset_z = dz7 * fraction7;
+    wire signed [20:0] lower_x = dx7 * fraction_lower;
+    wire signed [20:0] lower_y = dy7 * fraction_lower;
+    wire signed [20:0] lower_z = dz7 * fraction_lower;
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg signed [14:0] sx8, sy8, sz8;
-    reg signed [15:0] offset_x8, offset_y8, offset_z8;
+    reg signed [20:0] upper_x8, upper_y8, upper_z8;
+    reg signed [14:0] lower_x8, lower_y8, lower_z8;
 
     always @(posedge clk) begin
         if (advance[8]) begin
             sx8 <= sx7;
             sy8 <= sy7;
             sz8 <= sz7;
-            offset_x8 <= offset_x[26:11];
-            offset_y8 <= offset_y[26:11];
-            offset_z8 <= offset_z[26:11];
+            upper_x8 <= upper_x;
+            upper_y8 <= upper_y;
+            upper_z8 <= upper_z;
+            lower_x8 <= lower_x[20:6];
+            lower_y8 <= lower_y[20:6];
+            lower_z8 <= lower_z[20:6];
         end
     end
 
-    // Stage 9: point, halved from the crystal sum
+    // Stage 9: point
+    // One three-input add gives (s * 2^11 + d * fraction) / 2^12, which is
+    // what the crystal sum plus the offset, halved, came to.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [16:0] point_x = {{2{sx8[14]}}, sx8} + {offset_x8[15], offset_x8};
-    wire signed [16:0] point_y = {{2{sy8[14]}}, sy8} + {offset_y8[15], offset_y8};
-    wire signed [16:0] point_z = {{2{sz8[14]}}, sz8} + {offset_z8[15], offset_z8};
+    wire [21:0] point_x = {upper_x8[20], upper_x8} + {{7{lower_x8[14]}}, lower_x8} + {{2{sx8[14]}}, sx8, 5'd0};
+    wire [21:0] point_y = {upper_y8[20], upper_y8} + {{7{lower_y8[14]}}, lower_y8} + {{2{sy8[14]}}, sy8, 5'd0};
+    wire [21:0] point_z = {upper_z8[20], upper_z8} + {{7{lower_z8[14]}}, lower_z8} + {{2{sz8[14]}}, sz8, 5'd0};
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [15:0] x9, y9, z9;
 
     always @(posedge clk) begin
         if (advance[9]) begin
-            x9 <= point_x[16:1];
-            y9 <= point_y[16:1];
-            z9 <= point_z[16:1];
+            x9 <= point_x[21:6];
+            y9 <= point_y[21:6];
+            z9 <= point_z[21:6];
         end
     end
 

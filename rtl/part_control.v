@@ -237,9 +237,14 @@ module part_control #(
     end
 
     // Trailer counters, cleared by a frame start
+    // The start copies the count of coincidences dropped outside a frame
+    // for this frame's trailer before clearing it, so drops after a drain
+    // are reported by the next frame. A drop pulse in the start cycle goes
+    // into the copy.
     reg [31:0] taken_count;
     reg [31:0] fov_count;
     reg [31:0] outside_count;
+    reg [31:0] outside_copy;
     reg [31:0] dropped_count;
     reg [31:0] binned_count;
     reg [31:0] saturated_count;
@@ -254,6 +259,7 @@ module part_control #(
             taken_count <= 32'd0;
             fov_count <= 32'd0;
             outside_count <= 32'd0;
+            outside_copy <= 32'd0;
             dropped_count <= 32'd0;
             binned_count <= 32'd0;
             saturated_count <= 32'd0;
@@ -266,6 +272,7 @@ module part_control #(
             taken_count <= 32'd0;
             fov_count <= 32'd0;
             outside_count <= 32'd0;
+            outside_copy <= outside_count + {31'd0, cnt_outside};
             dropped_count <= 32'd0;
             binned_count <= 32'd0;
             saturated_count <= 32'd0;
@@ -322,7 +329,7 @@ module part_control #(
             4'd3: word = used_words[127:96];
             4'd4: word = taken_count;
             4'd5: word = fov_count;
-            4'd6: word = outside_count;
+            4'd6: word = outside_copy;
             4'd7: word = dropped_count;
             4'd8: word = binned_count;
             4'd9: word = saturated_count;

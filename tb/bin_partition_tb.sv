@@ -453,6 +453,8 @@ module bin_partition_tb;
   int fc_fov_unsure [MAX_FRAMES];
   int fc_dropped [MAX_FRAMES];
   int fc_dropped_unsure [MAX_FRAMES];
+  int fc_closed [MAX_FRAMES];          // partition 0: coincidences dropped ahead of the frame's start
+  int fc_closed_unsure [MAX_FRAMES];
 
   initial begin
     for (int i = 0; i < MAX_FRAMES; i++) begin
@@ -462,6 +464,8 @@ module bin_partition_tb;
       fc_fov_unsure[i] = 0;
       fc_dropped[i] = 0;
       fc_dropped_unsure[i] = 0;
+      fc_closed[i] = 0;
+      fc_closed_unsure[i] = 0;
     end
   end
 
@@ -474,7 +478,7 @@ module bin_partition_tb;
   int stream_frame = 0;        // partition 0: frame index by stream order
   bit stream_open = 1'b0;
   int recent_frame [16];
-  int recent_class [16];       // 1 record expected, 2 outside the field of view, 3 dropped kind
+  int recent_class [16];       // 1 record expected, 2 outside the field of view, 3 dropped kind, 4 dropped outside a frame
   bit ready_high_reported = 1'b0;
 
   typedef struct packed {
@@ -557,6 +561,11 @@ module bin_partition_tb;
             fc_fov[frame]++;
             cls = 2;
           end
+        end else begin
+          // counted into the trailer of the next frame, whose start takes the count
+          frame = stream_frame + 1;
+          fc_closed[frame]++;
+          cls = 4;
         end
       end
       2'd2: begin
@@ -614,6 +623,7 @@ module bin_partition_tb;
           fc_fov_unsure[recent_frame[i % 16]]++;
         end
         3: fc_dropped_unsure[recent_frame[i % 16]]++;
+        4: fc_closed_unsure[recent_frame[i % 16]]++;
         default: ;
       endcase
     end
@@ -1372,6 +1382,8 @@ module bin_partition_tb;
       cfg_hold = 1'b0;
       pkt_count = 0;
       ev_ready_expected = (part_id == 2'd0);
+      fc_closed[stream_frame + 1] = 0;
+      fc_closed_unsure[stream_frame + 1] = 0;
       note("core reset");
     end
   end
@@ -1608,7 +1620,8 @@ module bin_partition_tb;
       check_range("coincidences taken", trailer_beat[1][31:0], min_taken, max_taken);
       check_range("outside the field of view", trailer_beat[1][63:32], fc_fov[core_frame] - fc_fov_unsure[core_frame],
                   fc_fov[core_frame]);
-      check_range("dropped outside a frame", trailer_beat[1][95:64], 0, 0);
+      check_range("dropped outside a frame", trailer_beat[1][95:64], fc_closed[core_frame] - fc_closed_unsure[core_frame],
+                  fc_closed[core_frame]);
       check_range("configuration and reserved drops", trailer_beat[1][127:96],
                   fc_dropped[core_frame] - fc_dropped_unsure[core_frame], fc_dropped[core_frame]);
       check_range("records binned", trailer_beat[2][31:0], records_binned, records_binned);
@@ -1641,6 +1654,7 @@ module bin_partition_tb;
              image_beats_written / 256, error_count - errors_before);
     $display("  trailer: %0d replays, %0d swaps, %0d saturated, %0d cycles held by a full ring, longest ring %0d lines",
              trailer_beat[2][95:64], trailer_beat[2][127:96], trailer_beat[2][63:32], trailer_beat[3][31:0], ring_max_fill);
+    $display("  trailer: %0d dropped outside a frame, expected %0d", trailer_beat[1][95:64], fc_closed[core_frame]);
   endfunction
 
   function automatic void check_range(string name, logic [31:0] value, int low, int high);

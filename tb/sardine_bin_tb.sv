@@ -127,6 +127,8 @@ module sardine_bin_tb;
     // Link-order model of link 0 (config_regs executes packets in link order)
     bit l0_open = 1'b0;
     int l0_frame = 0;
+    int closed_drops = 0;
+    int closed_drop_frames = 0;
     int threshold_lines = 1024;
     bit early_replay = 1'b1;
     longint replay_write_cycle = 0;
@@ -516,6 +518,9 @@ module sardine_bin_tb;
                     l0_frame = l0_frame + 1;
                     l0_open = 1'b1;
                     frame_geometry[l0_frame] = regs_geometry;
+                    // The start moves the closed-frame drops into this frame's trailer
+                    expect_count[count_key(l0_frame, 0, C_DROP_CLOSED)] = closed_drops;
+                    closed_drops = 0;
                 end
             end
             OP_DRAIN: begin
@@ -541,7 +546,10 @@ module sardine_bin_tb;
         if (window_active) window_events = window_events + 1;
         if (link == 0) begin
             case (kind)
-                KIND_EVENT: if (l0_open) count_event(l0_frame, 0, word, item[127:96]);
+                KIND_EVENT: begin
+                    if (l0_open) count_event(l0_frame, 0, word, item[127:96]);
+                    else closed_drops = closed_drops + 1;
+                end
                 KIND_CONFIG: config_packet(word);
                 KIND_RESERVED: if (l0_open) bump(l0_frame, 0, C_CFG_DROP);
                 default: ;
@@ -661,6 +669,7 @@ module sardine_bin_tb;
         tag_offset.delete();
         l0_open = 1'b0;
         l0_frame = 0;
+        closed_drops = 0;
         dut_frame = 0;
         threshold_lines = 1024;
         early_replay = 1'b1;
@@ -1092,6 +1101,7 @@ module sardine_bin_tb;
             check_word(frame, p, "coincidences taken", trailers[p][1][31:0], expected(frame, p, C_TAKEN));
             check_word(frame, p, "outside the field of view", trailers[p][1][63:32], expected(frame, p, C_FOV_OUT));
             check_word(frame, p, "dropped outside a frame", trailers[p][1][95:64], expected(frame, p, C_DROP_CLOSED));
+            if (expected(frame, p, C_DROP_CLOSED) > 0) closed_drop_frames = closed_drop_frames + 1;
             check_word(frame, p, "configuration and reserved dropped", trailers[p][1][127:96], expected(frame, p, C_CFG_DROP));
             check_word(frame, p, "records binned", trailers[p][2][31:0], expected(frame, p, C_BINNED));
             check_word(frame, p, "counts saturated", trailers[p][2][63:32], saturated);
@@ -1113,6 +1123,8 @@ module sardine_bin_tb;
             $display("INFO  frame %0d part %0d: taken %0d, outside %0d, binned %0d, tiles %0d, replays %0d, swaps %0d, loads %0d, write-backs %0d, ring-full cycles %0d, reads outstanding at most %0d",
                      frame, p, trailers[p][1][31:0], trailers[p][1][63:32], trailers[p][2][31:0], used, replays, swaps,
                      loads[p], writebacks[p], trailers[p][3][31:0], max_outstanding[p]);
+            $display("INFO  frame %0d part %0d: dropped outside a frame %0d, expected %0d", frame, p,
+                     trailers[p][1][95:64], expected(frame, p, C_DROP_CLOSED));
         end
 
         // Top trailer. Whether the start packet counts itself among the
@@ -1376,6 +1388,9 @@ module sardine_bin_tb;
         tile_set[3][2] = 127;
         set_profile(PROFILE_MIXED);
 
+        // Coincidences on link 0 ahead of the first start, in view and not
+        send_closed_words(7);
+
         // First start after reset, then register writes inside the frame
         start_frame(2000);
         streams(1'b1, 4'b1111);
@@ -1409,6 +1424,7 @@ module sardine_bin_tb;
         wait_links_idle(4'b0001, 20000);
 
         // New geometry between frames, and packets that do nothing
+        send_closed_words(5);
         send_config(OP_DRAIN, 8'h00, 32'h0);
         send_config(8'h7F, 8'h00, 32'h0);
         write_register(REG_TOF_SCALE, 32'd24);
@@ -1426,6 +1442,23 @@ module sardine_bin_tb;
         streams(1'b0, 4'b1111);
         wait_links_idle(4'b0001, 20000);
         if (frames_checked != 3) fail($sformatf("%0d frames checked, expected 3", frames_checked));
+        if (closed_drop_frames < 2) fail($sformatf("frames: %0d trailers expected drops outside a frame, not 2 or more",
+                                                   closed_drop_frames));
+    endtask
+
+    // Only the coincidences count. The reserved and idle words between them
+    // must not, since the start clears every other partition counter.
+    task automatic send_closed_words(int count);
+        for (int i = 0; i < count; i++) begin
+            case (i % 4)
+                0: send(0, aimed_event(rand_range(0, 3), tile_set[0][0], rand_range(0, 2047), 1'b1, 1'b0, 1'b0));
+                1: send(0, edge_event());
+                2: send(0, aimed_event(rand_range(0, 3), tile_set[1][0], rand_range(0, 2047), 1'b1, 1'b0, 1'b1));
+                default: send(0, {KIND_EVENT, 14'(rnd()), 14'(rnd()), 14'(rnd()), 14'(rnd()), 14'(rnd()), 14'(rnd()), 10'(rnd())});
+            endcase
+            if (i % 3 == 1) send(0, {KIND_RESERVED, 30'(rnd()), 32'(rnd()), 32'(rnd())});
+            if (i % 3 == 2) send(0, {KIND_IDLE, 30'(rnd()), 32'(rnd()), 32'(rnd())});
+        end
     endtask
 
     // Progress means a ring line read somewhere; the bound covers the idle

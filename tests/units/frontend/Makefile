@@ -12,7 +12,7 @@ FIFO_RTL := $(RTL)/link_fifo.v $(RTL)/sync_bits.v $(RTL)/reset_sync.v
 # Clock periods in ps, det_clk:core_clk
 FIFO_CLOCKS := 10000:8695 10000:13711 7331:8695 10000:4999 3001:8695
 
-.PHONY: all test lint synth clean
+.PHONY: all test lint synth timing clean
 
 all: test lint synth
 
@@ -60,6 +60,15 @@ synth:
 	yosys -q -l $(OUT)/synth_mlp_unit.log -p 'read_verilog $(RTL)/mlp_unit.v; synth -top mlp_unit; stat'
 	yosys -q -l $(OUT)/synth_voxelizer.log -p 'read_verilog $(RTL)/voxelizer.v; synth -top voxelizer; stat'
 	yosys -q -l $(OUT)/synth_voxelizer_64.log -p 'read_verilog $(RTL)/voxelizer.v; chparam -set BUCKETS 64 voxelizer; synth -top voxelizer; stat'
+
+# mlp_unit's longest register-to-register paths at the slow corner
+timing:
+	mkdir -p $(OUT)/mlp_timing
+	cd $(ROOT) && MLP_RTL=$(abspath $(RTL))/mlp_unit.v MLP_WORK=$(abspath $(OUT))/mlp_timing \
+	    yosys -q -l $(abspath $(OUT))/mlp_timing/synth.log -c tests/units/frontend/mlp_synth.tcl
+	MLP_WORK=$(abspath $(OUT))/mlp_timing sta -no_init -no_splash -exit -threads 1 mlp_timing.tcl \
+	    > $(OUT)/mlp_timing/timing.rpt 2>&1 || (cat $(OUT)/mlp_timing/timing.rpt; exit 1)
+	grep -A 8 '^Endpoint' $(OUT)/mlp_timing/timing.rpt | head -12
 
 clean:
 	rm -rf $(OUT)

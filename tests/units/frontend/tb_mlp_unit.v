@@ -1,7 +1,12 @@
-// MLP unit testbench: golden vectors with random input gaps and output stalls
+// MLP unit testbench: golden vectors, latency and rate, then random input gaps and output stalls
 `timescale 1ns/1ps
 
 module tb_mlp_unit;
+
+    // Idle pipeline: taken at E, out_valid at E+LATENCY-1, out at E+LATENCY
+    localparam LATENCY = 9;
+    localparam SINGLE_WORDS = 8;
+    localparam BURST_WORDS = 256;
 
     integer seed;
     integer count;
@@ -57,11 +62,22 @@ module tb_mlp_unit;
     integer full_rate_cycles = 0;
     reg [47:0] expect;
     reg take;
-    integer first_take = 0;
+    integer allowed = 0;
+    reg timed = 1'b0;
+    integer take_cycle [0:6839];
+    integer valid_cycle [0:6839];
+    integer out_cycle [0:6839];
+    integer latency_errors = 0;
+    reg shown = 1'b0;
+    integer shown_cycle = 0;
 
     always @(posedge clk) begin
         if (rst_n) begin
             cycles = cycles + 1;
+            // Edge that put the output word up
+            if (out_valid && !shown)
+                shown_cycle = cycles - 1;
+            shown = out_valid && !out_ready;
             if (out_valid && out_ready) begin
                 expect = table_in[received][47:0];
                 if ({out_x, out_y, out_z} !== expect) begin
@@ -70,16 +86,27 @@ module tb_mlp_unit;
                         $display("ERROR vector %0d: got %h %h %h expected %h %h %h", received,
                             out_x, out_y, out_z, expect[47:32], expect[31:16], expect[15:0]);
                 end
+                valid_cycle[received] = shown_cycle;
+                out_cycle[received] = cycles;
+                if (timed && (shown_cycle - take_cycle[received] != LATENCY - 1
+                              || cycles - take_cycle[received] != LATENCY)) begin
+                    errors = errors + 1;
+                    latency_errors = latency_errors + 1;
+                    if (latency_errors <= 10)
+                        $display("ERROR vector %0d: taken at edge E, out_valid at E+%0d, taken from the output at E+%0d, expected E+%0d and E+%0d (latency %0d cycles)",
+                            received, shown_cycle - take_cycle[received], cycles - take_cycle[received],
+                            LATENCY - 1, LATENCY, LATENCY);
+                end
                 received = received + 1;
             end
             take = in_valid && in_ready;
-            if (take && sent == 0)
-                first_take = cycles;
-            if (take)
+            if (take) begin
+                take_cycle[sent] = cycles;
                 sent = sent + 1;
+            end
             #0.5;
             if (!in_valid || take) begin
-                in_valid = (sent < count) && (($random(seed) % 100 + 100) % 100 < valid_percent);
+                in_valid = (sent < count) && (sent < allowed) && (($random(seed) % 100 + 100) % 100 < valid_percent);
                 in_data = table_in[sent][157:64];
                 tof_scale = table_in[sent][63:56];
             end
@@ -87,23 +114,50 @@ module tb_mlp_unit;
         end
     end
 
-    integer start_cycle;
+    integer first;
+    integer j;
+    integer gaps;
     initial begin
         $readmemh(vectors, table_in);
         #50 rst_n = 1'b1;
+        timed = 1'b1;
 
-        // Full rate first, which also measures the latency
-        wait (out_valid);
-        @(negedge clk);
-        $display("mlp_unit: out_valid %0d cycles after the edge that takes the input", cycles - first_take);
-        start_cycle = cycles;
-        wait (sent >= count / 4);
-        full_rate_cycles = cycles - start_cycle;
-        if (received + 12 < sent || full_rate_cycles > count / 4)
-            begin
+        // Single words into an idle pipeline, out_ready high
+        repeat (SINGLE_WORDS) begin
+            repeat (3) @(posedge clk);
+            if (idle !== 1'b1 || out_valid !== 1'b0) begin
                 errors = errors + 1;
-                $display("ERROR not one event a cycle: %0d sent in %0d cycles", sent, cycles);
+                $display("ERROR pipeline not idle before single word %0d", sent);
             end
+            allowed = sent + 1;
+            wait (received == allowed);
+        end
+        $display("mlp_unit: %0d single words into an idle pipeline, last taken at edge E, out_valid at E+%0d, taken from the output at E+%0d, latency %0d cycles",
+            SINGLE_WORDS, valid_cycle[SINGLE_WORDS - 1] - take_cycle[SINGLE_WORDS - 1],
+            out_cycle[SINGLE_WORDS - 1] - take_cycle[SINGLE_WORDS - 1],
+            out_cycle[SINGLE_WORDS - 1] - take_cycle[SINGLE_WORDS - 1]);
+
+        // Back-to-back burst, one word a cycle in and out
+        repeat (3) @(posedge clk);
+        first = sent;
+        allowed = sent + BURST_WORDS;
+        wait (received == allowed);
+        gaps = 0;
+        for (j = first + 1; j < first + BURST_WORDS; j = j + 1)
+            if (take_cycle[j] != take_cycle[j - 1] + 1 || out_cycle[j] != out_cycle[j - 1] + 1)
+                gaps = gaps + 1;
+        full_rate_cycles = out_cycle[first + BURST_WORDS - 1] - out_cycle[first] + 1;
+        $display("mlp_unit: %0d back-to-back words taken in %0d cycles and delivered in %0d cycles",
+            BURST_WORDS, take_cycle[first + BURST_WORDS - 1] - take_cycle[first] + 1, full_rate_cycles);
+        if (gaps != 0) begin
+            errors = errors + 1;
+            $display("ERROR not one event a cycle: %0d gaps in a burst of %0d words", gaps, BURST_WORDS);
+        end
+        timed = 1'b0;
+
+        // Random gaps and stalls over the remaining vectors
+        allowed = count;
+        wait (sent >= count / 4);
         valid_percent = 60;
         ready_percent = 50;
         wait (sent >= count / 2);
