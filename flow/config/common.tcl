@@ -57,3 +57,9 @@ proc read_views {{database ""}} {
         read_liberty $lib
     }
 }
+
+# Sign-off's corner capacitance: its slow corner takes the extracted SPEF's
+# capacitance 12% up (max RC) and its fast corner 12% down (min RC). A SPEF
+# read unscaled at slow reads the partition's worst paths about 0.7 ns too
+# well, so extracted timing and the estimates after placement both use it.
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -14,6 +14,30 @@ proc read_corner_views {database {corners {slow fast}}} {
     }
 }
 
+# Estimated wires at each loaded corner with sign-off's corner capacitance:
+# the platform's layer and wire values, capacitance scaled by corner. The
+# clean build of commit ae87003 read -0.751 ns at global route with the
+# values unscaled and -2.164 ns once extracted and scaled for sign-off.
+proc corner_rc {corners} {
+    global platform_dir corner_cap_scale
+    set file [open $platform_dir/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    set values 0
+    foreach corner $corners {
+        set scale [dict get $corner_cap_scale $corner]
+        foreach line $lines {
+            if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(-layer \S+|-signal|-clock)\s+-resistance (\S+)\s+-capacitance (\S+)\s*$} $line -> command target resistance capacitance]} {
+                $command {*}$target -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+                incr values
+            }
+        }
+    }
+    if {$values < 7 * [llength $corners]} {
+        error "corner_rc: read $values layer and wire values from $platform_dir/setRC.tcl"
+    }
+}
+
 # Worst and total negative slack of one corner, setup (max) or hold (min)
 proc corner_slack {corner side} {
     set worst 1e30

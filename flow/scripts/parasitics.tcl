@@ -1,11 +1,7 @@
 # Extracted parasitics by corner
 
-# Extracted parasitics at each corner as sign-off reads them: its slow
-# corner takes the capacitance of the extracted SPEF 12% up (max RC) and its
-# fast corner 12% down (min RC), so a SPEF read unscaled at slow reads the
-# slow corner about 0.7 ns too well on the partition's worst paths. Each
-# corner gets a copy with its own capacitance unit.
-set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+# Each corner reads a copy of the SPEF with its own capacitance unit, as
+# sign-off does (corner_cap_scale in flow/config/common.tcl).
 proc corner_spef {spef_file corner} {
     global corner_cap_scale
     if {[catch {exec grep -c {^\*C_UNIT 1 PF$} $spef_file} count] || $count != 1} {
