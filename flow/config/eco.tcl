@@ -39,8 +39,9 @@ set eco_useful_skew_margin 0.15
 set eco_useful_skew_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.10}
 set eco_useful_skew_max_cells 6
 
-# Ports that the round does not buffer: the clocks, whose ports drive the
-# root of their tree
+# Ports that need no buffer of their own: the clocks, whose ports drive the
+# root of their tree. Any other port that meets logic unbuffered stops the
+# round, since placement buffers every port.
 set eco_port_buffer_skip {core_clk det_clk}
 
 # Cells that the round's repair may not use. A new net has no parasitics

@@ -28,7 +28,7 @@ if {$top_level} {
 
 # A later round starts from an earlier round's database (ECO_INPUT). With
 # ECO_REROUTE_ONLY set a round repairs nothing and only routes again the
-# nets that the router cannot read back or that run on Metal1 along an SRAM.
+# nets that run on Metal1 along an SRAM's edge.
 set eco_reroute_only [expr {[info exists ::env(ECO_REROUTE_ONLY)] && $::env(ECO_REROUTE_ONLY)}]
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/7_route.odb"}]
 read_corner_views $eco_input {slow fast}
@@ -36,6 +36,22 @@ if {$top_level} {
     foreach corner {slow fast} {
         read_liberty -corner $corner $::env(VIEWS_DIR)/${partition}_$corner.lib
     }
+}
+
+# Port buffers
+#
+# Placement buffers every port. A buffer made here in the database stopped
+# the round at its next timing query (EST-0104), so a port that meets logic
+# without a buffer of its own stops the round before anything changes.
+set block [ord::get_db_block]
+set unbuffered {}
+foreach direction {INPUT OUTPUT} {
+    foreach {bterm loads} [unbuffered_ports $eco_port_buffer_skip $direction] {
+        lappend unbuffered [$bterm getName]
+    }
+}
+if {[llength $unbuffered]} {
+    error "eco: ports that meet logic without a buffer of their own, which placement adds and the ECO stage does not: [join $unbuffered {, }]"
 }
 
 # A database from before name_port_net has ports whose nets another net's
@@ -47,7 +63,6 @@ if {[name_port_nets]} {
 }
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -147,13 +162,7 @@ proc check_synchronizer_stages {before} {
     puts "eco: [dict size $after] synchronizer stages driven as before"
 }
 
-# Nets whose wires the detailed router cannot read back, or that run on
-# Metal1 along an SRAM's edge
-#
-# A path point with an extension of its own, as the router writes at some
-# SRAM and port pins, is read back as a diagonal wire (DRT-1010), which
-# stops the router. In route-2 the DEF had 2,002 such points. Those nets are
-# routed again with the changed ones.
+# Nets on Metal1 along an SRAM's edge
 #
 # The router keeps Metal1 wires 0.18 um from an SRAM's top and bottom edge,
 # where the SRAM's own Metal1 needs 0.22 um along a run of over 1 um (M1.e):
@@ -180,12 +189,11 @@ proc macro_metal1_bands {} {
     }
     return $bands
 }
-proc nets_to_reroute {def_file bands} {
+proc metal1_band_nets {def_file bands} {
     write_def $def_file
     set file [open $def_file]
     set in_nets 0
     set net ""
-    set extended {}
     set banded {}
     while {[gets $file line] >= 0} {
         if {[regexp {^NETS } $line]} {
@@ -195,9 +203,6 @@ proc nets_to_reroute {def_file bands} {
         } elseif {$in_nets} {
             if {[regexp {^\s*- (\S+)} $line -> name]} {
                 set net $name
-            }
-            if {[regexp {\( \S+ \S+ -?\d+ \)} $line]} {
-                dict set extended $net 1
             }
             if {[regexp {(?:NEW|ROUTED) Metal1 \( (\d+) (\d+) [^)]*\) \( (\d+|\*) (\d+|\*)} $line -> x0 y0 x1 y1]} {
                 if {$x1 eq "*"} {
@@ -220,7 +225,7 @@ proc nets_to_reroute {def_file bands} {
     if {!$in_nets} {
         error "eco: no NETS section in $def_file"
     }
-    return [list [dict keys $extended] [dict keys $banded]]
+    return [dict keys $banded]
 }
 
 # Registers behind a data port, by the timer's own fan-in and fan-out.
@@ -786,7 +791,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     set synchronizer_inputs [expr {$top_level ? {} : [synchronizer_drivers]}]
     if {!$eco_reroute_only} {
-        buffer_unbuffered_ports eco_port_${round} $eco_port_buffer_skip
         split_long_clock_leaves $round
         if {!$top_level} {
             port_skew_buffers $round
@@ -860,26 +864,43 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             }
         }
     }
-    lassign [nets_to_reroute $build_dir/7_3_eco_wires.def [expr {$top_level ? {} : [macro_metal1_bands]}]] extended banded
-    foreach name [concat $extended $banded] {
+    set banded [expr {$top_level ? {} : [metal1_band_nets $build_dir/7_3_eco_wires.def [macro_metal1_bands]]}]
+    foreach name $banded {
         dict set dirty $name 1
     }
     set rerouted 0
     foreach name [dict keys $dirty] {
         set net [$block findNet $name]
-        if {$net eq "NULL" && [lsearch -exact [concat $extended $banded] $name] >= 0} {
+        if {$net eq "NULL" && $name in $banded} {
             error "eco: no net $name in the database"
         }
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        # Repair can leave a changed net without its wire already
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
             incr rerouted
         }
     }
     global_route -end_incremental
-    puts "eco: round $round, $changed new, changed or removed cells, $rerouted nets rerouted ([llength $extended] for their pin extensions, [llength $banded] for Metal1 along an SRAM)"
+    puts "eco: round $round, $changed new, changed or removed cells, $rerouted nets rerouted ([llength $banded] for Metal1 along an SRAM)"
     set report [open $report_file a]
-    puts $report "ECO round $round: $changed new, changed or removed cells, wires of $rerouted nets destroyed and routed again, [llength $extended] of them for their pin extensions and [llength $banded] for Metal1 along an SRAM"
+    puts $report "ECO round $round: $changed new, changed or removed cells, wires of $rerouted nets destroyed and routed again, [llength $banded] of them for Metal1 along an SRAM"
     close $report
+
+    # The router reads the clock tree's double-spacing rules (CTS_NDR_*)
+    # back as Metal1 spacing violations to the rails at the clock pins, and
+    # reroutes about 70 of the tree's nets in every round whatever changed.
+    # Nets that the round leaves alone route without their rule and get it
+    # back before the database is written.
+    set held_rules {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && ![dict exists $dirty [$net getName]]} {
+            lappend held_rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
 
     set_routing_layers -signal $droute_bottom_layer-$droute_top_layer -clock $clock_layers
     set drc_report $report_dir/eco_drc.rpt
@@ -889,6 +910,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $droute_end_iter
     }
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {net rule} $held_rules {
+        $net setNonDefaultRule $rule
+    }
     incr rounds_run
     write_db $build_dir/7_3_eco.odb
 }

@@ -21,68 +21,77 @@ proc buffer_unbuffered_ports {prefix skip_ports {buffer_cell sg13g2_buf_4}} {
     # Inputs first, so that a port that feeds another port straight through
     # leaves that output on the input's net, where the output pass finds it
     foreach direction {INPUT OUTPUT} {
-        foreach bterm [$block getBTerms] {
-            if {[$bterm getIoType] ne $direction} {
-                continue
-            }
-            set net [$bterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set skipped 0
-            foreach pattern $skip_ports {
-                if {[string match $pattern [$bterm getName]]} {
-                    set skipped 1
-                }
-            }
-            if {$skipped} {
-                continue
-            }
-            set loads {}
-            set drivers {}
-            foreach iterm [$net getITerms] {
-                if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-                    continue
-                }
-                if {[$iterm getIoType] eq "OUTPUT"} {
-                    lappend drivers $iterm
-                } else {
-                    lappend loads $iterm
-                }
-            }
-            set other_ports [expr {[llength [$net getBTerms]] - 1}]
-            if {$direction eq "INPUT"} {
-                if {![llength $loads]} {
-                    continue
-                }
-                set buffered 1
-                foreach iterm $loads {
-                    if {![port_buffer_master [[$iterm getInst] getMaster]]} {
-                        set buffered 0
-                    }
-                }
-            } else {
-                # A tied output does not switch; an output with neither a
-                # driver nor another port is not driven
-                if {[llength $drivers] == 1 &&
-                    [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
-                    continue
-                }
-                if {[llength $drivers] == 0 && $other_ports == 0} {
-                    continue
-                }
-                set buffered [expr {[llength $drivers] == 1 && [llength $loads] == 0 && $other_ports == 0 &&
-                                    [port_buffer_master [[[lindex $drivers 0] getInst] getMaster]]}]
-            }
-            if {$buffered} {
-                continue
-            }
-            port_buffer_insert $block $master $bterm $net $loads ${prefix}_$added ${prefix}_net_$added
+        foreach {bterm loads} [unbuffered_ports $skip_ports $direction] {
+            port_buffer_insert $block $master $bterm [$bterm getNet] $loads ${prefix}_$added ${prefix}_net_$added
             incr added
         }
     }
     puts "port buffers: $added ports buffered with $buffer_cell"
     return $added
+}
+
+# Ports of one direction that meet logic without a buffer of their own, as
+# a list of port and the loads on its net
+proc unbuffered_ports {skip_ports direction} {
+    set result {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne $direction} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set skipped 0
+        foreach pattern $skip_ports {
+            if {[string match $pattern [$bterm getName]]} {
+                set skipped 1
+            }
+        }
+        if {$skipped} {
+            continue
+        }
+        set loads {}
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                lappend drivers $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        set other_ports [expr {[llength [$net getBTerms]] - 1}]
+        if {$direction eq "INPUT"} {
+            if {![llength $loads]} {
+                continue
+            }
+            set buffered 1
+            foreach iterm $loads {
+                if {![port_buffer_master [[$iterm getInst] getMaster]]} {
+                    set buffered 0
+                }
+            }
+        } else {
+            # A tied output does not switch; an output with neither a
+            # driver nor another port is not driven
+            if {[llength $drivers] == 1 &&
+                [string match sg13g2_tie* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+                continue
+            }
+            if {[llength $drivers] == 0 && $other_ports == 0} {
+                continue
+            }
+            set buffered [expr {[llength $drivers] == 1 && [llength $loads] == 0 && $other_ports == 0 &&
+                                [port_buffer_master [[[lindex $drivers 0] getInst] getMaster]]}]
+        }
+        if {!$buffered} {
+            lappend result $bterm $loads
+        }
+    }
+    return $result
 }
 
 # One buffer at a port. For an input it takes over the given loads; for an
