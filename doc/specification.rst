@@ -543,9 +543,9 @@ holds 256 words in use.
      - Flops
    * - ``bin_partition``
      - 17,000
-     - 29,824
-     - 36,734
-     - 6,457
+     - 29,745
+     - 36,592
+     - 6,583
    * - ``sardine_bin``, own logic
      - 12,000
      - 17,467
@@ -553,18 +553,23 @@ holds 256 words in use.
      - 6,752
 
 The partition's largest units are the MLP pipeline (about 8,800 cells with its
-six multipliers), the bucket packer and the tile accumulator. The top's are
+nine multipliers), the bucket packer and the tile accumulator. The top's are
 the four eight-beat return buffers (4,096 flops and their read muxes, about
 8,000 cells). The register budget of the plan (about 5,000 scan flops) is
 exceeded mostly by the accumulator's pin, forwarding and pending registers and
 the MLP's pipeline registers.
 
 The partition's outline is set from its cell area after placement (700,000
-um2) at 53% over the core less the macros (523,000 um2), and was fixed at RTL
-freeze: a core of 1,355.04 x 1,357.02 um and a die of 1,375.20 x 1,379.70 um
-(1.897 mm2). The die of the top is set from four
-such partitions, three channels of at most 40 um and the top-logic column,
-which its cell area at 58% makes wider than the planned 250 um.
+um2) at 53% over the core less the macros (523,000 um2). It was fixed at the
+first RTL freeze as a core of 1,355.04 x 1,357.02 um. The second freeze
+(commit c10b070) split the MLP's offset product and added the trailer's
+copy register, which placed at 54.0% in that core, so the core gained two
+rows: 1,355.04 x 1,364.58 um, in a die of 1,375.20 x 1,387.26 um (1.908 mm2).
+The die of the top is set from four such partitions, three channels of at
+most 40 um and the top-logic column. The column holds the top netlist's
+cell area plus 15% for tie cells, port buffers and repair (the growth that
+top-route-5's column showed) at 58%, which makes it wider than the planned
+250 um.
 
 Test
 ----

@@ -5,6 +5,11 @@ source flow/config/common.tcl
 source flow/config/floorplan.tcl
 source flow/config/scan.tcl
 
+# Placed utilization must lie within one point of its target at either
+# level, since a wider miss means the outline or the growth estimate that
+# sized it is wrong.
+set utilization_points 1.0
+
 # The top level has targets of its own
 if {$design eq "sardine_bin"} {
     source scripts/check_floorplan_top.tcl
@@ -45,9 +50,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set placed_utilization [expr {$cell_area / ($core_area - $macro_area)}]
 lappend results [format "utilization %.1f%% (target %.0f%%)" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
-if {abs($placed_utilization - $utilization) > $utilization_tolerance} {
-    fail [format "utilization %.1f%% is more than %.0f points from %.0f%%" [expr {100 * $placed_utilization}] \
-        [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+if {100 * abs($placed_utilization - $utilization) > $utilization_points} {
+    fail [format "utilization %.1f%% is more than %.0f point from %.0f%%" [expr {100 * $placed_utilization}] \
+        $utilization_points [expr {100 * $utilization}]]
 }
 
 # Macros: one line store and four banks, R0 or MX, against the east edge,

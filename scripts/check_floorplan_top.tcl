@@ -98,9 +98,9 @@ foreach inst [$block getInsts] {
 set column_utilization_placed [expr {$column_cell_area / $column_area}]
 lappend results [format "column %.2f um wide, utilization %.1f%% (target %.0f%%)" $column_width \
     [expr {100 * $column_utilization_placed}] [expr {100 * $column_utilization}]]
-if {abs($column_utilization_placed - $column_utilization) > $column_utilization_tolerance} {
-    fail [format "column utilization %.1f%% is more than %.0f points from %.0f%%" [expr {100 * $column_utilization_placed}] \
-        [expr {100 * $column_utilization_tolerance}] [expr {100 * $column_utilization}]]
+if {100 * abs($column_utilization_placed - $column_utilization) > $utilization_points} {
+    fail [format "column utilization %.1f%% is more than %.0f point from %.0f%%" [expr {100 * $column_utilization_placed}] \
+        $utilization_points [expr {100 * $column_utilization}]]
 }
 
 # Keep-out: a placement blockage, an obstruction on every layer below

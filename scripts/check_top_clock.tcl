@@ -62,18 +62,32 @@ set ::sdc_mode func
 read_sdc flow/sdc/$design.sdc
 set_propagated_clock [all_clocks]
 # A routed database is judged on its extracted parasitics, which are
-# written beside it; any other on the placement estimate, which put the
-# west partitions' pins 0.44 ns behind the east ones at fast on top-route-1,
-# where the extracted trunk reads 0.14 ns.
+# written beside it, and any other on a global route made here as the line
+# stage makes it. The placement estimate takes every clock wire at the
+# platform's average resistance, and put the west partitions' pins 0.41 ns
+# behind the east ones at fast, where the global route has all four within
+# 6 ps.
+set block [ord::get_db_block]
 set spef_file [file rootname $database].spef
 if {[file readable $spef_file]} {
     read_corner_spef $spef_file [list $corner] 1
     set parasitics "extracted, [file tail $spef_file] at the $corner corner's capacitance"
 } else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
+    source flow/config/top_route.tcl
+    set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+    foreach {layer adjustment} $groute_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name $partition_instances {
+        set box [[$block findInst $name] getBBox]
+        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            {expr {$value / double($dbu)}}] -layer TopMetal1 -adjustment $partition_top_metal1_adjustment
+    }
+    global_route -congestion_iterations $top_congestion_iterations -allow_congestion -resistance_aware
+    estimate_parasitics -global_routing
+    set parasitics "global route"
 }
-set block [ord::get_db_block]
 
 # A clock port that still drives its sinks directly has no tree.
 foreach clock {core_clk det_clk} {

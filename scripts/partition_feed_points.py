@@ -8,7 +8,7 @@ marker line in the configuration is replaced.
 """
 import sys
 
-PARTITION = (1375.20, 1379.70)   # die of bin_partition, um
+PARTITION = (1375.20, 1387.26)   # die of bin_partition, um
 TOPMETAL1_PITCH = 75.6           # partition straps, one pair per pitch
 TOPMETAL1_FIRST = {"VSS": 23.68, "VDD": 61.48}
 TOPMETAL2_PITCH = 151.2          # top straps over the partitions

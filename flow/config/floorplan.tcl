@@ -5,8 +5,10 @@ set utilization 0.53
 set aspect_ratio 1.0
 
 # Core width and height in um, fixed at RTL freeze from the frozen
-# netlist's area and the utilization target (die 1375.20 x 1379.70 um)
-set core_size {1355.04 1357.02}
+# netlist's area and the utilization target. The second freeze added two
+# rows, since the MLP's split stage and the trailer's copy register placed
+# at 54.0% in the old outline (die 1375.20 x 1387.26 um, 1.908 mm2).
+set core_size {1355.04 1364.58}
 
 # Growth from the scan netlist to the placed cells: tie cells, repair
 # buffers and upsizing (11% on the 128-bucket netlist)
@@ -41,7 +43,3 @@ set north_pins {scan_* test_mode part_id*}
 set east_pin_clearance 40.0
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
-
-# The placed utilization may miss the target by this much before the
-# outline has to be revised
-set utilization_tolerance 0.03

@@ -16,11 +16,12 @@ set partition_supply_layer TopMetal1
 
 # Floorplan
 #
-# Placed area as for the partition: the scan netlist, then tie cells and
-# repair
-set repair_growth 0.11
+# Growth from the scan netlist to the cells placed in the column: tie
+# cells, port buffers and repair. The partition's 11% left the column at
+# 60.1% on top-route-5, whose column held 614,566 um2 of cells for the
+# netlist's 533,989 um2 (15.1%).
+set repair_growth 0.15
 set column_utilization 0.58
-set column_utilization_tolerance 0.08
 set column_min_width 250.0
 
 # Core inset from the die, a whole number of sites and rows

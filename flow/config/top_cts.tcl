@@ -21,8 +21,12 @@ set top_buffer_distance 100
 set core_clk_pin_offset 8.0
 set core_clk_trunk_stages 2
 set core_clk_branch_stages 2
-set core_clk_delay_buffer sg13g2_buf_4
 set core_clk_trial_stages 8
+
+# The line stands at the port, so its last buffer drives about 1.4 mm of
+# wire down to the builder's tree. A sg13g2_buf_4 there took 0.3 ns at fast
+# with a 0.16 ns slew, which cost the tree's first buffers as much again.
+set core_clk_delay_buffer sg13g2_buf_16
 
 # The clock gates count as macro sinks beside the partitions' clock pins.
 # Left to itself the builder clusters them across the whole die (2.8 mm),

@@ -1,5 +1,9 @@
 # Top routing, by stage
 
+# core_clk delay line: passes of measuring it on a fresh global route and
+# setting its length, until the length holds
+set line_passes 3
+
 # Antenna cells. The partition's abstract carries no antenna figures, so
 # each partition input and each gate that a partition drives gets a cell
 # beside it before global routing.

@@ -10,6 +10,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $::env(VIEWS_DIR)/${partition}_$corner.lib
 }
 source $platform_dir/setRC.tcl
+corner_rc {slow fast}
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set block [ord::get_db_block]
 set ::sdc_mode flow
@@ -230,13 +231,32 @@ foreach input [lrange $branch_inputs 1 end] {
 }
 puts "cts: core_clk trunk to the partitions, $core_clk_trunk_stages buffers, $core_clk_branch_stages on each branch and a leaf at each pin"
 
+# Root buffer at the port, ahead of the trunk and the delay line.
+# Placement repair leaves a buffer on the port's net where the wire suited
+# it, up to 700 um down the column gap, and the net then ran back up to the
+# line at the port (0.3 ns at fast ahead of the trunk). Such a buffer is
+# moved to the port, and a port that drives the builder's roots directly
+# gets a buffer of its own there.
+if {$port_buffer ne "" && ![regexp {^(clkbuf|delaybuf)_} [$port_buffer getName]]} {
+    $port_buffer setLocation [dbu $port_x] [dbu [expr {$port_y - $core_clk_pin_offset}]]
+} elseif {$port_buffer eq ""} {
+    set root_loads {}
+    foreach pin [$core_clk_net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend root_loads $pin
+        }
+    }
+    insert_clock_buffer core_clk_root $core_clk_net $root_loads $port_x [expr {$port_y - $core_clk_pin_offset}]
+    set core_clk_net [$block findNet core_clk_root_output]
+}
+
 # Delay line ahead of the builder's tree
 #
 # The top's registers must meet the partitions' port registers, which sit
 # the partition's own latency behind its pin (the views' clock report
 # gives their mean at each corner). The builder's tree, fed straight from
 # the port, is earlier than that, so a line of buffers goes between the
-# port buffer and the builder's tree. Its length is set from the delay of
+# root buffer and the builder's tree. Its length is set from the delay of
 # a trial line at both corners, for the fast corner, where the skew to the
 # partitions costs hold repair on the buses. The line stage sets its length
 # again on global-route parasitics.
@@ -251,20 +271,24 @@ foreach pin [$core_clk_net getITerms] {
 }
 set line_x $port_x
 set line_y [expr {$port_y - 2 * $core_clk_pin_offset}]
-estimate_parasitics -placement
-set before [core_clk_offsets]
 build_core_clk_delay_line $core_clk_trial_stages $core_clk_net $tree_inputs $line_x $line_y $core_clk_delay_buffer
 estimate_parasitics -placement
+
+# The partitions are read with the trial line in place. Without a line the
+# root buffer drives the wire down to the builder's tree itself, and their
+# port registers read 0.27 ns later at fast. Every buffer of the line but
+# the last drives only the next one, so a stage more or less costs what a
+# buffer ahead of the last one takes.
 set trial [core_clk_offsets]
 foreach corner {slow fast} {
-    lassign [dict get $before $corner] top_before target
-    set top_trial [lindex [dict get $trial $corner] 0]
-    set stage_delay($corner) [expr {($top_trial - $top_before) / $core_clk_trial_stages}]
-    set missing($corner) [expr {$target - $top_before}]
-    puts [format "cts: core_clk %s, top registers %.3f ns, partitions' port registers %.3f ns, %.3f ns a stage" \
-              $corner $top_before $target $stage_delay($corner)]
+    lassign [dict get $trial $corner] top target
+    set stage_delay($corner) [expr {([pin_latency core_clk_delay_$core_clk_trial_stages/A $corner] - \
+        [pin_latency core_clk_delay_1/A $corner]) / ($core_clk_trial_stages - 1)}]
+    set missing($corner) [expr {$target - $top}]
+    puts [format "cts: core_clk %s with %d trial buffers, top registers %.3f ns, partitions' port registers %.3f ns, %.3f ns a stage" \
+              $corner $core_clk_trial_stages $top $target $stage_delay($corner)]
 }
-set stages [expr {max(0, round($missing(fast) / $stage_delay(fast)))}]
+set stages [expr {max(1, $core_clk_trial_stages + round($missing(fast) / $stage_delay(fast)))}]
 build_core_clk_delay_line $stages $core_clk_net $tree_inputs $line_x $line_y $core_clk_delay_buffer
 estimate_parasitics -placement
 foreach corner {slow fast} {

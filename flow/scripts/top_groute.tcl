@@ -11,6 +11,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $::env(VIEWS_DIR)/${partition}_$corner.lib
 }
 source $platform_dir/setRC.tcl
+corner_rc {slow fast}
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -109,8 +110,11 @@ foreach name $partition_instances {
 # The router writes its congestion report only when cells overflow, so an
 # earlier run's report is removed first.
 file delete $report_dir/groute_congestion.rpt
+# Resistance-aware, since without it the router sent far clock leaves round
+# a partition on Metal2 and Metal3 (u_part3's core_clk pin 0.85 ns after
+# u_part2's at slow)
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -congestion_iterations $top_congestion_iterations \
-    -allow_congestion -verbose
+    -allow_congestion -verbose -resistance_aware
 write_guides $build_dir/7_1_groute.guide
 
 # Overflowing global-route cells, from the congestion report
@@ -233,7 +237,7 @@ proc route_again {name} {
     set congestion $report_dir/groute_${name}_congestion.rpt
     file delete $congestion
     global_route -congestion_report_file $congestion -congestion_iterations $top_repair_congestion_iterations \
-        -allow_congestion
+        -allow_congestion -resistance_aware
     set overflow_cells 0
     if {[file exists $congestion]} {
         set file [open $congestion]
