@@ -98,7 +98,7 @@ $(BUILD_DIR)/6_cts.odb: $(call src,flow/scripts/cts.tcl flow/scripts/corners.tcl
 overflow = set -o pipefail; grep -A 12 -m 1 'Final congestion report' $(1) | grep '^Total' | \
 	awk '{print "global-route overflow", $$NF}' | tee -a $(2) | grep -q overflow
 
-# Global route and repair with its parasitics
+# Global route, repair with its parasitics and antennas
 .PHONY: groute
 groute: $(BUILD_DIR)/7_1_groute.odb
 
@@ -106,12 +106,11 @@ $(BUILD_DIR)/7_1_groute.odb: $(call src,flow/scripts/groute.tcl flow/scripts/cor
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_1_groute.log flow/scripts/groute.tcl
 	$(call overflow,$(BUILD_DIR)/logs/7_1_groute.log,$(BUILD_DIR)/reports/groute.txt)
 
-# Global route again, antenna repair and detailed route
+# Detailed route on the stored global route, and antenna repair
 route: $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/7_route.odb: $(call src,flow/scripts/route.tcl flow/scripts/corners.tcl flow/config/route.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_1_groute.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log flow/scripts/route.tcl
-	$(call overflow,$(BUILD_DIR)/logs/7_route.log,$(BUILD_DIR)/reports/route.txt)
 
 # Timing ECO on the routed database, in rounds until one finds nothing to
 # repair (flow/scripts/eco_rounds.sh). The partition of record took eleven.
@@ -357,7 +356,9 @@ flat-timing: $(MEM_STAMP)
 	exit $$status
 
 # Top clock tree: latency and skew at the registers and the partitions'
-# clock pins, figures at the slow corner and bounds at the fast one
+# clock pins, figures at the slow corner and bounds at the fast one. A
+# database without SPEF is timed on a global route made by the check,
+# about two minutes a corner.
 .PHONY: check-top-clock
 check-top-clock: $(or $(DB),$(TOP_DIR)/6_cts.odb)
 	mkdir -p $(TOP_DIR)/logs

@@ -1,53 +1,108 @@
 #!/usr/bin/env bash
 # make signoff: every level from its sources to GDS, the sign-off command at
-# each level and the project's own checks. Each step runs even when an
-# earlier one failed, and the last line counts them.
+# each level and the project's own checks. Steps that don't depend on each
+# other run side by side; each step runs even when an earlier one failed,
+# unless it needs that step's database. The last line counts the steps.
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 log_dir=build/signoff_all
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+times=$log_dir/times.txt
+: > "$times"
+: > "$log_dir/results.txt"
 
+# One step: its log, and a line in times.txt with start, end, seconds and
+# result
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "=== $name: $*"
+    local begin
+    begin=$(date +%T)
+    echo "=== $begin $name: $*"
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name FAILED in $((SECONDS - start)) s"
+        echo "$name passed" >> "$log_dir/results.txt"
+        echo "--- $(date +%T) $name passed in $((SECONDS - start)) s"
+        printf '%-20s %s %s %6d s  passed\n' "$name" "$begin" "$(date +%T)" $((SECONDS - start)) >> "$times"
+        return 0
     fi
-    tail -n 3 "$log_dir/$name.log"
+    echo "$name failed" >> "$log_dir/results.txt"
+    echo "--- $(date +%T) $name FAILED in $((SECONDS - start)) s"
+    printf '%-20s %s %s %6d s  FAILED\n' "$name" "$begin" "$(date +%T)" $((SECONDS - start)) >> "$times"
+    tail -n 5 "$log_dir/$name.log"
+    return 1
 }
 
-# Partition to GDS, its views for the top, then the top to GDS
-step partition_flow make finish THREADS=$threads
-step partition_views make partition-views THREADS=$threads
-step top_flow make top-finish THREADS=$threads
+# A step that needs an earlier one is recorded as failed when that failed
+skip() {
+    echo "$1 failed" >> "$log_dir/results.txt"
+    printf '%-20s %s %s %6d s  FAILED (not run: %s failed)\n' "$1" "$(date +%T)" "$(date +%T)" 0 "$2" >> "$times"
+    echo "--- $1 not run: $2 failed"
+}
 
-# Sign-off at each level
-step partition_signoff signoff run signoff/bin_partition.toml -j $threads --out build/signoff/bin_partition
-step top_signoff signoff run signoff/sardine_bin.toml -j $threads --out build/signoff/sardine_bin
+# Each partition stage on its own, for its time. Nothing else runs then, so
+# the partition takes every thread.
+partition() {
+    local stage
+    for stage in synth floorplan pdn scan global-place place cts groute route eco finish; do
+        step "partition_$stage" make "$stage" THREADS=$threads || return 1
+    done
+}
+top() {
+    local stage
+    for stage in top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-line top-groute top-route top-eco top-finish; do
+        step "${stage//-/_}" make "$stage" THREADS=$side_threads || return 1
+    done
+}
+side_threads=$(( threads > 8 ? 8 : threads ))
+signoff_jobs=$(( threads > 8 ? threads - 8 : 4 ))
 
-# The project's own checks
-# Utilization targets are defined on the placed databases
-step partition_floorplan make check-floorplan DB=build/bin_partition/5_place.odb THREADS=$threads
-step top_floorplan make check-top-floorplan DB=build/sardine_bin/5_place.odb THREADS=$threads
-step top_clock make check-top-clock DB=build/sardine_bin/6_final.odb THREADS=$threads
-step partition_scan make scan-sim SCAN_DB=build/bin_partition/6_final.odb THREADS=$threads
-step top_scan make top-scan-sim TOP_SCAN_DB=build/sardine_bin/6_final.odb THREADS=$threads
-step four_state make xsim
-step flat_timing make flat-timing THREADS=$threads
+step four_state make xsim &
+partition
+partition_status=$?
+python3 scripts/stage_figures.py build/bin_partition > "$log_dir/partition_stages.txt" 2>&1
+if [ $partition_status -eq 0 ] && step partition_views make partition-views THREADS=$side_threads; then
+    # The partition's checks beside the top's flow
+    step partition_signoff signoff run signoff/bin_partition.toml -j $signoff_jobs --out build/signoff/bin_partition &
+    (
+        step partition_floorplan make check-floorplan DB=build/bin_partition/5_place.odb THREADS=2
+        step partition_scan make scan-sim SCAN_DB=build/bin_partition/6_final.odb THREADS=2
+    ) &
+    if top; then
+        wait
+        # The top's checks side by side
+        step top_signoff signoff run signoff/sardine_bin.toml -j $side_threads --out build/signoff/sardine_bin &
+        step top_scan make top-scan-sim TOP_SCAN_DB=build/sardine_bin/6_final.odb THREADS=2 &
+        (
+            step top_floorplan make check-top-floorplan DB=build/sardine_bin/5_place.odb THREADS=2
+            step top_clock make check-top-clock DB=build/sardine_bin/6_final.odb THREADS=2
+            step flat_timing make flat-timing THREADS=4
+            step memories make check-memories
+        ) &
+    else
+        for name in top_signoff top_scan top_floorplan top_clock flat_timing; do
+            skip $name top_flow
+        done
+        step memories make check-memories
+    fi
+else
+    for name in partition_views partition_signoff partition_floorplan partition_scan top_flow top_signoff top_scan top_floorplan top_clock flat_timing; do
+        skip $name partition_flow
+    done
+fi
+wait
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+# A sign-off step passes only on SIGNOFF PASS
+for name in partition_signoff top_signoff; do
+    if grep -q "^$name passed\$" "$log_dir/results.txt" && ! tail -n 1 "$log_dir/$name.log" | grep -q 'SIGNOFF PASS'; then
+        sed -i "s/^$name passed\$/$name failed/" "$log_dir/results.txt"
+    fi
 done
+
+passed=$(grep -c ' passed$' "$log_dir/results.txt")
+failed=$(grep -c ' failed$' "$log_dir/results.txt")
+grep ' failed$' "$log_dir/results.txt" | sed 's/^/failed: /'
+cat "$times"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -20,6 +20,9 @@ set groute_options {}
 set port_diode sg13g2_antennanp
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
+
+# Antennas are repaired to 10% under the kit's ratio, before and after
+# detailed routing, so that no gate ends at the limit.
 set antenna_ratio_margin 10
 
 # Repair with global-route parasitics
@@ -33,11 +36,12 @@ set repair_max_utilization 80
 # Detailed route, Metal1 for pin access only
 set droute_bottom_layer Metal1
 set droute_top_layer Metal5
-set droute_antenna_rounds 2
+set droute_antenna_rounds 3
 
-# Detailed routing stops after this many passes. Over a global route that
-# overflowed by about 1,900 it fell from 23,688 violations to about 1,900
-# in six passes and then by about 1% a pass.
-set droute_end_iter 12
+# Detailed routing runs the router's own 64 passes. Cut at 12, the clean
+# build of commit ae87003 stopped at 10 violations that the later guide
+# and stubborn-tile passes would have taken, and its antenna reroutes then
+# ended at 14.
+set droute_end_iter 64
 
 # The timing ECO's settings are in flow/config/eco.tcl.

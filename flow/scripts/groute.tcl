@@ -5,6 +5,7 @@ source flow/scripts/corners.tcl
 
 read_corner_views $build_dir/6_cts.odb {slow fast}
 source $platform_dir/setRC.tcl
+corner_rc {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -46,10 +47,14 @@ puts $report [format "hold at fast   WNS %8.3f ns  TNS %10.3f ns" $worst $total]
 close $report
 
 # Repair with global-route parasitics, in each sign-off mode as after the
-# tree. The new cells are routed by the next stage's global route, in a
-# session of its own, because a second global route in this one counted the
-# first one's wires again.
+# tree. The nets that a repair changes are routed again incrementally, so
+# the guides that detailed routing follows are the ones timed here. A
+# second full global route, as this stage once ran in the route stage, read
+# the clean build of commit ae87003 0.7 ns worse than the repair had left.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
@@ -58,15 +63,22 @@ read_sdc $sdc_file
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 set ::sdc_mode func
 read_sdc $sdc_file
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -allow_congestion
+
+# Antennas on the global route, with the margin
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 global_connect
 check_placement -verbose -report_file_name $report_dir/groute_check_placement.rpt
+estimate_parasitics -global_routing
+write_guides $build_dir/7_1_groute.guide
 write_db $build_dir/7_1_groute.odb
 
 set report [open $report_dir/groute.txt a]
 lassign [cell_area] area utilization
 puts $report [format "after repair, cell area %.0f um2, utilization %.1f %%" $area $utilization]
 close $report
-report_mode_timing $report_dir/groute.txt $sdc_file shift "global-route parasitics, after repair, before rerouting"
-report_mode_timing $report_dir/groute.txt $sdc_file func "global-route parasitics, after repair, before rerouting"
+report_mode_timing $report_dir/groute.txt $sdc_file shift "global-route parasitics, after repair and antennas"
+report_mode_timing $report_dir/groute.txt $sdc_file func "global-route parasitics, after repair and antennas"
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $report_dir/groute_worst_setup.txt
