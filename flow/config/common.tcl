@@ -63,3 +63,12 @@ proc read_views {{database ""}} {
 # read unscaled at slow reads the partition's worst paths about 0.7 ns too
 # well, so extracted timing and the estimates after placement both use it.
 set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Estimated wires take more at slow. Against extraction, the global-route
+# estimate of nets over 80 fF came out 1.21 and 1.22 times too low in sum
+# on two routed partitions (the clean build of commit ae87003 and route-16),
+# where shorter nets came out too high, and the long ones set the worst
+# paths: the SRAM address fan-out read 1.5 ns worse extracted than
+# estimated in a clean build. The slow corner's estimate therefore takes
+# sign-off's 12% and that 20% on top.
+set estimate_cap_scale {slow 1.344 typ 1.0 fast 0.88}

@@ -36,7 +36,10 @@ set repair_max_utilization 80
 # Detailed route, Metal1 for pin access only
 set droute_bottom_layer Metal1
 set droute_top_layer Metal5
-set droute_antenna_rounds 3
+# Each detailed route after a repair can leave a few new gates over the
+# margin: a clean build went 16, 3 and 1 over three rounds and ended with
+# 2 nets over the ratio itself.
+set droute_antenna_rounds 5
 
 # Detailed routing runs the router's own 64 passes. Cut at 12, the clean
 # build of commit ae87003 stopped at 10 violations that the later guide

@@ -14,18 +14,19 @@ proc read_corner_views {database {corners {slow fast}}} {
     }
 }
 
-# Estimated wires at each loaded corner with sign-off's corner capacitance:
-# the platform's layer and wire values, capacitance scaled by corner. The
-# clean build of commit ae87003 read -0.751 ns at global route with the
-# values unscaled and -2.164 ns once extracted and scaled for sign-off.
+# Estimated wires at each loaded corner: the platform's layer and wire
+# values, with capacitance scaled by corner (estimate_cap_scale in
+# flow/config/common.tcl). The clean build of commit ae87003 read -0.751 ns
+# at global route with the values unscaled and -2.164 ns once extracted
+# and scaled for sign-off.
 proc corner_rc {corners} {
-    global platform_dir corner_cap_scale
+    global platform_dir estimate_cap_scale
     set file [open $platform_dir/setRC.tcl]
     set lines [split [read $file] \n]
     close $file
     set values 0
     foreach corner $corners {
-        set scale [dict get $corner_cap_scale $corner]
+        set scale [dict get $estimate_cap_scale $corner]
         foreach line $lines {
             if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(-layer \S+|-signal|-clock)\s+-resistance (\S+)\s+-capacitance (\S+)\s*$} $line -> command target resistance capacitance]} {
                 $command {*}$target -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
