@@ -44,7 +44,7 @@ set top_groute_setup_margin 0.3
 # the partitions
 set top_droute_bottom_layer Metal1
 set top_droute_top_layer TopMetal2
-set top_droute_antenna_rounds 3
+set top_droute_antenna_rounds 5
 
 # Fill, no decap cells
 set top_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
