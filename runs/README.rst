@@ -297,5 +297,41 @@ estimates. Records of the runs are in the files named in the first column.
      - not run
      - not run
      - see record
+   * - `cts-1 <cts-1.rst>`_
+     - partition
+     - clock tree on one placement, old and new tree stage
+     - -0.213 / -0.034 (func, placed parasitics)
+     - -0.719 / -0.067
+     - +0.047 / +0.000 at fast
+     - not run
+     - not run
+     - 61.5% / 59.3% utilization
+   * - `eco-1 <eco-1.rst>`_
+     - partition
+     - ECO rounds on route-16's database, old and new script
+     - +0.044 before and after
+     - 0.000
+     - +0.051 at fast
+     - not run
+     - 0 router violations
+     - unchanged
+   * - `route-17 <route-17.rst>`_
+     - partition
+     - clean build of the second freeze, route and ECO rounds
+     - -1.701 extracted before ECO (-0.251 at global route)
+     - -79.1
+     - -0.026 at fast, extracted
+     - 0
+     - 0 router violations, 2 antenna nets
+     - 711,987 placed (53.7%)
+   * - `route-18 <route-18.rst>`_
+     - partition
+     - route-17's tree, global route and route with 20% more at slow
+     - -0.448 extracted before ECO (-0.571 at global route)
+     - -8.8
+     - -0.015 at fast, global route
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 60.2% after global-route repair
 
 The partition reached GDS and a full sign-off run in route-1, route-2, route-4, route-5, route-8, route-14 and route-16; route-16 passes. The top reached GDS in top-route-1 to top-route-7; top-route-7 is signed off against route-16's views and GDS.

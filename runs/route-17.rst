@@ -1,0 +1,105 @@
+route-17: a clean build of the second freeze
+============================================
+
+Route-17 is ``make route`` from synthesis in a new build folder
+(``build/lead_n4``, 5 threads, scripts of commit 021cd9c with the
+detailed-route and global-route changes of commit 2e90e15), on the RTL
+frozen at commit c10b070 and the outline of commit c699add. The ECO
+rounds, the final stage and sign-off were then run on it with the stage
+scripts directly (6 threads). Three other OpenROAD runs shared the 15
+cores the whole time (load 11 to 17), so the times are long.
+
+An earlier clean build of a ten-stage MLP draft in the old outline
+(``build/lead_n1``) placed at 54.5% and is not the design; its route stage
+is quoted below only for the antenna repair.
+
+Placement and the tree
+----------------------
+
+Placement reads 53.7% in the new outline (711,987 um2 of cells over
+1,325,688 um2 of core less the macros), within the one point that the
+floorplan check allows. The tree stage adds 5.7 points::
+
+    step                    added       um2 resized     d um2 removed       um2  utilization
+    placement                                                                    53.7 %
+    clock tree               2115     69504       0         0       0         0  58.9 %
+    clock fanout split         14       330       0         0       0         0  59.0 %
+    port-skew buffers         177      1606       0         0       0         0  59.1 %
+    repair_design               1        15       0         0       0         0  59.1 %
+    repair_timing setup        22       343      28       109       7        51  59.1 %
+    hold, func                186      3037       0         0       0         0  59.4 %
+    hold, shift                 0         0       0         0       0         0  59.4 %
+    func setup after shift      2        15       0         0       0         0  59.4 %
+
+Route-2 read 61.3% after the same stage.
+
+Global and detailed route
+-------------------------
+
+The global-route stage repaired with global-route parasitics at sign-off's
+corner capacitance, routed the repaired nets incrementally and put 113 and
+then 15 diodes in with the 10% margin: overflow 0, setup -0.251 ns (TNS
+-1.398) and hold +0.013 ns at fast after repair, 60.0%.
+
+Detailed routing followed that route and reached 0 violations in 18
+passes. The antenna repair with the margin then found 16, 3 and 1 gates
+over it in three rounds (24, 3 and 3 diodes), each with a detailed route
+after it, and the stage ended with 0 router violations and 2 antenna nets
+over the ratio itself. The stage took 115 minutes. The ten-stage draft's
+build needed one round (20 gates, 23 diodes) and ended clean in 73
+minutes at 6 threads. The rounds are now five.
+
+Extraction against the estimate
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - func mode, slow setup / fast hold
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - placement (estimate)
+     - -0.520
+     - -31.834
+     -
+   * - tree (placement parasitics)
+     - -0.113
+     - -0.549
+     - +0.000
+   * - global route, after repair
+     - -0.251
+     - -1.398
+     - +0.013
+   * - extracted, before the first ECO round
+     - -1.701
+     - -79.075
+     - -0.026
+
+The extracted figure is 1.45 ns below the global-route one, far from the
+0.3 ns aimed at. The worst paths are weak gates on long nets: a
+``sg13g2_nor2_2`` drives 0.399 pF to ``bank[0]``'s ``A_WEN`` (2.57 ns of
+slew, 1.85 ns of delay), a ``nand3_1`` 0.101 pF on the way, and the
+``mo_data`` outputs follow at -0.8 to -1.06 ns. On the ten-stage draft's
+build the address fan-out to ``bank[0]`` showed the same: three nets of
+that path extracted at 0.62, 0.29 and 0.54 pF against 0.35, 0.20 and 0.36
+pF estimated with the corner's 12% (routed lengths 2,711, 1,619 and 2,489
+um). Over all nets the estimate and the extraction agree within 5%, but
+nets over 80 fF extract 1.21 and 1.22 times their estimate in sum on two
+routed partitions, and those nets set the worst paths. The slow corner's
+estimate now takes 20% on top of the 12% (``estimate_cap_scale``); see
+route-18.
+
+The MLP is not among the worst 40 endpoints.
+
+ECO rounds
+----------
+
+Round 1 delayed 156 clock pins with 272 cells, buffered 16 port registers'
+clocks and 2 clock leaves, sized up 47 drivers and buffered 19 for pins
+over a limit or slow stages on failing paths, resized 43 cells and
+swapped pins on 8 for setup, added 77 hold buffers, and routed 1,996 nets
+again (916 cells new, changed or removed).
+
+Not run or not known when this record was written: the later rounds, the
+final stage and sign-off on this build.

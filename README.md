@@ -24,8 +24,12 @@ run `top-route-7` in `runs/top_route.png`.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-The RTL has been frozen since commit 6ca8711; later commits change
-synthesis and flow scripts, testbenches and documents only. The partition of
+The RTL was frozen at commit 6ca8711 and again at commit c10b070, which
+splits the MLP's offset product over stages 8 and 9 and makes the trailer
+report the coincidences dropped outside a frame before each start
+(specification, "Normal operation" and "Frame start and drain"). The databases of
+record were built from the RTL of the first freeze, so their sign-off
+stands for that RTL. The partition of
 record is route-16 (`build/bin_final18`): route-2's routed database (`make
 finish`, commit 8aa0cff) after eleven rounds of the ECO stage (route-4 to
 route-16), each from the last one's routed database, the last two with the
@@ -33,7 +37,9 @@ scripts of commit 1d723d3. The top of record is top-route-7
 (`build/top12`): top-route-5's placement and clock tree (`make top-finish`,
 commit 26534b2), routed again with commit 15c24de, two rounds of the ECO
 stage (top-route-6) and a third against route-16's views (commit 1d723d3),
-with route-16's GDS merged.
+with route-16's GDS merged. The RTL of the second freeze has gone through
+the flow of this commit in trial runs (route-17, top-route-8) and is not
+yet signed off.
 Sign-off figures come from `signoff run` on those databases, recorded in
 `runs/signoff.csv`. The flow reads extracted parasitics with sign-off's
 corner capacitance (12% up at slow, 12% down at fast).
@@ -49,9 +55,9 @@ corner capacitance (12% up at slow, 12% down at fast).
 | Flat timing across the hierarchy | WNS >= 0, every mode and corner | met: setup +0.045 ns (core_clk) and +0.657 ns (det_clk) at slow, hold +0.051 ns at fast, in both modes (route-16 in top-route-7) | `make flat-timing`, `runs/top-route-7.rst` |
 | Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-16) | `runs/route-16.rst` |
 | Top routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets; sign-off's drc passes, main and extra rules (top-route-7) | `runs/top-route-7.rst` |
-| Partition utilization | 53% | 53.4% placed (`make check-floorplan`, route-2's placement; 53.7% with the port buffers that placement now adds), 62.5% final (route-16) | `make check-floorplan`, `runs/route-16.rst` |
-| Top-logic utilization | 58% | 60.1% placed (top-route-5 to -7, port buffers included) | `make check-top-floorplan` |
-| Partition size | about 17,000 cells | 29,820 logic cells, 36,650 in all, at 64 buckets | synthesis |
+| Partition utilization | 53% | 53.7% placed in the outline of the second freeze, 59.4% after the tree stage (route-17); 53.4% placed, 61.3% after the tree and 62.5% final in the first (route-2, route-16) | `make check-floorplan`, `runs/route-17.rst`, `runs/route-16.rst` |
+| Top-logic utilization | 58% | 58.0% placed (top-route-8, with route-16's partition); 60.1% in top-route-5 to -7 | `make check-top-floorplan`, `runs/top-route-8.rst` |
+| Partition size | about 17,000 cells | 29,745 logic cells, 36,592 in all, at 64 buckets (second freeze) | synthesis |
 | Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,216 in all | synthesis |
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
@@ -72,16 +78,30 @@ Closed:
   rebank note are in `doc/`. The Murphi models of the port protocol and of
   the accumulator pipeline pass a full search in under five minutes each
   (`make model`) and catch their seeded faults (eight and five).
-- The RTL is frozen. Both benches pass every run; the replay latency is 4
-  cycles and the sustained rate 1.530 events a cycle. Coverage and mutants
-  meet their bars at both levels and run in CI.
-- The partition outline is fixed at RTL freeze: core 1,355.04 x 1,357.02 um,
-  die 1,375.20 x 1,379.70 um (1.897 mm2).
+- The RTL is frozen again at commit c10b070. The MLP's 15 by 12-bit offset
+  product, which ended in a ripple of about forty gates and was the
+  partition's worst path (route-5: -1.772 ns before useful skew), is split
+  into two registered partial products, and stage 9 forms the point in one
+  three-input add; the latency stays nine cycles and the outputs are
+  unchanged to the bit. The trailer word "coincidences dropped outside a
+  frame" now reports the drops since the previous start instead of 0; the
+  reference model and both benches check it, and they failed on the RTL
+  before. Both benches pass every run; the replay latency is 4 cycles and
+  the sustained rate 1.530 events a cycle. Coverage and mutants meet their
+  bars at both levels and run in CI, as do the front-end unit benches.
+- The outlines are fixed at the second freeze: the partition's core is
+  1,355.04 x 1,364.58 um in a die of 1,375.20 x 1,387.26 um (1.908 mm2,
+  goal 1.91 mm2), two rows more than at the first freeze; the top's column
+  is sized with 15% growth from its netlist, and with route-16's partition
+  the top's die was 3,253.92 x 2,872.80 um (9.348 mm2, goal 9.4 mm2). Both
+  floorplan checks hold placed utilization within one point of target.
 - Both levels go through every stage to GDS. The partition routes with no
   global-route overflow and ends detailed routing with no violation and no
   antenna net: during global placement the pin channels and the
   accumulator's datapath are fenced so that no wire has to cross a bank
-  (`runs/route-2.rst`, specification "Floorplan").
+  (`runs/route-2.rst`, specification "Floorplan"). The clean build of
+  route-17 ended its route stage with 2 antenna nets after three rounds of
+  repair; the stage now runs up to five.
 - Both levels are signed off: `signoff run` gives SIGNOFF PASS on the
   partition of route-16 (29 checks) and on the top of top-route-7 (30
   checks), every group in both modes, each recorded in `runs/signoff.csv`.
@@ -100,7 +120,7 @@ Closed:
   database at either level. A round delays the clock of each register that
   misses setup and has slack on its own outgoing paths (useful skew, which
   took the partition's ripple-carry endpoints in `u_mlp` from -1.77 ns to
-  met), buffers every port that meets logic, sizes up or buffers the
+  met), sizes up or buffers the
   drivers of pins over a limit, repairs setup by sizing and pin swaps only,
   repairs hold in both modes, and routes again only the nets it touched
   (`runs/route-6.rst` to `runs/route-16.rst`). It also takes its own delay
@@ -122,43 +142,50 @@ Closed:
   control output after reset at either level; it found `mo_header` unknown
   before that register got its reset.
 - Make reruns a stage only when the content of one of its inputs changes.
+- The tree stage builds branches and leaves of sg13g2_buf_8, repairs hold to
+  the SDC's uncertainty, matches its port-register skip list the right way
+  round, follows scan data pins from `scan_in`, and reports the cells it
+  adds by step and master and the hold cells by the paths they serve
+  (`runs/cts-1.rst`: 61.5% to 59.3% after the stage on one placement).
+- The global-route stage routes every repair incrementally and repairs
+  antennas there, and detailed routing follows that stored route, so the
+  timing after repair is timed on the route that is built. Antennas are
+  repaired to 10% under the kit's ratio before and after detailed routing.
+  Estimates after placement take sign-off's corner capacitance, and at slow
+  20% more (`flow/config/common.tcl`). `scripts/stage_figures.py` lists
+  setup and hold after each stage.
+- An ECO round routes again only the nets it changes; on route-16's
+  database a reroute-only round changes no wire and takes half the time
+  (`runs/eco-1.rst`). A port without its own buffer stops a round with
+  the port's name.
 
 Open:
 
-- Nothing is open at sign-off, and `signoff/pending` is empty. Left out of
+- Nothing is open at sign-off of the databases of record, and
+  `signoff/pending` is empty. Left out of
   the sign-off runs, and written down here: the kit's density rules (no
   metal fill is drawn at either level; fill is left to the chip's
   assembly), and the antenna check on the partition's inputs at the top
   (the partition's abstract carries no antenna area; the top puts an
   antenna cell beside each of them and each gate they drive).
-- `make signoff` (`scripts/signoff_all.sh`) chains every level, the sign-off
-  command and the project's checks; it has not been run to its end from a
-  clean checkout. The partition of record took eleven ECO rounds and the
-  top three, each started by hand from the last one's database
-  (`ECO_INPUT`), mostly with earlier versions of the ECO script. `make eco`
-  and `make top-eco` now run rounds until one finds nothing left to repair
-  (at most 12 and 4); a round on route-16's database stops at once. A clean
-  build starts its rounds from a fresh route with today's scripts, so it
-  does not reproduce the databases of record, and its sign-off result is
-  not known. One clean build was started (`make finish` in a fresh clone
-  of commit ae87003, 8 threads): synthesis to detailed route took 77
-  minutes and ended with global-route overflow 0, 14 router violations and
-  1 antenna net, and -0.751 ns of setup at global route (-2.164 ns at
-  sign-off's capacitance before the first ECO round). That round buffered
-  99 ports on the routed database and stopped at its next timing query
-  (EST-0104), because port buffers are made in the database directly,
-  which the round's parasitics do not follow. Placement now buffers every
-  port, as the top's does (commit 4d596b0: 255 ports, utilization 53.7%,
-  check-floorplan and the early sign-off run pass on a clean placement);
-  a clean build has not been run past placement since, so whether `make`
-  alone reaches a routed, signed-off partition is not known.
+- The RTL of the second freeze is not signed off. `make signoff`
+  (`scripts/signoff_all.sh`, which now runs independent steps side by side
+  and records each step's time) has not been run to its end from a clean
+  checkout. A clean build of this flow (route-17, 5 threads beside three
+  other runs) placed at 53.7%, routed with 0 router violations and 2
+  antenna nets in 115 minutes, and read -1.701 ns extracted before its
+  first ECO round against -0.251 ns at global route: long nets extract up
+  to twice their estimate (`runs/route-17.rst`). With the slow corner's
+  estimate 20% higher (route-18, from route-17's tree) repair left
+  -0.571 ns and extraction read -0.448 ns (TNS -8.8), with 0 violations
+  and 0 antenna nets. The top ran through the new
+  floorplan, tree and route with route-16's views (top-route-8). How many
+  ECO rounds a clean build needs, and whether it signs off, is not known.
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
 Weaknesses found and not yet mended:
 
-- The trailer word "coincidences dropped outside a frame" is cleared by the
-  frame start and so reads 0 in every trailer.
 - The link FIFO's unit bench passes resets shorter than the specified 80 ns,
   because simulation has no metastability; the minimum rests on the
   synchronizer count.
@@ -190,16 +217,6 @@ Weaknesses found and not yet mended:
 - The early-replay candidate stays fixed from its last full scan until it is
   taken, so under traffic the bucket replayed early may no longer be the
   fullest.
-- The tree stage's port-register search skips scan ports, so the first
-  register of the det_clk scan chain (`u_link_fifo.u_core_alive_sync.q[0]`,
-  the synchronizer's last stage) stays 0.94 ns early until the ECO stage
-  delays it. The tree stage's skip list is matched the wrong way round (a
-  port name is used as the pattern), so only exactly named ports are
-  skipped there.
-- The detailed router reads back the wires it wrote with a pin extension as
-  diagonal (DRT-1010), so every ECO round routes those nets again (about
-  1,900 at the partition, 1,700 at the top). That makes each round's result
-  move by up to half a nanosecond on unrelated paths (route-11 to route-12).
 - Repair cannot time a net it adds before it is routed; the ECO stage
   estimates such nets from placement, and its setup repair adds no buffer
   (route-7: a new fanout buffer drove 286 fF once routed).
@@ -213,19 +230,12 @@ Weaknesses found and not yet mended:
   register, and the detailed router connects the pin from them (route-15
   and route-16: 0 violations, 0 opens at sign-off); the global router does
   not route that net again.
-- The kit's antenna deck, made stricter so that a diode that only a
-  higher metal joins does not count, run once by hand on top-route-7's GDS,
-  marks five gates at cumulative ratios of 200.1 to 203.8 against 200: two
-  hold cells of the top in the channels, two top logic cells, and one gate
-  inside a partition (`runs/top-route-7.rst`). Sign-off's antenna check and
-  the kit's deck pass; these are not mended.
-- The ECO stage still buffers a port that has no buffer, with cells made
-  in the database directly, and a round that does so stops at its next
-  timing query (EST-0104). No database of record needed it; placement now
-  buffers every port first.
-- The partition's route stage left 14 router violations and 1 antenna
-  net in the clean build of commit ae87003, where route-2 had none; the
-  ECO rounds that route-2 went through were not reached there.
+- A stricter copy of the kit's antenna deck, run once by hand on
+  top-route-7's GDS, marked five gates at cumulative ratios of 200.1 to
+  203.8 against 200 (`runs/top-route-7.rst`). Both levels now repair
+  antennas to 10% under the ratio before and after detailed routing; the
+  project keeps no copy of that deck, and the kit's rules through
+  `signoff run` judge.
 - The ECO's thresholds (3% of a limit, 0.8 ns of slew on a failing path,
   0.175 ns of clock slew at slow) come from the figures of route-14 and
   top-route-6 and are not derived from the specification.
@@ -233,6 +243,32 @@ Weaknesses found and not yet mended:
   its script was edited while it ran (top-route-6's second round).
 - The flow scripts of the two levels still repeat each other in places
   (placement, the floorplan checks and the stage headers).
+- 168 of the tree stage's 198 hold cells (`runs/cts-1.rst`) serve scan
+  inputs whose chain hops between a gated and a free clock branch; gated
+  registers are clocked 0.62 ns (slow) and 0.28 ns (fast) after free ones.
+  Stitching the chains by clock branch has not been tried.
+- The tree stage repairs hold to the SDC's uncertainty without a further
+  margin; the global-route stage then leaves endpoints within its own
+  0.05 ns margin (RSZ-0064) and, in route-17, a few ps below zero at fast,
+  which the ECO stage mends.
+- The ECO stage's detailed route takes the clock tree's double-spacing rule
+  off every net that the round does not change, because the router read
+  back 267 Metal1 and Metal2 spacing violations between those nets and the
+  rails on a database that passed sign-off's drc, and rerouted them every
+  round (`runs/eco-1.rst`). A clock net that a round does change keeps the
+  rule and can bring such violations back at its own pins. The cause of
+  route-2's DRT-1010 was not found again: it did not occur with extraction
+  in a session of its own.
+- Global-route estimates of long nets stay below their extraction, so the
+  slow corner's estimate takes 20% on top of sign-off's 12% (from two
+  routed partitions, `flow/config/common.tcl`); shorter nets are then
+  estimated high.
+- The ECO stage repairs antennas on the nets it routes again only over the
+  kit's ratio itself, without the route stage's 10% margin.
+- The top's global routes are resistance-aware, because the plain router
+  sent far clock leaves round a partition. That route overflows in more
+  cells (12 against 1 in a trial, limit 24), runs about twice as long and
+  left setup at -0.252 ns instead of -0.046 ns after repair on estimates.
 
 ## Using the repository
 
@@ -247,13 +283,15 @@ The test command that CI runs is
 
     bash .ci/run
 
-It runs the model self-test, the four-state reset simulation, the memory
-set-up, sign-off's lock, design, bench, mutant and coverage checks at both
+It runs the model self-test, the front-end unit benches, the four-state
+reset simulation, the memory set-up, sign-off's lock, design, bench, mutant and coverage checks at both
 levels, the partition's flow through placement with its checks, the early
 sign-off run at each level, and the memory check, and ends with a line
-`N passed, N failed`. From an empty build folder it took about 13 minutes on
-this machine (12 passed, 0 failed, 726 s of steps, on commit 4d596b0 in a
-fresh clone; later commits change documents only).
+`N passed, N failed`. From an empty build folder in a fresh clone of commit
+2e90e15 it gave 13 passed, 0 failed, with 1,112 s of steps while three
+OpenROAD runs shared the machine (726 s on an idle machine for commit
+4d596b0). Later commits change no step that CI runs, only the global-route
+estimate, the antenna rounds and documents.
 
 | Target | What it builds or checks |
 |---|---|
@@ -270,7 +308,9 @@ fresh clone; later commits change documents only).
 | `make flat-timing [FLAT_TOP_DB=... PARTITION_DB=...]` | flat timing of the top with the four partitions in OpenSTA, netlists written again from both final databases |
 | `make check-memories` | fails if any netlist instances the withdrawn shape |
 | `make model`, `make model-seeded` | the Murphi models and their seeded faults (outside CI) |
-| `make signoff` | every level to GDS, the sign-off command at each level and the checks above (hours) |
+| `make signoff` | every level to GDS, the sign-off command at each level and the checks above, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours) |
+| `python3 scripts/stage_figures.py BUILD` | setup and hold after each partition stage, from the stage reports |
+| `make -C tests/units/frontend test lint timing` | front-end unit benches, their lint, and the MLP's longest paths at the slow corner |
 
 The documents are in `doc/`: the specification, the interface, the design
 review table, the integration notes and the rebank note. Runs are recorded in
