@@ -101,5 +101,64 @@ over a limit or slow stages on failing paths, resized 43 cells and
 swapped pins on 8 for setup, added 77 hold buffers, and routed 1,996 nets
 again (916 cells new, changed or removed).
 
-Not run or not known when this record was written: the later rounds, the
-final stage and sign-off on this build.
+Each round is one OpenROAD session; the figures are its own extracted
+timing (func mode, slow setup, fast hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - cells changed
+     - nets routed again
+     - setup after (ns)
+     - TNS after (ns)
+     - hold after (ns)
+     - router violations, antenna nets
+   * - 1
+     - 916
+     - 1,996
+     - -1.175
+     - -6.671
+     - +0.030
+     - 0, 0
+   * - 2
+     - 286
+     - 501
+     - -0.027
+     - -0.044
+     - +0.041
+     - 0, 0
+
+   * - 3
+     - 99
+     - 587
+     - -0.267
+     - -0.596
+     - +0.050
+     - 0, 0
+   * - 4
+     - 72
+     - 191
+     - +0.036
+     - 0.000
+     - +0.051
+     - 0, 0
+
+Round 2 took 7 of round 1's delay cells off port registers that had moved
+late, delayed 14 more clock pins, and sized or buffered 12 drivers. Round
+1 took 40 minutes and round 2 about 25, beside the other runs.
+
+Round 3 made setup worse. It found ``cfg_req_data[*]``, ``cfg_req_valid``
+and three ``packet_split`` registers, all port registers, clocked 0.55 to
+0.76 ns after core_clk's mean at slow with no delay cell of the ECO ahead
+of them, which sign-off's port skew bound of 0.5 ns would fail; the clock
+pins of ``cfg_req_data`` had up to 0.51 ns of slew at slow on one leaf,
+which the round buffered. Those registers sit behind the tree stage's own
+port-skew buffers, which the ECO does not take off. The round also
+removed five of its own delay cells from late ``bank[0]`` write-data
+registers and delayed ``wdata[57]`` again, and the next extraction read
+``-0.267 ns``. The cause was not traced further in this round of work.
+Round 4 delayed 3 clock pins, buffered 2 leaves and 3 port registers'
+clocks and sized 4 drivers, and met setup (+0.036 ns) and hold (+0.051
+ns) on its own extraction.
+

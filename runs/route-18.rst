@@ -59,6 +59,8 @@ clock gate ``_59140_/GATE`` (-0.436 ns), ``bank[0]``'s write data
 registers (-0.425 to -0.287 ns) and ``out1_data[27]`` and ``mo_data[27]``
 (-0.35 and -0.33 ns).
 
-ECO round 1 changed 466 cells and routed 1,116 nets again. Not run or
-not known when this record was written: the later ECO rounds, the final
-stage and sign-off on this build.
+ECO round 1 changed 466 cells, routed 1,116 nets again with 0 violations
+and 0 antenna nets, and left -0.150 ns (TNS -0.293) and hold +0.019 ns,
+against route-17's first round at -1.175 ns (TNS -6.671). Not run or not
+known when this record was written: the later ECO rounds, the final stage
+and sign-off on this build.

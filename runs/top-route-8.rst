@@ -47,5 +47,10 @@ route stage ended with 0 router violations and 1 antenna net after three
 rounds of repair (404 diodes in the first). Synthesis to the end of the
 route took 123 minutes, 100 of them in the route stage.
 
-Not run or not known when this record was written: the ECO rounds, the
-clock check on extracted parasitics, the final stage and sign-off.
+The first ECO round's extraction read -0.310 ns (TNS -5.430) at slow and
++0.017 ns of hold at fast, 0.13 ns above the global-route figure with the
+slow estimate's extra 20% (the setting of commit b745ca3, already in the working
+tree when this stage ran).
+The round changed 2,429 cells and routed 3,602 nets again. Not run or not
+known when this record was written: the later rounds, the clock check on
+extracted parasitics, the final stage and sign-off.

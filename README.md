@@ -178,7 +178,10 @@ Open:
   to twice their estimate (`runs/route-17.rst`). With the slow corner's
   estimate 20% higher (route-18, from route-17's tree) repair left
   -0.571 ns and extraction read -0.448 ns (TNS -8.8), with 0 violations
-  and 0 antenna nets. The top ran through the new
+  and 0 antenna nets, and its first ECO round left -0.150 ns, where
+  route-17's rounds went -1.175, -0.027, -0.267 and +0.036 ns (round 3
+  found port registers up to 0.76 ns late behind the tree stage's own
+  port-skew buffers; not traced). The top ran through the new
   floorplan, tree and route with route-16's views (top-route-8). How many
   ECO rounds a clean build needs, and whether it signs off, is not known.
 - Both levels exceed their planned sizes; the specification's "Size and
