@@ -143,6 +143,13 @@ timing (func mode, slow setup, fast hold):
      - 0.000
      - +0.051
      - 0, 0
+   * - 5
+     - 25
+     - 97
+     - +0.027
+     - 0.000
+     - +0.051
+     - 0, 0
 
 Round 2 took 7 of round 1's delay cells off port registers that had moved
 late, delayed 14 more clock pins, and sized or buffered 12 drivers. Round
@@ -161,4 +168,17 @@ registers and delayed ``wdata[57]`` again, and the next extraction read
 Round 4 delayed 3 clock pins, buffered 2 leaves and 3 port registers'
 clocks and sized 4 drivers, and met setup (+0.036 ns) and hold (+0.051
 ns) on its own extraction.
+
+The rounds do not end, because of one fault of the ECO's leaf buffering.
+Every round from 1 to 5 put a sg13g2_buf_8 on the same two leaves of
+``cfg_req_data[*]`` and ``cfg_req_valid``, at the same places ((1018.5,
+1151.6) and (735.2, 997.3) um), for pins over 0.175 ns of slew at slow;
+the slew stayed (0.37 ns at ``cfg_req_data[2]`` in round 5, 0.51 ns in
+round 3), since the registers lie far apart on one leaf and the buffer
+goes where the last one went, and each buffer made those port registers
+later: 0.62 to 0.76 ns after core_clk's mean in round 3, 0.76 to 0.97 ns
+in round 5, against sign-off's port skew bound of 0.5 ns. The ECO takes
+off only its own delay cells, so it cannot pull them back. The leaf
+buffering has to split a leaf's sinks by place and must not repeat on a
+leaf it has buffered; that is not done.
 

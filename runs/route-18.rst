@@ -61,6 +61,7 @@ registers (-0.425 to -0.287 ns) and ``out1_data[27]`` and ``mo_data[27]``
 
 ECO round 1 changed 466 cells, routed 1,116 nets again with 0 violations
 and 0 antenna nets, and left -0.150 ns (TNS -0.293) and hold +0.019 ns,
-against route-17's first round at -1.175 ns (TNS -6.671). Not run or not
-known when this record was written: the later ECO rounds, the final stage
-and sign-off on this build.
+against route-17's first round at -1.175 ns (TNS -6.671). Round 2 left
+-0.044 ns (TNS -0.044) and hold +0.024 ns. Not run or not known when this
+record was written: the later ECO rounds, the final stage and sign-off on
+this build.

@@ -51,6 +51,7 @@ The first ECO round's extraction read -0.310 ns (TNS -5.430) at slow and
 +0.017 ns of hold at fast, 0.13 ns above the global-route figure with the
 slow estimate's extra 20% (the setting of commit b745ca3, already in the working
 tree when this stage ran).
-The round changed 2,429 cells and routed 3,602 nets again. Not run or not
-known when this record was written: the later rounds, the clock check on
-extracted parasitics, the final stage and sign-off.
+The round changed 2,429 cells, routed 3,602 nets again and left -0.223 ns
+(TNS -1.453) and hold +0.015 ns. Not run or not known when this record was
+written: the later rounds, the clock check on extracted parasitics, the
+final stage and sign-off.

@@ -178,10 +178,10 @@ Open:
   to twice their estimate (`runs/route-17.rst`). With the slow corner's
   estimate 20% higher (route-18, from route-17's tree) repair left
   -0.571 ns and extraction read -0.448 ns (TNS -8.8), with 0 violations
-  and 0 antenna nets, and its first ECO round left -0.150 ns, where
-  route-17's rounds went -1.175, -0.027, -0.267 and +0.036 ns (round 3
-  found port registers up to 0.76 ns late behind the tree stage's own
-  port-skew buffers; not traced). The top ran through the new
+  and 0 antenna nets, and its first two ECO rounds left -0.150 and
+  -0.044 ns, where
+  route-17's rounds went -1.175, -0.027, -0.267, +0.036 and +0.027 ns
+  without ending: see the ECO's leaf buffering below. The top ran through the new
   floorplan, tree and route with route-16's views (top-route-8). How many
   ECO rounds a clean build needs, and whether it signs off, is not known.
 - Both levels exceed their planned sizes; the specification's "Size and
@@ -266,6 +266,12 @@ Weaknesses found and not yet mended:
   slow corner's estimate takes 20% on top of sign-off's 12% (from two
   routed partitions, `flow/config/common.tcl`); shorter nets are then
   estimated high.
+- The ECO's leaf buffering (pins over 0.175 ns of clock slew at slow) put a
+  sg13g2_buf_8 on the same two leaves of `cfg_req_data` in each of
+  route-17's five rounds without lowering their slew, so the rounds do
+  not end and those port registers drift to 0.97 ns after core_clk's mean,
+  past sign-off's 0.5 ns port skew bound (`runs/route-17.rst`). It has to
+  split a leaf's sinks by place and must not repeat on a leaf.
 - The ECO stage repairs antennas on the nets it routes again only over the
   kit's ratio itself, without the route stage's 10% margin.
 - The top's global routes are resistance-aware, because the plain router
