@@ -559,6 +559,12 @@ proc slow_clock_pins {} {
             ![string match sg13g2_buf_* [get_property [$driver instance] ref_name]]} {
             continue
         }
+        # A leaf that an earlier round buffered is left alone: route-17 put
+        # a buffer on the same two leaves in each of five rounds, the slew
+        # stayed and the port registers behind them drifted 0.35 ns later.
+        if {[string match eco_clock_leaf_* [get_full_name [$driver instance]]]} {
+            continue
+        }
         set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
         if {$inst eq "NULL"} {
             error "eco: no instance for [get_full_name $pin]"
