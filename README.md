@@ -270,8 +270,9 @@ Weaknesses found and not yet mended:
   sg13g2_buf_8 on the same two leaves of `cfg_req_data` in each of
   route-17's five rounds without lowering their slew, so the rounds do
   not end and those port registers drift to 0.97 ns after core_clk's mean,
-  past sign-off's 0.5 ns port skew bound (`runs/route-17.rst`). It has to
-  split a leaf's sinks by place and must not repeat on a leaf.
+  past sign-off's 0.5 ns port skew bound (`runs/route-17.rst`). A round now
+  leaves a leaf alone once an ECO leaf buffer drives it; splitting a leaf's
+  sinks by place is not done, so such a leaf keeps its slew.
 - The ECO stage repairs antennas on the nets it routes again only over the
   kit's ratio itself, without the route stage's 10% margin.
 - The top's global routes are resistance-aware, because the plain router
