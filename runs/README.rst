@@ -317,13 +317,13 @@ estimates. Records of the runs are in the files named in the first column.
      - unchanged
    * - `route-17 <route-17.rst>`_
      - partition
-     - clean build of the second freeze, route and ECO rounds
-     - -1.701 extracted before ECO (-0.251 at global route)
-     - -79.1
-     - -0.026 at fast, extracted
+     - clean build of the second freeze to sign-off: slack passes, clocks fails
+     - -1.701 extracted before ECO (-0.251 at global route), +0.025 final
+     - -79.1 before ECO, 0 final
+     - +0.040 at fast, final
      - 0
-     - 0 router violations, 2 antenna nets
-     - 711,987 placed (53.7%)
+     - 0 router violations, 0 antenna nets after ECO
+     - 711,987 placed (53.7%), 60.6% final
    * - `route-18 <route-18.rst>`_
      - partition
      - route-17's tree, global route and route with 20% more at slow

@@ -180,5 +180,53 @@ later: 0.62 to 0.76 ns after core_clk's mean in round 3, 0.76 to 0.97 ns
 in round 5, against sign-off's port skew bound of 0.5 ns. The ECO takes
 off only its own delay cells, so it cannot pull them back. The leaf
 buffering has to split a leaf's sinks by place and must not repeat on a
-leaf it has buffered; that is not done.
+leaf it has buffered (done since, commit 148864c; splitting is not).
+
+Round 6 changed 28 cells, again with two leaf buffers, and ended with an
+error after writing its database (``invalid command name "_file"`` at the
+script's last lines), because ``eco.tcl`` was edited while the round ran;
+the round's database and its extracted timing stand. The final stage then
+ran on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route-17, final database
+     - figure
+   * - setup at slow, func (flow's extraction)
+     - +0.025 ns
+   * - hold at fast and slow
+     - +0.040 ns, +0.197 ns
+   * - utilization
+     - 60.6% (route-16: 62.5%)
+   * - ``cfg_req_valid`` clock after core_clk's mean at slow
+     - 1.048 ns
+   * - floorplan check on the placement
+     - passes
+   * - scan shift simulation through both chains
+     - passes
+
+The stage times (5 and 6 threads beside two or three other runs):
+synthesis to placement 5 minutes, tree 5, global route 5, route 115, ECO
+rounds 105 (six), final stage 1.
+
+Sign-off
+--------
+
+``signoff run signoff/bin_partition.toml -j 6 -D build=build/lead_n4`` on
+the final database: every group that had finished when this record was
+written passed (lock, design, size, structure, antenna, equiv, placement,
+crossings, parasitics, electrical, corners, slack, grid, constrained,
+exceptions, sdc, bench, coverage, power, lvs, routing, rtl, macros, ir,
+gatesim, mutants) except clocks, which fails on the leaves above::
+
+    FAIL  clocks       11 of 16 items passed, 311 s
+        fail port_skew/func/slow_1p08V_125C/core_clk: 1.169 ns (at most 0.5), cfg_req_valid$_DFF_PN0_/CLK at 3.719, mean 2.549; 12 of 454 port registers
+        fail slew/func/typ_1p20V_25C: 389.76 ps (at most 150), cfg_req_data[2]$_DFF_PN0_/CLK; 7 of 6583 pins over
+        fail port_skew/func/fast_1p32V_m40C/core_clk: 0.52631 ns (at most 0.5), cfg_req_valid$_DFF_PN0_/CLK at 1.601, mean 1.075; 1 of 454 port registers
+
+So the RTL of the second freeze meets setup and hold at sign-off on a
+clean build (slack passes), and the build is not signed off for the
+clocks of the ``cfg_req`` port registers. drc had not finished when this
+record was written.
 
