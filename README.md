@@ -248,7 +248,8 @@ Weaknesses found and not yet mended:
   0.175 ns of clock slew at slow) come from the figures of route-14 and
   top-route-6 and are not derived from the specification.
 - An ECO session ended with an error after writing its last report, because
-  its script was edited while it ran (top-route-6's second round).
+  its script was edited while it ran (top-route-6's second round, and
+  route-17's sixth, whose database and timing stand).
 - The flow scripts of the two levels still repeat each other in places
   (placement, the floorplan checks and the stage headers).
 - 168 of the tree stage's 198 hold cells (`runs/cts-1.rst`) serve scan
