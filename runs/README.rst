@@ -317,7 +317,7 @@ estimates. Records of the runs are in the files named in the first column.
      - unchanged
    * - `route-17 <route-17.rst>`_
      - partition
-     - clean build of the second freeze to sign-off: slack passes, clocks fails
+     - clean build of the second freeze to sign-off: 28 groups pass, clocks and record fail
      - -1.701 extracted before ECO (-0.251 at global route), +0.025 final
      - -79.1 before ECO, 0 final
      - +0.040 at fast, final

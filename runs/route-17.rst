@@ -214,19 +214,22 @@ Sign-off
 --------
 
 ``signoff run signoff/bin_partition.toml -j 6 -D build=build/lead_n4`` on
-the final database: every group that had finished when this record was
-written passed (lock, design, size, structure, antenna, equiv, placement,
-crossings, parasitics, electrical, corners, slack, grid, constrained,
-exceptions, sdc, bench, coverage, power, lvs, routing, rtl, macros, ir,
-gatesim, mutants) except clocks, which fails on the leaves above::
+the final database gives SIGNOFF FAIL, 28 groups passed, clocks and record
+failed::
 
     FAIL  clocks       11 of 16 items passed, 311 s
         fail port_skew/func/slow_1p08V_125C/core_clk: 1.169 ns (at most 0.5), cfg_req_valid$_DFF_PN0_/CLK at 3.719, mean 2.549; 12 of 454 port registers
         fail slew/func/typ_1p20V_25C: 389.76 ps (at most 150), cfg_req_data[2]$_DFF_PN0_/CLK; 7 of 6583 pins over
         fail port_skew/func/fast_1p32V_m40C/core_clk: 0.52631 ns (at most 0.5), cfg_req_valid$_DFF_PN0_/CLK at 1.601, mean 1.075; 1 of 454 port registers
+    PASS  drc          3 of 3 items passed, 1213 s
+    FAIL  record       13 of 16 items passed, 0 s
+        fail cell_area_um2: 8.0365e+05, recorded as 8.2197e+05 (within 1.64e+04)
+        fail excepted_endpoints: 7502, recorded as 7442 (within 0.02)
+        fail power_mw: 25.615, recorded as 28.969 (within 0.579)
 
-So the RTL of the second freeze meets setup and hold at sign-off on a
-clean build (slack passes), and the build is not signed off for the
-clocks of the ``cfg_req`` port registers. drc had not finished when this
-record was written.
-
+Slack passes: setup +0.024 ns at slow and hold +0.040 ns at fast, in both
+modes. IR drop is 0.106%, power 25.6 mW, the die 1,907,760 um2 within its
+goal. Record fails because ``runs/signoff.csv`` holds route-16's figures,
+the first freeze's design. So the RTL of the second freeze meets setup and
+hold at sign-off on a clean build, and the build is not signed off for
+the clocks of the ``cfg_req`` port registers.

@@ -182,11 +182,12 @@ Open:
   -0.044 ns, where
   route-17's rounds went -1.175, -0.027, -0.267, +0.036 and +0.027 ns
   without ending: see the ECO's leaf buffering below. Sign-off on
-  route-17's final database passes slack (setup and hold), electrical,
-  equiv, lvs, routing, antenna, ir and the other groups that finished, and
-  fails clocks: the `cfg_req` port registers 1.169 ns after core_clk's
-  mean at slow (bound 0.5 ns) and a clock pin at 390 ps of slew at typical
-  (bound 150 ps). Its drc had not finished at this commit. The top ran through the new
+  route-17's final database passes 28 groups, slack (setup +0.024 ns,
+  hold +0.040 ns), electrical, equiv, lvs, drc and routing among them,
+  and fails clocks: the `cfg_req` port registers 1.169 ns after
+  core_clk's mean at slow (bound 0.5 ns) and a clock pin at 390 ps of
+  slew at typical (bound 150 ps). It fails record too, since
+  `runs/signoff.csv` holds the first freeze's figures. The top ran through the new
   floorplan, tree and route with route-16's views (top-route-8). How many
   ECO rounds a clean build needs, and whether it signs off, is not known.
 - Both levels exceed their planned sizes; the specification's "Size and
