@@ -22,6 +22,14 @@ set branch_buffer sg13g2_buf_8
 set leaf_buffer sg13g2_buf_8
 set clock_split_buffer sg13g2_buf_8
 
+# Registers more than leaf_reach um (Manhattan) from the cell that drives
+# their clock get a leaf buffer of their own for each group of neighbours
+# leaf_group_diameter um across. On route-17's tree 21 clock nets had 39
+# such registers at 300 um, 10 nets and 20 registers at 400 um; the two
+# nets of the cfg_req registers reached 759 and 1,048 um.
+set leaf_reach 300
+set leaf_group_diameter 60
+
 # The banks' clock pins are balanced with the registers, without the
 # macros' insertion delay. With it, the tree put ten delay buffers ahead of
 # each bank (A_CLK 2.3 ns after the first registers), which made every bank

@@ -68,6 +68,9 @@ set eco_setup_repair_options {-skip_buffering -skip_gate_cloning}
 # read 0.210 ns at slow and 171 ps at typical, route-14's worst 0.168 ns.
 set eco_clock_leaf_slew 0.175
 set eco_clock_leaf_buffer sg13g2_buf_8
+# Slow pins of one net are buffered in groups of neighbours this many um
+# across, each group with a buffer at its centre
+set eco_clock_leaf_group_diameter 60
 
 # Pins within this share of their slew or capacitance limit count as over
 # it, and their drivers are sized up: sign-off read route-13's

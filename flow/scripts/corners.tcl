@@ -89,3 +89,30 @@ proc report_mode_timing {report_file sdc_file mode title} {
     puts $report [format "  hold at slow   WNS %8.3f ns  TNS %10.3f ns" $worst $total]
     close $report
 }
+
+# Groups of neighbours: items are {payload x y}, in database units. Along x,
+# an item joins the first group whose bounding box stays within diameter
+# with it and that holds fewer than max_size items. Returns
+# {payloads xmin ymin xmax ymax} for each group. Used for the tree stage's
+# far-register leaf buffers and the ECO's clock-leaf buffers.
+proc location_groups {items diameter max_size} {
+    set groups {}
+    foreach item [lsort -real -index 1 $items] {
+        lassign $item payload x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] payloads x0 y0 x1 y1
+            if {[llength $payloads] < $max_size &&
+                max($x1, $x) - min($x0, $x) <= $diameter && max($y1, $y) - min($y0, $y) <= $diameter} {
+                lset groups $index [list [concat $payloads [list $payload]] [expr {min($x0, $x)}] \
+                                        [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list [list $payload] $x $y $x $y]
+        }
+    }
+    return $groups
+}

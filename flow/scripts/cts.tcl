@@ -113,6 +113,81 @@ foreach net [$block getNets] {
 puts "cts: $split_nets clock nets split to a fanout of $max_clock_fanout"
 record_step "clock fanout split"
 
+# Registers far from their leaf driver. Route-17's tree hung the cfg_req
+# output registers (east, near their ports) on two leaves of a gated branch
+# whose buffers stood 600 to 1,050 um to the west; extracted, their clock
+# pins read 0.30 to 0.44 ns of slew at slow, over sign-off's 150 ps at
+# typical, and the ECO's leaf buffers could not mend it. Each register whose
+# clock pin lies more than leaf_reach um (Manhattan) from the cell that
+# drives it is grouped with its neighbours (leaf_group_diameter um across,
+# at most max_clock_fanout), and each group gets a leaf buffer of its own at
+# its centre. Macros keep their clock pins where the tree put them.
+proc far_leaf_groups {net} {
+    global leaf_reach leaf_group_diameter max_clock_fanout dbu
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    if {$driver eq ""} {
+        return {}
+    }
+    lassign [$driver getLocation] dx dy
+    set far {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set master [[$pin getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential]} {
+            continue
+        }
+        lassign [[$pin getInst] getLocation] x y
+        if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $leaf_reach} {
+            lappend far [list $pin $x $y]
+        }
+    }
+    return [location_groups $far [expr {$leaf_group_diameter * $dbu}] $max_clock_fanout]
+}
+
+set far_leaf_buffers 0
+set far_leaf_nets 0
+set far_leaf_report [open $report_dir/cts_far_leaves.txt w]
+puts $far_leaf_report "Registers more than $leaf_reach um from their clock driver, grouped, each group behind a $leaf_buffer"
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set groups [far_leaf_groups $net]
+    if {![llength $groups]} {
+        continue
+    }
+    incr far_leaf_nets
+    foreach group $groups {
+        lassign $group pins x0 y0 x1 y1
+        set names {}
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+            lassign [[$pin getInst] getLocation] px py
+            incr x $px
+            incr y $py
+        }
+        set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
+        incr far_leaf_buffers
+        insert_buffer -buffer_cell $leaf_buffer -load_pins [get_pins $names] -location $location \
+            -buffer_name far_leaf_$far_leaf_buffers -net_name far_leaf_net_$far_leaf_buffers
+        puts $far_leaf_report [format "%s: far_leaf_%d at (%.1f %.1f) for %s" [$net getName] $far_leaf_buffers \
+                                   {*}$location [join $names {, }]]
+    }
+}
+puts $far_leaf_report "$far_leaf_buffers buffers on $far_leaf_nets clock nets"
+close $far_leaf_report
+puts "cts: $far_leaf_buffers leaf buffers for far registers on $far_leaf_nets clock nets"
+record_step "far-register leaf buffers"
+
 # Port registers near the mean arrival. Sign-off holds each register at a
 # port within 0.5 ns of its clock's mean arrival, and the tree reaches the
 # registers close to its root (the accumulator's result register at the

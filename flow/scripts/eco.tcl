@@ -577,29 +577,39 @@ proc slow_clock_pins {} {
 }
 
 proc split_long_clock_leaves {round} {
-    global eco_clock_leaf_slew eco_clock_leaf_buffer report_file
+    global eco_clock_leaf_slew eco_clock_leaf_buffer eco_clock_leaf_group_diameter report_file
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set added 0
     set report [open $report_file a]
     dict for {net_name entries} [slow_clock_pins] {
-        set loads {}
-        set x 0.0
-        set y 0.0
-        set names {}
+        # One buffer for each group of neighbours: route-17 put one at the
+        # centre of a leaf's slow pins 800 um apart, which left both ends
+        # as slow as before.
+        set items {}
         foreach entry $entries {
             lassign $entry pin px py slew
-            lappend loads $pin
-            set x [expr {$x + $px}]
-            set y [expr {$y + $py}]
-            lappend names [format "%s (%.3f ns)" [get_full_name $pin] $slew]
+            lappend items [list $entry $px $py]
         }
-        set count [llength $loads]
-        set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
-        insert_buffer -buffer_cell $eco_clock_leaf_buffer -load_pins $loads -location $location \
-            -buffer_name eco_clock_leaf_${round}_$added -net_name eco_clock_leaf_net_${round}_$added
-        puts $report [format "ECO round %d: clock net %s, %s added at (%.1f %.1f) for its pins over %.3f ns at slow: %s" \
-                          $round $net_name $eco_clock_leaf_buffer {*}$location $eco_clock_leaf_slew [join $names {, }]]
-        incr added
+        foreach group [location_groups $items [expr {$eco_clock_leaf_group_diameter * $dbu}] 8] {
+            set loads {}
+            set x 0.0
+            set y 0.0
+            set names {}
+            foreach entry [lindex $group 0] {
+                lassign $entry pin px py slew
+                lappend loads $pin
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+                lappend names [format "%s (%.3f ns)" [get_full_name $pin] $slew]
+            }
+            set count [llength $loads]
+            set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+            insert_buffer -buffer_cell $eco_clock_leaf_buffer -load_pins $loads -location $location \
+                -buffer_name eco_clock_leaf_${round}_$added -net_name eco_clock_leaf_net_${round}_$added
+            puts $report [format "ECO round %d: clock net %s, %s added at (%.1f %.1f) for its pins over %.3f ns at slow: %s" \
+                              $round $net_name $eco_clock_leaf_buffer {*}$location $eco_clock_leaf_slew [join $names {, }]]
+            incr added
+        }
     }
     close $report
     puts "eco: $added clock leaf buffers"
