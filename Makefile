@@ -370,3 +370,76 @@ check-top-clock: $(or $(DB),$(TOP_DIR)/6_cts.odb)
 .PHONY: signoff
 signoff:
 	THREADS=$(THREADS) scripts/signoff_all.sh
+
+# Hand-off views
+#
+# Both levels' views for the chip, written from their final databases
+# (BUILD_DIR and TOP_DIR) into HANDOFF_DIR with a manifest. The partition's
+# abstract and models are the ones the top was built with (VIEWS_DIR), and
+# the top's come from top-views. Nothing here runs a stage of the flow: a
+# missing database or view stops the hand-off with its name.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?=
+HANDOFF_MANIFEST ?=
+TOP_VIEWS_DIR ?= $(TOP_DIR)/views
+COMMITTED_VIEWS_DIR ?= views
+TOP_VIEWS = $(TOP_VIEWS_DIR)/$(TOP).lef $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/$(TOP)_$(corner).lib)
+TOP_VIEWS_INPUTS = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(PARTITION)_$(corner).lib)
+TOP_VIEWS_STAMP = $(TOP_VIEWS_DIR)/top_db.txt
+HANDOFF_ENV = BUILD_DIR=$(BUILD_DIR) TOP_DIR=$(TOP_DIR) VIEWS_DIR=$(VIEWS_DIR) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	MEM_DIR=$(MEM_DIR) OPENROAD="$(OPENROAD)"
+.PHONY: top-views handoff handoff-compare handoff-compare-selftest handoff-commit-views
+
+# The stamp holds the checksums of the top's database, its SPEF and the
+# partition's models, and changes only with them.
+$(TOP_VIEWS_STAMP): FORCE
+	@for file in $(TOP_VIEWS_INPUTS); do test -f $$file || { echo "top-views: no $$file"; exit 1; }; done
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@md5sum $(TOP_VIEWS_INPUTS) | cmp -s - $@ || md5sum $(TOP_VIEWS_INPUTS) > $@
+
+# Top abstract and timing models, each in a session of its own
+top-views: $(TOP_VIEWS)
+
+$(TOP_VIEWS_DIR)/$(TOP).lef: $(call src,flow/scripts/handoff_top_views.tcl $(TOP_CONFIG)) $(TOP_VIEWS_STAMP)
+	mkdir -p $(TOP_VIEWS_DIR)/logs
+	$(TOP_ENV) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) VIEW=lef $(OPENROAD) -log $(TOP_VIEWS_DIR)/logs/lef.log flow/scripts/handoff_top_views.tcl
+
+$(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(call src,flow/scripts/handoff_top_views.tcl flow/scripts/parasitics.tcl $(TOP_CONFIG) flow/sdc/$(TOP).sdc) $(TOP_VIEWS_STAMP)
+	mkdir -p $(TOP_VIEWS_DIR)/logs
+	$(TOP_ENV) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) VIEW=$* $(OPENROAD) -log $(TOP_VIEWS_DIR)/logs/$*.log flow/scripts/handoff_top_views.tcl
+
+# HANDOFF_RUN names the run that made the databases, such as route-19.
+handoff:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run with HANDOFF_RUN, such as HANDOFF_RUN=route-19"; exit 1; }
+	$(MAKE) top-views
+	$(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN=$(HANDOFF_RUN) scripts/handoff.sh
+
+# A rebuilt hand-off against a committed manifest
+handoff-compare:
+	@test -n "$(HANDOFF_MANIFEST)" || { echo "handoff-compare: name the committed manifest with HANDOFF_MANIFEST"; exit 1; }
+	python3 scripts/handoff_compare.py compare $(HANDOFF_MANIFEST) $(HANDOFF_DIR)
+
+handoff-compare-selftest:
+	python3 scripts/handoff_compare.py selftest
+
+# The partition's and the top's abstracts and models, copied for a commit
+# into COMMITTED_VIEWS_DIR, which sign-off's rebuilt check compares with
+# the build's
+handoff-commit-views:
+	$(HANDOFF_ENV) COMMITTED_VIEWS_DIR=$(COMMITTED_VIEWS_DIR) scripts/handoff.sh commit-views
+
+# Rebank note against the SRAMs of a final partition DEF. The DEF is only
+# read, never built, and a missing one fails. check-rebank-broken moves the
+# first SRAM of a copy 10,000 database units east and must fail.
+DEF ?= $(BUILD_DIR)/6_final.def
+REBANK_CHECK = python3 scripts/check_rebank.py doc/rebank.rst
+.PHONY: check-rebank check-rebank-broken
+
+check-rebank:
+	$(REBANK_CHECK) $(DEF)
+
+check-rebank-broken:
+	copy=$$(mktemp -d)/moved.def; trap 'rm -rf $$(dirname $$copy)' EXIT; \
+	awk '!moved && $$3 ~ /^RM_IHPSG13_/ && $$6 == "(" { $$7 += 10000; moved = 1 } { print } \
+	    END { if (!moved) { print "check-rebank-broken: no SRAM to move" > "/dev/stderr"; exit 1 } }' $(DEF) > $$copy && \
+	$(REBANK_CHECK) $$copy
