@@ -226,9 +226,10 @@ Replay pipeline
      - the word is written into the copy not read in this cycle
        (``acc_commit``)
 
-The replay latency is four cycles against the limit of six. Records for one
-voxel can run back to back, so copy select, bank select, forwarding, lane
-select and the add stay in the one cycle between E+2 and E+3. The loop's
+The replay latency is four cycles against the limit of six, and the partition
+bench's latency run measures four for every record that it commits. Records
+for one voxel can run back to back, so copy select, bank select, forwarding,
+lane select and the add stay in the one cycle between E+2 and E+3. The loop's
 inputs are the flops at the macro pins and the previous result register.
 The copy and bank select that picks one of the four pin registers is itself a
 register, loaded at E+2 from the banks read at E+1 (or, in a swap, from the
@@ -351,8 +352,11 @@ replay and 0.023 for loads). The return space, not the accumulator, therefore
 paces the replay, at about 0.42 records per cycle in that run. The replay
 falls behind the threshold until replays start with nearly full rings (about
 2,000 of 2,048 lines), so each covers about 8,000 records and needs half the
-swaps per record. The rate settles at 1.53 events per cycle, with a full ring
-holding the crossbar input in up to 14% of cycles.
+swaps per record. In that run each partition owns an even axial share (2/8
+of the records) on two alternating tiles, so every replay needs a swap. Over
+the window, which starts 4,096 cycles after the first replay read, the rate
+is 1.530 events per cycle, and a full ring holds the crossbar input in up to
+14% of cycles. The bench fails the run below 1.45 events per cycle.
 
 A replay that keeps up with ``T`` needs about twelve beats a partition. That
 costs about 30% of the top's area and gains no rate, because the port then

@@ -1,0 +1,388 @@
+Sardine-BIN hand-off notes
+==========================
+
+Sardine-BIN is handed over as one hard block, ``sardine_bin``, in IHP SG13G2.
+It holds four instances of the hardened partition ``bin_partition``
+(``u_part0`` to ``u_part3`` in a 2x2 array, the south pair mirrored), each with
+four single-port 256x64 SRAMs and one two-port 512x32, and a column of the top's
+own logic along the east edge. Ports, formats and registers are in the
+Sardine-BIN interface document, the memory controller and clock balancing
+in the Sardine-BIN integration notes, and the derivations in the Sardine-BIN
+specification.
+
+Every view comes from the run of record, which the manifest and the README
+name together with the commit it was built from.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views into ``build/handoff/``, with a folder for
+each level and one for the memory set-up, and the manifest beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Notes
+   * - GDS
+     - both
+     - the top's GDS has the partitions' and the SRAMs' GDS merged in
+   * - Verilog netlist for LVS
+     - both
+     -
+   * - Verilog netlist for simulation
+     - both
+     - SRAM models are the kit's, from the memory set-up
+   * - SPEF
+     - both
+     - one per sign-off corner (see "Corners and margins")
+   * - SDC
+     - both
+     - one per mode, ``func`` and ``shift``
+   * - DEF
+     - both
+     - final placement and routing
+   * - Abstract LEF
+     - both
+     -
+   * - Liberty
+     - both
+     - one per corner
+   * - Partition LEF and Liberty
+     - partition
+     - the abstract and timing models that the top was built and signed off
+       with
+   * - Memory set-up
+     - SRAMs
+     - the set-up script, and the run-time LEF, Liberty, GDS and Verilog
+       views that it builds from the installed kit without the withdrawn
+       512x64, listed with their sha256
+   * - Scan chain list
+     - both
+     - every chain with its flops from ``scan_in`` to ``scan_out``
+   * - Power grid
+     - both
+     - straps, pitches and layers of each level's grid
+   * - Manifest
+     -
+     - every file with its size and sha256, the run of record and its commit
+
+The partition's abstract blocks Metal1 to Metal5 over its whole outline and
+leaves TopMetal1 to its supply pins. Its Liberty models are written in the
+functional mode from the routed partition with its extracted parasitics, and
+the top's sign-off times the partitions through them. Flat timing of the whole
+block, with each partition's netlist and SPEF in full, covers both modes at the
+slow and fast corners.
+
+Pins
+----
+
+The block's signal pins are on Metal3 on the west and east edges and on
+Metal4 on the north and south edges.
+
+.. list-table:: Pins of ``sardine_bin`` by side
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Clock
+     - Input and output delay, functional mode
+   * - West
+     - ``ev0_*`` to ``ev3_*`` in segment order, link 0 to the north
+     - ``det_clk``
+     - 4.5 ns of 10 ns (45%)
+   * - West, between the partition rows
+     - ``det_clk``, ``det_rst_n``
+     -
+     - see "Clocks and resets"
+   * - East, from 270 um above the south edge
+     - ``mc_*``
+     - ``core_clk``
+     - 3.5 ns of 8.695 ns (40%)
+   * - East, from 270 um above the south edge
+     - ``frame_state[1:0]``
+     - ``core_clk``
+     - output 4.35 ns (50%)
+   * - North, over the column
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[8]``, ``scan_out[8]``
+     - ``core_clk``
+     - scan ports 50% of their clock's period
+   * - North, over ``u_part0`` and ``u_part1``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - chain's own
+     - 50% of their clock's period
+   * - South, over ``u_part2`` and ``u_part3``
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - chain's own
+     - 50% of their clock's period
+
+In the ``shift`` mode every port has 10 ns, a quarter of the 40 ns period. The
+budgets assume a ``sg13g2_buf_4`` driving each input, 20 fF on each
+``ev*_ready`` and 10 fF on every other output. Each delay is counted from the
+mean arrival of its clock at the block's own registers, as sign-off counts it,
+so the chip's clock tree has to deliver each clock to the block early by the
+block's insertion delay (integration notes, "Clocks and resets").
+
+The partition's pins matter only to a team that reuses its views. Its link
+pins and ``det_clk`` are on the west edge, the crossbar, memory,
+configuration and status buses with ``core_clk`` on the east edge above the
+macros, and the scan pins, ``test_mode`` and ``part_id`` on the north edge. Its
+links have 5.7 ns of 10 ns (57%), which is the top's 4.5 ns and 1.2 ns for the
+top's wire and repeaters. Its buses are registered at both ends and have half
+the period, 4.35 ns of 8.695 ns (50%), and ``part_id`` has 1.0 ns.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Port
+     - Functional
+     - Shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 115 MHz (8.695 ns)
+     - 25 MHz (40 ns)
+     - 0.26 ns, shift 0.30 ns
+     - 0.05 ns
+   * - ``det_clk``
+     - 100 MHz (10 ns)
+     - 25 MHz (40 ns)
+     - 0.30 ns
+     - 0.05 ns
+
+The two clocks are asynchronous, and every crossing between them lies inside
+a partition. Each clock enters at one port buffer and has no divider or
+generated clock inside. ``core_clk`` must be the memory controller's user
+clock.
+
+.. run of record: CLOCK INSERTION DELAYS AT SLOW AND FAST, BOTH CLOCKS
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Minimum low time
+     - Rules
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 80 ns
+     - active low, asserted asynchronously, released through two-stage
+       synchronizers in the top and in each partition, and must also reset
+       the memory controller's user side
+   * - ``det_rst_n``
+     - ``det_clk``
+     - 80 ns
+     - active low, asserted asynchronously, released through a two-stage
+       synchronizer in each partition
+
+Each reset's wire from its port is bounded to one period of its own clock
+without clock latency, and has no hold check. What a reset of one domain does
+alone is in the interface document, "Reset rules". ``test_mode`` bypasses the
+synchronizers, so both resets must be held high through scan shift.
+
+Supplies and layers
+-------------------
+
+The supply pins are ``VDD`` and ``VSS`` on TopMetal2 straps, 8 um wide, in
+pairs 20 um apart every 151.2 um over the whole die, partitions and keep-out
+included. There is one supply domain at 1.2 V nominal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Power grid
+     - Supply pins
+   * - ``bin_partition``
+     - Metal2 to Metal5, Metal1 for pin access
+     - Metal1 rails, Metal5 over the SRAMs, TopMetal1
+     - TopMetal1
+   * - ``sardine_bin``
+     - Metal2 to TopMetal2, Metal1 for pin access
+     - Metal1 rails, TopMetal1 in the column and the channels, TopMetal2
+     - TopMetal2
+
+The specification's static IR-drop limit of 3% is shared as 2% in each
+partition and 1% in the top, and sign-off holds each level to its share.
+
+.. run of record: STATIC IR DROP AND POWER AT THE WORKLOAD, EACH LEVEL
+
+South-east keep-out
+-------------------
+
+A 250 x 250 um area at the die's south-east corner is kept for the chip's
+process and temperature monitor. It holds no cells and no rows, and it has a
+placement blockage and obstructions on Metal1 to Metal5 and every via layer up
+to TopVia1. TopMetal1, TopVia2 and TopMetal2 may cross it. The supply straps of
+the column (TopMetal1) and of the die (TopMetal2) do, and a signal wire may
+pass over it on those layers but cannot drop into it. The east pins start
+20 um above it. The top's floorplan check (``make check-top-floorplan``) tests
+the blockage, the obstructions, the cells, the supply wiring and the pins
+against these rules.
+
+Fill and density
+----------------
+
+Both levels fill their rows with the kit's plain filler cells (no decap
+cells). No metal, active or poly fill is drawn at either level, so every
+density rule of the kit is left to chip assembly: Activ (AFil.g to AFil.g3),
+GatPoly (GFil.g), Metal1 to Metal5 globally and in 800 um windows (Mn.j,
+Mn.k, MnFil.h and MnFil.k), and TopMetal1 and TopMetal2 (TM1.c, TM1.d, TM2.c
+and TM2.d). Fill inside the keep-out follows the monitor's own rules.
+
+Sign-off's drc runs the kit's main and extra rules at both levels and allows no
+marker, but not its density deck, which the sign-off configurations do not
+enable. The partition is checked with the SRAMs as the kit's black boxes, and
+the top with each partition as a black box that its own passing run covers.
+The chip's full deck, density included, therefore first runs on the assembled
+GDS.
+
+Antennas at the partition inputs
+--------------------------------
+
+The partition's abstract carries no antenna figures, so at the top the
+antenna check cannot see the gates behind a partition input, nor the driver
+behind a partition output, which joins its net only through the partition's
+own upper metal. The top therefore places an ``sg13g2_antennanp`` beside every
+partition input pin and beside every top-level gate that a partition output
+drives, before global routing. The partition, in turn, has an
+``sg13g2_antennanp`` on each of its own input ports, since its own check does
+not see the top's wire. Both levels repair antennas to 10% under the kit's
+ratio before and after detailed routing, and the ECO rounds repair the nets
+they reroute to the ratio itself.
+
+Sign-off's antenna check is OpenROAD's ``check_antennas`` by the technology
+LEF's rules, and it must find nothing on any net it can see. It does not check
+a net across the partition boundary with both levels' metal counted, and the
+kit's KLayout antenna deck is not part of sign-off. A stricter copy of that
+deck, run once by hand on the GDS of top-route-7, which was built before the
+10% margin, marked a few gates just over the ratio (run record top-route-7).
+We recommend running the kit's antenna deck on the assembled chip, where it
+sees both levels flat.
+
+.. run of record: STRICT ANTENNA DECK ON THE TOP GDS, IF RUN
+
+Test
+----
+
+The block is full scan with one chain per clock domain in each partition and
+one for the top's own registers, so no chain needs a lockup latch. Chains are
+stitched by location after global placement, and none ends on a
+synchronizer's first stage or a port register. The clock gates are
+``sg13g2_slgcp_1``, with their test enable on ``test_mode``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+     - Clock
+     - Flops
+   * - 0, 2, 4, 6
+     - ``u_part0`` to ``u_part3``
+     - ``core_clk``
+     - 5,696 each
+   * - 1, 3, 5, 7
+     - ``u_part0`` to ``u_part3``
+     - ``det_clk``
+     - 793 each
+   * - 8
+     - the top's own
+     - ``core_clk``
+     - 6,824
+
+The lengths are those of route-16 and top-route-7, the databases of record
+when these notes were written. The final run may change them.
+
+.. run of record: SCAN CHAIN LENGTHS, PARTITION CHAINS 0 AND 1 AND TOP CHAIN 8
+
+``test_mode`` is held high for the whole test and low in functional
+operation. ``scan_en`` is high while shifting and low for capture. Both clocks
+shift at 25 MHz. Loading one pattern takes as many shift cycles as the longest
+chain, 6,824 (chain 8), which is 273 us at 25 MHz, and unloading overlaps the
+next load.
+
+.. run of record: SHIFT CYCLES FOR ONE PATTERN (LONGEST CHAIN)
+
+The project's scan shift simulation shifts through every chain of the final
+netlists, and its result on the run of record is in the README. Sign-off times
+the ``func`` and ``shift`` modes only, so capture with ``test_mode`` high at
+the functional clocks is not signed off. The implementation's own mode leaves
+``test_mode`` and ``scan_en`` free at the functional periods, which times those
+paths while the block is built, though not at sign-off.
+
+The SRAMs are not on any chain. Their BIST ports are tied inactive inside the
+partition and ``A_DLY`` and ``B_DLY`` are tied high, so no block pin reaches
+them, and memory test is left to the chip.
+
+Corners and margins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Parasitics
+     - Checked
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - extracted, capacitance times 1.12
+     - setup and hold, both modes
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - extracted
+     - setup and hold, power, IR drop and clock slew
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - extracted, capacitance times 0.88
+     - setup and hold, both modes
+
+Every corner takes a derate of 5% on cell and net delays (0.95 early, 1.05
+late) and the uncertainties of "Clocks and resets". The specification binds
+setup at slow and hold at slow and fast. Sign-off also holds every port
+register within 0.5 ns of its clock's mean arrival, clock pins to 150 ps of
+slew at typical, and every pin to the slew, capacitance and fanout limits of
+the Liberty files. The kit's extraction rules are nominal only, so the slow
+and fast parasitics are the nominal extraction scaled.
+
+.. run of record: WORST SETUP AND HOLD SLACK BY LEVEL, MODE AND CORNER, AND FLAT
+
+Open items and known weaknesses
+-------------------------------
+
+- The verdict of each level's sign-off on the run of record is in the README.
+  The databases of record at this writing were built from the RTL of the first
+  freeze and are signed off. The RTL of the second freeze has gone through the flow
+  only in trial builds, and one of them missed sign-off's port-register skew
+  bound inside the partitions.
+
+  .. run of record: SIGN-OFF VERDICT AT EACH LEVEL AND ANY PENDING ITEM
+
+- Density and fill are left to chip assembly (see "Fill and density").
+- Antennas across the partition boundary are protected by diodes but not
+  checked with both levels counted (see "Antennas at the partition inputs").
+- The 80 ns minimum reset length rests on the synchronizer count. Simulation
+  has no metastability, so the link FIFO's bench passes shorter resets too,
+  and they prove nothing. Hold each reset low for at least 80 ns.
+- The sustained rate of about 1.5 events a cycle was measured with an even
+  axial share and reads returning 10 to 60 cycles after the command. A slower
+  controller lowers it. A scanner with a peaked axial sensitivity must program
+  a larger ``REPLAY_THRESHOLD`` (specification, "Memory port and throughput").
+- The early-replay candidate is fixed from its last full scan until it is
+  taken, so under traffic the bucket replayed early may no longer be the
+  fullest. This affects the rate, not the counts.
+- The chains are far from equal in length, so the top's chain sets the test
+  time.
+- Capture with ``test_mode`` high is not a signed-off mode (see "Test").
