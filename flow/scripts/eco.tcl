@@ -354,6 +354,21 @@ proc late_port_registers {} {
     return $late
 }
 
+# Late port registers with a delay cell of the ECO right ahead of their
+# clock pin. Only those can be mended by a round: route-17 ran its fifth
+# and sixth rounds for cfg_req registers that had none.
+proc removable_late_registers {} {
+    set count 0
+    dict for {pin_name entry} [late_port_registers] {
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1 && [string match eco_useful_* [get_full_name [$driver instance]]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # The cells are chosen from each one's own delay and removed before the
 # incremental global route starts: removed inside it, the first removal
 # stopped the route (GRT-0703), with or without the nets' wires and guides.
@@ -785,7 +800,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # A round runs while timing misses, a port register is late, a clock
     # pin's slew is high, or a pin is over or near an electrical limit
     if {$setup_worst >= 0 && $hold_ok && !$eco_reroute_only && ![dict size [electrical_drivers]] &&
-        ![dict size [slow_clock_pins]] && ($top_level || ![dict size [late_port_registers]])} {
+        ![dict size [slow_clock_pins]] && ($top_level || ![removable_late_registers])} {
         break
     }
 
