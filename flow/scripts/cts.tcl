@@ -73,6 +73,21 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cluster_size
 set_propagated_clock [all_clocks]
 record_step "clock tree"
 
+# Timer pins of database pins. The timer's patterns take brackets as they
+# are, without the database's escapes, and a name that matches nothing
+# would leave insert_buffer with no load.
+proc timer_pins {pins} {
+    set names {}
+    foreach pin $pins {
+        lappend names "[string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
+    }
+    set found [get_pins $names]
+    if {[llength $found] != [llength $names]} {
+        error "cts: [llength $found] timer pins for [llength $names] names: [join $names {, }]"
+    }
+    return $found
+}
+
 # The tree builder leaves the first buffer of some gated branches with 16
 # sinks. Each such net gets a buffer for every group of at most 8 sinks.
 set split_nets 0
@@ -92,11 +107,9 @@ foreach net [$block getNets] {
     }
     for {set first 0} {$first < [llength $loads]} {incr first $max_clock_fanout} {
         set group [lrange $loads $first [expr {$first + $max_clock_fanout - 1}]]
-        set names {}
         set x 0
         set y 0
         foreach pin $group {
-            lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
             lassign [[$pin getInst] getLocation] px py
             incr x $px
             incr y $py
@@ -105,7 +118,7 @@ foreach net [$block getNets] {
         # Without names of our own, insert_buffer crashes here while naming
         # the buffer.
         incr split_buffers
-        insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins $names] -location $location \
+        insert_buffer -buffer_cell $clock_split_buffer -load_pins [timer_pins $group] -location $location \
             -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
     }
     incr split_nets
@@ -121,9 +134,12 @@ record_step "clock fanout split"
 # clock pin lies more than leaf_reach um (Manhattan) from the cell that
 # drives it is grouped with its neighbours (leaf_group_diameter um across,
 # at most max_clock_fanout), and each group gets a leaf buffer of its own at
-# its centre. Macros keep their clock pins where the tree put them.
+# its centre. That buffer takes the place of the leaf, so its input joins
+# the net ahead of the leaf buffer and the group keeps the tree's number of
+# stages. Clock gates and macros keep their clock pins where the tree put
+# them: a buffer ahead of a gate delays its whole branch.
 proc far_leaf_groups {net} {
-    global leaf_reach leaf_group_diameter max_clock_fanout dbu
+    global leaf_reach leaf_group_diameter max_clock_fanout clock_gate_masters dbu
     set driver ""
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
@@ -140,7 +156,7 @@ proc far_leaf_groups {net} {
             continue
         }
         set master [[$pin getInst] getMaster]
-        if {[$master isBlock] || ![$master isSequential]} {
+        if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gate_masters} {
             continue
         }
         lassign [[$pin getInst] getLocation] x y
@@ -148,7 +164,7 @@ proc far_leaf_groups {net} {
             lappend far [list $pin $x $y]
         }
     }
-    return [location_groups $far [expr {$leaf_group_diameter * $dbu}] $max_clock_fanout]
+    return [list $driver [location_groups $far [expr {$leaf_group_diameter * $dbu}] $max_clock_fanout]]
 }
 
 set far_leaf_buffers 0
@@ -159,28 +175,49 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set groups [far_leaf_groups $net]
+    lassign [far_leaf_groups $net] driver groups
     if {![llength $groups]} {
         continue
     }
     incr far_leaf_nets
+    set source_net $net
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set source_net [[$driver findITerm A] getNet]
+    }
     foreach group $groups {
-        lassign $group pins x0 y0 x1 y1
+        set pins [lindex $group 0]
         set names {}
         set x 0
         set y 0
         foreach pin $pins {
-            lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+            lappend names [string map {\\ {}} [[$pin getInst] getName]]
             lassign [[$pin getInst] getLocation] px py
             incr x $px
             incr y $py
         }
         set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
         incr far_leaf_buffers
-        insert_buffer -buffer_cell $leaf_buffer -load_pins [get_pins $names] -location $location \
-            -buffer_name far_leaf_$far_leaf_buffers -net_name far_leaf_net_$far_leaf_buffers
-        puts $far_leaf_report [format "%s: far_leaf_%d at (%.1f %.1f) for %s" [$net getName] $far_leaf_buffers \
-                                   {*}$location [join $names {, }]]
+        set buffer_name far_leaf_$far_leaf_buffers
+        insert_buffer -buffer_cell $leaf_buffer -load_pins [timer_pins $pins] -location $location \
+            -buffer_name $buffer_name -net_name far_leaf_net_$far_leaf_buffers
+        # insert_buffer appends a number to the name, so the buffer is
+        # found as the new driver of the group's first pin
+        set buffer ""
+        foreach pin [[[lindex $pins 0] getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set buffer [$pin getInst]
+            }
+        }
+        if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
+            error "cts: no $buffer_name ahead of [[[lindex $pins 0] getInst] getName] after insert_buffer"
+        }
+        if {$source_net ne $net} {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $source_net
+        }
+        puts $far_leaf_report [format "%s: %s at (%.1f %.1f), fed from %s, for %s" [$net getName] [$buffer getName] \
+                                   {*}$location [$source_net getName] [join $names {, }]]
     }
 }
 puts $far_leaf_report "$far_leaf_buffers buffers on $far_leaf_nets clock nets"
