@@ -333,5 +333,26 @@ estimates. Records of the runs are in the files named in the first column.
      - 0
      - 0 router violations, 0 antenna nets
      - 60.2% after global-route repair
+   * - `route-19 <route-19.rst>`_
+     - partition
+     - ``make signoff`` in a fresh clone, ECO stopped by hand after five
+       rounds, sign-off
+     - +0.054 / met
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 router violations, 0 antenna nets; sign-off fails clocks
+       (``cfg_req`` 0.687 ns after the mean) and record
+     - 802,124 (60.5% final)
+   * - `top-route-9 <top-route-9.rst>`_
+     - top
+     - route-19's top half to sign-off, no ECO round needed
+     - +0.550 / met
+     - 0
+     - +0.048 at fast
+     - 6 cells
+     - 0 router violations, 0 antenna nets; sign-off fails levels and
+       record only
+     - 793,600
 
 The partition reached GDS and a full sign-off run in route-1, route-2, route-4, route-5, route-8, route-14 and route-16; route-16 passes. The top reached GDS in top-route-1 to top-route-7; top-route-7 is signed off against route-16's views and GDS.
