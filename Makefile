@@ -113,7 +113,11 @@ $(BUILD_DIR)/7_route.odb: $(call src,flow/scripts/route.tcl flow/scripts/corners
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_route.log flow/scripts/route.tcl
 
 # Timing ECO on the routed database, in rounds until one finds nothing to
-# repair (flow/scripts/eco_rounds.sh). The partition of record took eleven.
+# repair (flow/scripts/eco_rounds.sh). A stage that needs no round copies
+# the routed database, which keeps its time to the second and so reads
+# older than its source: the target is touched, or every later make would
+# run the stage again (top-route-10's scan simulation ran it beside the
+# clock check and both wrote one SPEF).
 ECO_ROUNDS ?= 12
 TOP_ECO_ROUNDS ?= 4
 .PHONY: eco
@@ -121,6 +125,7 @@ eco: $(BUILD_DIR)/7_3_eco.odb
 
 $(BUILD_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/$(DESIGN).sdc) $(BUILD_DIR)/7_route.odb
 	flow/scripts/eco_rounds.sh $(BUILD_DIR) $(ECO_ROUNDS) $(OPENROAD)
+	touch $@
 
 # Fill, extraction, final timing, netlist and GDS
 finish: $(BUILD_DIR)/6_final.gds
@@ -268,6 +273,7 @@ top-eco: $(TOP_DIR)/7_3_eco.odb
 
 $(TOP_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_route.odb
 	$(TOP_ENV) flow/scripts/eco_rounds.sh $(TOP_DIR) $(TOP_ECO_ROUNDS) $(OPENROAD)
+	touch $@
 
 # Top fill, final database and timing, and the GDS with the partitions and
 # SRAMs merged
