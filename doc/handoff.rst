@@ -160,7 +160,28 @@ a partition. Each clock enters at one port buffer and has no divider or
 generated clock inside. ``core_clk`` must be the memory controller's user
 clock.
 
-.. run of record: CLOCK INSERTION DELAYS AT SLOW AND FAST, BOTH CLOCKS
+The chip's tree must allow for the block's insertion delay, from the clock
+port to the registers' clock pins, as measured on route-20 and
+top-route-10:
+
+.. list-table:: Insertion delay
+   :header-rows: 1
+
+   * - Clock
+     - Top's registers, slow
+     - Top's registers, fast
+     - Partition alone, slow
+     - Partition alone, fast
+   * - ``core_clk``
+     - 3.134 ns
+     - 1.368 ns
+     - 2.195 ns
+     - 0.915 ns
+   * - ``det_clk``
+     - 1.858 ns (partitions' registers)
+     - 0.789 ns (partitions' registers)
+     - 1.452 ns
+     - 0.600 ns
 
 .. list-table:: Resets
    :header-rows: 1
@@ -212,7 +233,10 @@ included. There is one supply domain at 1.2 V nominal.
 The specification's static IR-drop limit of 3% is shared as 2% in each
 partition and 1% in the top, and sign-off holds each level to its share.
 
-.. run of record: STATIC IR DROP AND POWER AT THE WORKLOAD, EACH LEVEL
+On the databases of record, sign-off read a static drop of 0.106% (VDD) in
+the partition and 0.155% (VSS) in the top, at the power of the partition
+bench's and the top bench's workload runs at typical: 24.99 mW for one
+partition and 133.6 mW for the whole block.
 
 South-east keep-out
 -------------------
@@ -267,7 +291,7 @@ deck, run once by hand on the GDS of top-route-7, which was built before the
 We recommend running the kit's antenna deck on the assembled chip, where it
 sees both levels flat.
 
-.. run of record: STRICT ANTENNA DECK ON THE TOP GDS, IF RUN
+That stricter deck was not run on the databases of record.
 
 Test
 ----
@@ -288,7 +312,7 @@ synchronizer's first stage or a port register. The clock gates are
    * - 0, 2, 4, 6
      - ``u_part0`` to ``u_part3``
      - ``core_clk``
-     - 5,696 each
+     - 5,790 each
    * - 1, 3, 5, 7
      - ``u_part0`` to ``u_part3``
      - ``det_clk``
@@ -298,10 +322,7 @@ synchronizer's first stage or a port register. The clock gates are
      - ``core_clk``
      - 6,824
 
-The lengths are those of route-16 and top-route-7, the databases of record
-when these notes were written. The final run may change them.
-
-.. run of record: SCAN CHAIN LENGTHS, PARTITION CHAINS 0 AND 1 AND TOP CHAIN 8
+The lengths are those of route-20 and top-route-10.
 
 ``test_mode`` is held high for the whole test and low in functional
 operation. ``scan_en`` is high while shifting and low for capture. Both clocks
@@ -309,7 +330,6 @@ shift at 25 MHz. Loading one pattern takes as many shift cycles as the longest
 chain, 6,824 (chain 8), which is 273 us at 25 MHz, and unloading overlaps the
 next load.
 
-.. run of record: SHIFT CYCLES FOR ONE PATTERN (LONGEST CHAIN)
 
 The project's scan shift simulation shifts through every chain of the final
 netlists, and its result on the run of record is in the README. Sign-off times
@@ -357,19 +377,36 @@ slew at typical, and every pin to the slew, capacitance and fanout limits of
 the Liberty files. The kit's extraction rules are nominal only, so the slow
 and fast parasitics are the nominal extraction scaled.
 
-.. run of record: WORST SETUP AND HOLD SLACK BY LEVEL, MODE AND CORNER, AND FLAT
+.. list-table:: Worst slack at sign-off, route-20 and top-route-10
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow
+     - Hold, fast
+     - Hold, slow
+   * - ``bin_partition``
+     - +0.035 ns
+     - +0.050 ns
+     - +0.185 ns
+   * - ``sardine_bin``, partitions by their models
+     - +0.433 ns
+     - +0.038 ns
+     - +0.187 ns
+   * - flat, both netlists in full
+     - +0.151 ns (``core_clk``), +0.933 ns (``det_clk``)
+     - +0.038 ns
+     - +0.185 ns
+
+The figures are those of the functional mode. In the shift mode setup has
+more than 25 ns to spare and hold is the same.
 
 Open items and known weaknesses
 -------------------------------
 
-- The verdict of each level's sign-off on the run of record is in the README.
-  The databases of record at this writing were built from the RTL of the first
-  freeze and are signed off. The RTL of the second freeze has gone through the flow
-  only in trial builds, and one of them missed sign-off's port-register skew
-  bound inside the partitions.
-
-  .. run of record: SIGN-OFF VERDICT AT EACH LEVEL AND ANY PENDING ITEM
-
+- Both levels pass sign-off on the databases of record, with no item
+  pending. The run that built them took each level's figures into the
+  project's record in a second sign-off run. A run from a clean checkout
+  that compares against those figures has not yet been made.
 - Density and fill are left to chip assembly (see "Fill and density").
 - Antennas across the partition boundary are protected by diodes but not
   checked with both levels counted (see "Antennas at the partition inputs").

@@ -354,5 +354,29 @@ estimates. Records of the runs are in the files named in the first column.
      - 0 router violations, 0 antenna nets; sign-off fails levels and
        record only
      - 793,600
+   * - `route-20 <route-20.rst>`_
+     - partition
+     - ``make signoff`` in a fresh clone of commit 8c20422, every stage by
+       make; sign-off passes (record run with ``--record``)
+     - +0.035 / met
+     - 0
+     - +0.050 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, drc passes
+     - 801,758 (60.5% final)
+   * - `top-route-10 <top-route-10.rst>`_
+     - top
+     - the same run's top half, no ECO round needed; sign-off passes (record run with ``--record``)
+     - +0.433 / met
+     - 0
+     - +0.038 at fast
+     - 10 cells
+     - 0 router violations, 0 antenna nets, drc passes
+     - 793,443
 
-The partition reached GDS and a full sign-off run in route-1, route-2, route-4, route-5, route-8, route-14 and route-16; route-16 passes. The top reached GDS in top-route-1 to top-route-7; top-route-7 is signed off against route-16's views and GDS.
+The partition reached GDS and a full sign-off run in route-1, route-2,
+route-4, route-5, route-8, route-14, route-16, route-17, route-19 and
+route-20; route-16 passes for the first freeze and route-20 for the second.
+The top reached GDS in top-route-1 to top-route-7, top-route-9 and
+top-route-10; top-route-7 is signed off against route-16's views and GDS,
+and top-route-10 against route-20's.

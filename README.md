@@ -15,57 +15,56 @@ two-port 512x32, twenty macros in all.
 
 ![Routed partition](runs/partition_route.png)
 
-The picture is the routed `bin_partition` of run `route-16` in `runs/`: the
+The picture is the routed `bin_partition` of run `route-20` in `runs/`: the
 four 256x64 banks in two facing pairs and the two-port 512x32 below them at
-the east edge, with the logic west and north of them. The placed partition
-of run route-2 is in `runs/partition_place.png` and the routed top level of
-run `top-route-7` in `runs/top_route.png`.
+the east edge, with the logic west and north of them. The routed top level of
+run `top-route-10` is in `runs/top_route.png`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`.
 The RTL was frozen at commit 6ca8711 and again at commit c10b070, which
 splits the MLP's offset product over stages 8 and 9 and makes the trailer
 report the coincidences dropped outside a frame before each start
-(specification, "Normal operation" and "Frame start and drain"). The databases of
-record were built from the RTL of the first freeze, so their sign-off
-stands for that RTL. The partition of
-record is route-16 (`build/bin_final18`): route-2's routed database (`make
-finish`, commit 8aa0cff) after eleven rounds of the ECO stage (route-4 to
-route-16), each from the last one's routed database, the last two with the
-scripts of commit 1d723d3. The top of record is top-route-7
-(`build/top12`): top-route-5's placement and clock tree (`make top-finish`,
-commit 26534b2), routed again with commit 15c24de, two rounds of the ECO
-stage (top-route-6) and a third against route-16's views (commit 1d723d3),
-with route-16's GDS merged. The RTL of the second freeze has gone through
-the flow of this commit in trial runs (route-17, top-route-8) and is not
-yet signed off.
-Sign-off figures come from `signoff run` on those databases, recorded in
-`runs/signoff.csv`. The flow reads extracted parasitics with sign-off's
-corner capacitance (12% up at slow, 12% down at fast).
+(specification, "Normal operation" and "Frame start and drain").
+
+The databases of record are route-20 (partition) and top-route-10 (top):
+`make signoff THREADS=7` in a fresh clone of commit 8c20422 with an empty
+build folder, every stage from synthesis to sign-off made by `make` alone
+(`runs/route-20.rst`, `runs/top-route-10.rst`). Its own sign-off steps
+failed only the record check, because `runs/signoff.csv` still held the
+first freeze's figures. Sign-off was then run again on the same databases
+with `--record`, which writes the figures instead of comparing them: it
+gave SIGNOFF PASS at both levels (partition 29 groups, top 30), and the
+figures are committed.
+A fresh clone of the commit that holds them has not yet been taken through
+`make signoff` to show that it reaches the same verdicts. The figures below
+come from that run unless another run is named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | CI |
-| Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency` |
-| Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.530 events a cycle over 262,144 cycles | top bench `test=workload`, `runs/bench-1.rst` |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | met at sign-off: partition +0.044 ns (route-16, `u_mlp` carry path; -1.939 ns on route-4), top +0.184 ns on its own paths with the partitions by their models (top-route-7); flat +0.045 ns | `runs/route-16.rst`, `runs/top-route-7.rst` |
-| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at sign-off at both levels; flat +0.657 ns | `runs/route-16.rst`, `runs/top-route-7.rst` |
-| Hold, fast corner | WNS >= 0 | met at sign-off: partition +0.051 ns, top +0.053 ns, in both modes; flat +0.051 ns | `runs/route-16.rst`, `runs/top-route-7.rst` |
-| Flat timing across the hierarchy | WNS >= 0, every mode and corner | met: setup +0.045 ns (core_clk) and +0.657 ns (det_clk) at slow, hold +0.051 ns at fast, in both modes (route-16 in top-route-7) | `make flat-timing`, `runs/top-route-7.rst` |
-| Partition routing | no overflow, no violation | 0 router violations, 0 antenna nets, sign-off's drc passes (route-16) | `runs/route-16.rst` |
-| Top routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets; sign-off's drc passes, main and extra rules (top-route-7) | `runs/top-route-7.rst` |
-| Partition utilization | 53% | 53.7% placed in the outline of the second freeze, 59.4% after the tree stage (route-17); 53.4% placed, 61.3% after the tree and 62.5% final in the first (route-2, route-16) | `make check-floorplan`, `runs/route-17.rst`, `runs/route-16.rst` |
-| Top-logic utilization | 58% | 58.0% placed (top-route-8, with route-16's partition); 60.1% in top-route-5 to -7 | `make check-top-floorplan`, `runs/top-route-8.rst` |
-| Partition size | about 17,000 cells | 29,745 logic cells, 36,592 in all, at 64 buckets (second freeze) | synthesis |
-| Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,216 in all | synthesis |
+| Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | route-20 run, CI |
+| Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency`, route-20 sign-off |
+| Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.5304 events a cycle over 262,144 cycles, even axial share | top bench `test=workload`, top-route-10 sign-off |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition +0.035 ns, top +0.433 ns with the partitions by their models, flat +0.151 ns | sign-off, `make flat-timing` |
+| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at both levels, flat +0.933 ns | sign-off, `make flat-timing` |
+| Hold, fast corner | WNS >= 0 | partition +0.050 ns, top +0.038 ns, flat +0.038 ns, both modes | sign-off, `make flat-timing` |
+| Partition routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets after the route stage and after the ECO; sign-off's drc and antenna pass | `runs/route-20.rst` |
+| Top routing | no overflow, no violation | 10 overflowing global-route cells (limit 24); 0 router violations, 0 antenna nets; sign-off's drc passes | `runs/top-route-10.rst` |
+| Partition utilization | 53% | 53.7% placed, 59.7% after the tree stage, 60.5% final | `make check-floorplan`, `runs/route-20.rst` |
+| Top-logic utilization | 58% | 58.0% placed in the column | `make check-top-floorplan` |
+| Die area (goals) | partition at most 1.91 mm2, top at most 9.4 mm2 | 1.9078 mm2 (1,375.20 x 1,387.26 um), 9.3915 mm2 (3,252.00 x 2,887.92 um) | sign-off goals |
+| Partition size | about 17,000 cells | 29,740 logic cells, 36,587 in all, at 64 buckets | synthesis |
+| Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,212 in all | synthesis |
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
-| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.290 ns, 1.774 ns (top-route-7) | `make check-top-clock` |
-| Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 97.0% | `signoff --only coverage`, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | `signoff --only mutants`, CI |
-| Static IR drop | 2% partition, 1% top | partition 0.095% (route-16), top 0.142% (top-route-7) | sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (route-16, 29 checks); top SIGNOFF PASS (top-route-7, 30 checks); the flat timing, scan and clock checks of the project are listed below | see below |
+| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.124 ns, 1.368 ns | `make check-top-clock` |
+| Port registers near the mean clock arrival | 0.5 ns | partition 0.342 ns (slow, core_clk), top 0.139 ns | sign-off's clocks group |
+| Clock-pin slew, typical | 150 ps | partition 107 ps, top 88 ps | sign-off's clocks group |
+| Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 97.0% | sign-off, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | sign-off, CI |
+| Static IR drop | 2% partition, 1% top | partition 0.106%, top 0.155% | sign-off |
+| Power at the workload, typical | none set | partition 24.99 mW, top 133.6 mW | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--record` (partition 29 groups, top 30, levels included); in the run's own steps every group but record passed | `runs/route-20.rst`, `runs/top-route-10.rst` |
 
 ## What is closed and what is open
 
@@ -73,123 +72,82 @@ Closed:
 
 - The memory set-up builds the SRAM views from the kit without the 512x64,
   and `make check-memories` fails on any netlist that instances it. The
-  rebank is described in `doc/rebank.rst`.
-- Specification, interface, design review table, integration notes and the
-  rebank note are in `doc/`. The Murphi models of the port protocol and of
-  the accumulator pipeline pass a full search in under five minutes each
-  (`make model`) and catch their seeded faults (eight and five).
-- The RTL is frozen again at commit c10b070. The MLP's 15 by 12-bit offset
-  product, which ended in a ripple of about forty gates and was the
-  partition's worst path (route-5: -1.772 ns before useful skew), is split
-  into two registered partial products, and stage 9 forms the point in one
-  three-input add; the latency stays nine cycles and the outputs are
-  unchanged to the bit. The trailer word "coincidences dropped outside a
-  frame" now reports the drops since the previous start instead of 0; the
-  reference model and both benches check it, and they failed on the RTL
-  before. Both benches pass every run; the replay latency is 4 cycles and
-  the sustained rate 1.530 events a cycle. Coverage and mutants meet their
-  bars at both levels and run in CI, as do the front-end unit benches.
-- The outlines are fixed at the second freeze: the partition's core is
-  1,355.04 x 1,364.58 um in a die of 1,375.20 x 1,387.26 um (1.908 mm2,
-  goal 1.91 mm2), two rows more than at the first freeze; the top's column
-  is sized with 15% growth from its netlist, and with route-16's partition
-  the top's die was 3,253.92 x 2,872.80 um (9.348 mm2, goal 9.4 mm2). Both
-  floorplan checks hold placed utilization within one point of target.
-- Both levels go through every stage to GDS. The partition routes with no
-  global-route overflow and ends detailed routing with no violation and no
-  antenna net: during global placement the pin channels and the
-  accumulator's datapath are fenced so that no wire has to cross a bank
-  (`runs/route-2.rst`, specification "Floorplan"). The clean build of
-  route-17 ended its route stage with 2 antenna nets after three rounds of
-  repair; the stage now runs up to five.
-- Both levels are signed off: `signoff run` gives SIGNOFF PASS on the
-  partition of route-16 (29 checks) and on the top of top-route-7 (30
-  checks), every group in both modes, each recorded in `runs/signoff.csv`.
-  The top's drc runs the kit's main and extra rules with each partition as
-  a black box, which its own passing run covers; lvs and levels take the
-  partition by that run on the same GDS file.
-- Setup and hold are met at sign-off at both levels, and flat timing of the
-  whole block in OpenSTA (`make flat-timing`: each level's final netlist and
-  SPEF, the partitions' netlists written again with their antenna cells,
-  port budgets counted from the top's registers as at sign-off) meets setup
-  and hold in both modes at both corners.
-- Every port that switches has a buffer of its own at both levels
-  (sign-off's port_buffers item passes), and neither level has a pin over
-  the slew limit.
-- The ECO stage (`make eco`, `make top-eco`) closes timing on a routed
-  database at either level. A round delays the clock of each register that
-  misses setup and has slack on its own outgoing paths (useful skew, which
-  took the partition's ripple-carry endpoints in `u_mlp` from -1.77 ns to
-  met), sizes up or buffers the
-  drivers of pins over a limit, repairs setup by sizing and pin swaps only,
-  repairs hold in both modes, and routes again only the nets it touched
-  (`runs/route-6.rst` to `runs/route-16.rst`). It also takes its own delay
-  cells off a port register that has moved more than 0.35 ns after its
-  clock's mean, sizes up or buffers the drivers of pins within 3% of a
-  limit and of slow stages on failing paths, and buffers clock pins at the
-  end of long leaf wires (`runs/route-15.rst`, `runs/top-route-7.rst`).
-- The top keeps every TopMetal2 wire 5 um from the supply straps, which the
-  kit's TM2.bR rule asks and its LEF does not (`runs/top-route-6.rst`).
-- Scan chains are stitched by location after global placement, one per clock
-  domain, and end neither on a synchronizer's first stage nor on a port
-  register. The scan shift simulation (`make scan-sim`, review finding R12)
-  passes through both chains of the routed partition of route-16, and
-  fails on a broken chain (`make scan-sim-broken`). On the routed top of
-  top-route-7, with route-16's netlist in each partition, it passes through
-  all nine chains (13,712 shift cycles, 3,304 s of simulation in Icarus), as it did on
-  top-route-6 with route-14's.
-- The four-state reset simulation in Icarus (`make xsim`) finds no unknown
-  control output after reset at either level; it found `mo_header` unknown
-  before that register got its reset.
-- Make reruns a stage only when the content of one of its inputs changes.
-- The tree stage builds branches and leaves of sg13g2_buf_8, repairs hold to
-  the SDC's uncertainty, matches its port-register skip list the right way
-  round, follows scan data pins from `scan_in`, and reports the cells it
-  adds by step and master and the hold cells by the paths they serve
-  (`runs/cts-1.rst`: 61.5% to 59.3% after the stage on one placement).
-- The global-route stage routes every repair incrementally and repairs
-  antennas there, and detailed routing follows that stored route, so the
-  timing after repair is timed on the route that is built. Antennas are
-  repaired to 10% under the kit's ratio before and after detailed routing.
-  Estimates after placement take sign-off's corner capacitance, and at slow
-  20% more (`flow/config/common.tcl`). `scripts/stage_figures.py` lists
-  setup and hold after each stage.
-- An ECO round routes again only the nets it changes; on route-16's
-  database a reroute-only round changes no wire and takes half the time
-  (`runs/eco-1.rst`). A port without its own buffer stops a round with
-  the port's name.
+  rebank is described in `doc/rebank.rst`, and `make check-rebank`
+  compares its macro origins with a final DEF (`make check-rebank-broken`
+  moves one SRAM and must fail); route-20's DEF matches the note.
+- Specification, interface, design review table, integration notes,
+  hand-off notes and the rebank note are in `doc/`. The Murphi models of
+  the port protocol and of the accumulator pipeline pass a full search
+  (91 s and 58 s at commit 277d299) and catch their eight and five seeded
+  faults. `doc/design_review.rst` gives each review case's result on the
+  databases of record.
+- The RTL is frozen again at commit c10b070. The MLP's offset product is
+  split into two registered partial products and stage 9 forms the point
+  in one three-input add; the latency stays nine cycles and the outputs
+  are unchanged to the bit. The trailer word "coincidences dropped outside
+  a frame" reports the drops since the previous start; the reference model
+  and both benches check it.
+- The outlines are fixed at the second freeze: the partition's die is
+  1,375.20 x 1,387.26 um (1.908 mm2, goal 1.91 mm2), and the top's column is
+  sized with 15% growth from its netlist. Both floorplan checks hold placed
+  utilization within one point of target.
+- `make signoff` takes a fresh clone from synthesis to sign-off at both
+  levels with the project's checks, independent steps side by side, and
+  records each step's time. In route-20 and top-route-10 every stage ran
+  by `make` alone, and every project check passed: flat timing in both
+  modes at both corners, `check-top-clock`, both floorplan checks, scan
+  shift through both chains of the partition and all nine chains of the
+  top (13,712 shift cycles), the four-state reset simulation and
+  `check-memories`. The top's scan step failed once in the run: with no
+  ECO round needed, the ECO stage's database kept an older time stamp
+  than the routed one, so the simulation's make and the clock check's make
+  both ran the stage again and wrote one SPEF. Commit 0a4a4bb touches the
+  stage's target; the time stamp was set by hand in that build and the
+  simulation run again (`runs/top-route-10.rst`).
+- The tree stage gives registers more than 300 um from their clock driver
+  a leaf buffer of their own, fed from ahead of the leaf (commit 8c20422).
+  Route-19 showed the cause: the `cfg_req` output registers hung on far
+  leaves of a gated branch, read up to 0.44 ns of clock slew at slow and
+  ended 0.687 ns after core_clk's mean (bound 0.5 ns). In route-20 the
+  worst port register is 0.342 ns from the mean and the worst clock pin
+  107 ps at typical, and the tree stage adds 6.0 points of utilization
+  (53.7% to 59.7%; 61.3% in route-2).
+- Timing predicts sign-off. Estimates take sign-off's corner capacitance,
+  and at slow 20% more. Route-20's first extraction read -0.785 ns, 0.16 ns
+  below the global-route figure (-0.621 ns). Route-19's read 0.07 ns above
+  it, and route-17's, before the extra 20%, 1.45 ns below. Route-20's ECO
+  stage needed three rounds and a fourth that found nothing to repair.
+- The route stage reaches 0 router violations and 0 antenna nets on its
+  own at both levels, with antennas repaired to 10% under the kit's ratio
+  before and after detailed routing. An ECO round routes again only the
+  nets it changes, a port without its own buffer stops a round with its
+  name, and a round starts only for what a round can mend.
+- The top's clock keeps a margin on both of its bounds, and the top closes
+  timing without an ECO round: top-route-10 read setup +0.433 ns and hold
+  +0.038 ns once extracted, and `make check-top-clock` passes with 176 ps
+  of margin on the skew to the bus registers and 432 ps on the insertion
+  delay at fast.
+- The whole run fits the five hours. At 7 threads, and beside another run
+  for its first hour and a half, route-20 and top-route-10 took 1 hour 48
+  minutes from an empty build folder to the partition's GDS (route stage
+  47 minutes, ECO stage 47), 55 minutes more to the top's GDS, and 21
+  minutes for the top's sign-off: 3 hours 2 minutes in all, with the
+  partition's sign-off beside the top's flow. The top's scan shift
+  simulation takes about 40 minutes beside the top's sign-off.
+- `make handoff` writes both levels' views from their final databases
+  with a manifest (`doc/handoff.rst`); `make handoff-compare` checks a
+  rebuilt hand-off against a manifest, and its self-test runs in CI.
 
 Open:
 
-- Nothing is open at sign-off of the databases of record, and
-  `signoff/pending` is empty. Left out of
-  the sign-off runs, and written down here: the kit's density rules (no
-  metal fill is drawn at either level; fill is left to the chip's
-  assembly), and the antenna check on the partition's inputs at the top
-  (the partition's abstract carries no antenna area; the top puts an
-  antenna cell beside each of them and each gate they drive).
-- The RTL of the second freeze is not signed off. `make signoff`
-  (`scripts/signoff_all.sh`, which now runs independent steps side by side
-  and records each step's time) has not been run to its end from a clean
-  checkout. A clean build of this flow (route-17, 5 threads beside three
-  other runs) placed at 53.7%, routed with 0 router violations and 2
-  antenna nets in 115 minutes, and read -1.701 ns extracted before its
-  first ECO round against -0.251 ns at global route: long nets extract up
-  to twice their estimate (`runs/route-17.rst`). With the slow corner's
-  estimate 20% higher (route-18, from route-17's tree) repair left
-  -0.571 ns and extraction read -0.448 ns (TNS -8.8), with 0 violations
-  and 0 antenna nets, and its first two ECO rounds left -0.150 and
-  -0.044 ns, where
-  route-17's rounds went -1.175, -0.027, -0.267, +0.036 and +0.027 ns
-  without ending: see the ECO's leaf buffering below. Sign-off on
-  route-17's final database passes 28 groups, slack (setup +0.024 ns,
-  hold +0.040 ns), electrical, equiv, lvs, drc and routing among them,
-  and fails clocks: the `cfg_req` port registers 1.169 ns after
-  core_clk's mean at slow (bound 0.5 ns) and a clock pin at 390 ps of
-  slew at typical (bound 150 ps). It fails record too, since
-  `runs/signoff.csv` holds the first freeze's figures. The top ran through the new
-  floorplan, tree and route with route-16's views (top-route-8). How many
-  ECO rounds a clean build needs, and whether it signs off, is not known.
+- The run of record's confirmation: a fresh clone of the commit that
+  holds route-20's and top-route-10's figures in `runs/signoff.csv`,
+  taken through `make signoff` with the thread count pinned, must reach
+  SIGNOFF PASS at both levels with the same figures. It has not been run.
+- Release 1.0: the hand-off views of the databases of record, the
+  committed LEF and Liberty views with `[[rebuilt]]` entries, the
+  hand-off notes' figures, `signoff run --release` at both levels and the
+  release notes are not done.
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
@@ -226,66 +184,44 @@ Weaknesses found and not yet mended:
 - The early-replay candidate stays fixed from its last full scan until it is
   taken, so under traffic the bucket replayed early may no longer be the
   fullest.
-- Repair cannot time a net it adds before it is routed; the ECO stage
-  estimates such nets from placement, and its setup repair adds no buffer
-  (route-7: a new fanout buffer drove 286 fF once routed).
-- The ECO's useful skew may move a top register on a partition bus by up to
-  its setup room; `make check-top-clock` then bounds it (0.290 ns of 0.30
-  on top-route-7).
+- ECO rounds end on small repairs: route-19's fourth and fifth rounds each
+  changed fewer than ten cells (a register 9 ps short, a clock pin just
+  over 0.175 ns behind a tree-stage port-skew buffer of size 2), and each
+  costs an incremental route. The ECO's thresholds (3% of a limit, 0.8 ns
+  of slew on a failing path, 0.175 ns of clock slew at slow) come from the
+  figures of route-14 and top-route-6 and are not derived from the
+  specification.
+- The ECO stage repairs antennas on the nets it routes again only over the
+  kit's ratio itself, without the route stage's 10% margin.
+- The ECO stage's detailed route takes the clock tree's double-spacing rule
+  off every net that the round does not change, because the router read
+  back spacing violations between those nets and the rails on a database
+  that passed sign-off's drc (`runs/eco-1.rst`).
 - The ECO removes its delay cells from late port registers before the
-  incremental global route starts, since the route stopped (GRT-0703) when
-  they were removed inside it. The clock net that takes the register's pin
-  keeps its old guides, which reached the first removed cell at the
-  register, and the detailed router connects the pin from them (route-15
-  and route-16: 0 violations, 0 opens at sign-off); the global router does
-  not route that net again.
+  incremental global route starts (GRT-0703 otherwise); the clock net keeps
+  its old guides for the detailed router.
+- Chains are stitched by location and hop between gated and free clock
+  branches, which is where most of the tree stage's hold cells go
+  (`runs/cts-1.rst`). Stitching by clock branch has not been tried.
+- Global-route estimates of long nets stay below their extraction, so the
+  slow corner's estimate takes 20% on top of sign-off's 12% (from two
+  routed partitions); shorter nets are then estimated high.
+- The top's global routes are resistance-aware, because the plain router
+  sent far clock leaves round a partition; that route overflows in more
+  cells and runs about twice as long.
 - A stricter copy of the kit's antenna deck, run once by hand on
   top-route-7's GDS, marked five gates at cumulative ratios of 200.1 to
   203.8 against 200 (`runs/top-route-7.rst`). Both levels now repair
-  antennas to 10% under the ratio before and after detailed routing; the
-  project keeps no copy of that deck, and the kit's rules through
-  `signoff run` judge.
-- The ECO's thresholds (3% of a limit, 0.8 ns of slew on a failing path,
-  0.175 ns of clock slew at slow) come from the figures of route-14 and
-  top-route-6 and are not derived from the specification.
-- An ECO session ended with an error after writing its last report, because
-  its script was edited while it ran (top-route-6's second round, and
-  route-17's sixth, whose database and timing stand).
+  antennas to 10% under the ratio; the project keeps no copy of that deck,
+  and the kit's rules through `signoff run` judge.
+- Density and fill are left to chip assembly (no fill is drawn at either
+  level), and the antenna check does not see a net across the partition
+  boundary with both levels' metal counted (`doc/handoff.rst`).
 - The flow scripts of the two levels still repeat each other in places
-  (placement, the floorplan checks and the stage headers).
-- 168 of the tree stage's 198 hold cells (`runs/cts-1.rst`) serve scan
-  inputs whose chain hops between a gated and a free clock branch; gated
-  registers are clocked 0.62 ns (slow) and 0.28 ns (fast) after free ones.
-  Stitching the chains by clock branch has not been tried.
-- The tree stage repairs hold to the SDC's uncertainty without a further
-  margin; the global-route stage then leaves endpoints within its own
-  0.05 ns margin (RSZ-0064) and, in route-17, a few ps below zero at fast,
-  which the ECO stage mends.
-- The ECO stage's detailed route takes the clock tree's double-spacing rule
-  off every net that the round does not change, because the router read
-  back 267 Metal1 and Metal2 spacing violations between those nets and the
-  rails on a database that passed sign-off's drc, and rerouted them every
-  round (`runs/eco-1.rst`). A clock net that a round does change keeps the
-  rule and can bring such violations back at its own pins. The cause of
-  route-2's DRT-1010 was not found again: it did not occur with extraction
-  in a session of its own.
-- Global-route estimates of long nets stay below their extraction, so the
-  slow corner's estimate takes 20% on top of sign-off's 12% (from two
-  routed partitions, `flow/config/common.tcl`); shorter nets are then
-  estimated high.
-- The ECO's leaf buffering (pins over 0.175 ns of clock slew at slow) put a
-  sg13g2_buf_8 on the same two leaves of `cfg_req_data` in each of
-  route-17's five rounds without lowering their slew, so the rounds do
-  not end and those port registers drift to 0.97 ns after core_clk's mean,
-  past sign-off's 0.5 ns port skew bound (`runs/route-17.rst`). A round now
-  leaves a leaf alone once an ECO leaf buffer drives it; splitting a leaf's
-  sinks by place is not done, so such a leaf keeps its slew.
-- The ECO stage repairs antennas on the nets it routes again only over the
-  kit's ratio itself, without the route stage's 10% margin.
-- The top's global routes are resistance-aware, because the plain router
-  sent far clock leaves round a partition. That route overflows in more
-  cells (12 against 1 in a trial, limit 24), runs about twice as long and
-  left setup at -0.252 ns instead of -0.046 ns after repair on estimates.
+  (placement, the floorplan checks and the stage headers), and the top's
+  hand-off views repeat the partition views' Liberty clean-up (24 lines of
+  `flow/scripts/top_views.tcl`); sharing it would change an input of the
+  partition views and rebuild the top.
 
 ## Using the repository
 
@@ -300,15 +236,15 @@ The test command that CI runs is
 
     bash .ci/run
 
-It runs the model self-test, the front-end unit benches, the four-state
-reset simulation, the memory set-up, sign-off's lock, design, bench, mutant and coverage checks at both
-levels, the partition's flow through placement with its checks, the early
-sign-off run at each level, and the memory check, and ends with a line
-`N passed, N failed`. From an empty build folder in a fresh clone of commit
-2e90e15 it gave 13 passed, 0 failed, with 1,112 s of steps while three
-OpenROAD runs shared the machine (726 s on an idle machine for commit
-4d596b0). Later commits change no step that CI runs, only the global-route
-estimate, the antenna rounds and documents.
+It runs the model self-test, the hand-off compare's self-test, the
+front-end unit benches, the four-state reset simulation, the memory set-up,
+sign-off's lock, design, bench, mutant and coverage checks at both levels,
+the partition's flow through placement with its checks, the early sign-off
+run at each level, and the memory check, and ends with a line `N passed, N
+failed`. From an empty build folder in a fresh clone of commit 2e90e15 it
+gave 13 passed, 0 failed, with 1,112 s of steps while three OpenROAD runs
+shared the machine (726 s on an idle machine for commit 4d596b0); CI has
+passed on every landing since.
 
 | Target | What it builds or checks |
 |---|---|
@@ -323,6 +259,9 @@ estimate, the antenna rounds and documents.
 | `make scan-sim`, `make scan-sim-broken`, `make top-scan-sim` | scan shift simulation through every chain |
 | `make xsim` | four-state reset simulation of both levels in Icarus |
 | `make flat-timing [FLAT_TOP_DB=... PARTITION_DB=...]` | flat timing of the top with the four partitions in OpenSTA, netlists written again from both final databases |
+| `make top-views`, `make handoff HANDOFF_RUN=...` | the top's abstract and per-corner Liberty; both levels' hand-off views from their final databases with a manifest in `build/handoff` (`doc/handoff.rst`) |
+| `make handoff-compare HANDOFF_MANIFEST=...`, `make handoff-compare-selftest` | a rebuilt hand-off against a manifest, with time stamps masked; the compare's own test on generated files |
+| `make check-rebank [DEF=...]`, `make check-rebank-broken` | the rebank note's SRAM origins and counts against a final partition DEF; the same on a DEF with one SRAM moved, which must fail |
 | `make check-memories` | fails if any netlist instances the withdrawn shape |
 | `make model`, `make model-seeded` | the Murphi models and their seeded faults (outside CI) |
 | `make signoff` | every level to GDS, the sign-off command at each level and the checks above, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours) |
@@ -330,5 +269,6 @@ estimate, the antenna rounds and documents.
 | `make -C tests/units/frontend test lint timing` | front-end unit benches, their lint, and the MLP's longest paths at the slow corner |
 
 The documents are in `doc/`: the specification, the interface, the design
-review table, the integration notes and the rebank note. Runs are recorded in
+review table, the integration notes, the hand-off notes and the rebank
+note. Runs are recorded in
 `runs/`.
