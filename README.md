@@ -241,10 +241,9 @@ front-end unit benches, the four-state reset simulation, the memory set-up,
 sign-off's lock, design, bench, mutant and coverage checks at both levels,
 the partition's flow through placement with its checks, the early sign-off
 run at each level, and the memory check, and ends with a line `N passed, N
-failed`. From an empty build folder in a fresh clone of commit 2e90e15 it
-gave 13 passed, 0 failed, with 1,112 s of steps while three OpenROAD runs
-shared the machine (726 s on an idle machine for commit 4d596b0); CI has
-passed on every landing since.
+failed`. From an empty build folder in a fresh clone of commit a3fc454,
+with an empty HOME, it gave 14 passed, 0 failed in about 15 minutes on an
+otherwise idle machine.
 
 | Target | What it builds or checks |
 |---|---|
