@@ -71,8 +71,15 @@ if [ $partition_status -eq 0 ] && step partition_views make partition-views THRE
     ) &
     if top; then
         wait
-        # The top's checks side by side
-        step top_signoff signoff run signoff/sardine_bin.toml -j $side_threads --out build/signoff/sardine_bin &
+        # The top's checks side by side. Sign-off compares the top's views
+        # with the committed ones, so they are written first.
+        (
+            if step top_views make top-views THREADS=$side_threads; then
+                step top_signoff signoff run signoff/sardine_bin.toml -j $side_threads --out build/signoff/sardine_bin
+            else
+                skip top_signoff top_views
+            fi
+        ) &
         step top_scan make top-scan-sim TOP_SCAN_DB=build/sardine_bin/6_final.odb THREADS=2 &
         (
             step top_floorplan make check-top-floorplan DB=build/sardine_bin/5_place.odb THREADS=2
@@ -81,13 +88,13 @@ if [ $partition_status -eq 0 ] && step partition_views make partition-views THRE
             step memories make check-memories
         ) &
     else
-        for name in top_signoff top_scan top_floorplan top_clock flat_timing; do
+        for name in top_views top_signoff top_scan top_floorplan top_clock flat_timing; do
             skip $name top_flow
         done
         step memories make check-memories
     fi
 else
-    for name in partition_views partition_signoff partition_floorplan partition_scan top_flow top_signoff top_scan top_floorplan top_clock flat_timing; do
+    for name in partition_views partition_signoff partition_floorplan partition_scan top_flow top_views top_signoff top_scan top_floorplan top_clock flat_timing; do
         skip $name partition_flow
     done
 fi

@@ -222,3 +222,14 @@ sources.VSS = [
     ["TopMetal1", 930.88, 1339.64], ["TopMetal1", 1006.48, 1339.64], ["TopMetal1", 1082.08, 1339.64], ["TopMetal1", 1157.68, 1339.64],
     ["TopMetal1", 1233.28, 1339.64], ["TopMetal1", 1308.88, 1339.64],
 ]
+
+# Views of release: the abstract and timing models that the top is built
+# with, as committed from the run of record (make handoff-commit-views),
+# against the ones that make partition-views writes from this build
+[[rebuilt]]
+committed = "views/bin_partition/bin_partition.lef"
+built = "$build/views/bin_partition.lef"
+
+[[rebuilt]]
+committed = "views/bin_partition/bin_partition_*.lib"
+built = "$build/views/bin_partition_*.lib"

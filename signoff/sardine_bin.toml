@@ -69,3 +69,14 @@ scheme = "other"
 from = ["core_rst_n", "det_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester holds both resets inactive through shift"
+
+# Views of release: the top's abstract and timing models for the chip, as
+# committed from the run of record (make handoff-commit-views), against the
+# ones that make top-views writes from this build
+[[rebuilt]]
+committed = "views/sardine_bin/sardine_bin.lef"
+built = "$build/views/sardine_bin.lef"
+
+[[rebuilt]]
+committed = "views/sardine_bin/sardine_bin_*.lib"
+built = "$build/views/sardine_bin_*.lib"

@@ -37,7 +37,10 @@ with `--record`, which writes the figures instead of comparing them: it
 gave SIGNOFF PASS at both levels (partition 29 groups, top 30), and the
 figures are committed.
 A fresh clone of the commit that holds them has not yet been taken through
-`make signoff` to show that it reaches the same verdicts. The figures below
+`make signoff` to show that it reaches the same verdicts. The partition's and
+the top's LEF and Liberty views of this run are committed in `views/`, with
+the manifest of its whole hand-off (`make handoff HANDOFF_RUN=route-20`), and
+each level's sign-off compares the views that a build writes with them. The figures below
 come from that run unless another run is named.
 
 | Target | Required | Measured | Source |
