@@ -75,6 +75,25 @@ the top's sign-off times the partitions through them. Flat timing of the whole
 block, with each partition's netlist and SPEF in full, covers both modes at the
 slow and fast corners.
 
+Rebuilding the hand-off
+-----------------------
+
+Only the LEF and Liberty views of both levels are kept in the repository, in
+``views/``, with the manifest of the run of record (``views/MANIFEST.tsv``).
+GDS, netlists, SPEF and DEF are rebuilt from the release commit. ``make
+signoff`` builds both levels, and each level's sign-off compares the LEF and
+Liberty views that the build writes with the committed ones (exact for LEF,
+Liberty figures within 1%). ``make handoff HANDOFF_RUN=NAME`` then writes the
+whole hand-off, and ``make handoff-compare HANDOFF_MANIFEST=views/MANIFEST.tsv``
+compares it with the manifest file by file.
+
+Two kinds of file carry the time at which they were written, so their bytes
+differ in every rebuild. In a SPEF the ``*DATE`` line of the header is masked,
+and in a GDS the date words of every library and structure header (modification
+and access time) are zeroed, before the content is hashed. The manifest gives
+both hashes for these files, and the compare uses the masked one. Every other
+file must match its manifest entry byte for byte.
+
 Pins
 ----
 

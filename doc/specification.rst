@@ -357,6 +357,11 @@ of the records) on two alternating tiles, so every replay needs a swap. Over
 the window, which starts 4,096 cycles after the first replay read, the rate
 is 1.530 events per cycle, and a full ring holds the crossbar input in up to
 14% of cycles. The bench fails the run below 1.45 events per cycle.
+It prints the rate as ``FIGURE sustained_events_per_cycle`` and the whole
+run, with the warm-up before the window and the frame drain after it, as
+``FIGURE cycles``. At sign-off
+of the run of record (top-route-10) these read 1.5304 and 318,013, and the
+partition bench's latency run read 4 cycles.
 
 A replay that keeps up with ``T`` needs about twelve beats a partition. That
 costs about 30% of the top's area and gains no rate, because the port then
@@ -537,7 +542,7 @@ voxel image, 2,048 voxels a tile, 64 tiles a partition. The planned sizes are
 corrected here from those counts. The two-port 512x32 keeps its shape and
 holds 256 words in use.
 
-.. list-table:: Synthesis at 64 buckets
+.. list-table:: Synthesis at 64 buckets, run of record (route-20, top-route-10)
    :header-rows: 1
 
    * - Level
@@ -552,9 +557,12 @@ holds 256 words in use.
      - 6,583
    * - ``sardine_bin``, own logic
      - 12,000
-     - 17,467
-     - 17,467
-     - 6,752
+     - 16,943
+     - 18,212
+     - 6,824
+
+The partition's counts include its five SRAMs. Logic cells leave out the
+buffers and tie cells that synthesis adds.
 
 The partition's largest units are the MLP pipeline (about 8,800 cells with its
 nine multipliers), the bucket packer and the tile accumulator. The top's are

@@ -288,7 +288,9 @@ while {[llength $port_queue]} {
         }
     }
 }
-set port_registers [lsort -unique $port_registers]
+# By name: the handles' own strings are addresses, and their order would
+# number the port-skew buffers differently in every run.
+set port_registers [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_registers]
 puts "cts: [llength $port_registers] port registers"
 
 # Offsets of the port registers from their clock's mean arrival, in ns, as

@@ -77,7 +77,7 @@ set fence_regions {}
 set fence_groups {}
 set channel_index 0
 foreach channel [array names channel_members] {
-    set channel_cells [lsort -unique $channel_members($channel)]
+    set channel_cells [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $channel_members($channel)]
     set region [odb::dbRegion_create $block pin_channel_$channel_index]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}$channel
