@@ -6,9 +6,9 @@ and were given only the requirements and the plan. Each finding came with a
 failing case, and the plan was fixed as stated. A second review of the plan
 added cases C1 to C5, and the reference model found C6. The fifth column
 names the test, model run or flow run that covers the case, and the last
-one gives its result on the final design: the partition of route-20 and
-the top of top-route-10 (``make signoff`` in a fresh clone of commit
-8c20422), whose sign-off runs the benches on the RTL (bench) and on the
+one gives its result on the final design: the partition of route-22 and
+the top of top-route-12 (``make signoff`` in a fresh clone of commit
+2584738), whose sign-off runs the benches on the RTL (bench) and on the
 final netlists from three random starts and from all ones (gatesim). The
 Murphi models, the reference model's budget and the front-end unit benches
 were run again at commit 277d299 (``make model``, ``make model-seeded``,
@@ -33,7 +33,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
        word is read, into the copy not read that cycle.
      - ``accumulator.m``; partition bench ``test=live_mix``; assertion in
        ``sram_1p_256x64`` (unit bench)
-     - pass: ``live_mix`` in route-20's bench and gatesim groups; ``accumulator.m`` finds no error in 10,100,160 states and catches its five seeded faults
+     - pass: ``live_mix`` in route-22's bench and gatesim groups; ``accumulator.m`` finds no error in 10,100,160 states and catches its five seeded faults
    * - R2
      - After reset no frame is open and link 0 is not ready, so no start
        packet is ever taken. A start right behind a drain clears pointers
@@ -42,7 +42,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - Outside a frame only links 1 to 3 are held. ``cfg_req_ready`` is low
        during a start and a drain.
      - top bench ``test=frames``; partition bench ``test=config``
-     - pass: ``frames`` (two seeds) in top-route-10's bench and gatesim groups, ``config`` in route-20's
+     - pass: ``frames`` (two seeds) in top-route-12's bench and gatesim groups, ``config`` in route-22's
    * - R3
      - An event still in the MLP when the drain packet arrives lands after
        the partial lines were flushed.
@@ -50,7 +50,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - The drain closes the links, waits for every partition's idle report,
        then flushes, replays and writes back.
      - top bench ``test=frames``
-     - pass: ``frames`` in top-route-10's bench and gatesim groups
+     - pass: ``frames`` in top-route-12's bench and gatesim groups
    * - R4
      - A detector reset alone drops the write pointer while words are held,
        and the core synchronizer catches a mix of Gray bits. A core reset
@@ -61,7 +61,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
        domains are out of reset, 80 ns minimum length.
      - partition bench ``test=reset_alone`` and ``test=reset_sweep``; top
        bench ``test=det_reset``, ``test=core_reset`` and ``test=resets``
-     - pass: ``reset_alone`` and ``reset_sweep`` in route-20's bench and gatesim groups, ``det_reset``, ``core_reset`` and ``resets`` in top-route-10's
+     - pass: ``reset_alone`` and ``reset_sweep`` in route-22's bench and gatesim groups, ``det_reset``, ``core_reset`` and ``resets`` in top-route-12's
    * - R5
      - Return buffers full of load words that wait for a write-back behind a
        refused read: every partition stops.
@@ -73,7 +73,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - ``protocol.m`` with seeded fault 7; return-buffer assertion in
        ``memory_scheduler``; top bench ``test=workload`` with latency and
        stall variation
-     - pass: ``protocol.m`` finds no error in 15,933,107 states and catches seeded fault 7; ``workload`` in top-route-10's bench and gatesim groups
+     - pass: ``protocol.m`` finds no error in 15,933,107 states and catches seeded fault 7; ``workload`` in top-route-12's bench and gatesim groups
    * - R6
      - A flush reuses a ring line before its replay read; a hot bucket due
        while resident swaps from itself.
@@ -83,7 +83,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
        space only while at most 2,031 of its ring's lines are unclaimed.
      - ``protocol.m`` with seeded faults 1, 2 and 8; partition bench
        ``test=full_ring`` and ``test=hot_tile``; top bench ``test=hot``
-     - pass: ``protocol.m`` catches seeded faults 1, 2 and 8; ``full_ring`` and ``hot_tile`` in route-20's bench and gatesim groups, ``hot`` in top-route-10's
+     - pass: ``protocol.m`` catches seeded faults 1, 2 and 8; ``full_ring`` and ``hot_tile`` in route-22's bench and gatesim groups, ``hot`` in top-route-12's
    * - R7
      - One ``mo_`` header per beat caps a partition at 0.5 records per cycle.
      - serious
@@ -93,7 +93,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - Sardine-BIN specification, "Memory port and throughput"; top bench
        ``test=workload``: 1.93 events a cycle in its window, 1.53 over
        262,144 cycles (runs/bench-1.rst)
-     - pass: 1.5304 events a cycle over 262,144 cycles in top-route-10's bench group (bound 1.45)
+     - pass: 1.5304 events a cycle over 262,144 cycles in top-route-12's bench group (bound 1.45)
    * - R8
      - A 96-bit ``cfg_req_`` made the north-west bus larger than the free
        TopMetal2 tracks over the north-east partition.
@@ -106,13 +106,13 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
        keeping every TopMetal2 wire 5 um from the supply straps
        (runs/top_groute6_topmetal2.png; 19% and 12% in top-route-3 without
        that clearance)
-     - pass: top-route-10's global route uses 19% of the free TopMetal2 tracks over the north-east partition and 21% over the south-east one
+     - pass: top-route-12's global route uses 19% of the free TopMetal2 tracks over the north-east partition and 21% over the south-east one
    * - R9
      - A 1.2 mm partition cannot hold the registers at 53%.
      - serious
      - Outline from a register budget at first synthesis.
      - runs/synth-1.rst; placed utilization 53.1% in runs/place-2.rst
-     - pass: route-20 placed at 53.7% in the outline of the second freeze (target 53%, bound one point)
+     - pass: route-22 placed at 53.7% in the outline of the second freeze (target 53%, bound one point)
    * - R10
      - Evenly spread traffic brings every bucket to the threshold together and
        rings fill.
@@ -120,13 +120,13 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - Rings of 2,048 lines, threshold 4,096, early replay when idle.
      - top bench ``test=spread``: no ring-full cycles. Under the sustained
        workload the replay lags and uses this headroom (runs/bench-1.rst).
-     - pass: ``spread`` in top-route-10's bench group reads no ring-full cycle
+     - pass: ``spread`` in top-route-12's bench group reads no ring-full cycle
    * - R11
      - A threshold above the ring's capacity never queues a replay.
      - moderate
      - A full ring queues its bucket; the register saturates at 8,188.
      - partition bench ``test=full_ring``
-     - pass: ``full_ring`` in route-20's bench and gatesim groups
+     - pass: ``full_ring`` in route-22's bench and gatesim groups
    * - R12
      - In shift a 0 shifted into a reset synchronizer resets the domain.
      - moderate
@@ -135,14 +135,14 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - ``make scan-sim`` shifts through both chains of the routed
        partition (route-2) and all nine chains of a placed top;
        ``make scan-sim-broken`` fails on a rewired chain
-     - pass: ``make scan-sim`` shifts through both chains of route-20 and ``make top-scan-sim`` through all nine of top-route-10
+     - pass: ``make scan-sim`` shifts through both chains of route-22 and ``make top-scan-sim`` through all nine of top-route-12
    * - R13
      - A core reset with reads outstanding returns stale beats as new data.
      - moderate
      - ``core_rst_n`` also resets the controller's user side (integration
        note).
      - Sardine-BIN integration notes; top bench ``test=core_reset``
-     - pass: ``core_reset`` (two seeds) in top-route-10's bench and gatesim groups
+     - pass: ``core_reset`` (two seeds) in top-route-12's bench and gatesim groups
    * - R14
      - The two bank pairs' pin channels are far apart, making the one-cycle
        loop about 1 mm long.
@@ -152,7 +152,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - runs/place-2.rst: +1.76 ns on the placed loop; runs/route-2.rst:
        the select, forwarding and add cone fenced between the channels'
        mouths at placement
-     - pass: route-20 meets setup at sign-off, worst +0.035 ns on an input path (``mi_data[30]``), with the loop fenced as before
+     - pass: route-22 meets setup at sign-off, worst +0.108 ns on a path from the packer to a memory-port output register (``mo_data[27]``), with the loop fenced as before
    * - C1
      - A word right behind the drain packet on link 0 keeps partition 0's
        FIFO non-empty, so the drain never ends.
@@ -161,7 +161,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
        words wait for the next frame.
      - top bench ``test=frames``; partition bench ``test=config``;
        ``protocol.m`` seeded fault 6
-     - pass: ``frames`` in top-route-10's and ``config`` in route-20's bench and gatesim groups; ``protocol.m`` catches seeded fault 6
+     - pass: ``frames`` in top-route-12's and ``config`` in route-22's bench and gatesim groups; ``protocol.m`` catches seeded fault 6
    * - C2
      - One read request per replay blocks a partition's flushes for about
        4,096 cycles, so the packer fills and links stall.
@@ -169,14 +169,14 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - Replay and swap reads are split into requests of at most four beats,
        with flushes between them.
      - top bench ``test=workload``; ``protocol.m``
-     - pass: ``workload`` in top-route-10's bench and gatesim groups; ``protocol.m`` no error
+     - pass: ``workload`` in top-route-12's bench and gatesim groups; ``protocol.m`` no error
    * - C3
      - The tile left resident by one frame is replayed in place in the next,
        adding the old counts.
      - serious
      - A frame start marks the tile buffers as holding no tile.
      - partition bench ``test=hot_tile``; ``protocol.m`` seeded fault 4
-     - pass: ``hot_tile`` in route-20's bench and gatesim groups; ``protocol.m`` catches seeded fault 4
+     - pass: ``hot_tile`` in route-22's bench and gatesim groups; ``protocol.m`` catches seeded fault 4
    * - C4
      - An event taken on link 1 in the last cycle before ready fell reaches
        the core after the drain found every FIFO empty.
@@ -185,7 +185,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
        write pointer; links 1 to 3 count as empty only after it.
      - top bench ``test=frames``; ``link_fifo`` unit test; ``protocol.m``
        seeded fault 5
-     - pass: ``frames`` in top-route-10's bench and gatesim groups; ``protocol.m`` catches seeded fault 5; the ``link_fifo`` unit test passes at commit 277d299
+     - pass: ``frames`` in top-route-12's bench and gatesim groups; ``protocol.m`` catches seeded fault 5; the ``link_fifo`` unit test passes at commit 277d299
    * - C5
      - A detector reset alone passes a stale or mixed word, because pointer
        and clear settle in different cycles.
@@ -193,7 +193,7 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
      - The clear enters ``core_clk`` on two stages and gates read valid
        directly; the write pointer has three stages.
      - partition bench ``test=reset_sweep``; ``link_fifo`` unit test
-     - pass: ``reset_sweep`` in route-20's bench and gatesim groups; the ``link_fifo`` unit test passes at commit 277d299
+     - pass: ``reset_sweep`` in route-22's bench and gatesim groups; the ``link_fifo`` unit test passes at commit 277d299
    * - C6
      - At the default threshold a centre partition with a 3/8 axial share must
        bin 0.5625 records per cycle, but replay and swap keep its accumulator
@@ -204,4 +204,4 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
        specification.
      - reference model (``sardine_model.py --budget``); top bench
        ``test=workload +share=2222``
-     - pass: the top bench's ``workload`` run with an even share (1.5304 events a cycle) in top-route-10; ``sardine_model.py --budget`` gives 0.525 records a cycle for a 3/8 share at a threshold of 4,096 and 0.601 at 8,188
+     - pass: the top bench's ``workload`` run with an even share (1.5304 events a cycle) in top-route-12; ``sardine_model.py --budget`` gives 0.525 records a cycle for a 3/8 share at a threshold of 4,096 and 0.601 at 8,188

@@ -180,8 +180,8 @@ generated clock inside. ``core_clk`` must be the memory controller's user
 clock.
 
 The chip's tree must allow for the block's insertion delay, from the clock
-port to the registers' clock pins, as measured on route-20 and
-top-route-10:
+port to the registers' clock pins, as measured on route-22 and
+top-route-12:
 
 .. list-table:: Insertion delay
    :header-rows: 1
@@ -192,15 +192,15 @@ top-route-10:
      - Partition alone, slow
      - Partition alone, fast
    * - ``core_clk``
-     - 3.134 ns
-     - 1.368 ns
-     - 2.195 ns
-     - 0.915 ns
+     - 3.130 ns
+     - 1.369 ns
+     - 2.183 ns
+     - 0.908 ns
    * - ``det_clk``
-     - 1.858 ns (partitions' registers)
-     - 0.789 ns (partitions' registers)
-     - 1.452 ns
-     - 0.600 ns
+     - 1.801 ns (partitions' registers)
+     - 0.768 ns (partitions' registers)
+     - 1.426 ns
+     - 0.591 ns
 
 .. list-table:: Resets
    :header-rows: 1
@@ -253,9 +253,9 @@ The specification's static IR-drop limit of 3% is shared as 2% in each
 partition and 1% in the top, and sign-off holds each level to its share.
 
 On the databases of record, sign-off read a static drop of 0.106% (VDD) in
-the partition and 0.155% (VSS) in the top, at the power of the partition
-bench's and the top bench's workload runs at typical: 24.99 mW for one
-partition and 133.6 mW for the whole block.
+the partition and 0.146% (VSS) in the top, at the power of the partition
+bench's and the top bench's workload runs at typical: 25.16 mW for one
+partition and 134.3 mW for the whole block.
 
 South-east keep-out
 -------------------
@@ -341,7 +341,7 @@ synchronizer's first stage or a port register. The clock gates are
      - ``core_clk``
      - 6,824
 
-The lengths are those of route-20 and top-route-10.
+The lengths are those of route-22 and top-route-12.
 
 ``test_mode`` is held high for the whole test and low in functional
 operation. ``scan_en`` is high while shifting and low for capture. Both clocks
@@ -396,7 +396,7 @@ slew at typical, and every pin to the slew, capacitance and fanout limits of
 the Liberty files. The kit's extraction rules are nominal only, so the slow
 and fast parasitics are the nominal extraction scaled.
 
-.. list-table:: Worst slack at sign-off, route-20 and top-route-10
+.. list-table:: Worst slack at sign-off, route-22 and top-route-12
    :header-rows: 1
 
    * - Level
@@ -404,17 +404,17 @@ and fast parasitics are the nominal extraction scaled.
      - Hold, fast
      - Hold, slow
    * - ``bin_partition``
-     - +0.035 ns
+     - +0.108 ns
      - +0.050 ns
-     - +0.185 ns
+     - +0.180 ns
    * - ``sardine_bin``, partitions by their models
-     - +0.433 ns
-     - +0.038 ns
-     - +0.187 ns
+     - +0.450 ns
+     - +0.044 ns
+     - +0.207 ns
    * - flat, both netlists in full
-     - +0.151 ns (``core_clk``), +0.933 ns (``det_clk``)
-     - +0.038 ns
-     - +0.185 ns
+     - +0.108 ns (``core_clk``), +1.039 ns (``det_clk``)
+     - +0.044 ns
+     - +0.180 ns
 
 The figures are those of the functional mode. In the shift mode setup has
 more than 25 ns to spare and hold is the same.
@@ -422,10 +422,14 @@ more than 25 ns to spare and hold is the same.
 Open items and known weaknesses
 -------------------------------
 
-- Both levels pass sign-off on the databases of record, with no item
-  pending. The run that built them took each level's figures into the
-  project's record in a second sign-off run. A run from a clean checkout
-  that compares against those figures has not yet been made.
+- Both levels pass sign-off and the release bars on the databases of
+  record, with no item pending. The run that built them took each level's
+  figures and views into the project's record afterwards, so a build of the
+  release commit that compares against them has not yet been made. A second
+  build of the same stage inputs gave the same partition databases byte for
+  byte.
+- The worst ``core_clk`` port register of the partition ends 0.434 ns after
+  the clock's mean arrival at slow, against the bound of 0.5 ns.
 - Density and fill are left to chip assembly (see "Fill and density").
 - Antennas across the partition boundary are protected by diodes but not
   checked with both levels counted (see "Antennas at the partition inputs").

@@ -373,10 +373,55 @@ estimates. Records of the runs are in the files named in the first column.
      - 10 cells
      - 0 router violations, 0 antenna nets, drc passes
      - 793,443
+   * - `release-1 <release-1.rst>`_
+     - both
+     - ``signoff run --release`` with the committed views, on route-20 and
+       top-route-10, then on route-22 and top-route-12; SIGNOFF PASS at
+       both levels each time
+     - +0.108 / +0.450 (route-22, top-route-12)
+     - 0
+     - +0.050 / +0.044 at fast
+     - as the runs
+     - as the runs
+     - as the runs
+   * - `route-21 <route-21.rst>`_
+     - partition
+     - ``make signoff`` in a fresh clone of commit 591ba9d; sign-off fails
+       rebuilt (Liberty views differ from route-20's), stopped in the top's
+       route
+     - +0.017 / met
+     - 0
+     - +0.050 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, drc passes
+     - 801,626 (60.5% final)
+   * - `route-22 <route-22.rst>`_
+     - partition
+     - ``make signoff`` in a fresh clone of commit 2584738, every stage by
+       make; a second build gives the same databases; sign-off passes
+       with ``--record`` and ``--release`` (run record release-1)
+     - +0.108 / met
+     - 0
+     - +0.050 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, drc passes
+     - 803,440 (60.6% final)
+   * - `top-route-12 <top-route-12.rst>`_
+     - top
+     - the same run's top half, no ECO round needed; sign-off passes with
+       ``--record`` and ``--release``
+     - +0.450 / met
+     - 0
+     - +0.044 at fast
+     - 13 cells
+     - 0 router violations, 0 antenna nets, drc passes
+     - 793,285
 
 The partition reached GDS and a full sign-off run in route-1, route-2,
 route-4, route-5, route-8, route-14, route-16, route-17, route-19 and
-route-20; route-16 passes for the first freeze and route-20 for the second.
-The top reached GDS in top-route-1 to top-route-7, top-route-9 and
-top-route-10; top-route-7 is signed off against route-16's views and GDS,
-and top-route-10 against route-20's.
+route-20 to route-22; route-16 passes for the first freeze, and route-20 and
+route-22 for the second.
+The top reached GDS in top-route-1 to top-route-7, top-route-9,
+top-route-10 and top-route-12; top-route-7 is signed off against route-16's
+views and GDS, top-route-10 against route-20's and top-route-12 against
+route-22's.

@@ -1,32 +1,32 @@
 name,figure,value
 bin_partition,bench_replay_latency_cycles,4
-bin_partition,cell_area_um2,801758
+bin_partition,cell_area_um2,803440
 bin_partition,core_area_um2,1.84906e+06
 bin_partition,die_area_um2,1.90776e+06
-bin_partition,excepted_endpoints,7498
+bin_partition,excepted_endpoints,7506
 bin_partition,exceptions,12
-bin_partition,hold_slack_ns,0.050336
+bin_partition,hold_slack_ns,0.049564
 bin_partition,max_delays_ns,58.695
 bin_partition,period_ns,8.695
-bin_partition,power_mw,24.9863
-bin_partition,setup_slack_ns,0.034594
+bin_partition,power_mw,25.1547
+bin_partition,setup_slack_ns,0.10828
 bin_partition,synth_cells,36587
-bin_partition,timed_endpoints,34278
-bin_partition,wire_length_um,3.02612e+06
+bin_partition,timed_endpoints,34282
+bin_partition,wire_length_um,3.03912e+06
 sardine_bin,bench_cycles,318013
 sardine_bin,bench_hot_ring_full_cycles,2491
 sardine_bin,bench_spread_ring_full_cycles,0
 sardine_bin,bench_sustained_events_per_cycle,1.5304
-sardine_bin,cell_area_um2,793443
+sardine_bin,cell_area_um2,793285
 sardine_bin,core_area_um2,9.26e+06
 sardine_bin,die_area_um2,9.39152e+06
-sardine_bin,excepted_endpoints,1168
+sardine_bin,excepted_endpoints,1154
 sardine_bin,exceptions,12
-sardine_bin,hold_slack_ns,0.037957
+sardine_bin,hold_slack_ns,0.044106
 sardine_bin,max_delays_ns,58.695
 sardine_bin,period_ns,8.695
-sardine_bin,power_mw,133.624
-sardine_bin,setup_slack_ns,0.43319
+sardine_bin,power_mw,134.257
+sardine_bin,setup_slack_ns,0.450498
 sardine_bin,synth_cells,18212
-sardine_bin,timed_endpoints,30217
-sardine_bin,wire_length_um,3.40426e+06
+sardine_bin,timed_endpoints,30210
+sardine_bin,wire_length_um,3.41381e+06
