@@ -15,8 +15,8 @@ compared it with the previous run of record, whose views and figures were
 still committed. Sign-off with ``--record`` wrote this run's figures, the
 LEF and Liberty views of both levels were committed with the manifest of the
 run's hand-off, and ``signoff run --release`` then gave SIGNOFF PASS at both
-levels. The release commit adds only those views, figures and records to
-commit 2584738.
+levels. The release commit, 71d5ddc, adds only those views, figures, run
+records and documents to commit 2584738, none of them an input of a stage.
 
 The run took 2 hours 55 minutes from an empty build folder to the top's GDS
 at 7 threads, beside other builds. Of that, 1 hour 55 minutes went to the

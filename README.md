@@ -15,59 +15,80 @@ two-port 512x32, twenty macros in all.
 
 ![Routed partition](runs/partition_route.png)
 
-The picture is the routed `bin_partition` of run `route-20` in `runs/`: the
+The picture is the routed `bin_partition` of run `route-22` in `runs/`: the
 four 256x64 banks in two facing pairs and the two-port 512x32 below them at
 the east edge, with the logic west and north of them. The routed top level of
-run `top-route-10` is in `runs/top_route.png`.
+run `top-route-12` is in `runs/top_route.png`.
+
+## Release 1.0
+
+Release 1.0 is commit 71d5ddc. It holds the RTL of the second freeze
+(commit c10b070), its testbenches and reference model, the constraints of
+both modes, the flow from synthesis to GDS with its ECO stage, the sign-off
+configurations, the documents in `doc/`, and the LEF and Liberty views of
+both levels in `views/` with the manifest of their whole hand-off. GDS,
+netlists, SPEF, DEF and SDC are rebuilt from it by `make signoff` and
+`make handoff` (`doc/handoff.rst`). What changed since the trial netlist is
+in `doc/release-notes.rst`.
+
+The databases of release are route-22 (partition) and top-route-12 (top):
+`make signoff THREADS=7` in a fresh clone of commit 2584738 with an empty
+build folder, every stage from synthesis to GDS made by `make` alone
+(`runs/route-22.rst`, `runs/top-route-12.rst`). Commit 71d5ddc differs
+from commit 2584738 only in views, recorded figures, run records and
+documents, none of them an input of a stage. The run's own sign-off steps
+failed only the checks that compared it with the previous run's views and
+figures (rebuilt and record, and at the top levels, which reads the
+partition's verdict). Sign-off with `--record` on the same databases wrote
+this run's figures, and `signoff run --release` then gave SIGNOFF PASS at
+both levels (`runs/release-1.rst`).
+
+A second fresh clone of commit 2584738, built from an empty folder beside
+the first, gave the same partition databases byte for byte from synthesis
+to the final netlist, DEF and database, and differed only in the time
+stamps of SPEF and GDS. Its top, built on those partition views, matched
+top-route-12 in the same way, GDS and SPEF included. A build of the release
+commit itself has not yet been taken through `make signoff`.
+
+The previous run of record, route-20 and top-route-10 (commit 8c20422),
+passed sign-off and the release bars too, but a rebuild of it (route-21)
+did not reproduce its Liberty views: the tree stage numbered its port-skew
+buffers in an order that changed from run to run (`runs/route-21.rst`).
+Commit 2584738 fixed the order.
 
 ## Targets and results
 
 The RTL was frozen at commit 6ca8711 and again at commit c10b070, which
 splits the MLP's offset product over stages 8 and 9 and makes the trailer
 report the coincidences dropped outside a frame before each start
-(specification, "Normal operation" and "Frame start and drain").
-
-The databases of record are route-20 (partition) and top-route-10 (top):
-`make signoff THREADS=7` in a fresh clone of commit 8c20422 with an empty
-build folder, every stage from synthesis to sign-off made by `make` alone
-(`runs/route-20.rst`, `runs/top-route-10.rst`). Its own sign-off steps
-failed only the record check, because `runs/signoff.csv` still held the
-first freeze's figures. Sign-off was then run again on the same databases
-with `--record`, which writes the figures instead of comparing them: it
-gave SIGNOFF PASS at both levels (partition 29 groups, top 30), and the
-figures are committed.
-A fresh clone of the commit that holds them has not yet been taken through
-`make signoff` to show that it reaches the same verdicts. The partition's and
-the top's LEF and Liberty views of this run are committed in `views/`, with
-the manifest of its whole hand-off (`make handoff HANDOFF_RUN=route-20`), and
-each level's sign-off compares the views that a build writes with them. The figures below
-come from that run unless another run is named.
+(specification, "Normal operation" and "Frame start and drain"). The figures
+below come from route-22 and top-route-12 unless another run is named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | route-20 run, CI |
-| Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency`, route-20 sign-off |
-| Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.5304 events a cycle over 262,144 cycles, even axial share | top bench `test=workload`, top-route-10 sign-off |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition +0.035 ns, top +0.433 ns with the partitions by their models, flat +0.151 ns | sign-off, `make flat-timing` |
-| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at both levels, flat +0.933 ns | sign-off, `make flat-timing` |
-| Hold, fast corner | WNS >= 0 | partition +0.050 ns, top +0.038 ns, flat +0.038 ns, both modes | sign-off, `make flat-timing` |
-| Partition routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets after the route stage and after the ECO; sign-off's drc and antenna pass | `runs/route-20.rst` |
-| Top routing | no overflow, no violation | 10 overflowing global-route cells (limit 24); 0 router violations, 0 antenna nets; sign-off's drc passes | `runs/top-route-10.rst` |
-| Partition utilization | 53% | 53.7% placed, 59.7% after the tree stage, 60.5% final | `make check-floorplan`, `runs/route-20.rst` |
+| Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | route-22 run, CI |
+| Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency`, route-22 sign-off |
+| Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.5304 events a cycle over 262,144 cycles, even axial share | top bench `test=workload`, top-route-12 sign-off |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition +0.108 ns, top +0.450 ns with the partitions by their models, flat +0.108 ns | sign-off, `make flat-timing` |
+| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at both levels, flat +1.039 ns | sign-off, `make flat-timing` |
+| Hold, fast corner | WNS >= 0 | partition +0.050 ns, top +0.044 ns, flat +0.044 ns, both modes | sign-off, `make flat-timing` |
+| Partition routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets after the route stage and after the ECO; sign-off's drc and antenna pass | `runs/route-22.rst` |
+| Top routing | no overflow, no violation | 13 overflowing global-route cells (limit 24); 0 router violations, 0 antenna nets; sign-off's drc passes | `runs/top-route-12.rst` |
+| Partition utilization | 53% | 53.7% placed, 59.7% after the tree stage, 60.6% final | `make check-floorplan`, `runs/route-22.rst` |
 | Top-logic utilization | 58% | 58.0% placed in the column | `make check-top-floorplan` |
 | Die area (goals) | partition at most 1.91 mm2, top at most 9.4 mm2 | 1.9078 mm2 (1,375.20 x 1,387.26 um), 9.3915 mm2 (3,252.00 x 2,887.92 um) | sign-off goals |
 | Partition size | about 17,000 cells | 29,740 logic cells, 36,587 in all, at 64 buckets | synthesis |
 | Top size, own cells | about 12,000 cells | 16,943 logic cells, 18,212 in all | synthesis |
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
-| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.124 ns, 1.368 ns | `make check-top-clock` |
-| Port registers near the mean clock arrival | 0.5 ns | partition 0.342 ns (slow, core_clk), top 0.139 ns | sign-off's clocks group |
-| Clock-pin slew, typical | 150 ps | partition 107 ps, top 88 ps | sign-off's clocks group |
+| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.083 ns, 1.369 ns | `make check-top-clock` |
+| Port registers near the mean clock arrival | 0.5 ns | partition 0.434 ns (slow, core_clk), top 0.139 ns | sign-off's clocks group |
+| Clock-pin slew, typical | 150 ps | partition 107 ps, top 98 ps | sign-off's clocks group |
 | Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 97.0% | sign-off, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | sign-off, CI |
-| Static IR drop | 2% partition, 1% top | partition 0.106%, top 0.155% | sign-off |
-| Power at the workload, typical | none set | partition 24.99 mW, top 133.6 mW | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--record` (partition 29 groups, top 30, levels included); in the run's own steps every group but record passed | `runs/route-20.rst`, `runs/top-route-10.rst` |
+| Static IR drop | 2% partition, 1% top | partition 0.106%, top 0.146% | sign-off |
+| Power at the workload, typical | none set | partition 25.16 mW, top 134.3 mW | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--release` (partition 31 groups, top 32, levels included at the top) | `runs/release-1.rst` |
 
 ## What is closed and what is open
 
@@ -77,7 +98,7 @@ Closed:
   and `make check-memories` fails on any netlist that instances it. The
   rebank is described in `doc/rebank.rst`, and `make check-rebank`
   compares its macro origins with a final DEF (`make check-rebank-broken`
-  moves one SRAM and must fail); route-20's DEF matches the note.
+  moves one SRAM and must fail); route-22's DEF matches the note.
 - Specification, interface, design review table, integration notes,
   hand-off notes and the rebank note are in `doc/`. The Murphi models of
   the port protocol and of the accumulator pipeline pass a full search
@@ -96,61 +117,67 @@ Closed:
   utilization within one point of target.
 - `make signoff` takes a fresh clone from synthesis to sign-off at both
   levels with the project's checks, independent steps side by side, and
-  records each step's time. In route-20 and top-route-10 every stage ran
+  records each step's time. In route-22 and top-route-12 every stage ran
   by `make` alone, and every project check passed: flat timing in both
   modes at both corners, `check-top-clock`, both floorplan checks, scan
   shift through both chains of the partition and all nine chains of the
   top (13,712 shift cycles), the four-state reset simulation and
-  `check-memories`. The top's scan step failed once in the run: with no
-  ECO round needed, the ECO stage's database kept an older time stamp
-  than the routed one, so the simulation's make and the clock check's make
-  both ran the stage again and wrote one SPEF. Commit 0a4a4bb touches the
-  stage's target; the time stamp was set by hand in that build and the
-  simulation run again (`runs/top-route-10.rst`).
+  `check-memories`. The whole of `make signoff` took 3 hours 40 minutes,
+  the top's scan simulation last, and its only failed steps were the two
+  sign-off steps, on the checks that compared with the previous run.
+- A build is repeatable at a fixed thread count. The tree stage had sorted
+  its port registers by their database handles, whose strings are
+  addresses, so a rebuild of route-20 (route-21) numbered the port-skew
+  buffers differently, routed apart and failed sign-off's rebuilt check on
+  the Liberty views (`runs/route-21.rst`). Commit 2584738 sorts by name,
+  and a second build of it gave route-22's partition databases byte for
+  byte.
 - The tree stage gives registers more than 300 um from their clock driver
   a leaf buffer of their own, fed from ahead of the leaf (commit 8c20422).
   Route-19 showed the cause: the `cfg_req` output registers hung on far
   leaves of a gated branch, read up to 0.44 ns of clock slew at slow and
-  ended 0.687 ns after core_clk's mean (bound 0.5 ns). In route-20 the
-  worst port register is 0.342 ns from the mean and the worst clock pin
+  ended 0.687 ns after core_clk's mean (bound 0.5 ns). In route-22 the
+  worst port register is 0.434 ns from the mean and the worst clock pin
   107 ps at typical, and the tree stage adds 6.0 points of utilization
   (53.7% to 59.7%; 61.3% in route-2).
 - Timing predicts sign-off. Estimates take sign-off's corner capacitance,
-  and at slow 20% more. Route-20's first extraction read -0.785 ns, 0.16 ns
-  below the global-route figure (-0.621 ns). Route-19's read 0.07 ns above
-  it, and route-17's, before the extra 20%, 1.45 ns below. Route-20's ECO
-  stage needed three rounds and a fourth that found nothing to repair.
+  and at slow 20% more. Route-22's first extraction read -0.990 ns, 0.16 ns
+  below the global-route figure (-0.834 ns), as route-20's did. Route-19's
+  read 0.07 ns above it, and route-17's, before the extra 20%, 1.45 ns
+  below. Route-22's ECO stage needed three rounds and a fourth that found
+  nothing to repair.
 - The route stage reaches 0 router violations and 0 antenna nets on its
   own at both levels, with antennas repaired to 10% under the kit's ratio
   before and after detailed routing. An ECO round routes again only the
   nets it changes, a port without its own buffer stops a round with its
   name, and a round starts only for what a round can mend.
 - The top's clock keeps a margin on both of its bounds, and the top closes
-  timing without an ECO round: top-route-10 read setup +0.433 ns and hold
-  +0.038 ns once extracted, and `make check-top-clock` passes with 176 ps
-  of margin on the skew to the bus registers and 432 ps on the insertion
+  timing without an ECO round: top-route-12 read setup +0.450 ns and hold
+  +0.044 ns once extracted, and `make check-top-clock` passes with 217 ps
+  of margin on the skew to the bus registers and 431 ps on the insertion
   delay at fast.
-- The whole run fits the five hours. At 7 threads, and beside another run
-  for its first hour and a half, route-20 and top-route-10 took 1 hour 48
-  minutes from an empty build folder to the partition's GDS (route stage
-  47 minutes, ECO stage 47), 55 minutes more to the top's GDS, and 21
-  minutes for the top's sign-off: 3 hours 2 minutes in all, with the
-  partition's sign-off beside the top's flow. The top's scan shift
-  simulation takes about 40 minutes beside the top's sign-off.
+- The whole run fits the five hours. At 7 threads and nice 10, beside
+  other builds, route-22 and top-route-12 took 1 hour 55 minutes from an
+  empty build folder to the partition's GDS (route stage 57 minutes, ECO
+  stage 47), 60 minutes more to the top's GDS, and 21 minutes for
+  the top's views and sign-off, with the partition's sign-off beside the
+  top's flow. Route-20's run, with less beside it, took 3 hours 2 minutes
+  to the top's sign-off. The top's scan shift simulation takes about 40
+  minutes beside the top's sign-off.
 - `make handoff` writes both levels' views from their final databases
   with a manifest (`doc/handoff.rst`); `make handoff-compare` checks a
-  rebuilt hand-off against a manifest, and its self-test runs in CI.
+  rebuilt hand-off against a manifest, and its self-test runs in CI. The
+  LEF and Liberty views of route-22 and top-route-12 are committed in
+  `views/` with that run's manifest, and each level's sign-off compares a
+  build's views with them.
 
 Open:
 
-- The run of record's confirmation: a fresh clone of the commit that
-  holds route-20's and top-route-10's figures in `runs/signoff.csv`,
-  taken through `make signoff` with the thread count pinned, must reach
-  SIGNOFF PASS at both levels with the same figures. It has not been run.
-- Release 1.0: the hand-off views of the databases of record, the
-  committed LEF and Liberty views with `[[rebuilt]]` entries, the
-  hand-off notes' figures, `signoff run --release` at both levels and the
-  release notes are not done.
+- The release commit's own rebuild: a fresh clone of it, taken through
+  `make signoff THREADS=7`, must reach SIGNOFF PASS at both levels with
+  the committed views and figures. It has not been run. The two builds of
+  commit 2584738 agree byte for byte, and the release commit changes no
+  stage input, so it is expected to pass.
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
@@ -187,6 +214,11 @@ Weaknesses found and not yet mended:
 - The early-replay candidate stays fixed from its last full scan until it is
   taken, so under traffic the bucket replayed early may no longer be the
   fullest.
+- The partition's `cfg_req` output registers still hang late on their
+  branch: in route-22 `cfg_req_data[6]` ends 0.434 ns after core_clk's mean
+  at slow (bound 0.5 ns), where route-20 had 0.342 ns at its worst register.
+  The ECO does not move a late port register's clock when no ECO delay cell
+  is ahead of it.
 - ECO rounds end on small repairs: route-19's fourth and fifth rounds each
   changed fewer than ten cells (a register 9 ps short, a clock pin just
   over 0.175 ns behind a tree-stage port-skew buffer of size 2), and each
