@@ -73,9 +73,9 @@ above the 2P macro, all in R0 or MX:
      - 580.26, 985.40
 
 ``make check-rebank`` compares the shapes, counts, origins and orientations
-above with a final DEF of the partition, and it passed on route-20's. Its
-failing case, ``make check-rebank-broken``, moves one SRAM by 10 um in a copy
-of that DEF and fails on it.
+above with a final DEF of the partition, and it passed on route-20's and
+route-22's. Its failing case, ``make check-rebank-broken``, moves one SRAM
+by 10 um in a copy of that DEF and fails on it.
 
 The pins of each pair face one shared channel of about 128 um, where the read
 data is registered at the macro pins. The select, forwarding and add logic
