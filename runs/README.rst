@@ -88,7 +88,7 @@ estimates. Records of the runs are in the files named in the first column.
      - -23.1
      - +0.029 (fast)
      - 0
-     - 1 router violation, 0 antenna nets
+     - 0 router violations, 0 antenna nets
      - 813,065
    * - `top-route-1 <top-route-1.rst>`_
      - top
