@@ -416,12 +416,24 @@ estimates. Records of the runs are in the files named in the first column.
      - 13 cells
      - 0 router violations, 0 antenna nets, drc passes
      - 793,285
+   * - `rebuild-1 <rebuild-1.rst>`_
+     - both
+     - ``make signoff`` in a fresh clone of the release commit 71d5ddc,
+       alone on the machine; 35 steps pass, SIGNOFF PASS at both levels
+       (rebuilt, record and levels included), then with ``--release``;
+       databases equal route-22's and top-route-12's byte for byte
+     - +0.108 / met (partition), +0.450 / met (top)
+     - 0
+     - +0.050 / +0.044 at fast
+     - 0 / 13 cells
+     - as route-22 and top-route-12
+     - 803,440 / 793,285
 
 The partition reached GDS and a full sign-off run in route-1, route-2,
 route-4, route-5, route-8, route-14, route-16, route-17, route-19 and
-route-20 to route-22; route-16 passes for the first freeze, and route-20 and
-route-22 for the second.
+route-20 to route-22, and again in rebuild-1; route-16 passes for the first
+freeze, and route-20, route-22 and rebuild-1 for the second.
 The top reached GDS in top-route-1 to top-route-7, top-route-9,
-top-route-10 and top-route-12; top-route-7 is signed off against route-16's
+top-route-10, top-route-12 and rebuild-1; top-route-7 is signed off against route-16's
 views and GDS, top-route-10 against route-20's and top-route-12 against
 route-22's.
