@@ -423,11 +423,10 @@ Open items and known weaknesses
 -------------------------------
 
 - Both levels pass sign-off and the release bars on the databases of
-  record, with no item pending. The run that built them took each level's
-  figures and views into the project's record afterwards, so a build of the
-  release commit that compares against them has not yet been made. A second
-  build of the same stage inputs gave the same partition databases byte for
-  byte.
+  record, with no item pending. A build of the release commit from a fresh
+  clone (run rebuild-1) reached SIGNOFF PASS at both levels against the
+  committed views and figures, gave the same databases byte for byte, and
+  its hand-off agrees with the committed manifest in all 32 files.
 - The worst ``core_clk`` port register of the partition ends 0.434 ns after
   the clock's mean arrival at slow, against the bound of 0.5 ns.
 - Density and fill are left to chip assembly (see "Fill and density").

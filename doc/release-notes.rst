@@ -24,6 +24,16 @@ partition's GDS. A second build of the same commit, beside it, gave the same
 partition and top databases byte for byte, with only the time stamps of SPEF
 and GDS different.
 
+The release commit itself rebuilds (run rebuild-1). ``make signoff
+THREADS=7`` in a fresh clone of commit 71d5ddc, from an empty build folder
+and alone on the machine, passed every step in 3 hours 42 minutes, both
+sign-off steps included: SIGNOFF PASS at the partition (31 groups) and at
+the top (32 groups), with the rebuilt, record and levels checks reading the
+committed views and figures. Its databases, netlists and DEFs equal
+route-22's and top-route-12's byte for byte, its hand-off agrees with the
+committed manifest in all 32 files, and ``signoff run --release`` passes
+on it at both levels.
+
 These notes start from the trial netlist. That is the first full-size netlist
 with its specification, reference model, RTL, benches and constraints. Run
 synth-1 synthesized it at 128 and at 64 buckets, and 64 were kept. It was
@@ -377,10 +387,6 @@ Known weaknesses and open items
 
 Open items:
 
-- A build of the release commit itself has not yet been taken through
-  ``make signoff``. It must reach SIGNOFF PASS at both levels with the
-  committed views and figures, at 7 threads. Two builds of commit 2584738,
-  which has the same stage inputs, agreed byte for byte at both levels.
 - Both levels exceed their planned sizes. The Sardine-BIN specification,
   section "Size and outline", gives the counts and the choice of 64 buckets.
 

@@ -47,8 +47,18 @@ A second fresh clone of commit 2584738, built from an empty folder beside
 the first, gave the same partition databases byte for byte from synthesis
 to the final netlist, DEF and database, and differed only in the time
 stamps of SPEF and GDS. Its top, built on those partition views, matched
-top-route-12 in the same way, GDS and SPEF included. A build of the release
-commit itself has not yet been taken through `make signoff`.
+top-route-12 in the same way, GDS and SPEF included.
+
+The release commit itself rebuilds (`runs/rebuild-1.rst`). `make signoff
+THREADS=7` in a fresh clone of commit 71d5ddc, from an empty build folder
+and alone on the machine, passed all 35 steps in 3 hours 42 minutes:
+SIGNOFF PASS at the partition (31 groups) and the top (32 groups), with
+the rebuilt, record and levels checks reading the committed views and
+figures, and every project check. Its databases, netlists and DEFs equal
+route-22's and top-route-12's byte for byte, its hand-off agrees with
+`views/MANIFEST.tsv` in all 32 files (`make handoff-compare`), and
+`signoff run --release` passes on it at both levels. Every figure below
+is the same in that run.
 
 The previous run of record, route-20 and top-route-10 (commit 8c20422),
 passed sign-off and the release bars too, but a rebuild of it (route-21)
@@ -88,7 +98,7 @@ below come from route-22 and top-route-12 unless another run is named.
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | sign-off, CI |
 | Static IR drop | 2% partition, 1% top | partition 0.106%, top 0.146% | sign-off |
 | Power at the workload, typical | none set | partition 25.16 mW, top 134.3 mW | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--release` (partition 31 groups, top 32, levels included at the top) | `runs/release-1.rst` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--release` (partition 31 groups, top 32, levels included at the top), on route-22 and top-route-12 and on the release commit's own build | `runs/release-1.rst`, `runs/rebuild-1.rst` |
 
 ## What is closed and what is open
 
@@ -163,21 +173,21 @@ Closed:
   the top's views and sign-off, with the partition's sign-off beside the
   top's flow. Route-20's run, with less beside it, took 3 hours 2 minutes
   to the top's sign-off. The top's scan shift simulation takes about 40
-  minutes beside the top's sign-off.
+  to 47 minutes beside the top's sign-off.
 - `make handoff` writes both levels' views from their final databases
   with a manifest (`doc/handoff.rst`); `make handoff-compare` checks a
   rebuilt hand-off against a manifest, and its self-test runs in CI. The
   LEF and Liberty views of route-22 and top-route-12 are committed in
   `views/` with that run's manifest, and each level's sign-off compares a
   build's views with them.
+- The release commit rebuilds what was signed off. Rebuild-1, `make
+  signoff THREADS=7` in a fresh clone of commit 71d5ddc, reached SIGNOFF
+  PASS at both levels against the committed views and figures, passed
+  every project check, and gave route-22's and top-route-12's databases
+  byte for byte; its hand-off matches the committed manifest.
 
 Open:
 
-- The release commit's own rebuild: a fresh clone of it, taken through
-  `make signoff THREADS=7`, must reach SIGNOFF PASS at both levels with
-  the committed views and figures. It has not been run. The two builds of
-  commit 2584738 agree byte for byte, and the release commit changes no
-  stage input, so it is expected to pass.
 - Both levels exceed their planned sizes; the specification's "Size and
   outline" gives the counts and the choice of 64 buckets.
 
