@@ -286,8 +286,8 @@ front-end unit benches, the four-state reset simulation, the memory set-up,
 sign-off's lock, design, bench, mutant and coverage checks at both levels,
 the partition's flow through placement with its checks, the early sign-off
 run at each level, and the memory check, and ends with a line `N passed, N
-failed`. From an empty build folder in a fresh clone of commit 4eccae9,
-with an empty HOME, it gave 14 passed, 0 failed in 14 minutes on an
+failed`. From an empty build folder in a fresh clone of commit d53660a,
+with an empty HOME, it gave 14 passed, 0 failed in 13 minutes on an
 otherwise idle machine.
 
 | Target | What it builds or checks |
