@@ -449,3 +449,6 @@ check-rebank-broken:
 	awk '!moved && $$3 ~ /^RM_IHPSG13_/ && $$6 == "(" { $$7 += 10000; moved = 1 } { print } \
 	    END { if (!moved) { print "check-rebank-broken: no SRAM to move" > "/dev/stderr"; exit 1 } }' $(DEF) > $$copy && \
 	$(REBANK_CHECK) $$copy
+
+# Functional ECOs on release 1.0
+include eco/eco1.mk

@@ -302,7 +302,8 @@ partitions. There is no read path; the frame trailer records the state.
      - ``REPLAY_CONTROL``
      - 0
      - 1
-     - 1 enables early replay of the fullest bucket when idle
+     - 1 enables early replay of the fullest bucket when idle (see the
+       early-replay case below)
 
 Geometry registers (0x01 to 0x05) take a write only while the frame is closed.
 A write to them while a frame is open or draining is ignored and counted in
@@ -537,6 +538,14 @@ Ordering where requests meet
      - The owner holds ``xi_ready`` low until a replay frees a line.
    * - Bucket due while its tile is resident
      - Replayed in place, without a swap.
+   * - Early replay against records and due replays
+     - With ``REPLAY_CONTROL`` at 1, a partition that has taken no record and
+       issued no request for 256 cycles, with no bucket at the threshold,
+       replays early the bucket whose ring holds the most lines at that
+       moment (the lowest-numbered among equals). It never starts one on an
+       empty ring. A record that closes a line, or a replay read, makes the
+       partition choose again. (Release 1.1; release 1.0 could replay a
+       bucket chosen before later traffic, or take an empty ring.)
    * - Memory port: several partitions
      - Round-robin among partitions; the order between partitions is free,
        each partition's order is kept. Every read arrives with its return

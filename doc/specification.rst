@@ -385,6 +385,49 @@ never queue a replay, so the register saturates at 8,188 records, and a full
 ring queues its bucket regardless of the threshold. While a ring is full the
 owner holds its ``xi_ready`` low until the replay frees lines.
 
+Early replay
+~~~~~~~~~~~~
+
+Early replay takes a bucket below the threshold while the partition is idle,
+so that the replays of a wave start at different times. The packer finds the
+candidate and ``part_memory_if`` decides when to take it. The rule below is
+the one of release 1.1 (functional ECO ``eco1``).
+
+The packer scans the buckets in order, 0 to 63, one bucket in each pipeline
+slot that no clear, replay chunk, record or flush needs. It scans only while
+``REPLAY_CONTROL`` is 1, the frame is open and not draining, no clear or
+flush runs, and no candidate is held. A scan reads the bucket's line count
+through the same forwarding as every other operation, so it sees the count
+as of that cycle. A line count changes when a record or a flush closes a
+line (plus one) and when a replay chunk claims lines (minus one or two).
+
+- A pass is clean when no line count of any bucket changes between the scan
+  of bucket 0 and the scan of bucket 63.
+- The candidate is set at the end of a clean pass to the bucket with the
+  most lines, the lowest-numbered one among equals, if any bucket holds a
+  line. A pass that is not clean, or that finds every bucket empty, sets no
+  candidate.
+- The candidate is dropped when any line count changes, when
+  ``part_memory_if`` takes it, and at a frame start. The scan then resumes
+  where it stopped, so a new candidate comes at the end of the next clean
+  pass, at most 128 scan slots after the last change.
+
+``part_memory_if`` takes the candidate when its sequencer is idle, no
+bucket is queued or due, the drain's final write-back is not pending, and
+for 256 cycles no record has been taken and the port, the ring queues, the
+tags and the accumulator have been idle. It then starts the replay exactly
+as for a due bucket. Because nothing is held across a change of any line
+count, an early replay starts only on a bucket that holds at least one line
+and the most lines of all buckets in the cycle it is taken. Records that
+arrive after that cycle can fill other rings while the replay waits for its
+tile swap.
+
+Release 1.0 held the candidate from the pass that found it until it was
+taken, and the scan stopped meanwhile. After traffic had refilled other
+rings, or the bucket had been replayed as due, the early replay could start
+on a bucket that was no longer the fullest, or on an empty ring, in which
+case the job ended at its first chunk without a swap.
+
 Frame start and drain
 ---------------------
 
