@@ -18,3 +18,95 @@ $(ECO_SRC)/patched.txt: $(call src,$(ECO_PATCHES) $(ECO_SOURCES))
 	cp -r $(ECO_TREES) $(ECO_SRC)/
 	set -e; for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; echo "$$patch" >> $@.new; done
 	mv $@.new $@
+
+# Partition layout
+#
+# The ECO starts from release 1.0's final partition database. The changed
+# RTL is synthesized as the release was, eco_plan.py finds the logic that
+# the database lacks, eco_patch.tcl brings it in, places it with every
+# other cell held and routes the changed nets, the release's ECO rounds
+# repair timing, eco_close.tcl repairs antennas with the route stage's
+# margin and puts the fill back, and the release's finish and GDS steps
+# end it.
+ECO_BUILD = build/bin_partition_$(ECO)
+ECO_START_DB = build/bin_partition/6_final.odb
+ECO_START_SYNTH = build/bin_partition/1_synth.v
+ECO_START_CHAINS = build/bin_partition/reports/scan_chains.txt
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_ENV = DESIGN=bin_partition BUILD_DIR=$(ECO_BUILD)
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_JSON = $(YOSYS) -p "read_liberty -lib $(ECO_LIBERTY); $(foreach lib,$(wildcard $(MEM_DIR)/RM_*_slow_1p08V_125C.lib),read_liberty -lib $(lib);) read_verilog $(1); write_json $(2)"
+.PHONY: $(ECO) $(ECO)-synth $(ECO)-plan $(ECO)-patch $(ECO)-timing $(ECO)-close $(ECO)-finish
+
+$(ECO): $(ECO_BUILD)/6_final.gds
+$(ECO)-synth: $(ECO_BUILD)/1_synth.v
+$(ECO)-plan: $(ECO_BUILD)/eco_plan.tcl
+$(ECO)-patch: $(ECO_BUILD)/timing/7_route.odb
+$(ECO)-timing: $(ECO_BUILD)/timing/7_3_eco.odb
+$(ECO)-close: $(ECO_BUILD)/7_3_eco.odb
+$(ECO)-finish: $(ECO_BUILD)/6_final.odb
+
+$(ECO_BUILD)/1_synth.v: $(call src,flow/scripts/synth.tcl flow/config/synth.tcl $(CONFIG)) $(ECO_SRC)/patched.txt $(MEM_STAMP)
+	mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -l $(ECO_BUILD)/logs/1_synth.log -c flow/scripts/synth.tcl
+
+# Release 1.0's files are read, never built, here. The stamp holds their
+# checksums and changes only with them.
+ECO_START_FILES = $(ECO_START_DB) $(ECO_START_SYNTH) $(ECO_START_CHAINS)
+ECO_START_STAMP = $(ECO_BUILD)/start.txt
+
+$(ECO_START_STAMP): FORCE
+	@for file in $(ECO_START_FILES); do \
+	    test -f $$file || { echo "$(ECO): no release 1.0 file $$file; make signoff builds release 1.0 first"; exit 1; }; \
+	done
+	@mkdir -p $(dir $@)
+	@md5sum $(ECO_START_FILES) | cmp -s - $@ || md5sum $(ECO_START_FILES) > $@
+
+$(ECO_BUILD)/eco_plan.tcl: $(call src,flow/scripts/eco_plan.py) $(ECO_BUILD)/1_synth.v $(ECO_START_STAMP)
+	$(call ECO_JSON,$(ECO_START_SYNTH),$(ECO_BUILD)/start_synth.json)
+	$(call ECO_JSON,$(ECO_BUILD)/1_synth.v,$(ECO_BUILD)/1_synth.json)
+	python3 flow/scripts/eco_plan.py --liberty $(ECO_LIBERTY) --top bin_partition --prefix $(ECO) \
+		--old $(ECO_BUILD)/start_synth.json --new $(ECO_BUILD)/1_synth.json \
+		--tcl $@ --report $(ECO_BUILD)/reports/eco_plan.txt
+
+# The patch session checks its netlist against the new synthesis before it
+# routes (eco1-check-patch). eco1-check-patch-broken runs the same check on
+# release 1.0's own netlist, which lacks the change, and must fail.
+$(ECO_BUILD)/timing/7_route.odb: $(call src,flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/eco_plan.py flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/scan.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/bin_partition.sdc) $(ECO_BUILD)/eco_plan.tcl $(ECO_START_STAMP)
+	$(ECO_ENV) ECO_START=$(ECO_START_DB) ECO_PLAN=$(ECO_BUILD)/eco_plan.tcl ECO_PREFIX=$(ECO) ECO_START_CHAINS=$(ECO_START_CHAINS) \
+		ECO_CHECK="$(MAKE) --no-print-directory $(ECO)-check-patch" \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/7_0_patch.log flow/scripts/eco_patch.tcl
+
+ECO_CHECK_NETLIST ?= $(ECO_BUILD)/7_0_patch.v
+ECO_CHECK_ARGS = --check --liberty $(ECO_LIBERTY) --top bin_partition --new $(ECO_BUILD)/1_synth.json \
+	--hold scan_en test_mode --inserted 'scan_out.*'
+.PHONY: $(ECO)-check-patch $(ECO)-check-patch-broken
+
+$(ECO)-check-patch:
+	$(call ECO_JSON,$(ECO_CHECK_NETLIST),$(ECO_BUILD)/check_netlist.json)
+	python3 flow/scripts/eco_plan.py $(ECO_CHECK_ARGS) --old $(ECO_BUILD)/check_netlist.json \
+		--report $(ECO_BUILD)/reports/eco_check.txt
+
+$(ECO)-check-patch-broken:
+	mkdir -p $(ECO_BUILD)/broken
+	SCAN_DB=$(ECO_START_DB) SCAN_NETLIST=$(ECO_BUILD)/broken/start.v \
+		$(OPENROAD) -log $(ECO_BUILD)/broken/start_netlist.log scripts/scan_shift/write_netlist.tcl
+	$(call ECO_JSON,$(ECO_BUILD)/broken/start.v,$(ECO_BUILD)/broken/start.json)
+	python3 flow/scripts/eco_plan.py $(ECO_CHECK_ARGS) --old $(ECO_BUILD)/broken/start.json \
+		--report $(ECO_BUILD)/broken/eco_check.txt
+
+# The release's timing rounds, in a folder of their own so that their
+# last database does not stand in for the ECO's
+$(ECO_BUILD)/timing/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/bin_partition.sdc) $(ECO_BUILD)/timing/7_route.odb
+	mkdir -p $(ECO_BUILD)/timing/logs
+	DESIGN=bin_partition BUILD_DIR=$(ECO_BUILD)/timing flow/scripts/eco_rounds.sh $(ECO_BUILD)/timing $(ECO_ROUNDS) $(OPENROAD)
+	touch $@
+
+$(ECO_BUILD)/7_3_eco.odb: $(call src,flow/scripts/eco_close.tcl flow/scripts/eco_route.tcl flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl $(CONFIG)) $(ECO_BUILD)/timing/7_3_eco.odb
+	$(ECO_ENV) ECO_PREFIX=$(ECO) $(OPENROAD) -log $(ECO_BUILD)/logs/7_4_close.log flow/scripts/eco_close.tcl
+
+$(ECO_BUILD)/6_final.odb: $(call src,flow/scripts/finish.tcl flow/scripts/port_buffers.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/finish.tcl $(CONFIG) flow/sdc/bin_partition.sdc) $(ECO_BUILD)/7_3_eco.odb
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_BUILD)/logs/8_finish.log flow/scripts/finish.tcl
+
+$(ECO_BUILD)/6_final.gds: $(call src,flow/scripts/stream_gds.py) $(ECO_BUILD)/6_final.odb
+	set -o pipefail; $(PYTHON_EXE) flow/scripts/stream_gds.py $(ECO_BUILD)/6_final.def $@ $(PLATFORM_DIR) $(MEM_DIR) 2>&1 | tee $(ECO_BUILD)/logs/8_gds.log
