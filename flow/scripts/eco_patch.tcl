@@ -308,58 +308,32 @@ foreach entry $sinks {
     puts $report "sink $name/$pin driven by $reference"
 }
 
-# Scan: a new register goes into its like register's chain right after it.
-# Its scan input takes the like register's output, and the first stage of
-# the path to the next scan input (the next flop, its hold delay cells or
-# the port buffer) moves to the new register's output.
-proc scan_successor_path {net} {
-    global scan_data_pin scan_flop_pattern
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq $scan_data_pin && [string match $scan_flop_pattern $master]} {
-            return $iterm
-        }
-        if {[is_buffer $inst] || [string match sg13g2_dlygate* $master]} {
-            set out [output_net $inst]
-            if {$out ne "NULL" && [llength [scan_successor_path $out]]} {
-                return $iterm
-            }
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[string match "${::scan_out_port}*" [$bterm getName]]} {
-            return $bterm
-        }
-    }
-    return {}
-}
+# Scan: a new register goes into its like register's chain right ahead of
+# it. The path that fed the like register's scan input (from the previous
+# flop, through its hold delay cells, or from the port buffer) now ends at
+# the new register, and the new register's output feeds the like register,
+# on the same clock net. Put after the like register instead, the new flop
+# took over the like register's hold delay cells to the next flop, and its
+# output, with fewer loads, missed hold there by 0.039 ns at fast (a trial
+# on release 1.0's routed database).
 set chains_text [read [set file [open $start_chains]]]
 close $file
 dict for {name entry} $registers {
     lassign $entry master like
     set like_inst [find_inst $like]
-    set like_q [[find_iterm $like_inst Q] getNet]
-    set successor [scan_successor_path $like_q]
-    if {![llength $successor]} {
-        error "eco_patch: no scan path from $like"
+    set like_scan [find_iterm $like_inst $scan_data_pin]
+    set feed [$like_scan getNet]
+    if {$feed eq "NULL"} {
+        error "eco_patch: $like has no scan input"
     }
     set inst [find_inst $name]
     set q_net [[find_iterm $inst Q] getNet]
-    [find_iterm $inst $scan_data_pin] connect $like_q
-    if {[string match *dbITerm* $successor]} {
-        set successor_name "[[$successor getInst] getName]/[[$successor getMTerm] getName]"
-        $successor disconnect
-        $successor connect $q_net
-    } else {
-        error "eco_patch: $like ends its chain at [$successor getName], which this script does not move"
-    }
-    puts $report "scan: $name after $like, ahead of $successor_name"
+    $like_scan disconnect
+    [find_iterm $inst $scan_data_pin] connect $feed
+    $like_scan connect $q_net
+    puts $report "scan: $name ahead of $like, fed by [$feed getName]"
 
-    # Chain list: the register after its like register, one more flop
+    # Chain list: the register ahead of its like register, one more flop
     set lines {}
     set chain_header -1
     set done 0
@@ -367,14 +341,19 @@ dict for {name entry} $registers {
         if {[regexp {^chain } $line]} {
             set chain_header [llength $lines]
         }
-        lappend lines $line
         if {[string trim $line] eq [db_name $like]} {
             lappend lines "  [db_name $name]"
             set header [lindex $lines $chain_header]
-            regexp {^(chain \S+\s+\S+\s+)(\d+)( flops.*)$} $header -> head count tail
-            lset lines $chain_header "$head[expr {$count + 1}]$tail"
+            if {![regexp {^(chain \S+\s+\S+\s+)(\d+)( flops\s+first )(\S+)(.*)$} $header -> head count middle first tail]} {
+                error "eco_patch: cannot read the chain header $header"
+            }
+            if {$first eq [db_name $like]} {
+                set first [db_name $name]
+            }
+            lset lines $chain_header "$head[expr {$count + 1}]$middle$first$tail"
             set done 1
         }
+        lappend lines $line
     }
     if {!$done} {
         error "eco_patch: $like is not in $start_chains"
