@@ -539,13 +539,14 @@ Ordering where requests meet
    * - Bucket due while its tile is resident
      - Replayed in place, without a swap.
    * - Early replay against records and due replays
-     - With ``REPLAY_CONTROL`` at 1, a partition that has taken no record and
-       issued no request for 256 cycles, with no bucket at the threshold,
-       replays early the bucket whose ring holds the most lines at that
-       moment (the lowest-numbered among equals). It never starts one on an
-       empty ring. A record that closes a line, or a replay read, makes the
-       partition choose again. (Release 1.1; release 1.0 could replay a
-       bucket chosen before later traffic, or take an empty ring.)
+     - With ``REPLAY_CONTROL`` at 1, a partition that has been idle for 256
+       cycles (no record taken, no request on ``mo_``, no read outstanding
+       and the accumulator idle), with no bucket at the threshold, replays
+       early the bucket whose ring holds the most lines at that moment (the
+       lowest-numbered among equals). It never starts one on an empty ring.
+       A record that closes a line, or a replay chunk that claims lines,
+       makes the partition choose again. (Release 1.1; release 1.0 could
+       replay a bucket chosen before later traffic, or take an empty ring.)
    * - Memory port: several partitions
      - Round-robin among partitions; the order between partitions is free,
        each partition's order is kept. Every read arrives with its return

@@ -393,8 +393,9 @@ so that the replays of a wave start at different times. The packer finds the
 candidate and ``part_memory_if`` decides when to take it. The rule below is
 the one of release 1.1 (functional ECO ``eco1``).
 
-The packer scans the buckets in order, 0 to 63, one bucket in each pipeline
-slot that no clear, replay chunk, record or flush needs. It scans only while
+The packer scans the buckets in order, from bucket 0 to the last one (63 at
+the 64 buckets built), one bucket in each pipeline slot that no clear,
+replay chunk, record or flush needs. It scans only while
 ``REPLAY_CONTROL`` is 1, the frame is open and not draining, no clear or
 flush runs, and no candidate is held. A scan reads the bucket's line count
 through the same forwarding as every other operation, so it sees the count
@@ -402,7 +403,9 @@ as of that cycle. A line count changes when a record or a flush closes a
 line (plus one) and when a replay chunk claims lines (minus one or two).
 
 - A pass is clean when no line count of any bucket changes between the scan
-  of bucket 0 and the scan of bucket 63.
+  of bucket 0 and the scan of the last bucket. Stage 2 of the pipeline
+  executes one operation a cycle, so a change and a scan never fall in the
+  same cycle.
 - The candidate is set at the end of a clean pass to the bucket with the
   most lines, the lowest-numbered one among equals, if any bucket holds a
   line. A pass that is not clean, or that finds every bucket empty, sets no
@@ -410,7 +413,8 @@ line (plus one) and when a replay chunk claims lines (minus one or two).
 - The candidate is dropped when any line count changes, when
   ``part_memory_if`` takes it, and at a frame start. The scan then resumes
   where it stopped, so a new candidate comes at the end of the next clean
-  pass, at most 128 scan slots after the last change.
+  pass, at most two passes of scan slots (128 at 64 buckets) after the last
+  change.
 
 ``part_memory_if`` takes the candidate when its sequencer is idle, no
 bucket is queued or due, the drain's final write-back is not pending, and

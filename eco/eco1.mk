@@ -110,3 +110,22 @@ $(ECO_BUILD)/6_final.odb: $(call src,flow/scripts/finish.tcl flow/scripts/port_b
 
 $(ECO_BUILD)/6_final.gds: $(call src,flow/scripts/stream_gds.py) $(ECO_BUILD)/6_final.odb
 	set -o pipefail; $(PYTHON_EXE) flow/scripts/stream_gds.py $(ECO_BUILD)/6_final.def $@ $(PLATFORM_DIR) $(MEM_DIR) 2>&1 | tee $(ECO_BUILD)/logs/8_gds.log
+
+# The frozen check's exceptions, from the run's reports, into a file that
+# the ECO's sign-off configuration includes and that is committed with the
+# run of record
+.PHONY: $(ECO)-except
+$(ECO)-except: $(ECO_BUILD)/7_3_eco.odb
+	python3 flow/scripts/eco_except.py --eco $(ECO) --removed $(ECO_BUILD)/reports/eco_removed.txt \
+		--fill $(ECO_BUILD)/reports/eco_fill_removed.txt --out signoff/bin_partition_$(ECO).except.toml
+
+# Early takes that the ports cannot show, counted inside the partition on
+# the ECO's early-replay run and the workload run. eco1-probe-release runs
+# it on release 1.0's RTL, which takes empty and stale buckets, and must
+# fail.
+.PHONY: $(ECO)-probe $(ECO)-probe-release
+$(ECO)-probe: $(ECO_SRC)/patched.txt $(MEM_STAMP)
+	THREADS=$(THREADS) tests/units/partition/early_probe.sh $(ECO_SRC)/rtl
+
+$(ECO)-probe-release: $(ECO_SRC)/patched.txt $(MEM_STAMP)
+	THREADS=$(THREADS) tests/units/partition/early_probe.sh rtl

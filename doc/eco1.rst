@@ -1,0 +1,141 @@
+Functional ECO eco1
+===================
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on
+release 1.0's final partition database. Early replay now starts only on a
+bucket that is still the fullest (Sardine-BIN specification, "Early
+replay"). Release 1.0's RTL, benches, model and flow scripts are unchanged,
+so ``make signoff`` still rebuilds release 1.0 first, and the ECO then runs
+on those databases.
+
+The change
+----------
+
+In release 1.0 the packer's scan stopped once it had found a candidate, and
+nothing cleared the candidate until ``part_memory_if`` took it. Traffic could
+then refill other rings, or replay the candidate's own bucket as due, and the
+early replay started on a bucket that was no longer the fullest, or on an
+empty ring. The ECO keeps the scan and the candidate and adds one flop,
+``scan_clean``. It is set when the scan reads bucket 0 and cleared by any
+change of a line count, and the candidate is dropped by such a change too.
+A pass sets the candidate only if ``scan_clean`` is still set when it reads
+bucket 63. No port of any level changes, and only ``bucket_packer`` is
+edited.
+
+.. list-table:: Files of the ECO
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``eco/eco1/rtl.patch``
+     - ``bucket_packer``: ``scan_clean`` and the candidate's drop
+   * - ``eco/eco1/bench.patch``
+     - partition bench: the early-replay check under traffic and the run
+       ``test=early_traffic``
+   * - ``eco/eco1/model.patch``
+     - reference model: the early-replay rule of both releases
+   * - ``eco/eco1.mk``
+     - the patched sources (``make eco1-src``) and the partition's layout
+       steps (``make eco1``)
+   * - ``signoff/*_eco1.toml``, ``designs/*_eco1.json``
+     - sign-off of the ECO at both levels
+
+``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/eco1/src`` and applies the patches there. The ECO's synthesis,
+benches and sign-off read that copy.
+
+Layout steps
+------------
+
+Each step is a target of ``make`` and keeps its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+   * - ``eco1-synth``
+     - synthesis of the patched RTL with the release's script; this netlist
+       is the ECO's ``files.synth``
+   * - ``eco1-plan``
+     - ``flow/scripts/eco_plan.py`` compares it with release 1.0's
+       synthesis and writes the patch
+   * - ``eco1-patch``
+     - ``flow/scripts/eco_patch.tcl``: patch, scan, sweep, placement, the
+       netlist check and the route of the changed nets
+   * - ``eco1-timing``
+     - the release's ECO rounds (``flow/scripts/eco.tcl``) in
+       ``build/bin_partition_eco1/timing``
+   * - ``eco1-close``
+     - ``flow/scripts/eco_close.tcl``: antennas with the margin, the
+       release's fill put back
+   * - ``eco1`` (``eco1-finish``)
+     - the release's fill, extraction, netlist and GDS steps
+
+No tool computes a functional patch, so the plan compares the two
+syntheses. Registers, macros and ports keep their names between them, while
+gates and nets do not. Both netlists are simulated on the same 16,384
+random vectors at those names, in 16 blocks with a bias of 2% to 98% chosen
+per name and block, so that wide conjunctions and disjunctions are both
+exercised. Every register or macro input and output port whose value
+differs is a changed sink. Clock gates are matched by the registers they
+clock. The plan copies the new netlist's cone of each changed sink down to
+registers, macros, ports and constants, and looks through the new
+netlist's buffers. A net of that cone whose values over all vectors equal
+those of a gate output of the old netlist is taken from the database
+instead, when its rarer value occurs in at least 64 vectors. For eco1 this
+gives two changed sinks (``early_valid``'s D input and the new flop), 22
+new gates and the new flop, with 13 nets taken from the database.
+
+The patch session removes the fill, brings in the cells and connects them,
+and sweeps every cell whose outputs no longer reach a load (7 cells of the
+old candidate logic). A new flop takes the scan master, clock net, reset
+net and scan enable of a register of the same clock and reset
+(``early_valid``). It goes into that register's chain right ahead of it,
+and the chain list in ``reports/scan_chains.txt`` gains it. New cells start
+at the centre of the placed pins they connect to, and detailed placement
+puts them on free sites while every other cell is locked.
+
+Before anything is routed, the patched netlist is checked against the new
+synthesis in functional mode (``make eco1-check-patch``, with ``scan_en``
+and ``test_mode`` held at 0): every register, clock gate and macro input
+and output port must have the same value on every vector. On release 1.0's
+own netlist the check fails on ``early_valid``'s D input and the missing
+flop (``make eco1-check-patch-broken``). Sign-off's equivalence check then
+proves the final netlist against the new synthesis.
+
+Only the nets of new, reconnected and removed cells are routed again: their
+wires are destroyed, the incremental global route gives them new guides and
+the detailed router keeps every other wire. Antennas are repaired with the
+route stage's 10% margin on the ratio, with a route after each repair that
+adds a diode. The release's ECO rounds repair timing to the ratio itself,
+so ``eco_close.tcl`` repeats the margin repair after them. It then puts
+back each cell of release 1.0's fill, under its own name, wherever it
+overlaps no cell, and fills what is left with cells named ``eco1_fill_*``.
+
+Bounds
+------
+
+The ECO's own goals in ``signoff/bin_partition_eco1.toml`` bound the
+frozen check's figures. They come from the plan, before the layout run
+(``reports/eco_plan.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 227
+     - 23 new cells, each with up to 8 pieces of new fill in the gaps
+       beside it, and 20 cells for the timing rounds and antenna diodes
+   * - ``cells_removed``
+     - 194
+     - 7 dead cells of the old netlist, each with up to one more buffer of
+       placement and repair, plus the fill under the new cells (134 sites,
+       one piece a site at most, and one at each end of each cell)
+   * - ``nets_rerouted``
+     - 188
+     - 88 pins of the new cells, twice the 30 pins of the dead cells, and
+       40 nets for the timing rounds and antenna diodes
