@@ -452,3 +452,4 @@ check-rebank-broken:
 
 # Functional ECOs on release 1.0
 include eco/eco1.mk
+include eco/eco1_top.mk

@@ -71,10 +71,12 @@ $(ECO_BUILD)/eco_plan.tcl: $(call src,flow/scripts/eco_plan.py) $(ECO_BUILD)/1_s
 
 # The patch session checks its netlist against the new synthesis before it
 # routes (eco1-check-patch). eco1-check-patch-broken runs the same check on
-# release 1.0's own netlist, which lacks the change, and must fail.
+# release 1.0's own netlist, which lacks the change, and must fail. The
+# session calls make by name, since a recipe that names $(MAKE) runs even
+# under make -n.
 $(ECO_BUILD)/timing/7_route.odb: $(call src,flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/eco_plan.py flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/scan.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/bin_partition.sdc) $(ECO_BUILD)/eco_plan.tcl $(ECO_START_STAMP)
 	$(ECO_ENV) ECO_START=$(ECO_START_DB) ECO_PLAN=$(ECO_BUILD)/eco_plan.tcl ECO_PREFIX=$(ECO) ECO_START_CHAINS=$(ECO_START_CHAINS) \
-		ECO_CHECK="$(MAKE) --no-print-directory $(ECO)-check-patch" \
+		ECO_CHECK="make --no-print-directory $(ECO)-check-patch" \
 		$(OPENROAD) -log $(ECO_BUILD)/logs/7_0_patch.log flow/scripts/eco_patch.tcl
 
 ECO_CHECK_NETLIST ?= $(ECO_BUILD)/7_0_patch.v
@@ -96,9 +98,11 @@ $(ECO)-check-patch-broken:
 		--report $(ECO_BUILD)/broken/eco_check.txt
 
 # The release's timing rounds, in a folder of their own so that their
-# last database does not stand in for the ECO's
+# last database does not stand in for the ECO's. A stage with no round
+# reports the route stage's router violations, which here are the patch's.
 $(ECO_BUILD)/timing/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/bin_partition.sdc) $(ECO_BUILD)/timing/7_route.odb
-	mkdir -p $(ECO_BUILD)/timing/logs
+	mkdir -p $(ECO_BUILD)/timing/logs $(ECO_BUILD)/timing/reports
+	cp $(ECO_BUILD)/reports/eco_patch_drc.rpt $(ECO_BUILD)/timing/reports/droute_drc.rpt
 	DESIGN=bin_partition BUILD_DIR=$(ECO_BUILD)/timing flow/scripts/eco_rounds.sh $(ECO_BUILD)/timing $(ECO_ROUNDS) $(OPENROAD)
 	touch $@
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Hand-off of both levels from their final databases
 # usage: scripts/handoff.sh [commit-views], with the settings of make handoff
+# and optionally TOP_GDS, a top GDS streamed apart from TOP_DIR's database
 set -euo pipefail
 
 partition=bin_partition
@@ -56,7 +57,8 @@ fi
 
 [[ -n ${HANDOFF_RUN:-} ]] || fail "name the run that made the databases with HANDOFF_RUN, such as HANDOFF_RUN=route-19"
 need "$BUILD_DIR/6_final.gds" "$BUILD_DIR/reports/scan_chains.txt"
-need "$TOP_DIR/6_final.gds" "$TOP_DIR/reports/scan_chains.txt"
+top_gds=${TOP_GDS:-$TOP_DIR/6_final.gds}
+need "$top_gds" "$TOP_DIR/reports/scan_chains.txt"
 need flow/scripts/mem_setup.tcl "$MEM_DIR/shapes.txt"
 
 commit=$(git rev-parse HEAD)
@@ -94,7 +96,7 @@ session $partition "$BUILD_DIR" notes flow/scripts/handoff_notes.tcl
 cp $partition_views "$out/$partition/"
 
 # Top
-cp "$TOP_DIR/6_final.gds" "$out/$top/$top.gds"
+cp "$top_gds" "$out/$top/$top.gds"
 session $top "$TOP_DIR" physical flow/scripts/handoff_views.tcl
 session $top "$TOP_DIR" func flow/scripts/handoff_views.tcl VIEWS_DIR="$VIEWS_DIR"
 session $top "$TOP_DIR" shift flow/scripts/handoff_views.tcl VIEWS_DIR="$VIEWS_DIR"

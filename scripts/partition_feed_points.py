@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the [power] feed points of signoff/bin_partition.toml.
+"""Writes the [power] feed points of signoff/bin_partition.common.toml.
 
 The partition is fed where the top's TopMetal2 strap pairs cross its own
 TopMetal1 straps. The phases are those that u_part0 sees in the top's grid
@@ -47,7 +47,7 @@ def table():
 
 
 def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else "signoff/bin_partition.toml"
+    path = sys.argv[1] if len(sys.argv) > 1 else "signoff/bin_partition.common.toml"
     text = open(path).read()
     start = text.find(MARKER)
     if start < 0:

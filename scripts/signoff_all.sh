@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # make signoff: every level from its sources to GDS, the sign-off command at
-# each level and the project's own checks. Steps that don't depend on each
-# other run side by side; each step runs even when an earlier one failed,
-# unless it needs that step's database. The last line counts the steps.
+# each level and the project's own checks, for release 1.0 and then for ECO
+# eco1 on its databases. Steps that don't depend on each other run side by
+# side; each step runs even when an earlier one failed, unless it needs that
+# step's database. The last line counts the steps.
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -100,8 +101,87 @@ else
 fi
 wait
 
+# ECO eco1 on release 1.0's databases
+#
+# The ECO's partition starts from the release partition's final database,
+# and the top keeps the release top's database, so the ECO's steps wait for
+# every release step. Four lanes share the threads: the ECO's sign-off, the
+# top's GDS and views, the checks and the scan simulations.
+step_passed() {
+    grep -qx "$1 passed" "$log_dir/results.txt"
+}
+skip_all() {
+    local reason=$1 name
+    shift
+    for name in "$@"; do
+        skip "$name" "$reason"
+    done
+}
+eco_rest=$(( threads > 4 ? threads - 2 : 2 ))
+eco_top_threads=$(( eco_rest / 3 > 1 ? eco_rest / 3 : 1 ))
+eco_signoff_jobs=$(( eco_rest - eco_top_threads ))
+eco_layout_steps="eco1_partition eco1_views eco1_partition_signoff eco1_top_gds eco1_top_views eco1_top_signoff
+    eco1_rebank eco1_floorplan eco1_top_clock eco1_flat_timing eco1_scan eco1_top_scan"
+
+if step eco1_sources make eco1-src; then
+    step eco1_four_state make eco1-xsim
+else
+    skip eco1_four_state eco1_sources
+fi
+if ! step_passed eco1_sources; then
+    skip_all eco1_sources $eco_layout_steps
+elif ! step_passed partition_finish; then
+    skip_all partition_flow $eco_layout_steps
+elif ! step eco1_partition make eco1 THREADS=$threads; then
+    skip_all eco1_partition ${eco_layout_steps#eco1_partition}
+else
+    step eco1_views make eco1-views THREADS=$threads
+    (
+        step eco1_rebank make eco1-check-rebank
+        step eco1_floorplan make eco1-check-floorplan THREADS=1
+        if ! step_passed top_finish; then
+            skip_all top_flow eco1_top_clock eco1_flat_timing
+        else
+            if step_passed eco1_views; then
+                step eco1_top_clock make eco1-check-top-clock THREADS=1
+            else
+                skip eco1_top_clock eco1_views
+            fi
+            step eco1_flat_timing make eco1-flat-timing THREADS=1
+        fi
+    ) &
+    (
+        step eco1_scan make eco1-scan-sim THREADS=1
+        if step_passed top_finish; then
+            step eco1_top_scan make eco1-top-scan-sim THREADS=1
+        else
+            skip eco1_top_scan top_flow
+        fi
+    ) &
+    if ! step_passed eco1_views; then
+        skip_all eco1_views eco1_partition_signoff eco1_top_gds eco1_top_views eco1_top_signoff
+    else
+        step eco1_partition_signoff signoff run signoff/bin_partition_eco1.toml -j $eco_signoff_jobs --out build/signoff/bin_partition_eco1 &
+        eco_signoff=$!
+        # The top's levels check reads the partition's ECO run, so the top's
+        # sign-off starts after it.
+        if ! step_passed top_finish; then
+            skip_all top_flow eco1_top_gds eco1_top_views eco1_top_signoff
+        elif ! step eco1_top_gds make eco1-top-gds; then
+            skip_all eco1_top_gds eco1_top_views eco1_top_signoff
+        elif ! step eco1_top_views make eco1-top-views THREADS=$eco_top_threads; then
+            skip eco1_top_signoff eco1_top_views
+        else
+            wait $eco_signoff
+            step eco1_top_signoff signoff run signoff/sardine_bin_eco1.toml -j $(( eco_signoff_jobs + eco_top_threads )) \
+                --out build/signoff/sardine_bin_eco1
+        fi
+    fi
+    wait
+fi
+
 # A sign-off step passes only on SIGNOFF PASS
-for name in partition_signoff top_signoff; do
+for name in partition_signoff top_signoff eco1_partition_signoff eco1_top_signoff; do
     if grep -q "^$name passed\$" "$log_dir/results.txt" && ! tail -n 1 "$log_dir/$name.log" | grep -q 'SIGNOFF PASS'; then
         sed -i "s/^$name passed\$/$name failed/" "$log_dir/results.txt"
     fi

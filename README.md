@@ -288,7 +288,10 @@ It runs the model self-test, the hand-off compare's self-test, the
 front-end unit benches, the four-state reset simulation, the memory set-up,
 sign-off's lock, design, bench, mutant and coverage checks at both levels,
 the partition's flow through placement with its checks, the early sign-off
-run at each level, and the memory check, and ends with a line `N passed, N
+run at each level, and the memory check. On ECO eco1's patched sources it
+then runs the model self-test, the four-state reset simulation, sign-off's
+lock, design, bench, mutant and coverage checks on the partition, and the
+lock, design and bench checks on the top. It ends with a line `N passed, N
 failed`. From an empty build folder in a fresh clone of commit d53660a,
 with an empty HOME, it gave 14 passed, 0 failed in 13 minutes on an
 otherwise idle machine.
@@ -311,7 +314,10 @@ otherwise idle machine.
 | `make check-rebank [DEF=...]`, `make check-rebank-broken` | the rebank note's SRAM origins and counts against a final partition DEF; the same on a DEF with one SRAM moved, which must fail |
 | `make check-memories` | fails if any netlist instances the withdrawn shape |
 | `make model`, `make model-seeded` | the Murphi models and their seeded faults (outside CI) |
-| `make signoff` | every level to GDS, the sign-off command at each level and the checks above, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours) |
+| `make eco1-views`, `make eco1-top-gds`, `make eco1-top-views` | ECO eco1's partition views for the top in `build/bin_partition_eco1/views`, and in `build/sardine_bin_eco1` the top's GDS streamed from release 1.0's DEF with that partition and the top's views with its models |
+| `make eco1-handoff HANDOFF_RUN=...`, `make eco1-handoff-compare`, `make eco1-handoff-commit-views` | the hand-off with ECO eco1's partition in `build/handoff_eco1`, its compare with `views/eco1/MANIFEST.tsv`, and its views copied into `views/eco1` |
+| `make eco1-check-floorplan eco1-scan-sim eco1-top-scan-sim eco1-check-top-clock eco1-flat-timing eco1-check-rebank eco1-xsim` | the checks above on ECO eco1's databases with release 1.0's top, and the four-state reset simulation of its patched RTL |
+| `make signoff` | every level to GDS, the sign-off command at each level and the checks above, for release 1.0 and then for ECO eco1, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours) |
 | `python3 scripts/stage_figures.py BUILD` | setup and hold after each partition stage, from the stage reports |
 | `make -C tests/units/frontend test lint timing` | front-end unit benches, their lint, and the MLP's longest paths at the slow corner |
 
