@@ -73,12 +73,15 @@ eco1-handoff-compare:
 eco1-handoff-commit-views:
 	$(MAKE) handoff-commit-views $(ECO1_HANDOFF_VARS) COMMITTED_VIEWS_DIR=$(ECO1_COMMITTED_VIEWS_DIR)
 
-# Floorplan and scan targets on the ECO's final database. The check holds
-# utilization to the placed target of 53% within one point, which no
-# database after the tree stage meets (release 1.0's final one has 60.6%).
+# Floorplan and scan targets on the ECO's final database. Its utilization is
+# held within one point of release 1.0's final database (60.6%, route-22),
+# since the placed target of 53% holds for placement alone.
+ECO1_UTILIZATION = 60.6
+
 eco1-check-floorplan:
 	$(call need_files,$(ECO1_PARTITION_DB))
-	$(MAKE) -o $(ECO1_PARTITION_DB) check-floorplan BUILD_DIR=$(ECO1_PARTITION_DIR) DB=$(ECO1_PARTITION_DB)
+	CHECK_UTILIZATION=$(ECO1_UTILIZATION) $(MAKE) -o $(ECO1_PARTITION_DB) check-floorplan \
+		BUILD_DIR=$(ECO1_PARTITION_DIR) DB=$(ECO1_PARTITION_DB)
 
 # Scan shift through every chain of the ECO's database, by its own chain list
 eco1-scan-sim:

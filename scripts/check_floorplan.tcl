@@ -1,6 +1,7 @@
 # Holds the placed partition and the flow's settings to the floorplan and scan targets
 # usage: openroad scripts/check_floorplan.tcl, with DESIGN, BUILD_DIR, MEM_DIR
-# and optionally CHECK_DB naming another database
+# and optionally CHECK_DB naming another database and CHECK_UTILIZATION its
+# target
 source flow/config/common.tcl
 source flow/config/floorplan.tcl
 source flow/config/scan.tcl
@@ -49,7 +50,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set placed_utilization [expr {$cell_area / ($core_area - $macro_area)}]
-lappend results [format "utilization %.1f%% (target %.0f%%)" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
+
+# A routed database is held to the utilization of the one it came from
+# instead (CHECK_UTILIZATION, in percent): a functional ECO on a final
+# database keeps the floorplan, and the tree stage, repair and the route
+# have already added their cells.
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+    set utilization [expr {$::env(CHECK_UTILIZATION) / 100.0}]
+}
+lappend results [format "utilization %.1f%% (target %.1f%%)" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
 if {100 * abs($placed_utilization - $utilization) > $utilization_points} {
     fail [format "utilization %.1f%% is more than %.0f point from %.0f%%" [expr {100 * $placed_utilization}] \
         $utilization_points [expr {100 * $utilization}]]

@@ -198,7 +198,7 @@ class Netlist:
             return "macro"
         if entry["sequential"]:
             return "register"
-        outputs = [pin for pin, info in entry["pins"].items() if info.get("direction") == "output"]
+        outputs = [pin for pin, info in entry.get("pins", {}).items() if info.get("direction") == "output"]
         functions = [entry["pins"][pin].get("function") for pin in outputs]
         if len(outputs) == 1 and functions[0] in ("1", "0"):
             return "tie"
