@@ -121,7 +121,7 @@ $(ECO_BUILD)/6_final.gds: $(call src,flow/scripts/stream_gds.py) $(ECO_BUILD)/6_
 .PHONY: $(ECO)-except
 $(ECO)-except: $(ECO_BUILD)/7_3_eco.odb
 	python3 flow/scripts/eco_except.py --eco $(ECO) --removed $(ECO_BUILD)/reports/eco_removed.txt \
-		--fill $(ECO_BUILD)/reports/eco_fill_removed.txt --out signoff/bin_partition_$(ECO).except.toml
+		--out signoff/bin_partition_$(ECO).except.toml
 
 # Early takes that the ports cannot show, counted inside the partition on
 # the ECO's early-replay run and the workload run. eco1-probe-release runs
