@@ -13,6 +13,40 @@ specification.
 Every view comes from the run of record, which the manifest and the README
 name together with the commit it was built from.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the partition's logic by functional ECO eco1 (early
+replay only on a bucket that is still the fullest) and nothing the chip
+integrates against. No port, pin, pin order, outline, layer, supply,
+keep-out, port budget or clock insertion target changes at either level.
+The top's own layout is release 1.0's. ``make eco1-handoff`` writes release
+1.1's views into ``build/handoff_eco1`` with a manifest of their own,
+committed as ``views/eco1/MANIFEST.tsv``; release 1.0's ``views/`` and
+``views/MANIFEST.tsv`` stay as they are.
+
+.. list-table:: Views that change in release 1.1
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - partition GDS, DEF, netlists, SPEF
+     - 22 gates and one scan flop added, 7 gates removed, 70 nets routed
+       again, 8 antenna diodes; every other cell in place
+   * - partition Liberty models
+     - the timing of the changed paths; the partition's LEF is unchanged
+   * - partition scan chain list
+     - chain 0 (``core_clk``) holds 5,791 flops, one more, with
+       ``u_packer.scan_clean`` right ahead of ``early_valid``
+   * - top GDS
+     - streamed again from release 1.0's top DEF with the new partition
+   * - top Liberty models
+     - written again with the new partition's models; the top's LEF,
+       netlist, DEF, SPEF and SDC are release 1.0's
+
+The top's chain (chain 8, 6,824 flops) is still the longest, so the scan
+test time does not change.
+
 Delivered views
 ---------------
 

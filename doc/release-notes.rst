@@ -1,5 +1,42 @@
-Sardine-BIN release 1.0
-=======================
+Sardine-BIN release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with functional ECO eco1, made on release 1.0's
+final partition database (``doc/eco1.rst``). Early replay now starts only
+on a bucket that holds at least one line and the most lines of all buckets
+in the cycle it is taken (Sardine-BIN specification, "Early replay"). In
+release 1.0 the candidate was held from the scan pass that found it until
+it was taken. On the partition bench's ``test=early_traffic`` stimulus,
+release 1.0 took 41 early replays, 14 of them on an empty ring and 7 on a
+bucket below the fullest, and release 1.1 took 24, none of them against
+the rule (``make eco1-probe``).
+
+What changed:
+
+- ``bucket_packer`` gains one flop, ``scan_clean``, and drops its candidate
+  on any change of a line count (``eco/eco1/rtl.patch``). No port of any
+  level changes.
+- The partition bench checks the early-replay rule under traffic and has a
+  twelfth run, ``test=early_traffic``, which fails on release 1.0's RTL.
+  The reference model holds both releases' rules.
+- The partition's layout gains 22 gates, the scan flop and 8 antenna
+  diodes, loses 7 gates, and 70 nets are routed again; every other cell
+  stays where it was (run eco1-1). The flop is in chain 0, which now holds
+  5,791 flops.
+- The top's layout is release 1.0's. Its GDS and Liberty models are
+  written again with the new partition.
+
+Figures against release 1.0: partition setup +0.050 ns (+0.108 ns; the
+ECO's rerouted nets add 4 fF beside the worst path's long net), hold
++0.051 ns, flat timing +0.050 / +1.097 / +0.044 ns, the top's clock
+margins unchanged, replay latency 4 cycles and a sustained rate of 1.5308
+events a cycle (1.5304).
+
+Release 1.0
+-----------
 
 Sardine-BIN bins the coincidences of four 96-bit event links into a 16-bit
 histo-image held in DDR2. The block is one top level, ``sardine_bin``, with
@@ -43,10 +80,10 @@ on estimate views of the partition (run top-place-1). No clock tree, routing or
 full sign-off run existed at that point.
 
 Changes from the trial netlist
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 RTL and memory rebank
-~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^
 
 The rebank is the same as in the trial netlist. Each former 512x64 tile buffer
 is two 256x64 banks selected by the low bit of the word address, which gives
@@ -83,7 +120,7 @@ cells (29,740 logic cells) and the top's own logic to 18,212 cells (16,943
 logic cells), against the planned 17,000 and 12,000.
 
 Constraints
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The SDC files of both levels have not changed since the trial netlist. Clocks,
 uncertainties and port budgets are those of the Sardine-BIN specification,
@@ -110,7 +147,7 @@ how the flow and sign-off read the design.
   1.91 mm2 for the partition and 9.4 mm2 for the top.
 
 Floorplan
-~~~~~~~~~
+^^^^^^^^^
 
 - The pin channels of the bank pairs grew from 60 um to about 128 um. Rows in
   a channel are kept only in an eight-row strip along each pin edge, and each
@@ -139,7 +176,7 @@ Floorplan
   top-route-7's drc found none.
 
 Clock tree
-~~~~~~~~~~
+^^^^^^^^^^
 
 - The partition's tree is built without the macros' insertion delay. With it,
   ten delay buffers stood ahead of each bank clock pin, every bank input
@@ -172,7 +209,7 @@ Clock tree
   150 ps. The worst was 120.7 ps in top-route-7 and 98 ps in top-route-12.
 
 Routing and ECO
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 - Global routing repairs on global-route parasitics in a stage of its own,
   and the route stage routes again from the repaired placement. Route-1's
@@ -209,7 +246,7 @@ top-route-7 one more, while top-route-12 read +0.450 ns once extracted and
 needed no round.
 
 Scan
-~~~~
+^^^^
 
 - Chains are stitched by location, one per clock domain in each partition and
   one for the top's own registers, and no chain ends on a port register. In
@@ -231,7 +268,7 @@ Scan
   passed when run again (run record top-route-10).
 
 Sign-off
-~~~~~~~~
+^^^^^^^^
 
 - ``make signoff`` takes a fresh clone from synthesis to GDS at both levels,
   ECO included, then runs sign-off and the project's checks with independent
@@ -260,7 +297,7 @@ Sign-off
   it gave the same partition databases byte for byte.
 
 Figures by run
---------------
+~~~~~~~~~~~~~~
 
 Setup is the worst slack at the slow corner in the functional mode and hold the
 worst at the fast corner. Trial figures use placement parasitics, so they are
@@ -383,12 +420,11 @@ compare as follows.
      - 26 of 30, 19 of 20
 
 Known weaknesses and open items
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Open items:
-
-- Both levels exceed their planned sizes. The Sardine-BIN specification,
-  section "Size and outline", gives the counts and the choice of 64 buckets.
+The planned sizes were corrected to the synthesized counts at 64 buckets
+(Sardine-BIN specification, "Size and outline"); the function was neither
+cut nor padded.
 
 Weaknesses found and not yet mended:
 
@@ -405,7 +441,7 @@ Weaknesses found and not yet mended:
   in the bench. At the top four survivors were argued equivalent.
 - The early-replay candidate stays fixed from its last full scan until it is
   taken, so under traffic the bucket replayed early may no longer be the
-  fullest.
+  fullest. Release 1.1 mends this.
 - ECO rounds end on small repairs, and each costs an incremental route. The
   ECO's thresholds (3% of a limit, 0.8 ns of slew on a failing path, 0.175 ns
   of clock slew at slow) come from the figures of route-14 and top-route-6 and

@@ -20,6 +20,47 @@ four 256x64 banks in two facing pairs and the two-port 512x32 below them at
 the east edge, with the logic west and north of them. The routed top level of
 run `top-route-12` is in `runs/top_route.png`.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO, eco1: early replay
+now starts only on a bucket that is still the fullest (Sardine-BIN
+specification, "Early replay"; `doc/eco1.rst`). In release 1.0 the
+packer held its early-replay candidate from the scan pass that found it
+until the candidate was taken, so traffic could refill other rings, or
+replay the candidate's bucket as due, before an early replay started on
+it. The ECO adds one flop to `bucket_packer`, and a change of any line
+count now drops the candidate. No port of either level changes.
+
+The change is made as release 1.0's flow would take a late change. The
+RTL, bench and model changes are patches in `eco/eco1/`, which `make
+eco1-src` applies to a copy, and release 1.0's sources and scripts are
+unchanged, so `make signoff` still builds release 1.0 first. `make eco1`
+then synthesizes the patched RTL, brings the changed logic into release
+1.0's final partition database, places the new cells with every other
+cell held, routes only the changed nets and ends with the release's own
+timing, fill, extraction and GDS steps. The top keeps release 1.0's
+database; its GDS is streamed again with the new partition.
+
+The figures of release 1.1 come from run eco1-1 (`runs/eco1-1.rst`) on
+run rebuild-2, a build of release 1.0 at commit 59a5972 whose partition
+and top match release 1.0's manifest (`runs/rebuild-2.rst`).
+
+| Figure | Release 1.0 | Release 1.1 (eco1-1) |
+|---|---|---|
+| Cells added, removed; nets routed again | | 23 cells (22 gates, 1 scan flop) and 8 antenna diodes added, 7 removed; 70 nets |
+| Partition setup at slow, hold at fast | +0.108 ns, +0.050 ns | +0.050 ns, +0.051 ns |
+| Flat timing: core_clk setup, det_clk setup, hold | +0.108, +1.039, +0.044 ns | +0.050, +1.097, +0.044 ns |
+| `check-top-clock` at fast: skew to bus registers, insertion | 0.083 ns, 1.369 ns | 0.083 ns, 1.369 ns |
+| Router violations, antenna nets | 0, 0 | 0, 0 (antennas repaired to 10% under the ratio) |
+| Partition cell area, utilization | 803,440 um2, 60.6% | 803,674 um2, 60.6% |
+| Replay latency (limit 6 cycles) | 4 cycles | 4 cycles |
+| Sustained rate (limit 1.45 events a cycle) | 1.5304 | 1.5308 |
+| Early replays on an empty ring, below the fullest (probe, `test=early_traffic`) | 14, 7 of 41 | 0, 0 of 24 |
+
+The worst setup path is release 1.0's own, from `u_packer.word_index[0]`
+to `mo_data[27]`; the ECO's rerouted nets run beside its long net
+`_11077_` and add 4 fF to it, which costs 0.058 ns.
+
 ## Release 1.0
 
 Release 1.0 is commit 71d5ddc. It holds the RTL of the second freeze
@@ -224,9 +265,6 @@ Weaknesses found and not yet mended:
   equivalent: the packet split's `event_valid` reset, `part_control`'s
   `address_q` bit 0, the accumulator's `write_pending` and a scheduler bit
   that only the trailer's bit 31 carries.
-- The early-replay candidate stays fixed from its last full scan until it is
-  taken, so under traffic the bucket replayed early may no longer be the
-  fullest.
 - The partition's `cfg_req` output registers still hang late on their
   branch: in route-22 `cfg_req_data[6]` ends 0.434 ns after core_clk's mean
   at slow (bound 0.5 ns), where route-20 had 0.342 ns at its worst register.
@@ -239,8 +277,19 @@ Weaknesses found and not yet mended:
   of slew on a failing path, 0.175 ns of clock slew at slow) come from the
   figures of route-14 and top-route-6 and are not derived from the
   specification.
-- The ECO stage repairs antennas on the nets it routes again only over the
-  kit's ratio itself, without the route stage's 10% margin.
+- The timing ECO stage repairs antennas on the nets it routes again only
+  over the kit's ratio itself, without the route stage's 10% margin. The
+  functional ECO's own route and a step after its timing rounds repair to
+  the margin.
+- The functional ECO's rerouted nets cost release 1.0's worst path
+  0.058 ns by coupling (`runs/eco1-1.rst`); the timing rounds act only on
+  a negative slack and left it at +0.050 ns.
+- The functional ECO's plan finds the changed registers by simulating both
+  syntheses on 16,384 biased random vectors and takes 13 nets of the
+  database by their values on those vectors. A difference that no vector
+  shows would leave a register unpatched or a net wrongly taken; the
+  patch's own netlist check uses the same vectors, and only sign-off's
+  equivalence check proves the result.
 - The ECO stage's detailed route takes the clock tree's double-spacing rule
   off every net that the round does not change, because the router read
   back spacing violations between those nets and the rails on a database
