@@ -20,19 +20,19 @@ start = "build/bin_partition/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "eco1 changes only the early-replay candidate of bucket_packer, so the top keeps release 1.0's abstract and floorplan, and only cells of that logic may be removed or moved"
 
-# Size of the ECO, bounded as planned for the patch until the layout
-# script's run gives its figures
+# Size of the ECO, bounded by the plan before the layout run
+# (reports/eco_plan.txt of make eco1-plan; derivation in doc/eco1.rst)
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 227
 
 [[goal]]
 figure = "cells_removed"
-max = 100
+max = 194
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 188
 
 # Views of the ECO, committed from its run of record
 # (make eco1-handoff-commit-views), against the ones that make eco1-views
