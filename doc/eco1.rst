@@ -118,24 +118,38 @@ Bounds
 
 The ECO's own goals in ``signoff/bin_partition_eco1.toml`` bound the
 frozen check's figures. They come from the plan, before the layout run
-(``reports/eco_plan.txt``):
+(``reports/eco_plan.txt``), and run eco1-1 met two of them:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Bound
+     - eco1-1
      - Derivation
    * - ``cells_added``
      - 227
+     - 23
      - 23 new cells, each with up to 8 pieces of new fill in the gaps
        beside it, and 20 cells for the timing rounds and antenna diodes
    * - ``cells_removed``
      - 194
+     - 7
      - 7 dead cells of the old netlist, each with up to one more buffer of
        placement and repair, plus the fill under the new cells (134 sites,
        one piece a site at most, and one at each end of each cell)
    * - ``nets_rerouted``
      - 188
+     - 235
      - 88 pins of the new cells, twice the 30 pins of the dead cells, and
        40 nets for the timing rounds and antenna diodes
+
+Sign-off counts neither the diodes nor the fill as added cells. It counts
+as rerouted every net whose wires differ from release 1.0's or that is new:
+69 of the 70 nets that the patch routed again (23 of them new; one kept
+its wires), and 166 nets that the detailed router moved beside them while
+it cleared its violations and routed the antenna diodes. The derivation left those out, so the bound of 188
+is missed and the miss stands in ``signoff/pending``. The router's moves
+of untouched nets are known from the timing ECO's rounds; holding those
+nets as special wires during the route would keep them, and has not been
+tried.

@@ -142,3 +142,15 @@ Checks
      - patched RTL: 24 early takes, none on an empty ring or below the
        fullest; release 1.0: 41 takes, 14 on an empty ring and 7 below the
        fullest (fails, as it must)
+
+Goals
+-----
+
+Sign-off's frozen check counts 23 cells added, 7 removed, none resized or
+moved, and 235 nets rerouted, against the plan's bounds of 227, 194 and
+188. A comparison of the frozen check's start and final DEFs gives the
+nets: 69 of the patch's 70 (23 of them new) and 166 that the detailed
+router moved beside them. The first sign-off run held placeholder bounds
+(300, 100 and 1,500) from before the plan and passed; with the plan's
+bounds the nets_rerouted goal is missed, and the miss is listed in
+``signoff/pending``.
