@@ -136,6 +136,9 @@ Checks
    * - ``make eco1-flat-timing``
      - PASS in both modes at both corners: func slow setup core_clk
        +0.050 ns, det_clk +1.097 ns; fast hold +0.044 ns
+   * - ``make eco1-top-scan-sim`` (release 1.0's top with the ECO's
+       partition netlist and chains)
+     - PASS through all nine chains, 13,712 shift cycles
    * - ``make eco1-xsim`` (patched RTL)
      - PASS at both levels
    * - ``make eco1-probe`` and ``eco1-probe-release``

@@ -11,7 +11,7 @@ ECO's own work from 14:56, so its stage times are longer than rebuild-1's.
 Result
 ------
 
-Every release 1.0 step passed, the two sign-off steps included::
+All 35 steps passed, the two sign-off steps included::
 
     SIGNOFF PASS bin_partition: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS sardine_bin: 32 passed; not applicable: frozen, faults
@@ -43,6 +43,19 @@ From ``build/signoff_all/times.txt``::
     top_finish                74 s
     flat_timing              373 s
     top_signoff             2049 s
+    top_scan                5055 s   (scan shift through all nine chains, 13,712 cycles)
 
 From an empty build folder to the partition's GDS took 2 hours 30 minutes,
 and to the top's sign-off 4 hours 41 minutes.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=rebuild-2`` and ``make handoff-compare
+HANDOFF_MANIFEST=views/MANIFEST.tsv`` on these databases::
+
+    handoff_compare: 32 of 32 files agree, 0 failures: PASS
+
+Release 1.0 therefore still rebuilds to its manifest after the ECO's
+files were added, at commit 59a5972; the rebuild at the commit of release
+1.1 itself has not been run.
