@@ -428,11 +428,36 @@ estimates. Records of the runs are in the files named in the first column.
      - 0 / 13 cells
      - as route-22 and top-route-12
      - 803,440 / 793,285
+   * - `rebuild-2 <rebuild-2.rst>`_
+     - both
+     - ``make signoff`` in a fresh clone of commit 59a5972 (release 1.0's
+       stage inputs); 35 steps pass, SIGNOFF PASS at both levels; DEFs and
+       views equal the manifest, hand-off compare 32 of 32; the start of
+       eco1-1
+     - +0.108 / met (partition), +0.450 / met (top)
+     - 0
+     - +0.050 / +0.044 at fast
+     - 0 / 13 cells
+     - as route-22 and top-route-12
+     - 803,440 / 793,285
+   * - `eco1-1 <eco1-1.rst>`_
+     - partition, top views
+     - functional ECO eco1 on rebuild-2's final partition: 23 cells added,
+       7 removed, 70 nets routed again, no timing round needed; sign-off
+       OPEN on the ECO's own nets_rerouted goal (235 against 188), every
+       other check passes; the top keeps rebuild-2's database
+     - +0.050 / met
+     - 0
+     - +0.049 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, drc passes
+     - 803,674 (60.6% final)
 
 The partition reached GDS and a full sign-off run in route-1, route-2,
 route-4, route-5, route-8, route-14, route-16, route-17, route-19 and
-route-20 to route-22, and again in rebuild-1; route-16 passes for the first
-freeze, and route-20, route-22 and rebuild-1 for the second.
+route-20 to route-22, and again in rebuild-1 and rebuild-2; route-16 passes
+for the first freeze, and route-20, route-22, rebuild-1 and rebuild-2 for
+the second. ECO eco1 reached GDS and a full sign-off run in eco1-1.
 The top reached GDS in top-route-1 to top-route-7, top-route-9,
 top-route-10, top-route-12 and rebuild-1; top-route-7 is signed off against route-16's
 views and GDS, top-route-10 against route-20's and top-route-12 against

@@ -48,9 +48,11 @@ and top match release 1.0's manifest (`runs/rebuild-2.rst`).
 | Figure | Release 1.0 | Release 1.1 (eco1-1) |
 |---|---|---|
 | Cells added, removed; nets routed again | | 23 cells (22 gates, 1 scan flop) and 8 antenna diodes added, 7 removed; 70 nets |
-| Partition setup at slow, hold at fast | +0.108 ns, +0.050 ns | +0.050 ns, +0.051 ns |
+| Partition setup at slow, hold at fast (sign-off) | +0.108 ns, +0.050 ns | +0.050 ns, +0.049 ns |
+| Partition port skew, clock-pin slew at typical, IR drop, power | 0.434 ns, 107 ps, 0.106%, 25.155 mW | 0.433 ns, 108 ps, 0.103%, 25.150 mW |
 | Flat timing: core_clk setup, det_clk setup, hold | +0.108, +1.039, +0.044 ns | +0.050, +1.097, +0.044 ns |
 | `check-top-clock` at fast: skew to bus registers, insertion | 0.083 ns, 1.369 ns | 0.083 ns, 1.369 ns |
+| Top setup at slow, hold at fast, power (sign-off, partitions by their models) | +0.4505 ns, +0.044 ns, 134.26 mW | +0.4505 ns, +0.044 ns, 134.18 mW |
 | Router violations, antenna nets | 0, 0 | 0, 0 (antennas repaired to 10% under the ratio) |
 | Partition cell area, utilization | 803,440 um2, 60.6% | 803,674 um2, 60.6% |
 | Replay latency (limit 6 cycles) | 4 cycles | 4 cycles |
@@ -60,6 +62,27 @@ and top match release 1.0's manifest (`runs/rebuild-2.rst`).
 The worst setup path is release 1.0's own, from `u_packer.word_index[0]`
 to `mo_data[27]`; the ECO's rerouted nets run beside its long net
 `_11077_` and add 4 fF to it, which costs 0.058 ns.
+
+Release 1.1 is not signed off yet. The partition's sign-off of eco1-1 is
+SIGNOFF OPEN: every check passes, the frozen check (ports, pins, pin
+order, outline, no start cell moved, the 7 removed cells listed) and
+equivalence with the new synthesis among them, but the ECO's own goal on
+rerouted nets is missed, 235 against the plan's bound of 188, because
+the detailed router moved 166 nets beside the ECO's (`doc/eco1.rst`).
+The miss is listed in `signoff/pending`, and the top's levels check,
+which reads the partition's verdict, stays open with it. The top's
+sign-off with the ECO's partition is SIGNOFF OPEN with 31 checks passed
+(frozen against release 1.0's top included, setup +0.4505 ns, hold
++0.044 ns, power 134.18 mW) and levels open. The project's checks on the
+ECO databases pass: both floorplan checks (the partition's against
+release 1.0's final utilization), `check-rebank`, `check-memories`,
+`check-top-clock`, flat timing, the four-state reset simulation of the
+patched RTL, and scan shift through every chain at both levels.
+`signoff run --release` cannot pass with an open item and has not been
+run on the ECO's databases. The rebuild of release 1.0 and the ECO from a
+fresh clone of one commit has not been run either: rebuild-2 built
+release 1.0 at commit 59a5972 through `make signoff`, and eco1-1 ran
+`make eco1` and the ECO's checks on it in a working copy.
 
 ## Release 1.0
 
@@ -314,6 +337,14 @@ Weaknesses found and not yet mended:
 - Density and fill are left to chip assembly (no fill is drawn at either
   level), and the antenna check does not see a net across the partition
   boundary with both levels' metal counted (`doc/handoff.rst`).
+- Sub-makes of the ECO's checks that set `BUILD_DIR` to the ECO's folder
+  print "overriding recipe" warnings, since `eco/eco1.mk` has rules for
+  that folder too; each such call names its database with `-o`, so no
+  stage runs. A `make -n` of the ECO's layout once ran its patch session,
+  whose recipe then named `$(MAKE)`; it now calls `make` by name.
+- The release's top GDS rule pipes the streamer through `tee` without
+  `pipefail`, so a failing stream is not reported there; the ECO's top GDS
+  rule has it.
 - The flow scripts of the two levels still repeat each other in places
   (placement, the floorplan checks and the stage headers), and the top's
   hand-off views repeat the partition views' Liberty clean-up (24 lines of
@@ -341,9 +372,10 @@ run at each level, and the memory check. On ECO eco1's patched sources it
 then runs the model self-test, the four-state reset simulation, sign-off's
 lock, design, bench, mutant and coverage checks on the partition, and the
 lock, design and bench checks on the top. It ends with a line `N passed, N
-failed`. From an empty build folder in a fresh clone of commit d53660a,
-with an empty HOME, it gave 14 passed, 0 failed in 13 minutes on an
-otherwise idle machine.
+failed`. From an empty build folder in a fresh clone of commit 8f97a38,
+with an empty HOME, it gave 19 passed, 0 failed in 26 minutes beside the
+ECO's top sign-off (12 jobs); commit d53660a's 14 steps took 13 minutes
+on an otherwise idle machine.
 
 | Target | What it builds or checks |
 |---|---|
@@ -363,6 +395,11 @@ otherwise idle machine.
 | `make check-rebank [DEF=...]`, `make check-rebank-broken` | the rebank note's SRAM origins and counts against a final partition DEF; the same on a DEF with one SRAM moved, which must fail |
 | `make check-memories` | fails if any netlist instances the withdrawn shape |
 | `make model`, `make model-seeded` | the Murphi models and their seeded faults (outside CI) |
+| `make eco1-src` | ECO eco1's patches (`eco/eco1/*.patch`) applied to a copy of `rtl/`, `tb/` and `model/` in `build/eco1/src` |
+| `make eco1` (`eco1-synth eco1-plan eco1-patch eco1-timing eco1-close eco1-finish`) | ECO eco1 on release 1.0's final partition database, to GDS in `build/bin_partition_eco1` (`doc/eco1.rst`) |
+| `make eco1-check-patch`, `make eco1-check-patch-broken` | the patched netlist against the new synthesis in functional mode; the same on release 1.0's netlist, which must fail |
+| `make eco1-except` | the frozen check's exceptions of the ECO's run, `signoff/bin_partition_eco1.except.toml` |
+| `make eco1-probe`, `make eco1-probe-release` | early takes counted inside the partition on the patched RTL; the same on release 1.0's, which must fail |
 | `make eco1-views`, `make eco1-top-gds`, `make eco1-top-views` | ECO eco1's partition views for the top in `build/bin_partition_eco1/views`, and in `build/sardine_bin_eco1` the top's GDS streamed from release 1.0's DEF with that partition and the top's views with its models |
 | `make eco1-handoff HANDOFF_RUN=...`, `make eco1-handoff-compare`, `make eco1-handoff-commit-views` | the hand-off with ECO eco1's partition in `build/handoff_eco1`, its compare with `views/eco1/MANIFEST.tsv`, and its views copied into `views/eco1` |
 | `make eco1-check-floorplan eco1-scan-sim eco1-top-scan-sim eco1-check-top-clock eco1-flat-timing eco1-check-rebank eco1-xsim` | the checks above on ECO eco1's databases with release 1.0's top, and the four-state reset simulation of its patched RTL |
