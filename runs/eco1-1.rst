@@ -139,6 +139,12 @@ Checks
    * - ``make eco1-top-scan-sim`` (release 1.0's top with the ECO's
        partition netlist and chains)
      - PASS through all nine chains, 13,712 shift cycles
+   * - ``make check-top-floorplan``
+     - the top's database is rebuild-2's, whose step passed (58.0% in the
+       column); not run again
+   * - ``make check-memories`` (every netlist of the build, the ECO's
+       included)
+     - PASS, 97 netlists
    * - ``make eco1-xsim`` (patched RTL)
      - PASS at both levels
    * - ``make eco1-probe`` and ``eco1-probe-release``
@@ -157,3 +163,24 @@ router moved beside them. The first sign-off run held placeholder bounds
 (300, 100 and 1,500) from before the plan and passed; with the plan's
 bounds the nets_rerouted goal is missed, and the miss is listed in
 ``signoff/pending``.
+
+Sign-off
+--------
+
+The partition's configuration ``signoff/bin_partition_eco1.toml``, after
+the goals took the plan's bounds, run without ``--record`` against the
+recorded figures::
+
+    SIGNOFF OPEN bin_partition_eco1 (not signed off): 31 passed; open: goals;
+        not applicable: levels, faults
+
+Setup +0.0499 ns, hold +0.0492 ns, port skew 0.433 ns, clock-pin slew
+108 ps at typical, IR drop 0.103%, power 25.150 mW. Mutants 26 of 30
+(87%) and 19 of 20 in control, with the release's survivors. The top's
+configuration ``signoff/sardine_bin_eco1.toml``, with ``--record``::
+
+    SIGNOFF OPEN sardine_bin_eco1 (not signed off): 31 passed; open: levels;
+        not applicable: faults, record
+
+The top reads setup +0.4505 ns, hold +0.0441 ns and 134.18 mW, and its
+frozen check finds nothing changed against release 1.0's top DEF.
