@@ -372,10 +372,13 @@ check-top-clock: $(or $(DB),$(TOP_DIR)/6_cts.odb)
 	$(TOP_ENV) CHECK_DB=$< CLOCK_CORNER=fast $(OPENROAD) -log $(TOP_DIR)/logs/check_top_clock_fast.log scripts/check_top_clock.tcl
 
 # Every level to GDS, the sign-off command at each level and the project's
-# own checks (hours; outside CI)
+# own checks (hours; outside CI). SIGNOFF_FROM=eco starts the ECO from a
+# build of release 1.0 already in build/, once its hand-off compares equal
+# with views/MANIFEST.tsv.
+SIGNOFF_FROM ?= release
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) scripts/signoff_all.sh
+	THREADS=$(THREADS) SIGNOFF_FROM=$(SIGNOFF_FROM) scripts/signoff_all.sh
 
 # Hand-off views
 #

@@ -74,7 +74,7 @@ $(ECO_BUILD)/eco_plan.tcl: $(call src,flow/scripts/eco_plan.py) $(ECO_BUILD)/1_s
 # release 1.0's own netlist, which lacks the change, and must fail. The
 # session calls make by name, since a recipe that names $(MAKE) runs even
 # under make -n.
-$(ECO_BUILD)/timing/7_route.odb: $(call src,flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/eco_plan.py flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/scan.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/bin_partition.sdc) $(ECO_BUILD)/eco_plan.tcl $(ECO_START_STAMP)
+$(ECO_BUILD)/timing/7_route.odb: $(call src,flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route_pass.tcl flow/scripts/eco_plan.py flow/scripts/corners.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/scan.tcl flow/config/eco.tcl $(CONFIG) flow/sdc/bin_partition.sdc) $(ECO_BUILD)/eco_plan.tcl $(ECO_START_STAMP)
 	$(ECO_ENV) ECO_START=$(ECO_START_DB) ECO_PLAN=$(ECO_BUILD)/eco_plan.tcl ECO_PREFIX=$(ECO) ECO_START_CHAINS=$(ECO_START_CHAINS) \
 		ECO_CHECK="make --no-print-directory $(ECO)-check-patch" \
 		$(OPENROAD) -log $(ECO_BUILD)/logs/7_0_patch.log flow/scripts/eco_patch.tcl

@@ -42,6 +42,10 @@ skip() {
     echo "--- $1 not run: $2 failed"
 }
 
+step_passed() {
+    grep -qx "$1 passed" "$log_dir/results.txt"
+}
+
 # Each partition stage on its own, for its time. Nothing else runs then, so
 # the partition takes every thread.
 partition() {
@@ -59,47 +63,69 @@ top() {
 side_threads=$(( threads > 8 ? 8 : threads ))
 signoff_jobs=$(( threads > 8 ? threads - 8 : 4 ))
 
-step four_state make xsim &
-partition
-partition_status=$?
-python3 scripts/stage_figures.py build/bin_partition > "$log_dir/partition_stages.txt" 2>&1
-if [ $partition_status -eq 0 ] && step partition_views make partition-views THREADS=$side_threads; then
-    # The partition's checks beside the top's flow
-    step partition_signoff signoff run signoff/bin_partition.toml -j $signoff_jobs --out build/signoff/bin_partition &
-    (
-        step partition_floorplan make check-floorplan DB=build/bin_partition/5_place.odb THREADS=2
-        step partition_scan make scan-sim SCAN_DB=build/bin_partition/6_final.odb THREADS=2
-    ) &
-    if top; then
-        wait
-        # The top's checks side by side. Sign-off compares the top's views
-        # with the committed ones, so they are written first.
+# Release 1.0. SIGNOFF_FROM=eco leaves it out and starts from a build of
+# release 1.0 that is already in build/: its hand-off is written again
+# and compared with views/MANIFEST.tsv, and the ECO runs only if they
+# agree.
+from=${SIGNOFF_FROM:-release}
+if [ "$from" = release ]; then
+    step four_state make xsim &
+    partition
+    partition_status=$?
+    python3 scripts/stage_figures.py build/bin_partition > "$log_dir/partition_stages.txt" 2>&1
+    if [ $partition_status -eq 0 ] && step partition_views make partition-views THREADS=$side_threads; then
+        # The partition's checks beside the top's flow
+        step partition_signoff signoff run signoff/bin_partition.toml -j $signoff_jobs --out build/signoff/bin_partition &
         (
-            if step top_views make top-views THREADS=$side_threads; then
-                step top_signoff signoff run signoff/sardine_bin.toml -j $side_threads --out build/signoff/sardine_bin
-            else
-                skip top_signoff top_views
-            fi
+            step partition_floorplan make check-floorplan DB=build/bin_partition/5_place.odb THREADS=2
+            step partition_scan make scan-sim SCAN_DB=build/bin_partition/6_final.odb THREADS=2
         ) &
-        step top_scan make top-scan-sim TOP_SCAN_DB=build/sardine_bin/6_final.odb THREADS=2 &
-        (
-            step top_floorplan make check-top-floorplan DB=build/sardine_bin/5_place.odb THREADS=2
-            step top_clock make check-top-clock DB=build/sardine_bin/6_final.odb THREADS=2
-            step flat_timing make flat-timing THREADS=4
+        if top; then
+            wait
+            # The top's checks side by side. Sign-off compares the top's views
+            # with the committed ones, so they are written first.
+            (
+                if step top_views make top-views THREADS=$side_threads; then
+                    step top_signoff signoff run signoff/sardine_bin.toml -j $side_threads --out build/signoff/sardine_bin
+                else
+                    skip top_signoff top_views
+                fi
+            ) &
+            step top_scan make top-scan-sim TOP_SCAN_DB=build/sardine_bin/6_final.odb THREADS=2 &
+            (
+                step top_floorplan make check-top-floorplan DB=build/sardine_bin/5_place.odb THREADS=2
+                step top_clock make check-top-clock DB=build/sardine_bin/6_final.odb THREADS=2
+                step flat_timing make flat-timing THREADS=4
+                step memories make check-memories
+            ) &
+        else
+            for name in top_views top_signoff top_scan top_floorplan top_clock flat_timing; do
+                skip $name top_flow
+            done
             step memories make check-memories
-        ) &
+        fi
     else
-        for name in top_views top_signoff top_scan top_floorplan top_clock flat_timing; do
-            skip $name top_flow
+        for name in partition_views partition_signoff partition_floorplan partition_scan top_flow top_views top_signoff top_scan top_floorplan top_clock flat_timing; do
+            skip $name partition_flow
         done
-        step memories make check-memories
+    fi
+    wait
+    step release_handoff make handoff HANDOFF_RUN=signoff THREADS=$side_threads
+    if step_passed release_handoff; then
+        step release_compare make handoff-compare HANDOFF_MANIFEST=views/MANIFEST.tsv
+    else
+        skip release_compare release_handoff
+    fi
+elif [ "$from" = eco ]; then
+    if step release_handoff make handoff HANDOFF_RUN=signoff THREADS=$side_threads; then
+        step release_compare make handoff-compare HANDOFF_MANIFEST=views/MANIFEST.tsv
+    else
+        skip release_compare release_handoff
     fi
 else
-    for name in partition_views partition_signoff partition_floorplan partition_scan top_flow top_views top_signoff top_scan top_floorplan top_clock flat_timing; do
-        skip $name partition_flow
-    done
+    echo "signoff_all: SIGNOFF_FROM is release or eco, not $from"
+    exit 2
 fi
-wait
 
 # ECO eco1 on release 1.0's databases
 #
@@ -107,8 +133,14 @@ wait
 # and the top keeps the release top's database, so the ECO's steps wait for
 # every release step. Four lanes share the threads: the ECO's sign-off, the
 # top's GDS and views, the checks and the scan simulations.
-step_passed() {
-    grep -qx "$1 passed" "$log_dir/results.txt"
+# A level of release 1.0 that the ECO can start from: built here, or
+# compared equal with the manifest
+release_built() {
+    if [ "$from" = eco ]; then
+        step_passed release_compare
+    else
+        step_passed "$1_finish"
+    fi
 }
 skip_all() {
     local reason=$1 name
@@ -130,7 +162,7 @@ else
 fi
 if ! step_passed eco1_sources; then
     skip_all eco1_sources $eco_layout_steps
-elif ! step_passed partition_finish; then
+elif ! release_built partition; then
     skip_all partition_flow $eco_layout_steps
 elif ! step eco1_partition make eco1 THREADS=$threads; then
     skip_all eco1_partition ${eco_layout_steps#eco1_partition}
@@ -139,7 +171,7 @@ else
     (
         step eco1_rebank make eco1-check-rebank
         step eco1_floorplan make eco1-check-floorplan THREADS=1
-        if ! step_passed top_finish; then
+        if ! release_built top; then
             skip_all top_flow eco1_top_clock eco1_flat_timing
         else
             if step_passed eco1_views; then
@@ -152,7 +184,7 @@ else
     ) &
     (
         step eco1_scan make eco1-scan-sim THREADS=1
-        if step_passed top_finish; then
+        if release_built top; then
             step eco1_top_scan make eco1-top-scan-sim THREADS=1
         else
             skip eco1_top_scan top_flow
@@ -165,7 +197,7 @@ else
         eco_signoff=$!
         # The top's levels check reads the partition's ECO run, so the top's
         # sign-off starts after it.
-        if ! step_passed top_finish; then
+        if ! release_built top; then
             skip_all top_flow eco1_top_gds eco1_top_views eco1_top_signoff
         elif ! step eco1_top_gds make eco1-top-gds; then
             skip_all eco1_top_gds eco1_top_views eco1_top_signoff

@@ -18,7 +18,7 @@ set report [open $report_dir/eco_close.txt w]
 # gets the margin that the route stage keeps.
 global_route -start_incremental
 global_route -end_incremental
-lassign [eco_route $report eco_close {} 0] violations antennas
+lassign [eco_route $report eco_close {} 0 0] violations antennas
 
 # Released fill that overlaps no cell goes back under its own name, and
 # the gaps left get fill of the ECO's own prefix

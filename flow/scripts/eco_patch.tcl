@@ -551,8 +551,10 @@ foreach name [dict keys $dirty] {
 global_route -end_incremental
 puts $report "nets routed again         $rerouted"
 
-lassign [eco_route $report eco_patch $dirty 1] violations antennas
-close $report
+# The route itself runs in sessions of its own (eco_route.tcl)
+write_db $build_dir/7_1_unrouted.odb
 file mkdir $build_dir/timing
-write_db $build_dir/timing/7_route.odb
-puts "eco_patch: done, [llength $new_insts] cells added, [llength $removed] removed, $rerouted nets routed again, $violations router violations, $antennas antenna nets"
+set routed [eco_route_passes $report $build_dir/7_1_unrouted.odb $build_dir/timing/7_route.odb $dirty]
+set violations [eco_violations $report_dir/eco_patch_drc.rpt]
+close $report
+puts "eco_patch: done, [llength $new_insts] cells added, [llength $removed] removed, [dict size $routed] nets routed, $violations router violations"
