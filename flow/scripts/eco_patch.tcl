@@ -551,6 +551,14 @@ foreach name [dict keys $dirty] {
 global_route -end_incremental
 puts $report "nets routed again         $rerouted"
 
+# Nets whose Metal1 runs over a new cell are routed again too
+# (eco_cover_nets); they keep their wires as the router's start
+set covering [eco_cover_nets $new_insts $dirty]
+foreach name $covering {
+    dict set dirty $name 1
+}
+puts $report "Metal1 over the new cells  [llength $covering]: [join [lsort $covering] {, }]"
+
 # The route itself runs in sessions of its own (eco_route.tcl)
 write_db $build_dir/7_1_unrouted.odb
 file mkdir $build_dir/timing

@@ -170,6 +170,121 @@ proc eco_held_route {route_nets droute_args} {
     return [expr {[llength $held] / 4}]
 }
 
+# Routed nets outside the dict skip with a Metal1 shape over one of the
+# given cells. A held wire counts for the router as fixed as the cells'
+# pins, so it checks neither against the other: in a trial the router
+# ended clean and sign-off found a held net's Metal1 wire across a new
+# cell's output and supply pins. Such nets are routed, never held.
+proc eco_cover_nets {insts skip} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![llength $boxes]} {
+        return {}
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $skip $name]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        if {[eco_wire_covers $wire $boxes]} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# Whether a wire has a Metal1 segment, patch or Via1 inside one of the
+# boxes
+proc eco_wire_covers {wire boxes} {
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set first 1
+    set point {}
+    set covers 0
+    while {!$covers} {
+        set op [$decoder next]
+        set shape {}
+        switch $op {
+            0 - 1 - 2 {
+                set layer [$decoder getLayer]
+                set first 1
+            }
+            3 {
+                set first 1
+            }
+            4 - 5 {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$first} {
+                    set first 0
+                } elseif {[$layer getName] eq "Metal1"} {
+                    set dbshape [$wire getShape [$decoder getJunctionId]]
+                    set shape [list [$dbshape xMin] [$dbshape yMin] [$dbshape xMax] [$dbshape yMax]]
+                }
+            }
+            6 - 7 {
+                set dbshape [$wire getShape [$decoder getJunctionId]]
+                set via [expr {$op == 7 ? [$dbshape getTechVia] : [$dbshape getVia]}]
+                if {[[$via getBottomLayer] getName] eq "Metal1"} {
+                    set shape [list [$dbshape xMin] [$dbshape yMin] [$dbshape xMax] [$dbshape yMax]]
+                }
+                set layer [$decoder getLayer]
+                set point [lrange [$dbshape getViaXY] 0 1]
+                set first 0
+            }
+            8 {
+                if {[$layer getName] eq "Metal1"} {
+                    set id [$decoder getJunctionId]
+                    lassign $point x y
+                    foreach offset {0 1 2 3} base [list $x $y $x $y] {
+                        lappend shape [expr {$base + [$wire getData [expr {$id + $offset}]]}]
+                    }
+                }
+            }
+            12 {
+                break
+            }
+        }
+        if {[llength $shape]} {
+            lassign $shape sx1 sy1 sx2 sy2
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+                    set covers 1
+                    break
+                }
+            }
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $covers
+}
+
+# Held nets back to their own wires and guides, by name; returns the rest
+# of the held list
+proc eco_unhold_nets {held names} {
+    set rest {}
+    set back {}
+    foreach {net wire swire guides} $held {
+        if {[lsearch -exact $names [$net getName]] >= 0} {
+            lappend back $net $wire $swire $guides
+        } else {
+            lappend rest $net $wire $swire $guides
+        }
+    }
+    eco_release_nets $back
+    return $rest
+}
+
 # Nets with a non-default rule that are not in the dict keep lose it for
 # the router's time: the router reads the clock tree's spacing rules back
 # as violations at the clock pins (as in eco.tcl). Returns what
@@ -251,6 +366,23 @@ proc eco_route {report name keep first_route hold_repair} {
                     lappend diode_nets [$net getName]
                 }
             }
+        }
+        # Nets whose Metal1 runs over a new diode are routed too
+        set new_insts {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $before [$inst getName]]} {
+                lappend new_insts $inst
+            }
+        }
+        set covering [eco_cover_nets $new_insts $route_nets]
+        if {[llength $covering]} {
+            if {$hold_repair} {
+                set held [eco_unhold_nets $held $covering]
+            }
+            foreach name $covering {
+                dict set route_nets $name 1
+            }
+            puts $report "  Metal1 over the new diodes: [join [lsort $covering] {, }]"
         }
         set lost {}
         dict for {name -} $wired {
