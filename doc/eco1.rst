@@ -104,21 +104,38 @@ own netlist the check fails on ``early_valid``'s D input and the missing
 flop (``make eco1-check-patch-broken``). Sign-off's equivalence check then
 proves the final netlist against the new synthesis.
 
-Only the nets of new, reconnected and removed cells are routed again: their
-wires are destroyed, the incremental global route gives them new guides and
-the detailed router keeps every other wire. Antennas are repaired with the
-route stage's 10% margin on the ratio, with a route after each repair that
-adds a diode. The release's ECO rounds repair timing to the ratio itself,
-so ``eco_close.tcl`` repeats the margin repair after them. It then puts
-back each cell of release 1.0's fill, under its own name, wherever it
-overlaps no cell, and fills what is left with cells named ``eco1_fill_*``.
+Only the nets of new, reconnected and removed cells are routed again, and
+the detailed router changes no other wire (``flow/scripts/eco_route.tcl``).
+Their wires are destroyed and the incremental global route gives them new
+guides. For each run of the router every other routed net is held: its
+wire is detached, the net turns special with the same shapes as special
+wires, which the router keeps and routes round, and its guides are kept
+aside; afterwards each held net gets its own wire and guides back
+unchanged. With the wires of the whole block free, as in run eco1-1, the
+router moved 166 other nets while it cleared its violations.
+
+The router keeps its pin access for the whole session, so a net that one
+run held cannot be routed by a later run of the same session. The route
+therefore runs in passes, each a session of its own
+(``flow/scripts/eco_route_pass.tcl``): when violations remain after 10
+iterations, the held nets that they name are set free and the next pass
+routes them too, up to three passes, the last with the route stage's full
+64 iterations. A last session repairs antennas with the route stage's 10%
+margin on the ratio, with a route after each repair that adds a diode. It
+holds every other net through the repair as well, since the repair's own
+global route tore up the wires of 26 nets beside an SRAM for one diode in
+a trial. The release's ECO rounds repair timing to the ratio itself, so
+``eco_close.tcl`` repeats the margin repair on every net after them, and
+routes any net that it changes or tears up. It then puts back each cell of
+release 1.0's fill, under its own name, wherever it overlaps no cell, and
+fills what is left with cells named ``eco1_fill_*``.
 
 Bounds
 ------
 
 The ECO's own goals in ``signoff/bin_partition_eco1.toml`` bound the
 frozen check's figures. They come from the plan, before the layout run
-(``reports/eco_plan.txt``), and run eco1-1 met two of them:
+(``reports/eco_plan.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -126,14 +143,17 @@ frozen check's figures. They come from the plan, before the layout run
    * - Figure
      - Bound
      - eco1-1
+     - eco1-2
      - Derivation
    * - ``cells_added``
      - 227
+     - 23
      - 23
      - 23 new cells, each with up to 8 pieces of new fill in the gaps
        beside it, and 20 cells for the timing rounds and antenna diodes
    * - ``cells_removed``
      - 194
+     - 7
      - 7
      - 7 dead cells of the old netlist, each with up to one more buffer of
        placement and repair, plus the fill under the new cells (134 sites,
@@ -141,15 +161,18 @@ frozen check's figures. They come from the plan, before the layout run
    * - ``nets_rerouted``
      - 188
      - 235
+     - 90
      - 88 pins of the new cells, twice the 30 pins of the dead cells, and
        40 nets for the timing rounds and antenna diodes
 
 Sign-off counts neither the diodes nor the fill as added cells. It counts
-as rerouted every net whose wires differ from release 1.0's or that is new:
-69 of the 70 nets that the patch routed again (23 of them new; one kept
-its wires), and 166 nets that the detailed router moved beside them while
-it cleared its violations and routed the antenna diodes. The derivation left those out, so the bound of 188
-is missed and the miss stands in ``signoff/pending``. The router's moves
-of untouched nets are known from the timing ECO's rounds; holding those
-nets as special wires during the route would keep them, and has not been
-tried.
+as rerouted every net whose wires differ from release 1.0's or that is
+new. In eco1-1 the router was free to move every wire, and it moved 166
+nets beside the patch's while it cleared its violations and routed the
+antenna diodes, so the bound was missed. Eco1-2 holds every net outside
+the route's list: the patch's 70 nets, one net whose Metal1 ran over a
+new cell, and 13 nets that the first pass's violations named
+(``runs/eco1-2.rst``). Sign-off's figure of 90 counts more than a
+comparison of the two DEFs' wires, which finds 83 nets new or changed, all
+of them in the route's list; the frozen check's own rule for a changed
+net was not read.

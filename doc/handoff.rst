@@ -31,8 +31,10 @@ committed as ``views/eco1/MANIFEST.tsv``; release 1.0's ``views/`` and
    * - View
      - Change
    * - partition GDS, DEF, netlists, SPEF
-     - 22 gates and one scan flop added, 7 gates removed, 70 nets routed
-       again, 8 antenna diodes; every other cell in place
+     - 22 gates and one scan flop added, 7 gates removed, 5 antenna
+       diodes; 83 nets new or with new wires (the patch's, and 13 held
+       nets set free where the new cells' pins lie under them); every
+       other cell and wire in place
    * - partition Liberty models
      - the timing of the changed paths; the partition's LEF is unchanged
    * - partition scan chain list

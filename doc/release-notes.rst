@@ -22,18 +22,21 @@ What changed:
 - The partition bench checks the early-replay rule under traffic and has a
   twelfth run, ``test=early_traffic``, which fails on release 1.0's RTL.
   The reference model holds both releases' rules.
-- The partition's layout gains 22 gates, the scan flop and 8 antenna
-  diodes, loses 7 gates, and 70 nets are routed again; every other cell
-  stays where it was (run eco1-1). The flop is in chain 0, which now holds
-  5,791 flops.
+- The partition's layout gains 22 gates, the scan flop and 5 antenna
+  diodes and loses 7 gates. 83 nets are new or have new wires: the
+  patch's, one net whose Metal1 ran over a new cell, and 13 that the
+  router needed beside them. Every other cell and wire stays as it was
+  (run eco1-2). The flop is in chain 0, which now holds 5,791 flops.
 - The top's layout is release 1.0's. Its GDS and Liberty models are
   written again with the new partition.
 
-Figures against release 1.0: partition setup +0.050 ns (+0.108 ns; the
-ECO's rerouted nets add 4 fF beside the worst path's long net), hold
-+0.051 ns, flat timing +0.050 / +1.097 / +0.044 ns, the top's clock
-margins unchanged, replay latency 4 cycles and a sustained rate of 1.5308
-events a cycle (1.5304).
+Figures against release 1.0, from run eco1-2: partition setup
++0.108 ns and hold +0.051 ns at the finish stage, as release 1.0; flat
+timing +0.108 / +1.121 / +0.044 ns; the top's clock margins unchanged; replay latency 4
+cycles and a sustained rate of 1.5308 events a cycle (1.5304). Run eco1-1,
+whose router moved 166 other nets, had lost 0.058 ns of setup by coupling
+and missed the ECO's own bound on rerouted nets; eco1-2 holds every other
+net in its route.
 
 Release 1.0
 -----------

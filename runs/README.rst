@@ -452,12 +452,25 @@ estimates. Records of the runs are in the files named in the first column.
      - 0
      - 0 router violations, 0 antenna nets, drc passes
      - 803,674 (60.6% final)
+   * - `eco1-2 <eco1-2.rst>`_
+     - partition, top views
+     - functional ECO eco1 again on rebuild-2's final partition, every
+       other net held in the route: 23 cells added, 7 removed, 90 nets
+       rerouted (bound 188), 5 antenna diodes, no timing round needed;
+       SIGNOFF PASS at the partition, SIGNOFF PASS at the top
+     - +0.108 / met
+     - 0
+     - +0.049 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, drc passes
+     - 803,658 (60.6% final)
 
 The partition reached GDS and a full sign-off run in route-1, route-2,
 route-4, route-5, route-8, route-14, route-16, route-17, route-19 and
 route-20 to route-22, and again in rebuild-1 and rebuild-2; route-16 passes
 for the first freeze, and route-20, route-22, rebuild-1 and rebuild-2 for
-the second. ECO eco1 reached GDS and a full sign-off run in eco1-1.
+the second. ECO eco1 reached GDS and a full sign-off run in eco1-1 and
+eco1-2, and passes in eco1-2.
 The top reached GDS in top-route-1 to top-route-7, top-route-9,
 top-route-10, top-route-12 and rebuild-1; top-route-7 is signed off against route-16's
 views and GDS, top-route-10 against route-20's and top-route-12 against

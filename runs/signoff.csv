@@ -15,19 +15,19 @@ bin_partition,timed_endpoints,34282
 bin_partition,wire_length_um,3.03912e+06
 bin_partition_eco1,bench_early_replays_checked,24
 bin_partition_eco1,bench_replay_latency_cycles,4
-bin_partition_eco1,cell_area_um2,803674
+bin_partition_eco1,cell_area_um2,803658
 bin_partition_eco1,core_area_um2,1.84906e+06
 bin_partition_eco1,die_area_um2,1.90776e+06
 bin_partition_eco1,excepted_endpoints,7508
 bin_partition_eco1,exceptions,12
-bin_partition_eco1,hold_slack_ns,0.049157
+bin_partition_eco1,hold_slack_ns,0.049499
 bin_partition_eco1,max_delays_ns,58.695
 bin_partition_eco1,period_ns,8.695
-bin_partition_eco1,power_mw,25.1498
-bin_partition_eco1,setup_slack_ns,0.049857
+bin_partition_eco1,power_mw,25.1469
+bin_partition_eco1,setup_slack_ns,0.108148
 bin_partition_eco1,synth_cells,36684
 bin_partition_eco1,timed_endpoints,34288
-bin_partition_eco1,wire_length_um,3.0424e+06
+bin_partition_eco1,wire_length_um,3.04262e+06
 sardine_bin,bench_cycles,318013
 sardine_bin,bench_hot_ring_full_cycles,2491
 sardine_bin,bench_spread_ring_full_cycles,0
@@ -57,7 +57,7 @@ sardine_bin_eco1,exceptions,12
 sardine_bin_eco1,hold_slack_ns,0.044106
 sardine_bin_eco1,max_delays_ns,58.695
 sardine_bin_eco1,period_ns,8.695
-sardine_bin_eco1,power_mw,134.181
+sardine_bin_eco1,power_mw,134.169
 sardine_bin_eco1,setup_slack_ns,0.450498
 sardine_bin_eco1,synth_cells,18212
 sardine_bin_eco1,timed_endpoints,30210

@@ -37,52 +37,56 @@ eco1-src` applies to a copy, and release 1.0's sources and scripts are
 unchanged, so `make signoff` still builds release 1.0 first. `make eco1`
 then synthesizes the patched RTL, brings the changed logic into release
 1.0's final partition database, places the new cells with every other
-cell held, routes only the changed nets and ends with the release's own
-timing, fill, extraction and GDS steps. The top keeps release 1.0's
-database; its GDS is streamed again with the new partition.
+cell held, routes only the changed nets with every other net held as
+special wires, and ends with the release's own timing, fill, extraction
+and GDS steps. The top keeps release 1.0's database; its GDS is streamed
+again with the new partition.
 
-The figures of release 1.1 come from run eco1-1 (`runs/eco1-1.rst`) on
-run rebuild-2, a build of release 1.0 at commit 59a5972 whose partition
-and top match release 1.0's manifest (`runs/rebuild-2.rst`).
+The figures of release 1.1 come from run eco1-2 (`runs/eco1-2.rst`,
+`make eco1` at commit a6b382c) on run rebuild-2, a build of release 1.0
+at commit 59a5972 whose partition and top match release 1.0's manifest
+(`runs/rebuild-2.rst`).
 
-| Figure | Release 1.0 | Release 1.1 (eco1-1) |
+| Figure | Release 1.0 | Release 1.1 (eco1-2) |
 |---|---|---|
-| Cells added, removed; nets routed again | | 23 cells (22 gates, 1 scan flop) and 8 antenna diodes added, 7 removed; 70 nets |
-| Partition setup at slow, hold at fast (sign-off) | +0.108 ns, +0.050 ns | +0.050 ns, +0.049 ns |
-| Partition port skew, clock-pin slew at typical, IR drop, power | 0.434 ns, 107 ps, 0.106%, 25.155 mW | 0.433 ns, 108 ps, 0.103%, 25.150 mW |
-| Flat timing: core_clk setup, det_clk setup, hold | +0.108, +1.039, +0.044 ns | +0.050, +1.097, +0.044 ns |
+| Cells added, removed; nets rerouted (sign-off's frozen check, plan's bounds 227, 194, 188) | | 23 (22 gates, 1 scan flop), 7; 90 nets, plus 5 antenna diodes |
+| Partition setup at slow, hold at fast (sign-off) | +0.10828 ns, +0.04956 ns | +0.10815 ns, +0.04950 ns |
+| Partition port skew, clock-pin slew at typical, IR drop, power | 0.434 ns, 107 ps, 0.106%, 25.155 mW | 0.434 ns, 107 ps, 0.103%, 25.147 mW |
+| Flat timing: core_clk setup, det_clk setup, hold | +0.108, +1.039, +0.044 ns | +0.108, +1.121, +0.044 ns |
 | `check-top-clock` at fast: skew to bus registers, insertion | 0.083 ns, 1.369 ns | 0.083 ns, 1.369 ns |
-| Top setup at slow, hold at fast, power (sign-off, partitions by their models) | +0.4505 ns, +0.044 ns, 134.26 mW | +0.4505 ns, +0.044 ns, 134.18 mW |
+| Top setup at slow, hold at fast, power (sign-off, partitions by their models) | +0.4505 ns, +0.044 ns, 134.26 mW | +0.4505 ns, +0.044 ns, 134.17 mW |
 | Router violations, antenna nets | 0, 0 | 0, 0 (antennas repaired to 10% under the ratio) |
-| Partition cell area, utilization | 803,440 um2, 60.6% | 803,674 um2, 60.6% |
+| Partition cell area, utilization | 803,440 um2, 60.6% | 803,658 um2, 60.6% |
 | Replay latency (limit 6 cycles) | 4 cycles | 4 cycles |
 | Sustained rate (limit 1.45 events a cycle) | 1.5304 | 1.5308 |
 | Early replays on an empty ring, below the fullest (probe, `test=early_traffic`) | 14, 7 of 41 | 0, 0 of 24 |
 
-The worst setup path is release 1.0's own, from `u_packer.word_index[0]`
-to `mo_data[27]`; the ECO's rerouted nets run beside its long net
-`_11077_` and add 4 fF to it, which costs 0.058 ns.
+Partition setup and hold are 0.13 ps and 0.07 ps below release 1.0's:
+the new flop hangs on the clock leaf net `clknet_5_9_0_core_clk`, which
+is routed again, and the tree's loads and arrivals move by under 1 ps
+(`clkbuf_2_2_0_core_clk` drives 55.80 fF in place of 56.42 fF). The
+first ECO run, eco1-1, let the router move 166 other nets; that cost
+release 1.0's worst path 0.058 ns by coupling and missed the ECO's own
+bound on rerouted nets (235 against 188). Eco1-2 holds them.
 
-Release 1.1 is not signed off yet. The partition's sign-off of eco1-1 is
-SIGNOFF OPEN: every check passes, the frozen check (ports, pins, pin
-order, outline, no start cell moved, the 7 removed cells listed) and
-equivalence with the new synthesis among them, but the ECO's own goal on
-rerouted nets is missed, 235 against the plan's bound of 188, because
-the detailed router moved 166 nets beside the ECO's (`doc/eco1.rst`).
-The miss is listed in `signoff/pending`, and the top's levels check,
-which reads the partition's verdict, stays open with it. The top's
-sign-off with the ECO's partition is SIGNOFF OPEN with 31 checks passed
-(frozen against release 1.0's top included, setup +0.4505 ns, hold
-+0.044 ns, power 134.18 mW) and levels open. The project's checks on the
-ECO databases pass: both floorplan checks (the partition's against
-release 1.0's final utilization), `check-rebank`, `check-memories`,
-`check-top-clock`, flat timing, the four-state reset simulation of the
-patched RTL, and scan shift through every chain at both levels.
-`signoff run --release` cannot pass with an open item and has not been
-run on the ECO's databases. The rebuild of release 1.0 and the ECO from a
-fresh clone of one commit has not been run either: rebuild-2 built
-release 1.0 at commit 59a5972 through `make signoff`, and eco1-1 ran
-`make eco1` and the ECO's checks on it in a working copy.
+Sign-off of the ECO databases (eco1-2): SIGNOFF PASS at the partition
+(`signoff/bin_partition_eco1.toml`, 31 groups passed, frozen against
+release 1.0's final database and the ECO's goals among them) and
+SIGNOFF PASS at the top (`signoff/sardine_bin_eco1.toml`, 32 groups
+passed, frozen against release 1.0's top database and levels, which reads
+the partition's verdict, among them). `signoff run --release` is run at the release commit (below). The project's checks on the ECO databases
+pass: both floorplan checks (the partition's against release 1.0's final
+utilization), `check-rebank`, `check-memories`, `check-top-clock`, flat
+timing in both modes at both corners, the four-state reset simulation of
+the patched RTL, and scan shift through every chain at both levels.
+
+Release 1.1 is not closed yet: the rebuild of release 1.0 and the ECO by
+`make signoff` from a fresh clone of the release 1.1 commit has not been
+run. Run rebuild-3 (`runs/rebuild-3.rst`), `make signoff THREADS=7` in a
+fresh clone of commit 71e7a83, whose release 1.0 stage inputs are those of
+release 1.1, rebuilt release 1.0 at both levels, and its hand-off compares
+32 of 32 equal with `views/MANIFEST.tsv`. `make signoff SIGNOFF_FROM=eco`
+starts the ECO from such a build once its hand-off compares equal.
 
 ## Release 1.0
 
@@ -304,9 +308,15 @@ Weaknesses found and not yet mended:
   over the kit's ratio itself, without the route stage's 10% margin. The
   functional ECO's own route and a step after its timing rounds repair to
   the margin.
-- The functional ECO's rerouted nets cost release 1.0's worst path
-  0.058 ns by coupling (`runs/eco1-1.rst`); the timing rounds act only on
-  a negative slack and left it at +0.050 ns.
+- The functional ECO's route holds every other net as special wires, and
+  the router then takes those wires and the cells' pins as fixed and
+  checks neither against the other. The ECO's script sets free each held
+  net whose Metal1 runs over a new cell or diode (`eco_cover_nets`); a
+  conflict of another kind between a held wire and a new cell would reach
+  sign-off's routing and LVS checks without the router seeing it. The
+  router also keeps its pin access for a whole session, so each pass that
+  frees held nets is a session of its own; these are the router's traits
+  as found in eco1-2's trials, not documented behaviour.
 - The functional ECO's plan finds the changed registers by simulating both
   syntheses on 16,384 biased random vectors and takes 13 nets of the
   database by their values on those vectors. A difference that no vector
