@@ -440,6 +440,18 @@ estimates. Records of the runs are in the files named in the first column.
      - 0 / 13 cells
      - as route-22 and top-route-12
      - 803,440 / 793,285
+   * - `rebuild-3 <rebuild-3.rst>`_
+     - both
+     - ``make signoff`` in a fresh clone of commit 71e7a83 (release 1.0's
+       stage inputs); every release 1.0 step that ended passed, SIGNOFF
+       PASS at both levels, hand-off compare 32 of 32; stopped in the top's
+       scan simulation, before its ECO steps
+     - +0.108 / met (partition), +0.450 / met (top)
+     - 0
+     - +0.050 / +0.044 at fast
+     - 0 / 13 cells
+     - as route-22 and top-route-12
+     - 803,440 / 793,285
    * - `eco1-1 <eco1-1.rst>`_
      - partition, top views
      - functional ECO eco1 on rebuild-2's final partition: 23 cells added,
@@ -457,7 +469,8 @@ estimates. Records of the runs are in the files named in the first column.
      - functional ECO eco1 again on rebuild-2's final partition, every
        other net held in the route: 23 cells added, 7 removed, 90 nets
        rerouted (bound 188), 5 antenna diodes, no timing round needed;
-       SIGNOFF PASS at the partition, SIGNOFF PASS at the top
+       SIGNOFF PASS at both levels, then with ``--release`` at commit
+       3edabb9
      - +0.108 / met
      - 0
      - +0.049 at fast
@@ -467,7 +480,7 @@ estimates. Records of the runs are in the files named in the first column.
 
 The partition reached GDS and a full sign-off run in route-1, route-2,
 route-4, route-5, route-8, route-14, route-16, route-17, route-19 and
-route-20 to route-22, and again in rebuild-1 and rebuild-2; route-16 passes
+route-20 to route-22, and again in rebuild-1, rebuild-2 and rebuild-3; route-16 passes
 for the first freeze, and route-20, route-22, rebuild-1 and rebuild-2 for
 the second. ECO eco1 reached GDS and a full sign-off run in eco1-1 and
 eco1-2, and passes in eco1-2.

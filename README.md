@@ -42,6 +42,11 @@ special wires, and ends with the release's own timing, fill, extraction
 and GDS steps. The top keeps release 1.0's database; its GDS is streamed
 again with the new partition.
 
+Release 1.1 is commit 3edabb9: the ECO's patches and scripts, its
+sign-off configurations, both levels' views in `views/eco1` with their
+hand-off manifest, and the figures recorded by eco1-2's sign-off. Later
+commits add only run records and documents.
+
 The figures of release 1.1 come from run eco1-2 (`runs/eco1-2.rst`,
 `make eco1` at commit a6b382c) on run rebuild-2, a build of release 1.0
 at commit 59a5972 whose partition and top match release 1.0's manifest
@@ -74,19 +79,25 @@ Sign-off of the ECO databases (eco1-2): SIGNOFF PASS at the partition
 release 1.0's final database and the ECO's goals among them) and
 SIGNOFF PASS at the top (`signoff/sardine_bin_eco1.toml`, 32 groups
 passed, frozen against release 1.0's top database and levels, which reads
-the partition's verdict, among them). `signoff run --release` is run at the release commit (below). The project's checks on the ECO databases
+the partition's verdict, among them). At commit 3edabb9, `signoff run --release` gives SIGNOFF PASS at both
+levels on the same databases: the partition with 32 groups passed (record
+included) and the top with 33. The project's checks on the ECO databases
 pass: both floorplan checks (the partition's against release 1.0's final
 utilization), `check-rebank`, `check-memories`, `check-top-clock`, flat
 timing in both modes at both corners, the four-state reset simulation of
 the patched RTL, and scan shift through every chain at both levels.
 
-Release 1.1 is not closed yet: the rebuild of release 1.0 and the ECO by
-`make signoff` from a fresh clone of the release 1.1 commit has not been
-run. Run rebuild-3 (`runs/rebuild-3.rst`), `make signoff THREADS=7` in a
-fresh clone of commit 71e7a83, whose release 1.0 stage inputs are those of
-release 1.1, rebuilt release 1.0 at both levels, and its hand-off compares
-32 of 32 equal with `views/MANIFEST.tsv`. `make signoff SIGNOFF_FROM=eco`
-starts the ECO from such a build once its hand-off compares equal.
+Release 1.1 is not closed yet: `make signoff` from a fresh clone of
+commit 3edabb9 (release 1.0, then the ECO from its databases) has not been
+run, so the ECO has not yet been shown to reach the same verdicts and
+figures from a clean build. What was run towards it: run rebuild-3
+(`runs/rebuild-3.rst`), `make signoff THREADS=7` in a fresh clone of
+commit 71e7a83, whose release 1.0 stage inputs are those of release 1.1,
+rebuilt release 1.0 at both levels with SIGNOFF PASS at each, and its
+hand-off compares 32 of 32 equal with `views/MANIFEST.tsv`. `make signoff
+SIGNOFF_FROM=eco` starts the ECO from such a build once its hand-off
+compares equal. CI (`.ci/run`) passed 19 of 19 steps in a fresh clone of
+commit 3edabb9 with an empty HOME, beside the sign-off runs.
 
 ## Release 1.0
 
@@ -413,7 +424,7 @@ on an otherwise idle machine.
 | `make eco1-views`, `make eco1-top-gds`, `make eco1-top-views` | ECO eco1's partition views for the top in `build/bin_partition_eco1/views`, and in `build/sardine_bin_eco1` the top's GDS streamed from release 1.0's DEF with that partition and the top's views with its models |
 | `make eco1-handoff HANDOFF_RUN=...`, `make eco1-handoff-compare`, `make eco1-handoff-commit-views` | the hand-off with ECO eco1's partition in `build/handoff_eco1`, its compare with `views/eco1/MANIFEST.tsv`, and its views copied into `views/eco1` |
 | `make eco1-check-floorplan eco1-scan-sim eco1-top-scan-sim eco1-check-top-clock eco1-flat-timing eco1-check-rebank eco1-xsim` | the checks above on ECO eco1's databases with release 1.0's top, and the four-state reset simulation of its patched RTL |
-| `make signoff` | every level to GDS, the sign-off command at each level and the checks above, for release 1.0 and then for ECO eco1, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours) |
+| `make signoff [SIGNOFF_FROM=eco]` | every level to GDS, the sign-off command at each level and the checks above, for release 1.0 (ending with its hand-off compared with `views/MANIFEST.tsv`) and then for ECO eco1, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours); with `SIGNOFF_FROM=eco`, the ECO alone from a build of release 1.0 in `build/` once its hand-off compares equal |
 | `python3 scripts/stage_figures.py BUILD` | setup and hold after each partition stage, from the stage reports |
 | `make -C tests/units/frontend test lint timing` | front-end unit benches, their lint, and the MLP's longest paths at the slow corner |
 
