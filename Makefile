@@ -372,13 +372,10 @@ check-top-clock: $(or $(DB),$(TOP_DIR)/6_cts.odb)
 	$(TOP_ENV) CHECK_DB=$< CLOCK_CORNER=fast $(OPENROAD) -log $(TOP_DIR)/logs/check_top_clock_fast.log scripts/check_top_clock.tcl
 
 # Every level to GDS, the sign-off command at each level and the project's
-# own checks (hours; outside CI). SIGNOFF_FROM=eco starts the ECO from a
-# build of release 1.0 already in build/, once its hand-off compares equal
-# with views/MANIFEST.tsv.
-SIGNOFF_FROM ?= release
+# own checks (hours; outside CI)
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) SIGNOFF_FROM=$(SIGNOFF_FROM) scripts/signoff_all.sh
+	THREADS=$(THREADS) scripts/signoff_all.sh
 
 # Hand-off views
 #
@@ -452,7 +449,3 @@ check-rebank-broken:
 	awk '!moved && $$3 ~ /^RM_IHPSG13_/ && $$6 == "(" { $$7 += 10000; moved = 1 } { print } \
 	    END { if (!moved) { print "check-rebank-broken: no SRAM to move" > "/dev/stderr"; exit 1 } }' $(DEF) > $$copy && \
 	$(REBANK_CHECK) $$copy
-
-# Functional ECOs on release 1.0
-include eco/eco1.mk
-include eco/eco1_top.mk

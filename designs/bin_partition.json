@@ -61,7 +61,8 @@
       "+test=config +part=0 +seed=7",
       "+test=vectors +part=0 +seed=8",
       "+test=reset_alone +part=2 +seed=9",
-      "+test=reset_sweep +part=2 +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=reset_sweep +part=2 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=early_traffic +part=1 +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,7 @@ module bucket_packer #(
     localparam [2:0] OP_CHUNK = 3'd2;
     localparam [2:0] OP_SCAN = 3'd3;
     localparam [2:0] OP_CLEAR = 3'd4;
+    localparam [2:0] OP_SWEEP = 3'd5;
 
     // Bucket state: {count[11:0], head[10:0], fill[1:0]} per bucket
     reg [SW*BUCKETS-1:0] state_q;
@@ -99,6 +100,9 @@ module bucket_packer #(
     reg        flush_active;
     reg [7:0]  flush_next;
     reg [7:0]  flush_retired;
+    reg [10:0] threshold_seen;
+    reg        sweep_active;
+    reg [7:0]  sweep_next;
     reg        job_active;
     reg        job_snapped;
     reg        job_running;
@@ -111,6 +115,7 @@ module bucket_packer #(
     reg [7:0]  scan_next;
     reg [11:0] best_count;
     reg [6:0]  best_bucket;
+    reg        scan_clean;
     reg        early_q;
     reg [6:0]  early_bucket_q;
 
@@ -153,6 +158,7 @@ module bucket_packer #(
     wire s2_chunk = s2_valid & (s2_op == OP_CHUNK);
     wire s2_scan = s2_valid & (s2_op == OP_SCAN);
     wire s2_clear = s2_valid & (s2_op == OP_CLEAR);
+    wire s2_sweep = s2_valid & (s2_op == OP_SWEEP);
     wire s2_complete = (s2_record & (s2_fill == 2'd3)) | (s2_flush & (s2_fill != 2'd0));
     wire line_start;
 
@@ -216,7 +222,7 @@ module bucket_packer #(
 
     wire [SW-1:0] s2_snapshot = {s2_count, s2_head, s2_fill};
     wire [SW-1:0] s2_new = {new_count, new_head, new_fill};
-    wire          state_write = s2_go & ~s2_scan;
+    wire          state_write = s2_go & ~s2_scan & ~s2_sweep;
 
     // Forwarded state for the op behind. A chunk is never followed closely
     // enough to need it, so the chunk arithmetic stays off this path.
@@ -230,12 +236,14 @@ module bucket_packer #(
 
     // Queue decision. Lines already claimed by the running replay of this
     // bucket do not count toward its threshold, so the replay does not queue
-    // its own bucket again.
+    // its own bucket again. A record that closes a line compares the count
+    // with it, and a threshold sweep compares the count as it stands.
     wire        s2_job_bucket = job_active & job_snapped & (s2_bucket == job_bucket);
     wire [11:0] added_plus = job_added + 12'd1;
     wire [11:0] lines_waiting = s2_job_bucket ? added_plus : count_plus;
     wire        lines_before = s2_job_bucket ? (job_added != 12'd0) : (s2_count != 12'd0);
-    wire        queue_set = s2_go & ((s2_record & fill_wrap & (lines_waiting >= {1'b0, threshold_lines})) | (s2_flush & (fill_closed | lines_before)));
+    wire [11:0] lines_held = s2_job_bucket ? job_added : s2_count;
+    wire        queue_set = s2_go & ((s2_record & fill_wrap & (lines_waiting >= {1'b0, threshold_lines})) | (s2_flush & (fill_closed | lines_before)) | (s2_sweep & (lines_held >= {1'b0, threshold_lines})));
     wire        queue_clear = s2_go & ((s2_chunk & ~job_snapped) | s2_clear);
 
     // Stage 1 to stage 2
@@ -264,9 +272,10 @@ module bucket_packer #(
     wire issue_chunk = ~issue_clear & job_active & ~chunk_pending & (~job_snapped | (job_running & ~read_full));
     wire issue_record = ~issue_clear & ~issue_chunk & rec_allowed & fifo_pending;
     wire issue_flush = ~issue_clear & ~issue_chunk & rec_allowed & ~fifo_pending & flush_active & (flush_next != BUCKET_COUNT);
+    wire issue_sweep = ~issue_clear & ~issue_chunk & ~issue_record & ~issue_flush & sweep_active;
     wire scan_allowed = scan_enable & ~clear_active & ~flush_active & ~early_q;
-    wire issue_scan = ~issue_clear & ~issue_chunk & ~issue_record & ~issue_flush & scan_allowed;
-    wire issue_any = ~chunk_ahead & (issue_clear | issue_chunk | issue_record | issue_flush | issue_scan);
+    wire issue_scan = ~issue_clear & ~issue_chunk & ~issue_record & ~issue_flush & ~issue_sweep & scan_allowed;
+    wire issue_any = ~chunk_ahead & (issue_clear | issue_chunk | issue_record | issue_flush | issue_sweep | issue_scan);
 
     reg [2:0] issue_op;
     reg [6:0] issue_bucket;
@@ -286,6 +295,9 @@ module bucket_packer #(
         end else if (issue_flush) begin
             issue_op = OP_FLUSH;
             issue_bucket = flush_next[6:0];
+        end else if (issue_sweep) begin
+            issue_op = OP_SWEEP;
+            issue_bucket = sweep_next[6:0];
         end
     end
 
@@ -434,6 +446,27 @@ module bucket_packer #(
         end
     end
 
+    // Threshold sweep: a new threshold is compared with every bucket's line
+    // count in free issue slots, so that a bucket already at or above it is
+    // queued without waiting for its next line. Records go first.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold_seen <= 11'd0;
+            sweep_active <= 1'b0;
+            sweep_next <= 8'd0;
+        end else begin
+            threshold_seen <= threshold_lines;
+            if (threshold_lines != threshold_seen) begin
+                sweep_active <= 1'b1;
+                sweep_next <= 8'd0;
+            end else if (issue & issue_sweep) begin
+                sweep_next <= sweep_next + 8'd1;
+                if (sweep_next == LAST_BUCKET)
+                    sweep_active <= 1'b0;
+            end
+        end
+    end
+
     // Replay job: the first chunk takes the line count and clears the queued
     // bit, later chunks read lines only after the owner has said go
     always @(posedge clk or negedge rst_n) begin
@@ -486,28 +519,39 @@ module bucket_packer #(
         end
     end
 
-    // Early replay candidate: one pass over all buckets in idle slots
+    // Early replay candidate: one pass over all buckets in idle slots. A
+    // change of any bucket's line count drops the candidate and spoils the
+    // pass in progress, so a candidate that is held is still the fullest
+    // bucket when it is taken.
     wire scan_better = (s2_count > best_count);
+    wire count_change = line_start | (s2_go & s2_chunk & (chunk_lines != 3'd0));
+    wire scan_first = s2_scan & ~clear_active & (s2_bucket == 7'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scan_next <= 8'd0;
             best_count <= 12'd0;
             best_bucket <= 7'd0;
+            scan_clean <= 1'b0;
             early_q <= 1'b0;
             early_bucket_q <= 7'd0;
         end else if (clear_start) begin
             scan_next <= 8'd0;
             best_count <= 12'd0;
+            scan_clean <= 1'b0;
             early_q <= 1'b0;
         end else begin
             if (issue & issue_scan)
                 scan_next <= (scan_next == LAST_BUCKET) ? 8'd0 : scan_next + 8'd1;
-            if (early_accept)
+            if (count_change)
+                scan_clean <= 1'b0;
+            else if (scan_first)
+                scan_clean <= 1'b1;
+            if (early_accept | count_change)
                 early_q <= 1'b0;
             if (s2_scan & ~clear_active) begin
                 if ({1'b0, s2_bucket} == LAST_BUCKET) begin
-                    early_q <= scan_better | (best_count != 12'd0);
+                    early_q <= scan_clean & (scan_better | (best_count != 12'd0));
                     early_bucket_q <= scan_better ? s2_bucket : best_bucket;
                     best_count <= 12'd0;
                 end else if (scan_better) begin

@@ -112,7 +112,7 @@ module config_regs (
                 if (send_count == 3'd0)
                     state_next = WAIT_DONE;
             WAIT_DONE:
-                if (all_done && wait_count == 3'd7)
+                if (all_done && scheduler_empty && wait_count == 3'd7)
                     state_next = TRAILER;
             TRAILER:
                 if (trailer_ready)
@@ -127,8 +127,11 @@ module config_regs (
 
     // The idle and done waits need eight cycles in a row, which covers the
     // status registers on both sides of the partition pins and the crossbar
-    // stages between a partition output and its owner.
-    wire hold_waiting = (state == START_SETTLE) || (state == WAIT_IDLE && all_idle) || (state == WAIT_DONE && all_done);
+    // stages between a partition output and its owner. A partition is done
+    // once its last trailer word is in the scheduler, so the done wait also
+    // needs the scheduler empty: the top trailer is then the only command
+    // left and is issued after every partition beat.
+    wire hold_waiting = (state == START_SETTLE) || (state == WAIT_IDLE && all_idle) || (state == WAIT_DONE && all_done && scheduler_empty);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
