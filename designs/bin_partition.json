@@ -57,7 +57,7 @@
       "+test=saturate +part=2 +seed=4",
       "+test=full_ring +part=3 +seed=5",
       "+test=hot_tile +part=1 +seed=6",
-      "+test=early +part=1 +seed=11",
+      "+test=early+threshold_lower +part=1 +seed=11",
       "+test=config +part=0 +seed=7",
       "+test=vectors +part=0 +seed=8",
       "+test=reset_alone +part=2 +seed=9",

@@ -57,13 +57,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +share=2222 +window=262144",
-      "+test=frames +seed=1",
-      "+test=frames +seed=2",
+      "+test=workload +owners=turn +tiles=0,17 +stall_pct=0 +window=262144",
+      "+test=workload +share=1331 +threshold=8188 +tiles=0,17 +stall_pct=0 +window=262144",
+      "+test=frames",
+      "+test=trailer_order",
       "+test=spread",
       "+test=hot",
       "+test=vectors",
-      "+test=det_reset +seed=1",
-      "+test=det_reset +seed=2",
+      "+test=det_reset",
       "+test=core_reset +seed=1",
       "+test=core_reset +seed=2",
       "+test=resets +verilator+rand+reset+2"

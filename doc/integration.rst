@@ -30,7 +30,8 @@ its DDR2 space.
    * - Region
      - Beats
    * - bucket rings
-     - 0x000000 to 0x07FFFF (with 64 buckets a partition)
+     - 0x000000 to 0x01FFFF, 0x040000 to 0x05FFFF, 0x080000 to 0x09FFFF
+       and 0x0C0000 to 0x0DFFFF (with 64 buckets a partition)
    * - image
      - 0x100000 to 0x11FFFF
    * - trailers
@@ -53,6 +54,14 @@ Clocks and resets
 asynchronously and must be held for at least 80 ns. Either reset clears the
 link FIFOs, so the words in them are lost. A detector reset alone keeps the
 frame open.
+
+Asserting either reset makes every ``ev*_ready`` fall at once. With
+``core_rst_n`` that can be at any time in a ``det_clk`` cycle, and a
+coincidence processor that is not reset with ``core_rst_n`` may sample ready
+just as it falls. Such a processor must hold ``ev*_valid`` low across the
+assertion, or else treat the word offered in that cycle as lost whether it saw
+ready high or low, with handshake logic that tolerates that one uncertain
+sample.
 
 Each clock enters at one port buffer, and every other port that switches
 has a buffer of its own next to its pin. Inside, ``core_clk`` reaches the

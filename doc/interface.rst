@@ -84,11 +84,13 @@ link FIFO's clear handshake below.
    * - ``core_rst_n`` alone
      - Clears every ``core_clk`` register: frame state (closed), bucket
        pointers, tile-used bits, resident tile (none), counters, crossbar,
-       scheduler and return buffers. Through its synchronizer into
-       ``det_clk`` it also clears the write side of each link FIFO, so every
-       word held in a link FIFO is discarded. The memory controller's user
-       side is reset by the same pin (integration rule), so no read is
-       outstanding after a core reset. The frame in progress is lost.
+       scheduler and return buffers. Like ``det_rst_n``, its assertion also
+       clears the write side of each link FIFO at once, so ``ev*_ready``
+       falls asynchronously and every word held in a link FIFO is discarded.
+       The release reaches ``det_clk`` through that domain's two-stage
+       synchronizer. The memory controller's user side is reset by the same
+       pin (integration rule), so no read is outstanding after a core reset.
+       The frame in progress is lost.
    * - ``det_rst_n`` alone
      - Clears every ``det_clk`` register and, through a synchronizer into
        ``core_clk``, the read side of each link FIFO. Words in the FIFOs are
@@ -162,11 +164,13 @@ Top level ports
      - ``core_clk``
      - 0 closed, 1 open, 2 starting, 3 draining
 
-Memory controller rules. Commands execute in the order issued. A read issued
-after a write to the same address returns the written data, and a read issued
-before a write returns the old data. Read beats return in order, any number of
-cycles later; the top always takes them. Data bit ``32*i + j`` of a beat is bit
-``j`` of the i-th 32-bit word of that beat (word 0 is the least significant).
+Memory controller rules. ``mc_cmd_valid``, once high, stays high with the
+command and ``mc_wdata`` stable until ``mc_cmd_ready`` takes it. Commands
+execute in the order issued. A read issued after a write to the same address
+returns the written data, and a read issued before a write returns the old
+data. Read beats return in order, any number of cycles later; the top always
+takes them. Data bit ``32*i + j`` of a beat is bit ``j`` of the i-th 32-bit
+word of that beat (word 0 is the least significant).
 
 Event word (``ev*_data``)
 -------------------------
@@ -256,7 +260,8 @@ Registers
 ---------
 
 Registers are written by configuration packets on link 0 and broadcast to all
-partitions. There is no read path; the frame trailer records the state.
+partitions. A register keeps only the data bits of its Bits column. There is
+no read path, and the frame trailer records the state.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +301,9 @@ partitions. There is no read path; the frame trailer records the state.
      - ``REPLAY_THRESHOLD``
      - 12:0
      - 4096
-     - records; a bucket is queued at ``ceil(T/4)`` ring lines; legal 4 to
-       8188, 0 to 3 read as 4 and larger values as 8188
+     - records, and a bucket is queued at ``ceil(T/4)`` ring lines. Legal
+       values are 4 to 8,188. Of bits 12:0, 0 to 3 read as 4 and 8,189 to
+       8,191 as 8,188.
    * - 0x07
      - ``REPLAY_CONTROL``
      - 0
@@ -308,7 +314,10 @@ partitions. There is no read path; the frame trailer records the state.
 Geometry registers (0x01 to 0x05) take a write only while the frame is closed.
 A write to them while a frame is open or draining is ignored and counted in
 the top's trailer. ``REPLAY_THRESHOLD`` and ``REPLAY_CONTROL`` take effect at
-once. Writes to other addresses are ignored and counted too.
+once. A lowered ``REPLAY_THRESHOLD`` queues every bucket whose ring already
+holds ``ceil(T/4)`` lines, within ``BUCKETS`` free pipeline slots of the
+partition (``BUCKETS`` cycles when no records arrive). Writes to other
+addresses are ignored and counted too.
 
 Frame control
 -------------
@@ -317,11 +326,12 @@ After reset the frame is closed. Link 0 is ready outside a frame: it passes
 configuration packets and drops and counts coincidences. Links 1 to 3 are held
 not ready outside a frame.
 
-Frame start (opcode 0x02, frame closed). The top holds link 0 (it stops taking
-link words behind the start packet) until every partition has cleared its
-bucket pointers, bucket lines, tile-used bits and resident tile, and then
-opens the frame. Events behind the start packet belong to the new frame. A
-start while a frame is open is ignored and counted.
+Frame start (opcode 0x02, frame closed). Every partition clears its bucket
+pointers, bucket lines, tile-used bits and resident tile. ``frame_state``
+reads 1 once the start has been broadcast, and each partition takes link words
+only after its clear, about ``BUCKETS`` cycles later. Link 0's words behind
+the start packet wait until then and belong to the new frame. A start while a
+frame is open is ignored and counted.
 
 Frame drain (opcode 0x03, frame open). Link 0 stops taking words after the
 drain packet; words behind it (a next start packet too) wait in link 0's FIFO
@@ -333,7 +343,7 @@ that ready is low), flushes partial lines padded with invalid records, replays
 every non-empty bucket, writes back the resident tile, and writes the trailer.
 The replay queue keeps running through every step. ``frame_state`` returns to 0
 after the last trailer beat has been issued to the controller. A drain while
-the frame is closed is ignored and counted.
+the frame is closed is ignored, and no trailer counts it.
 
 DDR map
 -------
@@ -348,8 +358,9 @@ Beat addresses (24 bits):
      - Content
    * - bucket rings
      - ``{4'h0, part[1:0], bucket[6:0], line[10:0]}``
-     - 2,048 lines of four records for each bucket; record i of a line is
-       word i of the beat
+     - 2,048 lines of four records for each bucket, record i of a line in
+       word i of the beat. After a start each ring is written from line 0
+       upward and wraps after line 2,047.
    * - image
      - ``{4'h1, 3'b000, part[1:0], tile[6:0], beat[7:0]}``
      - voxel v of a tile is count lane ``v & 7`` (16 bits, lane 0 least
@@ -365,49 +376,80 @@ Only tiles whose tile-used bit is set in the trailer are written in a frame;
 the others hold whatever an earlier frame left. A tile's first use in a frame
 starts from zero counts. Counts saturate at 65,535.
 
-.. list-table:: Partition trailer (words 0 to 3 of each beat)
+.. list-table:: Partition trailer
    :header-rows: 1
 
    * - Beat
-     - Word 0
-     - Word 1
-     - Word 2
-     - Word 3
+     - Word
+     - Content
    * - 0
-     - tile-used map [31:0]
-     - [63:32]
-     - [95:64]
-     - [127:96]
+     - 0 to 3
+     - tile-used map, bits [31:0] in word 0 up to [127:96] in word 3
    * - 1
+     - 0
      - coincidences taken into the MLP
-     - outside the field of view
+   * - 1
+     - 1
+     - coincidences outside the field of view
+   * - 1
+     - 2
      - coincidences dropped outside a frame (link 0)
+   * - 1
+     - 3
      - configuration and reserved words dropped (links 1 to 3, reserved kind)
    * - 2
+     - 0
      - records binned (valid records added)
-     - counts saturated
+   * - 2
+     - 1
+     - counts saturated, the records that found their count already at 65,535
+   * - 2
+     - 2
      - buckets replayed
-     - tile swaps
+   * - 2
+     - 3
+     - tile swaps, the tiles brought into the tile buffers, loaded or zeroed,
+       the first of the frame included
    * - 3
-     - cycles the crossbar input was held by a full ring
+     - 0
+     - cycles the crossbar input was held by a full ring, which are the cycles
+       with ``xi_valid`` high and ``xi_ready`` low while the owner's oldest
+       record waits for a line of its full ring (2,048 lines). Waits of ring
+       writes under the 2,031-line rule are not counted.
+   * - 3
+     - 1
      - frame number
-     - detector resets seen
+   * - 3
+     - 2
+     - detector resets seen from the frame's start until the partition writes
+       its trailer
+   * - 3
+     - 3
      - zero
 
 .. list-table:: Top trailer
    :header-rows: 1
 
-   * - Word 0
-     - Word 1
-     - Word 2
-     - Word 3
-   * - frame number
-     - configuration packets executed
-     - configuration packets ignored (writes and commands)
+   * - Word
+     - Content
+   * - 0
+     - frame number
+   * - 1
+     - configuration packets executed, the frame's start packet and every
+       packet executed after it, the drain included
+   * - 2
+     - configuration packets ignored between the frame's start and its drain
+       (an unknown opcode or register address, a geometry write or a start)
+   * - 3
      - 0x5342494E
 
 Counters are 32 bits, wrap, and are cleared by a frame start (the frame number
 is incremented by a start and cleared only by ``core_rst_n``).
+
+The top trailer is the frame's last command on the memory port. The top
+issues it only after all sixteen partition trailer beats, so a frame's
+trailers in memory are complete once 0x180010 holds the frame's number and
+0x5342494E.
 
 Coincidences dropped outside a frame (beat 1, word 2) are the exception. They
 are counted from ``core_rst_n`` or from the last start. A start copies the
@@ -460,8 +502,10 @@ until taken.
    * - ``cfg_wr_valid``, ``cfg_wr_data[7:0]``
      - in, in
      - broadcast from the top, five bytes a message (address, data[31:24]
-       down to data[7:0]); address 0x80 frame start, 0x81 frame close,
-       0x82 frame flush, others register writes
+       down to data[7:0]). Address 0x80 is a frame start, 0x81 a frame close
+       and 0x82 a frame flush, and their data bytes are ignored. Other
+       addresses are register writes. Each partition counts its own starts
+       for the frame number.
    * - ``st_idle``
      - out
      - frame closed in this partition, and its link FIFO (partitions 1 to 3,
@@ -480,6 +524,18 @@ until taken.
      - the flush ordered by 0x82 is complete: partial lines flushed, every
        bucket replayed, resident tile written back, trailer written and every
        request handed out on ``mo_``. Low from the next 0x80 or 0x82.
+
+Messages on ``cfg_wr_``. A 0x80 message starts a clear of the partition's
+buckets. If its last byte is taken at clock edge E, the clear runs until edge
+E + ``BUCKETS`` + 5 (E + 69 at 64 buckets). No record on ``xi_`` and no last
+byte of another message may arrive up to that edge, and the top sends none.
+A 0x81 message whose last byte comes in the clear is lost, which leaves the
+partition's frame open and ``st_idle`` low until a 0x82 message. A record
+taken in the clear can be cleared with its bucket. No ``cfg_wr_`` byte may
+arrive at the first three ``core_clk`` edges after ``core_rst_n`` rises,
+because the partition's own reset synchronizer releases its logic only after
+the second or third. The top, held by its own matching synchronizer, sends
+nothing earlier.
 
 ``mo_`` requests. A word with ``mo_header`` high is a header:
 
@@ -545,8 +601,7 @@ Ordering where requests meet
        early the bucket whose ring holds the most lines at that moment (the
        lowest-numbered among equals). It never starts one on an empty ring.
        A record that closes a line, or a replay chunk that claims lines,
-       makes the partition choose again. (Release 1.1; release 1.0 could
-       replay a bucket chosen before later traffic, or take an empty ring.)
+       makes the partition choose again.
    * - Memory port: several partitions
      - Round-robin among partitions; the order between partitions is free,
        each partition's order is kept. Every read arrives with its return

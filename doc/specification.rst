@@ -84,8 +84,8 @@ reciprocal comes from a 64-entry table indexed by the six bits below the
 leading one, and the TOF shift is turned into a Q12 fraction of ``d`` that is
 clamped to half the line. For example, crystals at (0, 0, 100) and
 (0, 0, 300) with a TOF of zero give ``p = (0, 0, 200)``, and with
-``tof = 16`` and ``TOF_SCALE = 16`` the point moves 16 mm towards B, to
-z = 216.
+``tof = 16`` and ``TOF_SCALE = 16`` the point moves about 16 mm towards B, to
+z = 215 once the recipe rounds down.
 
 ``mlp_unit`` is a pipeline of nine stages that takes one event a cycle. A
 stage advances when it is empty or the stage after it advances, so a low
@@ -287,9 +287,8 @@ four beats for swaps.
      - 1.656
      - 1.250
 
-A partition can take at most 1 / 1.656 = 0.604 records per cycle, 40% of
-1.5, which covers a centre quarter's 3/8 share (0.5625 records per cycle)
-under a peaked axial sensitivity. At 0.375 records per cycle, flushes use
+The partition's paths to the top limit it to 1 / 1.656 = 0.604 records per
+cycle, 40% of 1.5. At 0.375 records per cycle, flushes use
 0.47 ``mo_`` words per cycle, so a swap's 1,152 words get the other 0.53 and
 take about 2,170 cycles. At one record per cycle the replay would take 4,096
 cycles and keep the accumulator busy about 6,270 of every 10,920 cycles
@@ -300,10 +299,10 @@ cycle, ``T`` cycles) and for the swap, so at ``T`` = 4,096 with a swap for
 every replay a partition can bin at most about 0.525 records per cycle, as the
 reference model computes. That covers an even axial share (0.375 records per
 cycle per partition at 1.5 events per cycle) but not a centre quarter's 3/8
-share (0.5625), which needs ``T`` = 8,188 (limit 0.601). The sustained-rate
-test therefore uses an even share, and a scanner with a peaked axial
-sensitivity must program the largest threshold. Because the replay runs below
-one record a cycle, these limits are upper bounds.
+share (0.5625). Because the replay runs below one record a cycle, these
+limits are upper bounds, and the return space sets a lower one (below). The
+design does not reach the required rate under a peaked axial share at any
+threshold ("Sustained-rate workloads").
 
 The top issues each partition's requests in that partition's order and
 arbitrates only between partitions. A partition sends a read header only when
@@ -342,26 +341,20 @@ this passing rule, and its seeded faults include a credit given back when the
 scheduler takes the read and a write that passes without that room.
 
 The return space must cover the time for which a beat holds its credit, from
-its header to its last word on ``mi_``. In the top bench's workload run with a
-window of 262,144 cycles, where the controller returns reads 10 to 60 cycles
-after the command and in order, that time is about 68 cycles: 8 to the grant,
-54 in the controller, 6 in the return buffer behind earlier beats and 1 to
-hand over. Eight beats then carry about 0.118 beats per cycle for each
+its header to its last word on ``mi_``. In the top bench's even workload
+("Sustained-rate workloads"), where the controller returns reads 10 to 60
+cycles after the command and in order, that time is about 68 cycles: 8 to the
+grant, 54 in the controller, 6 in the return buffer behind earlier beats and 1
+to hand over. Eight beats then carry about 0.118 beats per cycle for each
 partition, and an even share at 1.5 events per cycle needs 0.117 (0.094 for
 replay and 0.023 for loads). The return space, not the accumulator, therefore
 paces the replay, at about 0.42 records per cycle in that run. The replay
 falls behind the threshold until replays start with nearly full rings (about
 2,000 of 2,048 lines), so each covers about 8,000 records and needs half the
-swaps per record. In that run each partition owns an even axial share (2/8
-of the records) on two alternating tiles, so every replay needs a swap. Over
-the window, which starts 4,096 cycles after the first replay read, the rate
-is 1.530 events per cycle, and a full ring holds the crossbar input in up to
-14% of cycles. The bench fails the run below 1.45 events per cycle.
-It prints the rate as ``FIGURE sustained_events_per_cycle`` and the whole
-run, with the warm-up before the window and the frame drain after it, as
-``FIGURE cycles``. At sign-off
-of the run of record (top-route-10) these read 1.5304 and 318,013, and the
-partition bench's latency run read 4 cycles.
+swaps per record. Because the credits are held for the controller's read
+latency, the rate falls when that latency grows: with reads returned up to 90
+cycles after the command, the owners-in-turn workload below reaches 1.21
+events per cycle (a trial run of the bench, not a sign-off run).
 
 A replay that keeps up with ``T`` needs about twelve beats a partition. That
 costs about 30% of the top's area and gains no rate, because the port then
@@ -372,6 +365,71 @@ earlier one has come back. The top hands a read header to a counter of its own
 at once and packs the words of the write behind it while the read's beats
 wait for the port, and it reloads a partition's head command in the cycle of
 its grant, so one partition can issue a beat in every cycle.
+
+Sustained-rate workloads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top bench measures the sustained rate in three runs. In each, all four
+links are saturated with coincidences and every owner's records go to two
+tiles of its own quarter, taken in turn for each event aimed at that owner,
+with a random voxel in the tile, so every replay of an even share needs a
+swap. Reads return in order, 10 to 60 cycles after their command, and
+``REPLAY_CONTROL`` keeps its reset value of 1. The rate is the number of
+words taken on all links in a window of 262,144 cycles that starts 4,096
+cycles after the first ring replay read, divided by 262,144.
+
+.. list-table:: Sustained-rate runs (figures from the sign-off of SIGNOFF_RUN)
+   :header-rows: 1
+
+   * - Run
+     - Owner of each event
+     - Tiles of owners 0 to 3
+     - ``mc_cmd_ready``
+     - ``REPLAY_THRESHOLD``
+     - Events per cycle
+   * - even (``+share=2222``)
+     - drawn at random, 1/4 each
+     - 3 and 40, 8 and 45, 13 and 2, 18 and 7
+     - low in a random 1% of cycles
+     - 4,096
+     - RATE_EVEN
+   * - owners in turn (``+owners=turn``)
+     - link k sends its event i to owner (i + k) mod 4
+     - 0 and 17 for every owner
+     - always high
+     - 4,096
+     - RATE_TURN
+   * - peaked (``+share=1331``)
+     - drawn at random, 1/8, 3/8, 3/8 and 1/8
+     - 0 and 17 for every owner
+     - always high
+     - 8,188
+     - RATE_PEAKED
+
+Each run prints its rate as ``FIGURE sustained_events_per_cycle`` and again
+under a name of its own (``sustained_even_events_per_cycle``,
+``sustained_turn_events_per_cycle`` and
+``sustained_peaked_events_per_cycle``). Sign-off holds the lowest of the three
+to 1.45 events per cycle, and the bench itself fails the even run below 1.45.
+The even run also prints the whole run, with the warm-up before the window and
+the frame drain after it, as ``FIGURE cycles``.
+
+The even and owners-in-turn runs meet the bar. With owners in turn the four
+rings fill and are replayed in step, and all four are full together in about
+a quarter of the window, but the port carries the same load as in the even
+run, so the rate is the same.
+
+The peaked run misses the bar by far. A centre partition takes 3/8 of the
+records, and its two tiles' buckets fill together. At a threshold of 8,188 a
+bucket falls due only at 2,047 lines, so both rings are full when the first
+is replayed. While that replay runs, the other full ring holds the
+partition's crossbar input, every link stops behind it, and the other centre
+partition gets no records either. Lower thresholds do no better: the same
+run at thresholds of 256, 1,024, 2,048, 4,096 and 6,000 reaches 1.02, 1.06,
+1.06, 1.03 and 1.01 events per cycle (trial runs of the bench binary of the
+sign-off, seed 1). A peaked axial share needs more return space or deeper
+rings than this design has, so a scanner with a peaked axial sensitivity
+gets 0.84 to 1.06 events per cycle, whatever threshold it programs.
 
 Bucket rings and the threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,13 +443,23 @@ never queue a replay, so the register saturates at 8,188 records, and a full
 ring queues its bucket regardless of the threshold. While a ring is full the
 owner holds its ``xi_ready`` low until the replay frees lines.
 
+A bucket is compared with the threshold when a record or a flush closes one of
+its lines. A new threshold takes effect for every bucket at once: when
+``threshold_lines`` changes, the packer sweeps the buckets in order, one in
+each pipeline slot that no clear, replay chunk, record or flush needs, and
+queues each bucket whose ring holds at least the new number of lines. For the
+bucket of a running replay only the lines added since the replay took its
+count are compared. The sweep runs whatever ``REPLAY_CONTROL`` is and never
+holds a record back. With no records arriving it ends ``BUCKETS`` cycles after
+the new value reaches the packer, and a new write starts it again from
+bucket 0.
+
 Early replay
 ~~~~~~~~~~~~
 
 Early replay takes a bucket below the threshold while the partition is idle,
 so that the replays of a wave start at different times. The packer finds the
-candidate and ``part_memory_if`` decides when to take it. The rule below is
-the one of release 1.1 (functional ECO ``eco1``).
+candidate and ``part_memory_if`` decides when to take it.
 
 The packer scans the buckets in order, from bucket 0 to the last one (63 at
 the 64 buckets built), one bucket in each pipeline slot that no clear,
@@ -426,12 +494,6 @@ and the most lines of all buckets in the cycle it is taken. Records that
 arrive after that cycle can fill other rings while the replay waits for its
 tile swap.
 
-Release 1.0 held the candidate from the pass that found it until it was
-taken, and the scan stopped meanwhile. After traffic had refilled other
-rings, or the bucket had been replayed as due, the early replay could start
-on a bucket that was no longer the fullest, or on an empty ring, in which
-case the job ended at its first chunk without a swap.
-
 Frame start and drain
 ---------------------
 
@@ -440,7 +502,9 @@ drops and counts coincidences, so the first start packet after reset is
 always taken. A start clears bucket pointers, lines, tile-used bits and the
 resident tile in every partition, increments the frame number and clears the
 counters. ``cfg_req_ready`` is low during a start and a drain, so link 0
-stalls behind them.
+stalls behind them, and ``packet_split`` takes no link word behind a start
+until its partition's clear has ended, about ``BUCKETS`` cycles after the
+broadcast.
 
 The count of coincidences dropped outside a frame is kept differently,
 because those drops happen between frames. Partition 0 counts them from
@@ -459,8 +523,8 @@ No drop can miss the copy of the start behind it. A coincidence that link 0
 takes at edge T is counted at T+1. A start packet right behind it is taken at
 T+1 at the earliest, and after its six bytes to ``config_regs`` and the
 five-byte broadcast back, the start makes its copy at edge T+15 at the
-earliest. From the start packet until the frame opens, ``packet_split``
-takes no link word, so no drop falls between the packet and the copy.
+earliest. From the start packet until partition 0's clear has ended,
+``packet_split`` takes no link word, so no drop falls between the packet and the copy.
 
 A drain first closes the frame. Partition 0's ``packet_split`` takes no link
 word after the drain packet until the frame is closed, and links 1 to 3 drop
@@ -472,8 +536,12 @@ words behind the drain packet (the next start packet, say) wait there. When
 every partition reports ``st_idle`` and the crossbar is empty for eight
 cycles, the top orders the flush: partial lines are padded with invalid
 records and flushed, every non-empty bucket is replayed, the resident tile is
-written back, and each partition writes its four trailer beats. The top then
-writes its own trailer beat and closes the frame.
+written back, and each partition writes its four trailer beats. A partition
+reports ``st_done`` once its last trailer word has left on ``mo_``, when the
+scheduler may still hold it. The top therefore waits until every partition has
+reported ``st_done`` and the scheduler has held no command for eight cycles in
+a row, and only then writes its own trailer beat, so that beat is the frame's
+last command at the port. The frame closes once the scheduler has issued it.
 
 Resets
 ------
@@ -482,16 +550,21 @@ Each domain's reset is asserted asynchronously and released through a
 two-stage synchronizer. In ``test_mode`` both synchronizers are bypassed, so
 a shifted value never resets a domain mid-shift.
 
-Either reset clears the link FIFOs on both sides. A ``det_clk`` clear state
-(the detector reset, or the core reset synchronized into ``det_clk``) zeroes
-the write pointer and holds ``ev_ready`` low. It enters ``core_clk`` through
-a two-stage synchronizer that gates the read valid directly and zeroes the
-read pointer. The write pointer's Gray synchronizer has three stages, so the
-clear always arrives before any pointer value caught in mid-change. The
-detector reset alone therefore only discards words; the core logic keeps its
-frame. The minimum reset length of 80 ns covers two ``det_clk`` stages, three
-``core_clk`` stages and the return path with margin. ``core_rst_n`` also
-resets the memory controller's user side, so no read is outstanding after it.
+Either reset clears the link FIFOs on both sides. The ``det_clk`` reset
+synchronizer of each partition takes ``det_rst_n`` and ``core_rst_n``
+together, so asserting either one clears the write side at once. The write
+pointer is zeroed and ``ev_ready`` falls at a moment unrelated to
+``det_clk``. The release reaches ``det_clk`` through the synchronizer's two
+stages, and after a core reset the write side stays clear until the core
+side's own release has come back through two ``det_clk`` stages. This clear
+state enters ``core_clk`` through a two-stage synchronizer that gates the
+read valid directly and zeroes the read pointer. The write pointer's Gray
+synchronizer has three stages, so the clear always arrives before any pointer
+value caught in mid-change. The detector reset alone therefore only discards
+words, and the core logic keeps its frame. The minimum reset length of 80 ns
+covers two ``det_clk`` stages, three ``core_clk`` stages and the return path
+with margin. ``core_rst_n`` also resets the memory controller's user side, so
+no read is outstanding after it.
 
 Clocking
 --------
@@ -516,11 +589,16 @@ Clocking
      - 0.30 ns
      - 0.05 ns
 
-``core_clk`` and ``det_clk`` are asynchronous. Their only crossings are the
-link FIFO's Gray pointers and clear levels, the closed level and the frame
-open level, each through ``sync_bits``, and the FIFO words, which are read
-only behind the synchronized pointers. Timing is signed off at the slow corner
-(1.08 V, 125 C) for setup and at slow and fast for hold, with 5% OCV.
+``core_clk`` and ``det_clk`` are asynchronous. Their only crossings are these:
+
+- the link FIFO's Gray pointers and clear levels, the closed level and the
+  frame open level, each through ``sync_bits``
+- the FIFO words, which are read only behind the synchronized pointers
+- the core reset's asynchronous clear of the FIFO's write side, released
+  into ``det_clk`` through that domain's reset synchronizer
+
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at slow
+and fast for hold, with 5% OCV.
 
 Floorplan
 ---------

@@ -69,6 +69,12 @@ load_ff = 10.0
 figure = "bench_sustained_events_per_cycle"
 min = 1.45
 
+# The same bar on every workload run of the bench: each traffic shape that the
+# specification names, the lowest of them
+[[goal]]
+figure = "bench_min_sustained_events_per_cycle"
+min = 1.45
+
 # Outline fixed at RTL freeze: four partitions, channels of at most 40 um
 # and a top-logic column at 58% utilization less the keep-out
 [[goal]]

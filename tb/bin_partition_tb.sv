@@ -28,7 +28,7 @@ module bin_partition_tb;
     if (!$value$plusargs("part=%d", part_sel)) begin
       case (test_name)
         "config", "vectors": part_sel = 0;
-        "latency", "hot_tile", "early", "early_traffic": part_sel = 1;
+        "latency", "hot_tile", "early", "early_traffic", "threshold_lower": part_sel = 1;
         "live_mix", "full_ring": part_sel = 3;
         default: part_sel = 2;
       endcase
@@ -998,6 +998,7 @@ module bin_partition_tb;
     region = region_of(address);
     if (region == 1) begin
       ring_read_headers++;
+      lower_read_seen(int'(address[17:11]));
       early_replay_started(int'(address[17:11]));
       if (int'(address[17:11]) != replay_bucket) replay_started(int'(address[17:11]));
     end
@@ -1210,6 +1211,92 @@ module bin_partition_tb;
     early_stretches = 0;
     quiet_longest = 0;
   endfunction
+
+  // Lowered threshold. From the write of a lower REPLAY_THRESHOLD, the
+  // buckets then at the new line count must be replayed without delay, and
+  // no other lines until the watch ends.
+
+  // First replay request after the first byte of the write: the message, a
+  // compare slot per bucket, the due walk and a job start. Records go ahead
+  // of the compares, so only cycles with no record taken on xi_ count.
+  localparam int LOWER_FIRST = 8 + (BUCKETS + 8) + BUCKETS + 32;
+
+  // Rest between replays: the due walk and a job start, well below the 256
+  // idle cycles that an early replay needs
+  localparam int LOWER_GAP = BUCKETS + 64;
+
+  // A compare ahead of records would fill the packer's four-entry input and
+  // hold xi_ for most of BUCKETS cycles
+  localparam int LOWER_XI_HOLD = 16;
+
+  bit lower_watch = 1'b0;
+  bit lower_left = 1'b0;
+  bit lower_due [BUCKETS];
+  int lower_goal [BUCKETS];       // lines read in the frame once the due lines are done
+  int lower_since = 0;
+  int lower_allow = 0;
+  int lower_free = 0;
+  int lower_first = -1;
+  int lower_first_free = -1;
+  int lower_rest = 0;
+  int lower_rest_max = 0;
+  int lower_hold = 0;
+  int lower_hold_max = 0;
+  int lower_first_hold = 0;
+
+  function automatic bit lower_waiting();
+    for (int t = 0; t < BUCKETS; t++)
+      if (lower_due[t] && bucket_reads[t] < lower_goal[t]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int lower_next_waiting();
+    for (int t = 0; t < BUCKETS; t++)
+      if (lower_due[t] && bucket_reads[t] < lower_goal[t]) return t;
+    return -1;
+  endfunction
+
+  function automatic void lower_read_seen(int bucket);
+    if (lower_watch && bucket_reads[bucket] >= lower_goal[bucket])
+      fail($sformatf("replay of bucket %0d with %0d lines after the threshold fell to %0d lines", bucket,
+                     ring_lines(bucket), threshold_lines));
+  endfunction
+
+  // Replay work seen at the ports: a request other than a ring write, the
+  // words of an image write, or read words still to come back
+  always @(posedge core_clk) begin
+    bit active;
+    if (monitor_ok && lower_watch && lower_left) begin
+      active = (mo_valid && mo_header && !(mo_data[31] && region_of(mo_data[23:0]) == 1)) ||
+               (mo_in_write && region_of(mo_addr) == 2) || mi_valid || mi_q.size() != 0 || lat_q.size() != 0;
+      if (!(xi_valid && xi_ready)) begin
+        lower_free++;
+        if (lower_first < 0 && !active && lower_free == lower_allow + 1)
+          fail($sformatf("no replay request within %0d cycles without a record after the threshold fell to %0d lines, bucket %0d holds %0d",
+                         lower_allow, threshold_lines, lower_next_waiting(), ring_lines(lower_next_waiting())));
+      end
+      if (xi_valid && !xi_ready) lower_hold++;
+      else lower_hold = 0;
+      if (lower_hold > lower_hold_max) lower_hold_max = lower_hold;
+
+      if (lower_first < 0) begin
+        if (lower_hold == LOWER_XI_HOLD + 1)
+          fail($sformatf("xi_ held for %0d cycles after the threshold write, ahead of any replay request", lower_hold));
+        if (active) begin
+          lower_first = core_cycle - lower_since;
+          lower_first_free = lower_free;
+          lower_first_hold = lower_hold_max;
+        end
+      end else begin
+        lower_rest = active ? 0 : lower_rest + 1;
+        if (lower_rest > lower_rest_max) lower_rest_max = lower_rest;
+        if (lower_rest == LOWER_GAP + 1)
+          fail($sformatf("partition at rest for %0d cycles while bucket %0d holds %0d lines, threshold %0d lines", LOWER_GAP + 1,
+                         lower_next_waiting(), ring_lines(lower_next_waiting()), threshold_lines));
+      end
+      lower_left = lower_waiting();
+    end
+  end
 
   always @(posedge core_clk) begin
     if (checks_on && (!core_rst_n || !monitor_ok) && mo_valid)
@@ -2381,6 +2468,238 @@ module bin_partition_tb;
     $display("FIGURE early_replays_checked %0d", early_replays);
   endtask
 
+  // Records for buckets 48 to 63 while a round runs: one every 100 cycles,
+  // or back to back until lower_heavy_end. A bucket is left out once it is
+  // within two lines of lower_cap, so that it stays below the new threshold.
+  int lower_traffic = 0;
+  int lower_heavy_end = 0;
+  int lower_cap = 0;
+
+  task automatic lower_traffic_loop();
+    int first;
+    int bucket;
+    int candidate;
+    forever begin
+      @(posedge core_clk);
+      if (lower_traffic == 2 && core_cycle >= lower_heavy_end) lower_traffic = 1;
+      if (lower_traffic == 0) continue;
+      first = rnd_range(0, 15);
+      bucket = -1;
+      for (int i = 0; i < 16 && bucket < 0; i++) begin
+        candidate = BUCKETS - 16 + (first + i) % 16;
+        if (ring_lines(candidate) + pend_bucket[candidate] / 4 + 2 < lower_cap) bucket = candidate;
+      end
+      if (bucket < 0)
+        fail("bench error: every traffic bucket is within two lines of the new threshold");
+      else
+        inject(bucket, rnd_range(0, VOXELS - 1));
+      if (lower_traffic == 1)
+        wait_core(100);
+      else
+        wait_queue_below(1);
+    end
+  endtask
+
+  // Each tile of 'warm' is replayed once first, so that the swaps of the
+  // round load and write back on the port instead of zeroing in silence
+  task automatic lower_setup(int control, int threshold, int warm []);
+    write_reg(8'h07, 32'd0);
+    start_frame();
+    if (warm.size() > 0) begin
+      write_reg(8'h06, 32'd4);
+      foreach (warm[i]) begin
+        fill_ring(warm[i], 1);
+        wait_lines_flushed(4000);
+        wait_commits(records_binned, 20000);
+      end
+    end
+    write_reg(8'h06, 32'(threshold));
+    if (control != 0) lower_traffic = 1;
+    write_reg(8'h07, 32'(control));
+  endtask
+
+  // Every closed line flushed, so only open lines hold records
+  task automatic lower_flushed(int limit);
+    int start;
+    bit waiting;
+    start = core_cycle;
+    waiting = 1'b1;
+    while (waiting) begin
+      @(posedge core_clk);
+      waiting = (inj_q.size() != 0) || xi_valid;
+      for (int t = 0; t < BUCKETS; t++)
+        if (pend_bucket[t] > 3) waiting = 1'b1;
+      if (core_cycle - start > limit) begin
+        fail($sformatf("lines not flushed %0d cycles after the last record", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic lower_fill(int tile [], int lines [], int loose []);
+    foreach (tile[i]) begin
+      fill_ring(tile[i], lines[i]);
+      for (int k = 0; k < loose[i]; k++) inject(tile[i], rnd_range(0, VOXELS - 1));
+      wait_queue_below(32);
+    end
+    lower_flushed(4000);
+  endtask
+
+  task automatic lower_settle(int limit);
+    int start;
+    int quiet;
+    lower_flushed(limit);
+    start = core_cycle;
+    quiet = 0;
+    while (quiet < 32) begin
+      @(posedge core_clk);
+      if (!mo_valid && mi_q.size() == 0 && lat_q.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+      if (core_cycle - start > limit) begin
+        fail($sformatf("memory port not quiet %0d cycles after the last line", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Due buckets are those at the new threshold, and all their lines are due
+  function automatic void lower_expect(int records);
+    int lines;
+    lines = (records < 4) ? 1 : (((records > 8188) ? 8188 : records) + 3) / 4;
+    for (int t = 0; t < BUCKETS; t++) begin
+      lower_due[t] = (ring_lines(t) >= lines);
+      lower_goal[t] = bucket_reads[t] + (lower_due[t] ? ring_lines(t) : 0);
+    end
+  endfunction
+
+  // The watch starts with the first byte of the register write, with the
+  // buckets of lower_expect
+  task automatic lower_write(int records, int allow);
+    lower_since = core_cycle;
+    lower_allow = allow;
+    lower_free = 0;
+    lower_first = -1;
+    lower_first_free = -1;
+    lower_rest = 0;
+    lower_rest_max = 0;
+    lower_hold = 0;
+    lower_hold_max = 0;
+    lower_first_hold = 0;
+    lower_left = 1'b1;
+    lower_watch = 1'b1;
+    write_reg(8'h06, 32'(records));
+  endtask
+
+  task automatic lower_finish(int hold_traffic);
+    int start;
+    int due;
+    start = core_cycle;
+    while (lower_left && core_cycle - start < 20000) @(posedge core_clk);
+    due = 0;
+    for (int t = 0; t < BUCKETS; t++) begin
+      if (!lower_due[t]) continue;
+      due++;
+      if (bucket_reads[t] < lower_goal[t])
+        fail($sformatf("bucket %0d: %0d lines at or above the new threshold not replayed within 20000 cycles", t,
+                       lower_goal[t] - bucket_reads[t]));
+    end
+
+    // other buckets stay put for a while
+    lower_traffic = hold_traffic;
+    wait_core(2000);
+    lower_watch = 1'b0;
+    $display("%s: %0d buckets due, first replay request after %0d cycles (%0d without a record, bound %0d), longest rest %0d cycles (bound %0d), longest xi_ hold %0d before it and %0d in all",
+             phase, due, lower_first, lower_first_free, lower_allow, lower_rest_max, LOWER_GAP, lower_first_hold, lower_hold_max);
+    lower_traffic = 0;
+    wait_queue_below(0);
+    drain_frame();
+  endtask
+
+  task automatic test_threshold_lower();
+    fork
+      lower_traffic_loop();
+    join_none
+
+    phase = "threshold lowered, early replay off";
+    set_traffic(95, 0, 95, 0, 0, 4, 20);
+    lower_setup(0, 8188, '{});
+    lower_cap = 8;
+    lower_fill('{5, 17, 41, 30, 2}, '{35, 8, 20, 7, 1}, '{0, 2, 0, 3, 0});
+    lower_settle(20000);
+    // the first replay of a frame zeroes its tile, 512 cycles with nothing on the port
+    lower_expect(32);
+    lower_write(32, LOWER_FIRST + 528);
+    lower_finish(0);
+
+    // 11 lines and 3 records are more records than the threshold but fewer lines
+    phase = "threshold lowered, early replay on, traffic";
+    set_traffic(95, 40, 90, 0, 10, 4, 40);
+    lower_setup(1, 8188, '{36, 44, 47});
+    lower_cap = 12;
+    lower_fill('{36, 44, 47, 9, 3}, '{14, 30, 12, 11, 2}, '{1, 0, 0, 3, 2});
+    lower_heavy_end = core_cycle + 600;
+    lower_traffic = 2;
+    wait_core(200);
+    lower_expect(46);
+    lower_write(46, LOWER_FIRST);
+    lower_finish(1);
+
+    // A record just ahead of the write keeps an early replay off for 256 cycles
+    phase = "threshold lowered, early replay on, no traffic";
+    set_traffic(95, 0, 95, 0, 0, 4, 20);
+    lower_setup(1, 8188, '{12, 26, 33});
+    lower_cap = 10;
+    lower_fill('{12, 26, 33, 7}, '{16, 10, 9, 4}, '{0, 3, 3, 1});
+    lower_settle(20000);
+    lower_traffic = 0;
+    inject(BUCKETS - 16, rnd_range(0, VOXELS - 1));
+    while (inj_q.size() != 0 || xi_valid) @(posedge core_clk);
+    lower_expect(40);
+    lower_write(40, LOWER_FIRST);
+    lower_finish(1);
+
+    // Lines that reach a ring during its replay's swap are not part of that
+    // replay. They count against the new threshold on their own: 12 lines
+    // queue the bucket again, 6 do not, however many the replay still holds.
+    phase = "threshold lowered during a replay";
+    lower_running(14, 12, '{27, 39}, '{12, 9});
+    phase = "threshold lowered during a replay, new lines below it";
+    lower_running(20, 6, '{33, 11}, '{10, 9});
+  endtask
+
+  task automatic lower_running(int bucket, int later, int tile [], int lines []);
+    int reads;
+    int writes;
+    int start;
+    set_traffic(95, 30, 90, 0, 10, 4, 40);
+    lower_setup(0, 160, '{bucket, tile[0]});
+    lower_cap = 10;
+    lower_traffic = 1;
+    reads = bucket_reads[bucket];
+    writes = image_beats_written;
+    lower_fill('{bucket}, '{40}, '{0});
+
+    // the swap's write-out shows that the replay has taken its line count
+    start = core_cycle;
+    while (image_beats_written == writes) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000) begin
+        fail($sformatf("bucket %0d at the threshold started no swap within 20000 cycles", bucket));
+        finish_run();
+      end
+    end
+    lower_fill('{bucket, tile[0], tile[1]}, '{later, lines[0], lines[1]}, '{2, 0, 3});
+    if (bucket_reads[bucket] != reads) fail($sformatf("bench error: bucket %0d's replay left its swap before the threshold write", bucket));
+
+    // 40 records are 10 lines
+    lower_expect(40);
+    if (later < 10) lower_goal[bucket] = reads + 40;
+    lower_write(40, LOWER_FIRST);
+    lower_finish(1);
+  endtask
+
   task automatic push_cfg(logic [7:0] opcode, logic [7:0] address, logic [31:0] data);
     ev_q.push_back(make_cfg(opcode, address, data));
   endtask
@@ -2593,6 +2912,39 @@ module bin_partition_tb;
   // ---------------------------------------------------------------------------
   // Main sequence
 
+  // A run may chain tests with '+' (test=early+threshold_lower), each in frames of its own
+  string test_list[$];
+
+  function automatic void split_tests(string names, ref string list[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "+") begin
+        if (i > first) list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "live_mix": test_live_mix();
+      "saturate": test_saturate();
+      "full_ring": test_full_ring();
+      "hot_tile": test_hot_tile();
+      "early": test_early();
+      "early_traffic": test_early_traffic();
+      "threshold_lower": test_threshold_lower();
+      "config": test_config();
+      "vectors": test_vectors();
+      "reset_alone": test_reset_alone();
+      "reset_sweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     real first_reset;
     #0.001;
@@ -2630,21 +2982,8 @@ module bin_partition_tb;
 
     $display("test %s, partition %0d, seed %0d, core_clk %0.3f ns, det_clk %0.3f ns", test_name, part_id, seed,
              core_period, det_period);
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "live_mix": test_live_mix();
-      "saturate": test_saturate();
-      "full_ring": test_full_ring();
-      "hot_tile": test_hot_tile();
-      "early": test_early();
-      "early_traffic": test_early_traffic();
-      "config": test_config();
-      "vectors": test_vectors();
-      "reset_alone": test_reset_alone();
-      "reset_sweep": test_reset_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name, test_list);
+    foreach (test_list[i]) run_test(test_list[i]);
 
     if (frames_checked == 0 && test_name != "unknown") fail("no frame was drained and checked");
     $display("%0d frames checked, %0d records binned, %0d commits, %0d requests, longest mi_ stall %0d, longest xi_ hold %0d",

@@ -7,6 +7,7 @@ module sardine_bin_tb;
     // Run options
     string test_name;
     int seed;
+    bit seed_given;
     real core_period;
     real det_period;
     int stall_pct;
@@ -78,6 +79,11 @@ module sardine_bin_tb;
         rng_state = rng_state ^ (rng_state >> 7);
         rng_state = rng_state ^ (rng_state << 17);
         return rng_state[63:32];
+    endfunction
+
+    function automatic void reseed(int value);
+        rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(value) * 64'hBF58476D1CE4E5B9);
+        void'(rnd());
     endfunction
 
     function automatic int rand_range(int low, int high);
@@ -276,12 +282,18 @@ module sardine_bin_tb;
     longint window_reads = 0;
     longint window_ready_cycles [4];
     longint window_det_cycles = 0;
+    longint window_full_cycles [4];
+    longint window_full_parts [5];
 
     // Tile sets per owner
     int tile_set [4][16];
     int tile_count [4];
     int alternate [4];
     int share_eighths [4];
+
+    // Workload owners, drawn by share or taken in turn on each link
+    bit owners_in_turn = 1'b0;
+    longint workload_index [4];
 
     // Memory controller model
     bit [127:0] memory [int];
@@ -318,6 +330,8 @@ module sardine_bin_tb;
     int ring_lines_read [4];
     longint replayed_records [4];
     int replay_hist [longint];
+    int tile_changes [4];
+    int full_rings [4];
     int writeback_tile [4];
     int writeback_next [4];
     int load_tile [4];
@@ -326,6 +340,7 @@ module sardine_bin_tb;
     int loads [4];
     bit image_written [4][128];
     bit [16:0] trailer_seen;
+    logic [1:0] port_state = 2'd0;
     longint first_replay_cycle = -1;
     longint frame_begin_cycle = 0;
     int ring_full_total = 0;
@@ -431,7 +446,9 @@ module sardine_bin_tb;
         bit [95:0] word;
         case (profile[link])
             PROFILE_WORKLOAD: begin
-                owner = pick_owner_by_share();
+                if (owners_in_turn) owner = int'((workload_index[link] + link) % 4);
+                else owner = pick_owner_by_share();
+                workload_index[link] = workload_index[link] + 1;
                 tile = tile_set[owner][alternate[owner]];
                 alternate[owner] = (alternate[owner] + 1) % tile_count[owner];
                 return {32'd0, aimed_event(owner, tile, rand_range(0, 2047), 1'b1, 1'b1, 1'b0)};
@@ -693,6 +710,8 @@ module sardine_bin_tb;
             writebacks[p] = 0;
             loads[p] = 0;
             replay_bucket[p] = -1;
+            tile_changes[p] = 0;
+            full_rings[p] = 0;
             max_outstanding[p] = 0;
         end
         replay_hist.delete();
@@ -715,6 +734,7 @@ module sardine_bin_tb;
             if (part == watch_part && bucket == hold_bucket && ring_written[part][bucket] == 2048) reuse_line = ring_writes_total[part];
             ring_written[part][bucket] = ring_written[part][bucket] + 1;
             ring_writes_total[part] = ring_writes_total[part] + 1;
+            if (ring_written[part][bucket] - ring_read[part][bucket] == 2048) full_rings[part] = full_rings[part] + 1;
             if (part == hold_part && bucket == hold_bucket && ring_written[part][bucket] - ring_read[part][bucket] == hold_lines) begin
                 hold_end = core_cycle + hold_cycles;
                 hold_part = -1;
@@ -753,7 +773,9 @@ module sardine_bin_tb;
                                    bucket, ring_written[part][bucket] - ring_read[part][bucket], threshold_lines));
                 end
                 replay_bucket[part] = bucket;
+                tile_changes[part] = tile_changes[part] + 1;
             end
+            if (ring_written[part][bucket] - ring_read[part][bucket] == 2048) full_rings[part] = full_rings[part] - 1;
             ring_read[part][bucket] = ring_read[part][bucket] + 1;
             ring_lines_read[part] = ring_lines_read[part] + 1;
             if (trace_replays && bucket != trace_bucket[part]) begin
@@ -820,13 +842,27 @@ module sardine_bin_tb;
 
     function automatic void trailer_command(bit write, int address);
         int index;
+        string missing;
         index = address - TRAILER_BASE;
         if (!write) begin
             fail($sformatf("read of trailer beat %06h", address));
             return;
         end
+        if (port_state != 2'd3) begin
+            fail($sformatf("frame %0d: trailer beat %06h written while frame_state is %0d, not draining", dut_frame,
+                           address, port_state));
+        end
+        if (trailer_seen[index]) fail($sformatf("frame %0d: trailer beat %06h written twice", dut_frame, address));
         if (index < 16 && index % 4 != 0 && !trailer_seen[index - 1]) begin
             fail($sformatf("trailer beat %06h written ahead of the beat before it", address));
+        end
+
+        // The top trailer closes the frame, so every partition beat goes first
+        if (index == 16 && trailer_seen[15:0] != 16'hFFFF) begin
+            missing = "";
+            for (int i = 0; i < 16; i++) if (!trailer_seen[i]) missing = {missing, $sformatf(" %06h", TRAILER_BASE + i)};
+            fail($sformatf("frame %0d: top trailer %06h written ahead of partition trailer beats%s", dut_frame, address,
+                           missing));
         end
         trailer_seen[index] = 1'b1;
     endfunction
@@ -838,6 +874,17 @@ module sardine_bin_tb;
         bit [127:0] value;
         a = int'(address);
         part = -1;
+        if (trailer_seen[16]) begin
+            fail($sformatf("frame %0d: %s of beat %06h after the top trailer", dut_frame, write ? "write" : "read",
+                           address));
+        end
+        if (address[23:20] == 4'h0 || address[23:17] == 7'b0001_000) begin
+            part = int'(address[23:20] == 4'h0 ? address[19:18] : address[16:15]);
+            if (trailer_seen[4 * part +: 4] != 4'd0) begin
+                fail($sformatf("frame %0d: part %0d %s of beat %06h after its trailer", dut_frame, part,
+                               write ? "write" : "read", address));
+            end
+        end
         if (address[23:20] == 4'h0) begin
             part = int'(address[19:18]);
             ring_command(write, part, int'(address[17:11]), int'(address[10:0]), write ? data : memory[a]);
@@ -881,6 +928,7 @@ module sardine_bin_tb;
     always @(posedge core_clk) begin
         logic [1:0] fs;
         int part;
+        int full_parts;
         core_cycle = core_cycle + 1;
         fs = frame_state;
         if (!core_rst_n) begin
@@ -913,11 +961,24 @@ module sardine_bin_tb;
 
             if (mc_cmd_valid === 1'b1 && fs == 2'd0) fail($sformatf("command %06h offered while frame_state is 0", mc_cmd_addr));
             if (mc_cmd_valid === 1'b1 && mc_cmd_ready) begin
+                port_state = fs;
                 memory_command(mc_cmd_write, mc_cmd_addr, mc_wdata);
                 if (window_active) begin
                     window_beats = window_beats + 1;
                     if (!mc_cmd_write) window_reads = window_reads + 1;
                 end
+            end
+
+            // Partitions with a full ring at the port
+            if (window_active) begin
+                full_parts = 0;
+                for (int p = 0; p < 4; p++) begin
+                    if (full_rings[p] > 0) begin
+                        window_full_cycles[p] = window_full_cycles[p] + 1;
+                        full_parts = full_parts + 1;
+                    end
+                end
+                window_full_parts[full_parts] = window_full_parts[full_parts] + 1;
             end
 
             if (fs_seen == 2'd3 && fs == 2'd0) begin
@@ -1116,6 +1177,11 @@ module sardine_bin_tb;
                                                             frame, p, replays, ring_lines_read[p]));
             if (swaps > replays || swaps + 1 < used) fail($sformatf("frame %0d: part %0d counts %0d swaps for %0d replays of %0d tiles",
                                                                  frame, p, swaps, replays, used));
+            // A replay swaps exactly when its tile is not the one replayed last
+            if (swaps != tile_changes[p]) begin
+                fail($sformatf("frame %0d: part %0d counts %0d swaps, but %0d replays at the port change the resident tile",
+                               frame, p, swaps, tile_changes[p]));
+            end
             if (loads[p] > swaps || writebacks[p] > swaps + 1) begin
                 fail($sformatf("frame %0d: part %0d made %0d tile loads and %0d write-backs for %0d swaps", frame, p, loads[p],
                                writebacks[p], swaps));
@@ -1264,6 +1330,31 @@ module sardine_bin_tb;
         end
     endtask
 
+    // Every owner gets the tiles of a list such as 0,17
+    task automatic set_tile_list(string list);
+        int first;
+        int tile;
+        int count;
+        first = 0;
+        count = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                tile = list.substr(first, i - 1).atoi();
+                if (i == first || tile < 0 || tile >= BUCKETS || count == 16) begin
+                    fail($sformatf("tile list %s: entry %0d is not a tile of 0 to %0d", list, count + 1, BUCKETS - 1));
+                    return;
+                end
+                for (int o = 0; o < 4; o++) tile_set[o][count] = tile;
+                count = count + 1;
+                first = i + 1;
+            end
+        end
+        for (int o = 0; o < 4; o++) begin
+            tile_count[o] = count;
+            alternate[o] = 0;
+        end
+    endtask
+
     // Resets, asserted and released at the current time. The monitors take a
     // reset as acting 0.5 ns after its edge, so no edge may fall on a clock edge.
     task automatic assert_det();
@@ -1327,8 +1418,20 @@ module sardine_bin_tb;
         real figure;
         int replays;
         int swaps;
+        string owners;
+        string order;
+        string tiles;
+        string mix;
+        bit [127:0] tile_map;
+        bit held_to_bar;
+        bit even;
         stall_pct = 1;
+        void'($value$plusargs("stall_pct=%d", stall_pct));
         if ($value$plusargs("latency_max=%d", latency)) latency_max = latency;
+        if ($value$plusargs("owners=%s", owners)) begin
+            if (owners == "turn") owners_in_turn = 1'b1;
+            else if (owners != "share") fail($sformatf("workload: unknown owner order %s", owners));
+        end
         power_up(200.0);
         if (replay_control >= 0) write_register(REG_REPLAY_CONTROL, 32'(replay_control));
         start_frame(2000);
@@ -1339,8 +1442,16 @@ module sardine_bin_tb;
         if ($value$plusargs("share=%d", share)) begin
             for (int o = 0; o < 4; o++) share_eighths[o] = (share / (10 ** (3 - o))) % 10;
         end
+        if (owners_in_turn) for (int o = 0; o < 4; o++) share_eighths[o] = 2;
+        threshold = 4096;
         if ($value$plusargs("threshold=%d", threshold)) write_register(REG_REPLAY_THRESHOLD, 32'(threshold));
+
+        // Only the even share drawn per event at the reset threshold is held
+        // to the 1.45 bar here. Sign-off judges the rate of the other mixes.
+        even = share_eighths[0] == 2 && share_eighths[1] == 2 && share_eighths[2] == 2 && share_eighths[3] == 2;
+        held_to_bar = even && !owners_in_turn && threshold == 4096;
         set_tiles(2, 37, 3);
+        if ($value$plusargs("tiles=%s", tiles)) set_tile_list(tiles);
         set_profile(PROFILE_WORKLOAD);
         set_gaps(0);
         streams(1'b1, 4'b1111);
@@ -1360,29 +1471,69 @@ module sardine_bin_tb;
         streams(1'b0, 4'b1111);
         wait_links_idle(4'b0001, 2000);
 
+        // Each mix also under its own name, so that sign-off records every mix
         figure = real'(window_events) / real'(window_cycles);
+        if (owners_in_turn) mix = "turn";
+        else if (even) mix = "even";
+        else mix = "peaked";
         $display("FIGURE sustained_events_per_cycle %0.4f", figure);
+        $display("FIGURE sustained_%s_events_per_cycle %0.4f", mix, figure);
         $display("FIGURE cycles %0d", core_cycle);
-        if (figure < 1.45) fail($sformatf("sustained rate %0.4f events per cycle is below 1.45", figure));
-        $display("INFO  workload: axial share per owner %0d/8 %0d/8 %0d/8 %0d/8, two alternating tiles per owner, REPLAY_THRESHOLD 4096",
-                 share_eighths[0], share_eighths[1], share_eighths[2], share_eighths[3]);
+        if (held_to_bar && figure < 1.45) fail($sformatf("sustained rate %0.4f events per cycle is below 1.45", figure));
+
+        order = owners_in_turn ? "link k sends its event i to owner (i + k) mod 4" : "owner drawn per event by share";
+        $display("INFO  workload: axial share per owner %0d/8 %0d/8 %0d/8 %0d/8, %s, %0d alternating tiles per owner, REPLAY_THRESHOLD %0d, REPLAY_CONTROL %0d",
+                 share_eighths[0], share_eighths[1], share_eighths[2], share_eighths[3], order, tile_count[0], threshold,
+                 replay_control >= 0 ? replay_control : 1);
+        for (int o = 0; o < 4; o++) begin
+            tiles = "";
+            tile_map = '0;
+            for (int i = 0; i < tile_count[o]; i++) begin
+                tiles = {tiles, $sformatf(" %0d", tile_set[o][i])};
+                tile_map[tile_set[o][i]] = 1'b1;
+            end
+            if (last_trailer[o][0] != tile_map) fail($sformatf("workload: part %0d used tiles %032h, not tiles%s", o,
+                                                               last_trailer[o][0], tiles));
+            $display("INFO  workload: owner %0d tiles%s", o, tiles);
+        end
+        $display("INFO  workload: command ready dropped in %0d%% of cycles, reads returned in order %0d to %0d cycles after their command",
+                 stall_pct, latency_min, latency_max);
         $display("INFO  workload: window of %0d core cycles from cycle %0d (4096 cycles after the first replay read at cycle %0d), %0d events taken on all links",
                  window_cycles, window_start, first_replay_cycle, window_events);
         $display("INFO  workload: in the window the port carried %0.3f beats per cycle (%0.3f reads), link ready %0.2f %0.2f %0.2f %0.2f of det_clk cycles",
                  real'(window_beats) / real'(window_cycles), real'(window_reads) / real'(window_cycles),
                  real'(window_ready_cycles[0]) / real'(window_det_cycles), real'(window_ready_cycles[1]) / real'(window_det_cycles),
                  real'(window_ready_cycles[2]) / real'(window_det_cycles), real'(window_ready_cycles[3]) / real'(window_det_cycles));
+        $display("INFO  workload: in the window a ring was full at the port for %0d %0d %0d %0d cycles in parts 0 to 3",
+                 window_full_cycles[0], window_full_cycles[1], window_full_cycles[2], window_full_cycles[3]);
+        $display("INFO  workload: in the window %0d %0d %0d %0d %0d cycles had a full ring in 0 1 2 3 4 parts at once",
+                 window_full_parts[0], window_full_parts[1], window_full_parts[2], window_full_parts[3],
+                 window_full_parts[4]);
+
+        // With an even share no partition idles long enough for an early
+        // replay, so every replay but the drain's last needs a swap. A light
+        // quarter of a peaked share does idle while a full ring holds the
+        // crossbar, and its early replays may find their tile resident.
         for (int p = 0; p < 4; p++) begin
             replays = int'(last_trailer[p][2][95:64]);
             swaps = int'(last_trailer[p][2][127:96]);
-            if (swaps + 1 < replays) fail($sformatf("workload: part %0d made %0d replays with only %0d swaps", p, replays, swaps));
+            if (even && swaps + 1 < replays) fail($sformatf("workload: part %0d made %0d replays with only %0d swaps", p, replays,
+                                                            swaps));
+            $display("INFO  workload: part %0d made %0d replays and %0d swaps", p, replays, swaps);
         end
     endtask
 
-    task automatic run_frames();
-        stall_pct = (seed == 2) ? 50 : 25;
+    task automatic run_frames(int variant);
+        int first_checked;
+        int first_drop_frames;
+        longint first_cycle;
+        first_checked = frames_checked;
+        first_drop_frames = closed_drop_frames;
+        first_cycle = core_cycle;
+        stall_pct = (variant == 2) ? 50 : 25;
         power_up(200.0);
-        set_gaps(seed == 2 ? 0 : 15);
+        generate_geometry = reset_geometry();
+        set_gaps(variant == 2 ? 0 : 15);
         set_tiles(3, 41, 0);
         tile_set[0][0] = 0;
         tile_set[3][2] = 127;
@@ -1408,7 +1559,7 @@ module sardine_bin_tb;
         send_config(OP_DRAIN, 8'h00, 32'h0);
         send_config(OP_START, 8'h00, 32'h0);
         stream_on[0] = 1'b1;
-        while (frames_checked < 1 && core_cycle < 400000) core_cycles(16);
+        while (frames_checked < first_checked + 1 && core_cycle < first_cycle + 400000) core_cycles(16);
         wait_state(2'd1, 20000, "start behind a drain");
         write_register(REG_Y_ORIGIN, 32'h0010);
         write_register(REG_REPLAY_THRESHOLD, 32'd200);
@@ -1419,7 +1570,7 @@ module sardine_bin_tb;
         send_config(OP_DRAIN, 8'h00, 32'h0);
         det_cycles(30);
         stream_on[0] = 1'b0;
-        while (frames_checked < 2 && core_cycle < 600000) core_cycles(16);
+        while (frames_checked < first_checked + 2 && core_cycle < first_cycle + 600000) core_cycles(16);
         streams(1'b0, 4'b1111);
         wait_links_idle(4'b0001, 20000);
 
@@ -1441,9 +1592,83 @@ module sardine_bin_tb;
         drain_frame(200000);
         streams(1'b0, 4'b1111);
         wait_links_idle(4'b0001, 20000);
-        if (frames_checked != 3) fail($sformatf("%0d frames checked, expected 3", frames_checked));
-        if (closed_drop_frames < 2) fail($sformatf("frames: %0d trailers expected drops outside a frame, not 2 or more",
-                                                   closed_drop_frames));
+        if (frames_checked != first_checked + 3) fail($sformatf("%0d frames checked, expected 3",
+                                                                frames_checked - first_checked));
+        if (closed_drop_frames - first_drop_frames < 2) begin
+            fail($sformatf("frames: %0d trailers expected drops outside a frame, not 2 or more",
+                           closed_drop_frames - first_drop_frames));
+        end
+        $display("INFO  frames: variant %0d done, command stalls %0d%%, link gaps %0d%%", variant, stall_pct, gap_pct[0]);
+    endtask
+
+    // Short frames against a slow controller. The drain packet follows the
+    // start packet on link 0 at once, so in an empty frame every partition
+    // reaches its trailer together and the trailer beats queue up at the
+    // port. Half the frames carry up to five coincidences a link, on one tile
+    // per owner to keep the write-backs short.
+    task automatic run_trailer_order();
+        int frames;
+        int first_checked;
+        int previous;
+        int waited;
+        int empty_frames;
+        bit quiet;
+        int coincidences [4];
+        int owner;
+        int tile;
+        if (!$value$plusargs("frames=%d", frames)) frames = 80;
+        latency_min = 10;
+        latency_max = 60;
+        power_up(200.0);
+        set_tiles(1, 1, 6);
+        first_checked = frames_checked;
+        empty_frames = 0;
+
+        for (int f = 0; f < frames; f++) begin
+            stall_pct = rand_range(20, 80);
+            quiet = (f == 0) || chance(50);
+            for (int k = 0; k < 4; k++) coincidences[k] = quiet ? 0 : rand_range(0, 5);
+            if (coincidences[0] + coincidences[1] + coincidences[2] + coincidences[3] == 0) empty_frames = empty_frames + 1;
+
+            // Links 1 to 3 wait for the frame to open
+            for (int k = 1; k < 4; k++) begin
+                for (int i = 0; i < coincidences[k]; i++) begin
+                    owner = rand_range(0, 3);
+                    tile = tile_set[owner][0];
+                    send(k, aimed_event(owner, tile, rand_range(0, 2047), 1'b1, 1'b1, 1'b0));
+                end
+            end
+
+            previous = frames_checked;
+            send_config(OP_START, 8'h00, 32'h0);
+            for (int i = 0; i < coincidences[0]; i++) begin
+                owner = rand_range(0, 3);
+                tile = tile_set[owner][0];
+                send(0, aimed_event(owner, tile, rand_range(0, 2047), 1'b1, 1'b1, 1'b0));
+            end
+            send_config(OP_DRAIN, 8'h00, 32'h0);
+
+            waited = 0;
+            while (frames_checked == previous && waited < 40000) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            if (frames_checked == previous) begin
+                fail($sformatf("trailer_order: frame %0d did not close within 40000 cycles", f + 1));
+                return;
+            end
+        end
+
+        // Words that missed the last frame on links 1 to 3
+        if (queue_size(1) + queue_size(2) + queue_size(3) > 0 || holding[1] || holding[2] || holding[3]) begin
+            stall_pct = 20;
+            start_frame(2000);
+            wait_links_idle(4'b1110, 2000);
+            drain_frame(40000);
+        end
+
+        $display("INFO  trailer_order: %0d frames checked, %0d of them empty, command ready 20 to 80%% of cycles per frame",
+                 frames_checked - first_checked, empty_frames);
     endtask
 
     // Only the coincidences count. The reserved and idle words between them
@@ -1672,7 +1897,9 @@ module sardine_bin_tb;
 
     task automatic run_det_reset();
         int previous;
+        int first_resets;
         real offset;
+        first_resets = det_resets;
         stall_pct = 10;
         power_up(200.0);
         write_register(REG_REPLAY_THRESHOLD, 32'd512);
@@ -1730,7 +1957,8 @@ module sardine_bin_tb;
         drain_frame(200000);
         streams(1'b0, 4'b1111);
         wait_links_idle(4'b0001, 2000);
-        $display("INFO  det_reset: %0d detector resets, at most %0d words lost to one", det_resets - 1, max_discard_seen);
+        $display("INFO  det_reset: %0d detector resets, at most %0d words lost to one", det_resets - first_resets,
+                 max_discard_seen);
     endtask
 
     task automatic run_core_reset();
@@ -1873,7 +2101,8 @@ module sardine_bin_tb;
     // Clocks, watchdog and the run
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        seed_given = $value$plusargs("seed=%d", seed);
+        if (!seed_given) seed = 1;
         if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
         if (!$value$plusargs("det_period_ns=%f", det_period)) det_period = 10.0;
         if (!$value$plusargs("window=%d", window_cycles)) window_cycles = 32768;
@@ -1882,8 +2111,7 @@ module sardine_bin_tb;
         if (!$value$plusargs("replay_control=%d", replay_control)) replay_control = -1;
         trace_replays = $test$plusargs("trace");
         for (int k = 0; k < 4; k++) trace_bucket[k] = -1;
-        rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hBF58476D1CE4E5B9);
-        void'(rnd());
+        reseed(seed);
         stall_pct = 20;
         latency_min = 10;
         latency_max = 60;
@@ -1905,10 +2133,13 @@ module sardine_bin_tb;
             max_outstanding[k] = 0;
             ring_writes_total[k] = 0;
             window_ready_cycles[k] = 0;
+            window_full_cycles[k] = 0;
+            workload_index[k] = 0;
             share_eighths[k] = 2;
             ev_data[k] = '0;
             for (int b = 0; b < 4; b++) last_trailer[k][b] = '0;
         end
+        for (int n = 0; n < 5; n++) window_full_parts[n] = 0;
         set_tiles(2, 1, 0);
         begin_frame_trackers();
         $display("INFO  test %s, seed %0d, core_clk %0.3f ns, det_clk %0.3f ns", test_name, seed, core_period, det_period);
@@ -1942,11 +2173,26 @@ module sardine_bin_tb;
 
         case (test_name)
             "workload": run_workload();
-            "frames": run_frames();
+            "trailer_order": run_trailer_order();
+
+            // Without a seed, both seeds' runs follow each other
+            "frames": begin
+                run_frames(seed == 2 ? 2 : 1);
+                if (!seed_given) begin
+                    reseed(2);
+                    run_frames(2);
+                end
+            end
             "spread": run_spread();
             "hot": run_hot();
             "vectors": run_vectors();
-            "det_reset": run_det_reset();
+            "det_reset": begin
+                run_det_reset();
+                if (!seed_given) begin
+                    reseed(2);
+                    run_det_reset();
+                end
+            end
             "core_reset": run_core_reset();
             "resets": run_resets();
             default: fail($sformatf("unknown test %s", test_name));
