@@ -14,6 +14,15 @@ set clock_gate_pins GATE:CLK:GCLK
 set clock_gate_test_pin SCE
 set clock_gate_min_flops 4
 
+# Registers left out of clock gating. The partition's cfg_req output
+# registers sit beside their ports at the east edge, while the rest of their
+# enable group, the packet splitter's shift register, sits at link 0's input
+# 1,000 um to the west. Behind that group's gate they hang on the far end of
+# its branch and read up to 0.78 ns after core_clk's mean (route-23), against
+# 0.5 ns allowed at a port. On the free tree they are early, which the tree
+# stage's port-skew buffers correct.
+set ungated_registers(bin_partition) {cfg_req_data cfg_req_valid}
+
 # Registers kept apart
 # Synthesis would merge each of these registers with an equal one: the FIFO
 # pointers' Gray and binary top bits, bit 0 of the MLP's sum, difference and

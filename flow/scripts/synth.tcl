@@ -52,6 +52,14 @@ opt_clean -purge
 
 # Clock gates. The test enable is tied low here and joined to test_mode with
 # the rest of the scan logic, so this netlist stays the functional one.
+# clockgate takes whole modules only, so registers kept off the gates get
+# their enables as multiplexers first.
+if {[info exists ungated_registers($design)]} {
+    foreach register $ungated_registers($design) {
+        select -assert-min 1 w:$register {%ci1:+[Q]} w:* %d
+        dffunmap -ce-only w:$register {%ci1:+[Q]} w:* %d
+    }
+}
 clockgate -pos $clock_gate_cell $clock_gate_pins -tie_lo $clock_gate_test_pin -min_net_size $clock_gate_min_flops
 
 # Register names follow the RTL so that equivalence can pair them
