@@ -199,9 +199,11 @@ were run again at commit 277d299 (``make model``, ``make model-seeded``,
        bin 0.5625 records per cycle, but replay and swap keep its accumulator
        busy beyond that: its limit is about 0.525.
      - moderate
-     - The sustained-rate test uses an even share; a peaked profile must
-       program a threshold of 8,188 (limit 0.601). Stated in the
-       specification.
+     - The top bench runs an even share and a peaked share (1/8, 3/8, 3/8,
+       1/8 at a threshold of 8,188), and sign-off holds the lowest rate to
+       1.45 events a cycle. The specification states the peaked share's
+       rate as a miss.
      - reference model (``sardine_model.py --budget``); top bench
-       ``test=workload +share=2222``
-     - pass: the top bench's ``workload`` run with an even share (1.5304 events a cycle) in top-route-12; ``sardine_model.py --budget`` gives 0.525 records a cycle for a 3/8 share at a threshold of 4,096 and 0.601 at 8,188
+       ``test=workload`` with ``+share=2222``, ``+owners=turn`` and
+       ``+share=1331 +threshold=8188``
+     - fail: on release 1.2's RTL (sign-off's bench group at commit 79a3e03) the peaked run reaches 0.8445 events a cycle (listed in ``signoff/pending``); the even runs reach 1.5308 and 1.5362

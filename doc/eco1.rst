@@ -4,9 +4,17 @@ Functional ECO eco1
 Release 1.1 is release 1.0 with one functional change, made as an ECO on
 release 1.0's final partition database. Early replay now starts only on a
 bucket that is still the fullest (Sardine-BIN specification, "Early
-replay"). Release 1.0's RTL, benches, model and flow scripts are unchanged,
-so ``make signoff`` still rebuilds release 1.0 first, and the ECO then runs
-on those databases.
+replay"). At release 1.1's commit, 3edabb9, release 1.0's RTL, benches,
+model and flow scripts are unchanged, so ``make signoff`` there rebuilds
+release 1.0 first, and the ECO then runs on those databases.
+
+After commit 3edabb9 the ECO's change is part of the sources in ``rtl/``,
+``tb/`` and ``model/``, and the next layout is made from them in one run.
+The ECO's patches (``eco/eco1/``), its make rules (``eco/eco1.mk``,
+``eco/eco1_top.mk``), scripts (``flow/scripts/eco_*``), sign-off
+configurations (``signoff/*_eco1*``) and probe (``tests/units/partition``)
+stay in the tree, but the Makefile no longer includes the rules, and
+neither ``make signoff`` nor CI runs them. They run at commit 3edabb9.
 
 The change
 ----------

@@ -471,13 +471,19 @@ Open items and known weaknesses
 - The 80 ns minimum reset length rests on the synchronizer count. Simulation
   has no metastability, so the link FIFO's bench passes shorter resets too,
   and they prove nothing. Hold each reset low for at least 80 ns.
-- The sustained rate of about 1.5 events a cycle was measured with an even
-  axial share and reads returning 10 to 60 cycles after the command. A slower
-  controller lowers it. A scanner with a peaked axial sensitivity must program
-  a larger ``REPLAY_THRESHOLD`` (specification, "Memory port and throughput").
-- The early-replay candidate is fixed from its last full scan until it is
-  taken, so under traffic the bucket replayed early may no longer be the
-  fullest. This affects the rate, not the counts.
+- The sustained rate of about 1.5 events a cycle holds for an even axial
+  share with reads returning 10 to 60 cycles after the command. A slower
+  controller lowers it (about 1.2 events a cycle with reads up to 90 cycles
+  later). Under a peaked axial share (3/8 on each centre quarter) the block
+  reaches about 0.84 to 1.06 events a cycle, whatever ``REPLAY_THRESHOLD``
+  is programmed (specification, "Sustained-rate workloads").
+- In release 1.0 the early-replay candidate is fixed from its last full
+  scan until it is taken, so under traffic the bucket replayed early may
+  no longer be the fullest. Release 1.1 mends this. Both releases can issue
+  the top trailer ahead of a partition's last trailer beats under command
+  stalls, and neither queues a bucket at once when ``REPLAY_THRESHOLD`` is
+  lowered below its line count; the sources after release 1.1 mend both,
+  and their layout is not yet released.
 - The chains are far from equal in length, so the top's chain sets the test
   time.
 - Capture with ``test_mode`` high is not a signed-off mode (see "Test").

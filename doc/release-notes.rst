@@ -1,6 +1,37 @@
 Sardine-BIN release notes
 =========================
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 mends two faults of release 1.1's RTL. Neither lost a record.
+
+- The top trailer could be issued ahead of a partition's last trailer
+  beats. ``config_regs`` left its done wait when every partition had
+  reported ``st_done`` for eight cycles, but a partition's last words can
+  still wait in the memory scheduler then, and under command stalls the
+  round-robin could grant the top trailer first. A reader that took the
+  top trailer as the sign of a complete frame could read the previous
+  frame's beat 3. The done wait now also needs the scheduler empty.
+- A lowered ``REPLAY_THRESHOLD`` did not queue a bucket whose ring already
+  held the new number of lines, because the packer compared a bucket with
+  the threshold only when one of its lines closed. A change of threshold
+  now starts a sweep that compares every bucket in free pipeline slots.
+
+ECO eco1's early-replay rule is part of the sources, so the next layout
+holds it without an ECO. The top bench checks the order of every frame's
+trailer commands and has a run for it (``test=trailer_order``), and two
+more sustained-rate runs: owners taken in turn (1.5362 events a cycle)
+and a peaked axial share at a threshold of 8,188 (0.8445). The partition
+bench has a run for a lowered threshold (``test=early+threshold_lower``).
+Each new check run fails on release 1.1's RTL. The specification no longer
+advises the largest threshold for a peaked axial sensitivity, and states
+the peaked share's rate as a miss.
+
+The first layout of these sources (route-23, top-route-13) did not pass
+sign-off: the partition's cfg_req output registers end 0.778 ns after the
+clock's mean (bound 0.5 ns), and the top's global route failed in its antenna repair.
+
 Release 1.1
 -----------
 

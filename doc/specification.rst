@@ -450,9 +450,9 @@ each pipeline slot that no clear, replay chunk, record or flush needs, and
 queues each bucket whose ring holds at least the new number of lines. For the
 bucket of a running replay only the lines added since the replay took its
 count are compared. The sweep runs whatever ``REPLAY_CONTROL`` is and never
-holds a record back. With no records arriving it ends ``BUCKETS`` cycles after
-the new value reaches the packer, and a new write starts it again from
-bucket 0.
+holds a record back. With no records arriving and no replay running it ends
+``BUCKETS`` cycles after the new value reaches the packer, and a new write
+starts it again from bucket 0.
 
 Early replay
 ~~~~~~~~~~~~

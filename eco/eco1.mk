@@ -1,5 +1,8 @@
 # Functional ECO eco1 on release 1.0
 #
+# Included by the Makefile of release 1.1 (commit 3edabb9) and run there.
+# Later Makefiles leave it out, because the sources hold the ECO's change.
+#
 # Release 1.0's RTL, benches and model stay as they are. The ECO's patches
 # (eco/eco1/*.patch, applied in name order) change a copy of them in
 # ECO_SRC, which the ECO's synthesis, benches and sign-off read.

@@ -1,5 +1,8 @@
 # ECO eco1 at the top level, its hand-off and its checks
 #
+# Included by the Makefile of release 1.1 (commit 3edabb9) and run there.
+# Later Makefiles leave it out, because the sources hold the ECO's change.
+#
 # The top keeps release 1.0's database, DEF and SPEF in build/sardine_bin.
 # What the ECO's partition changes goes to ECO1_TOP_DIR: the top's GDS and
 # views, and the checks' logs and reports. The partition's ECO views are

@@ -477,6 +477,38 @@ estimates. Records of the runs are in the files named in the first column.
      - 0
      - 0 router violations, 0 antenna nets, drc passes
      - 803,658 (60.6% final)
+   * - `route-23 <route-23.rst>`_
+     - partition
+     - release 1.2's sources (eco1 folded in, threshold sweep), ``make
+       signoff`` at commit 7c74db1: GDS; sign-off fails clocks only, the
+       cfg_req port registers 0.778 ns after the mean (bound 0.5)
+     - +0.017 / met
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, drc passes
+     - 799,909 (60.3% final)
+   * - `top-route-13 <top-route-13.rst>`_
+     - top
+     - the same run's top on route-23's views: the global route's antenna
+       repair fails with GRT-0232 after 476 diodes and 2 h 22 min
+     - -0.174 / met (global route, before repair)
+     - -0.665
+     - -0.001 at fast
+     - 19 cells (limit 24); 2 after repair
+     - not routed
+     - not reached
+   * - `route-24 <route-24.rst>`_
+     - partition
+     - commit 8e7cd14, the cfg_req registers off the clock gates: no port
+       register beyond 0.5 ns at the tree stage (latest +0.392); stopped
+       in the ECO stage
+     - -0.398 / met (after ECO round 1)
+     - -1.109
+     - +0.049 at fast
+     - 0
+     - 0 router violations after the route stage; stopped in the ECO stage
+     - 60.6% after global route
 
 The partition reached GDS and a full sign-off run in route-1, route-2,
 route-4, route-5, route-8, route-14, route-16, route-17, route-19 and

@@ -20,37 +20,93 @@ four 256x64 banks in two facing pairs and the two-port 512x32 below them at
 the east edge, with the logic west and north of them. The routed top level of
 run `top-route-12` is in `runs/top_route.png`.
 
+## Release 1.2, in progress
+
+Release 1.2 is release 1.1's function with two mends to the RTL. Its
+sources and benches are on `main`; its layout has not yet passed sign-off.
+
+- The top trailer is the frame's last command. `config_regs` now leaves
+  its done wait only when the memory scheduler has also held no command
+  for eight cycles, so the top trailer can no longer be granted ahead of a
+  partition's last trailer beats (Sardine-BIN specification, "Frame start
+  and drain").
+- A new `REPLAY_THRESHOLD` takes effect for every bucket. When the
+  threshold changes, `bucket_packer` compares every bucket's line count
+  with it in the pipeline slots that records leave free and queues each
+  bucket at or above it, whatever `REPLAY_CONTROL` is (specification,
+  "Bucket rings and the threshold").
+
+ECO eco1's change (early replay only on a bucket that is still the
+fullest) is part of the sources now, with its bench run and model, so the
+next layout holds it without an ECO. The top bench gains
+`test=trailer_order`, which fails on release 1.1's RTL with the top
+trailer ahead of partition beat 3 in 11 of 80 frames, and the partition
+bench gains `test=early+threshold_lower`, which fails on release 1.1's RTL
+with 15 errors; both pass on release 1.2's. No port of either level
+changes. CI passed 14 of 14 steps on commit 79a3e03 (fresh clone, empty
+HOME, beside the layout run).
+
+The first layout of release 1.2 is `make signoff THREADS=10` in a fresh
+clone of commit 7c74db1 (runs route-23 and top-route-13). The partition
+reached 0 router violations, 0 antenna nets, setup +0.017 ns and hold
++0.051 ns at sign-off, and passed every sign-off group but one: its
+cfg_req output registers end 0.778 ns after core_clk's mean at slow
+(bound 0.5 ns, 52 of 454 port registers over), because they share a
+clock gate with the packet splitter's shift register 1,000 um to the west
+(`runs/route-23.rst`). The top's global route then failed after 2 hours
+22 minutes in the antenna repair's incremental route, with the router's
+congestion error (`runs/top-route-13.rst`). Commit 8e7cd14 keeps the nine cfg_req
+registers off the clock gates in synthesis. Run route-24, the partition
+alone from that commit, put no port register beyond 0.5 ns at the tree stage
+(route-23: nine), but was stopped in its ECO stage before a routed
+result (`runs/route-24.rst`). Release 1.2
+therefore has no layout of record yet. `views/` still holds release 1.0's views and `views/eco1` release
+1.1's, so sign-off's rebuilt check at this commit compares a new build
+with those until release 1.2's views are committed.
+
+### Sustained rate
+
+The top bench measures the sustained rate on three workloads, all four
+links saturated (specification, "Sustained-rate workloads"). The figures
+come from the bench group of sign-off at commit 79a3e03 (RTL simulation,
+so the same on any layout of this RTL).
+
+| Workload | Events a cycle |
+|---|---|
+| even axial share, owners drawn at random, `REPLAY_THRESHOLD` 4,096 | 1.5308 |
+| even axial share, link k sends its event i to owner (i + k) mod 4 | 1.5362 |
+| peaked axial share 1/8, 3/8, 3/8, 1/8, `REPLAY_THRESHOLD` 8,188 | 0.8445 |
+
+The specification's bar is 1.45 events a cycle on the lowest of them
+(`bench_min_sustained_events_per_cycle`), and the peaked workload misses
+it. A centre partition's two buckets fill together, both rings are full
+when the first is replayed, and the second full ring then holds the
+crossbar input, so every link waits behind it. No threshold helps: the
+same run gives 1.02 to 1.06 events a cycle at thresholds of 256 to 6,000.
+The miss is listed in `signoff/pending`, so the top's sign-off is open on
+that goal. The owners-in-turn workload fills and replays the four rings in
+step (all four full in 24% of the window) but keeps the port as busy as
+the even one. Its rate falls with the controller's read latency: with
+reads returned up to 90 cycles after the command it reaches 1.21.
+
 ## Release 1.1
 
-Release 1.1 is release 1.0 with one functional ECO, eco1: early replay
-now starts only on a bucket that is still the fullest (Sardine-BIN
-specification, "Early replay"; `doc/eco1.rst`). In release 1.0 the
-packer held its early-replay candidate from the scan pass that found it
-until the candidate was taken, so traffic could refill other rings, or
-replay the candidate's bucket as due, before an early replay started on
-it. The ECO adds one flop to `bucket_packer`, and a change of any line
-count now drops the candidate. No port of either level changes.
+Release 1.1 is commit 3edabb9: release 1.0 with functional ECO eco1 made
+on release 1.0's final partition database (`doc/eco1.rst`). Its figures
+come from run eco1-2 (`runs/eco1-2.rst`): SIGNOFF PASS and `signoff run
+--release` at both levels, with the views in `views/eco1`. A build of
+commit 3edabb9 from a fresh clone (release 1.0, then the ECO from its
+databases) was not run; run rebuild-3 rebuilt release 1.0 from release
+1.1's inputs and compared 32 of 32 hand-off files equal
+(`runs/rebuild-3.rst`).
 
-The change is made as release 1.0's flow would take a late change. The
-RTL, bench and model changes are patches in `eco/eco1/`, which `make
-eco1-src` applies to a copy, and release 1.0's sources and scripts are
-unchanged, so `make signoff` still builds release 1.0 first. `make eco1`
-then synthesizes the patched RTL, brings the changed logic into release
-1.0's final partition database, places the new cells with every other
-cell held, routes only the changed nets with every other net held as
-special wires, and ends with the release's own timing, fill, extraction
-and GDS steps. The top keeps release 1.0's database; its GDS is streamed
-again with the new partition.
-
-Release 1.1 is commit 3edabb9: the ECO's patches and scripts, its
-sign-off configurations, both levels' views in `views/eco1` with their
-hand-off manifest, and the figures recorded by eco1-2's sign-off. Later
-commits add only run records and documents.
-
-The figures of release 1.1 come from run eco1-2 (`runs/eco1-2.rst`,
-`make eco1` at commit a6b382c) on run rebuild-2, a build of release 1.0
-at commit 59a5972 whose partition and top match release 1.0's manifest
-(`runs/rebuild-2.rst`).
+The ECO's patches (`eco/eco1/`), make rules (`eco/eco1.mk`,
+`eco/eco1_top.mk`), scripts (`flow/scripts/eco_*`), sign-off
+configurations (`signoff/*_eco1*`), designs (`designs/*_eco1.json`) and
+probe (`tests/units/partition/early_probe.*`) stay in the tree for that
+commit. The Makefile no longer includes the rules, and neither `make
+signoff` nor CI runs them; `make signoff` at commit 3edabb9 builds
+release 1.0 and then the ECO.
 
 | Figure | Release 1.0 | Release 1.1 (eco1-2) |
 |---|---|---|
@@ -58,46 +114,9 @@ at commit 59a5972 whose partition and top match release 1.0's manifest
 | Partition setup at slow, hold at fast (sign-off) | +0.10828 ns, +0.04956 ns | +0.10815 ns, +0.04950 ns |
 | Partition port skew, clock-pin slew at typical, IR drop, power | 0.434 ns, 107 ps, 0.106%, 25.155 mW | 0.434 ns, 107 ps, 0.103%, 25.147 mW |
 | Flat timing: core_clk setup, det_clk setup, hold | +0.108, +1.039, +0.044 ns | +0.108, +1.121, +0.044 ns |
-| `check-top-clock` at fast: skew to bus registers, insertion | 0.083 ns, 1.369 ns | 0.083 ns, 1.369 ns |
 | Top setup at slow, hold at fast, power (sign-off, partitions by their models) | +0.4505 ns, +0.044 ns, 134.26 mW | +0.4505 ns, +0.044 ns, 134.17 mW |
-| Router violations, antenna nets | 0, 0 | 0, 0 (antennas repaired to 10% under the ratio) |
-| Partition cell area, utilization | 803,440 um2, 60.6% | 803,658 um2, 60.6% |
 | Replay latency (limit 6 cycles) | 4 cycles | 4 cycles |
-| Sustained rate (limit 1.45 events a cycle) | 1.5304 | 1.5308 |
-| Early replays on an empty ring, below the fullest (probe, `test=early_traffic`) | 14, 7 of 41 | 0, 0 of 24 |
-
-Partition setup and hold are 0.13 ps and 0.07 ps below release 1.0's:
-the new flop hangs on the clock leaf net `clknet_5_9_0_core_clk`, which
-is routed again, and the tree's loads and arrivals move by under 1 ps
-(`clkbuf_2_2_0_core_clk` drives 55.80 fF in place of 56.42 fF). The
-first ECO run, eco1-1, let the router move 166 other nets; that cost
-release 1.0's worst path 0.058 ns by coupling and missed the ECO's own
-bound on rerouted nets (235 against 188). Eco1-2 holds them.
-
-Sign-off of the ECO databases (eco1-2): SIGNOFF PASS at the partition
-(`signoff/bin_partition_eco1.toml`, 31 groups passed, frozen against
-release 1.0's final database and the ECO's goals among them) and
-SIGNOFF PASS at the top (`signoff/sardine_bin_eco1.toml`, 32 groups
-passed, frozen against release 1.0's top database and levels, which reads
-the partition's verdict, among them). At commit 3edabb9, `signoff run --release` gives SIGNOFF PASS at both
-levels on the same databases: the partition with 32 groups passed (record
-included) and the top with 33. The project's checks on the ECO databases
-pass: both floorplan checks (the partition's against release 1.0's final
-utilization), `check-rebank`, `check-memories`, `check-top-clock`, flat
-timing in both modes at both corners, the four-state reset simulation of
-the patched RTL, and scan shift through every chain at both levels.
-
-Release 1.1 is not closed yet: `make signoff` from a fresh clone of
-commit 3edabb9 (release 1.0, then the ECO from its databases) has not been
-run, so the ECO has not yet been shown to reach the same verdicts and
-figures from a clean build. What was run towards it: run rebuild-3
-(`runs/rebuild-3.rst`), `make signoff THREADS=7` in a fresh clone of
-commit 71e7a83, whose release 1.0 stage inputs are those of release 1.1,
-rebuilt release 1.0 at both levels with SIGNOFF PASS at each, and its
-hand-off compares 32 of 32 equal with `views/MANIFEST.tsv`. `make signoff
-SIGNOFF_FROM=eco` starts the ECO from such a build once its hand-off
-compares equal. CI (`.ci/run`) passed 19 of 19 steps in a fresh clone of
-commit 3edabb9 with an empty HOME, beside the sign-off runs.
+| Sustained rate, even workload (limit 1.45 events a cycle) | 1.5304 | 1.5308 |
 
 ## Release 1.0
 
@@ -150,14 +169,17 @@ Commit 2584738 fixed the order.
 The RTL was frozen at commit 6ca8711 and again at commit c10b070, which
 splits the MLP's offset product over stages 8 and 9 and makes the trailer
 report the coincidences dropped outside a frame before each start
-(specification, "Normal operation" and "Frame start and drain"). The figures
-below come from route-22 and top-route-12 unless another run is named.
+(specification, "Normal operation" and "Frame start and drain"). The layout
+figures below are release 1.0's, from route-22 and top-route-12, because
+release 1.2 has no layout of record yet; route-23's partition figures are
+given beside them where they differ. The bench, coverage and mutant figures
+are release 1.2's RTL, from sign-off's function groups at commit 79a3e03.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | route-22 run, CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency`, route-22 sign-off |
-| Sustained rate, all links saturated | about 1.5 events a cycle (sign-off bound 1.45) | 1.5304 events a cycle over 262,144 cycles, even axial share | top bench `test=workload`, top-route-12 sign-off |
+| Sustained rate, all links saturated, lowest of three workloads | about 1.5 events a cycle (sign-off bound 1.45 on the lowest) | missed: 0.8445 on a peaked axial share; 1.5308 even, 1.5362 with owners in turn (release 1.0: 1.5304, even) | top bench `test=workload`, three runs; listed in `signoff/pending` |
 | Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition +0.108 ns, top +0.450 ns with the partitions by their models, flat +0.108 ns | sign-off, `make flat-timing` |
 | Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at both levels, flat +1.039 ns | sign-off, `make flat-timing` |
 | Hold, fast corner | WNS >= 0 | partition +0.050 ns, top +0.044 ns, flat +0.044 ns, both modes | sign-off, `make flat-timing` |
@@ -171,13 +193,13 @@ below come from route-22 and top-route-12 unless another run is named.
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
 | Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.083 ns, 1.369 ns | `make check-top-clock` |
-| Port registers near the mean clock arrival | 0.5 ns | partition 0.434 ns (slow, core_clk), top 0.139 ns | sign-off's clocks group |
+| Port registers near the mean clock arrival | 0.5 ns | partition 0.434 ns (slow, core_clk), top 0.139 ns; route-23 missed it at 0.778 ns | sign-off's clocks group |
 | Clock-pin slew, typical | 150 ps | partition 107 ps, top 98 ps | sign-off's clocks group |
-| Coverage, lines and branches | 90% | partition 97.4% / 97.0%, top 97.7% / 97.0% | sign-off, CI |
+| Coverage, lines and branches | 90% | partition 97.1% / 96.8%, top 97.5% / 96.8% | sign-off, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | sign-off, CI |
 | Static IR drop | 2% partition, 1% top | partition 0.106%, top 0.146% | sign-off |
 | Power at the workload, typical | none set | partition 25.16 mW, top 134.3 mW | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--release` (partition 31 groups, top 32, levels included at the top), on route-22 and top-route-12 and on the release commit's own build | `runs/release-1.rst`, `runs/rebuild-1.rst` |
+| Sign-off | SIGNOFF PASS at both levels | release 1.0 and 1.1: SIGNOFF PASS at both levels with `--release`; release 1.2: the partition of route-23 fails clocks (port registers), the top is not laid out, and the top's sustained-rate goal is open | `runs/release-1.rst`, `runs/rebuild-1.rst`, `runs/eco1-2.rst`, `runs/route-23.rst` |
 
 ## What is closed and what is open
 
@@ -273,6 +295,31 @@ Closed:
   neither cut nor padded to meet either count: 64 buckets give the
   64 x 64 x 128 voxel image that the specification states.
 
+Open:
+
+- Release 1.2's layout. Route-23's partition misses the port-register
+  bound (0.778 ns against 0.5 ns at slow) on all 52 registers behind the
+  packet splitter's clock gate, the cfg_req output registers worst
+  (`runs/route-23.rst`). The flow has no step that pulls a late port
+  register in: the tree stage and the ECO only delay early ones. The
+  ECO's clock-leaf step also put a buffer ahead of that clock gate, which
+  delays its whole branch by 0.246 ns; the tree stage's far-leaf step
+  leaves clock gates alone for that reason, but the ECO's does not. The
+  top's global route of top-route-13 found 398 antenna violations after
+  its repair, inserted 339 jumpers and 476 diodes, and failed after 2
+  hours 22 minutes in the antenna repair's incremental route with the
+  router's congestion error (GRT-0232); top-route-12's whole stage took
+  eight minutes (`runs/top-route-13.rst`).
+- The sustained rate on a peaked axial share (0.8445 events a cycle
+  against 1.45), listed in `signoff/pending` and stated in the
+  specification ("Sustained-rate workloads").
+- The owners-in-turn workload reaches 1.5362 events a cycle with reads
+  returned 10 to 60 cycles after the command, but 1.21 with reads up to
+  90 cycles later (a trial run, not a sign-off run). The return space is
+  sized for the first controller only.
+- Route-23's partition power at the workload is 22.50 mW against route-22's
+  25.16 mW. Its cause was not looked into.
+
 Weaknesses found and not yet mended:
 
 - The link FIFO's unit bench passes resets shorter than the specified 80 ns,
@@ -288,8 +335,8 @@ Weaknesses found and not yet mended:
   load flag on edges that clear `buf1_valid`, and it is read only while
   `buf1_valid` is set. Line 153 (`idle_cycles[6]` inverted) changes bit 6
   alone, and bit 8 still rises after exactly 256 quiet cycles.
-  `bucket_packer.v` line 577 (`reader_left[1]` inverted) counts 2, 3, 0
-  instead of 2, 1, 0, and only `reader_left != 0` is read. Line 542, in
+  `bucket_packer.v` line 621 (`reader_left[1]` inverted) counts 2, 3, 0
+  instead of 2, 1, 0, and only `reader_left != 0` is read. Line 586, in
   control (`~fill_wrap` stuck at 1), writes slot 3 of a line in the
   two-port store, which is never read, since the fourth word comes from
   `line_q`. Line 484 (`buf_pop` inverted for `buf1_data`) is not
@@ -316,10 +363,10 @@ Weaknesses found and not yet mended:
   figures of route-14 and top-route-6 and are not derived from the
   specification.
 - The timing ECO stage repairs antennas on the nets it routes again only
-  over the kit's ratio itself, without the route stage's 10% margin. The
-  functional ECO's own route and a step after its timing rounds repair to
-  the margin.
-- The functional ECO's route holds every other net as special wires, and
+  over the kit's ratio itself, without the route stage's 10% margin. ECO
+  eco1's own route and a step after its timing rounds repair to the
+  margin.
+- ECO eco1's route (run at commit 3edabb9) holds every other net as special wires, and
   the router then takes those wires and the cells' pins as fixed and
   checks neither against the other. The ECO's script sets free each held
   net whose Metal1 runs over a new cell or diode (`eco_cover_nets`); a
@@ -328,7 +375,7 @@ Weaknesses found and not yet mended:
   router also keeps its pin access for a whole session, so each pass that
   frees held nets is a session of its own; these are the router's traits
   as found in eco1-2's trials, not documented behaviour.
-- The functional ECO's plan finds the changed registers by simulating both
+- ECO eco1's plan finds the changed registers by simulating both
   syntheses on 16,384 biased random vectors and takes 13 nets of the
   database by their values on those vectors. A difference that no vector
   shows would leave a register unpatched or a net wrongly taken; the
@@ -358,14 +405,8 @@ Weaknesses found and not yet mended:
 - Density and fill are left to chip assembly (no fill is drawn at either
   level), and the antenna check does not see a net across the partition
   boundary with both levels' metal counted (`doc/handoff.rst`).
-- Sub-makes of the ECO's checks that set `BUILD_DIR` to the ECO's folder
-  print "overriding recipe" warnings, since `eco/eco1.mk` has rules for
-  that folder too; each such call names its database with `-o`, so no
-  stage runs. A `make -n` of the ECO's layout once ran its patch session,
-  whose recipe then named `$(MAKE)`; it now calls `make` by name.
-- The release's top GDS rule pipes the streamer through `tee` without
-  `pipefail`, so a failing stream is not reported there; the ECO's top GDS
-  rule has it.
+- The top GDS rule pipes the streamer through `tee` without `pipefail`,
+  so a failing stream is not reported there.
 - The flow scripts of the two levels still repeat each other in places
   (placement, the floorplan checks and the stage headers), and the top's
   hand-off views repeat the partition views' Liberty clean-up (24 lines of
@@ -389,14 +430,10 @@ It runs the model self-test, the hand-off compare's self-test, the
 front-end unit benches, the four-state reset simulation, the memory set-up,
 sign-off's lock, design, bench, mutant and coverage checks at both levels,
 the partition's flow through placement with its checks, the early sign-off
-run at each level, and the memory check. On ECO eco1's patched sources it
-then runs the model self-test, the four-state reset simulation, sign-off's
-lock, design, bench, mutant and coverage checks on the partition, and the
-lock, design and bench checks on the top. It ends with a line `N passed, N
-failed`. From an empty build folder in a fresh clone of commit 8f97a38,
-with an empty HOME, it gave 19 passed, 0 failed in 26 minutes beside the
-ECO's top sign-off (12 jobs); commit d53660a's 14 steps took 13 minutes
-on an otherwise idle machine.
+run at each level, and the memory check. It ends with a line `N passed, N
+failed`. From an empty build folder in a fresh clone of commit 79a3e03,
+with an empty HOME, it gave 14 passed, 0 failed in about 18 minutes at
+nice 10 beside a layout run.
 
 | Target | What it builds or checks |
 |---|---|
@@ -416,19 +453,14 @@ on an otherwise idle machine.
 | `make check-rebank [DEF=...]`, `make check-rebank-broken` | the rebank note's SRAM origins and counts against a final partition DEF; the same on a DEF with one SRAM moved, which must fail |
 | `make check-memories` | fails if any netlist instances the withdrawn shape |
 | `make model`, `make model-seeded` | the Murphi models and their seeded faults (outside CI) |
-| `make eco1-src` | ECO eco1's patches (`eco/eco1/*.patch`) applied to a copy of `rtl/`, `tb/` and `model/` in `build/eco1/src` |
-| `make eco1` (`eco1-synth eco1-plan eco1-patch eco1-timing eco1-close eco1-finish`) | ECO eco1 on release 1.0's final partition database, to GDS in `build/bin_partition_eco1` (`doc/eco1.rst`) |
-| `make eco1-check-patch`, `make eco1-check-patch-broken` | the patched netlist against the new synthesis in functional mode; the same on release 1.0's netlist, which must fail |
-| `make eco1-except` | the frozen check's exceptions of the ECO's run, `signoff/bin_partition_eco1.except.toml` |
-| `make eco1-probe`, `make eco1-probe-release` | early takes counted inside the partition on the patched RTL; the same on release 1.0's, which must fail |
-| `make eco1-views`, `make eco1-top-gds`, `make eco1-top-views` | ECO eco1's partition views for the top in `build/bin_partition_eco1/views`, and in `build/sardine_bin_eco1` the top's GDS streamed from release 1.0's DEF with that partition and the top's views with its models |
-| `make eco1-handoff HANDOFF_RUN=...`, `make eco1-handoff-compare`, `make eco1-handoff-commit-views` | the hand-off with ECO eco1's partition in `build/handoff_eco1`, its compare with `views/eco1/MANIFEST.tsv`, and its views copied into `views/eco1` |
-| `make eco1-check-floorplan eco1-scan-sim eco1-top-scan-sim eco1-check-top-clock eco1-flat-timing eco1-check-rebank eco1-xsim` | the checks above on ECO eco1's databases with release 1.0's top, and the four-state reset simulation of its patched RTL |
-| `make signoff [SIGNOFF_FROM=eco]` | every level to GDS, the sign-off command at each level and the checks above, for release 1.0 (ending with its hand-off compared with `views/MANIFEST.tsv`) and then for ECO eco1, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours); with `SIGNOFF_FROM=eco`, the ECO alone from a build of release 1.0 in `build/` once its hand-off compares equal |
+| `make signoff` | every level to GDS, the sign-off command at each level, the checks above and both levels' hand-off, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours) |
 | `python3 scripts/stage_figures.py BUILD` | setup and hold after each partition stage, from the stage reports |
 | `make -C tests/units/frontend test lint timing` | front-end unit benches, their lint, and the MLP's longest paths at the slow corner |
 
+ECO eco1's targets (`make eco1` and its checks, `doc/eco1.rst`) are in
+`eco/eco1.mk` and `eco/eco1_top.mk`, which only the Makefile of commit
+3edabb9 includes.
+
 The documents are in `doc/`: the specification, the interface, the design
 review table, the integration notes, the hand-off notes and the rebank
-note. Runs are recorded in
-`runs/`.
+note. Runs are recorded in `runs/`.
