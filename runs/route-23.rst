@@ -7,8 +7,8 @@ clone of commit 7c74db1, with ``build/`` linked to an empty folder under
 eco1's patch folded into ``rtl/``) with the two mends of release 1.2: the
 top trailer waits for an empty scheduler, and a new threshold sweeps every
 bucket. The partition's RTL differs from release 1.1's only in
-``bucket_packer``'s sweep. Helpers' bench and documentation work, a CI run
-and sign-off runs ran beside it.
+``bucket_packer``'s sweep. Bench simulations, a CI run and sign-off runs
+ran beside it.
 
 Result
 ------
