@@ -27,6 +27,11 @@ set macro_lib(fast) [lsort [glob $mem_dir/RM_*_fast_1p32V_m55C.lib]]
 # the clockgate pass by name, not by the mapper.
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Clock gates: the tree's stages and the ECO's clock-leaf step leave their
+# clock pins where the tree put them, since a buffer ahead of a gate delays
+# every register behind it
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
 set threads $::env(THREADS)
 
 # Tie cells and their output pins

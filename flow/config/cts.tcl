@@ -69,9 +69,8 @@ set repair_max_utilization 80
 set hold_margin 0.0
 
 # Stage report: endpoints up to this hold slack are listed, sign-off's
-# window for port registers with macros, the clock gates that split the
-# tree into gated and free branches, and the chains' ports
+# window for port registers with macros and the chains' ports (the clock
+# gates that split the tree into gated and free branches are in common.tcl)
 set hold_report_slack 0.05
 set port_skew_limit 0.5
-set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set scan_ports {scan_in* scan_out*}

@@ -134,9 +134,10 @@ record_step "clock fanout split"
 # clock pin lies more than leaf_reach um (Manhattan) from the cell that
 # drives it is grouped with its neighbours (leaf_group_diameter um across,
 # at most max_clock_fanout), and each group gets a leaf buffer of its own at
-# its centre. That buffer takes the place of the leaf, so its input joins
-# the net ahead of the leaf buffer and the group keeps the tree's number of
-# stages. Clock gates and macros keep their clock pins where the tree put
+# its centre. That buffer takes the place of the leaf, so its input joins a
+# net at the depth of the leaf buffer's input, below the same root, and the
+# group keeps the tree's number of stages: the one whose driver is nearest
+# to the group (nearest_feed). Clock gates and macros keep their clock pins where the tree put
 # them: a buffer ahead of a gate delays its whole branch.
 proc far_leaf_groups {net} {
     global leaf_reach leaf_group_diameter max_clock_fanout clock_gate_masters dbu
@@ -165,6 +166,81 @@ proc far_leaf_groups {net} {
         }
     }
     return [list $driver [location_groups $far [expr {$leaf_group_diameter * $dbu}] $max_clock_fanout]]
+}
+
+# Depth of each clock net below its branch's root (the clock port's net or
+# a clock gate's output), as {root depth}, counting the buffers between
+proc clock_net_depth {net} {
+    global clock_depth
+    set name [$net getName]
+    if {[info exists clock_depth($name)]} {
+        return $clock_depth($name)
+    }
+    set result [list $name 0]
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+            set input [[$pin getInst] findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                lassign [clock_net_depth [$input getNet]] root depth
+                set result [list $root [expr {$depth + 1}]]
+            }
+        }
+    }
+    set clock_depth($name) $result
+    return $result
+}
+
+# Nets of the tree that a far group's buffer may join, as {net x y} by root
+# and depth: each is driven by a tree buffer at (x, y)
+array unset clock_depth
+array unset feed_nets
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+            lassign [[$pin getInst] getLocation] x y
+            lappend feed_nets([join [clock_net_depth $net] ,]) [list $net $x $y]
+        }
+    }
+}
+
+# Of the nets at the source net's depth below the same root, the one whose
+# driver is nearest to (x, y) and that has room for one more load. The
+# leaf's own source net is the choice when none is nearer. Route-24's
+# tree hung six mo_data registers at x 700 um on leaves of the east half of
+# their gate's branch, and their far-leaf buffers were fed from that half's
+# buffer at x 1,118 um, so they read 0.54 to 0.58 ns after core_clk's mean
+# once routed, against 0.5 ns allowed at a port; the west half's buffer at
+# the same depth stood at x 772 um.
+proc nearest_feed {source_net x y} {
+    global feed_nets max_clock_fanout
+    set best $source_net
+    set best_distance ""
+    set key [join [clock_net_depth $source_net] ,]
+    if {![info exists feed_nets($key)]} {
+        return $best
+    }
+    foreach entry $feed_nets($key) {
+        lassign $entry net dx dy
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$net ne $source_net && $loads >= $max_clock_fanout} {
+            continue
+        }
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance ||
+            ($distance == $best_distance && [$net getName] eq [$source_net getName])} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 set far_leaf_buffers 0
@@ -211,13 +287,16 @@ foreach net [$block getNets] {
         if {$buffer eq "" || ![string match ${buffer_name}* [$buffer getName]]} {
             error "cts: no $buffer_name ahead of [[[lindex $pins 0] getInst] getName] after insert_buffer"
         }
+        set feed $source_net
         if {$source_net ne $net} {
+            set feed [nearest_feed $source_net [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
             set input [$buffer findITerm A]
             $input disconnect
-            $input connect $source_net
+            $input connect $feed
         }
-        puts $far_leaf_report [format "%s: %s at (%.1f %.1f), fed from %s, for %s" [$net getName] [$buffer getName] \
-                                   {*}$location [$source_net getName] [join $names {, }]]
+        puts $far_leaf_report [format "%s: %s at (%.1f %.1f), fed from %s (leaf's own source %s), for %s" \
+                                   [$net getName] [$buffer getName] {*}$location [$feed getName] [$source_net getName] \
+                                   [join $names {, }]]
     }
 }
 puts $far_leaf_report "$far_leaf_buffers buffers on $far_leaf_nets clock nets"

@@ -560,7 +560,7 @@ proc useful_skew_buffers {round} {
 # behind a new buffer (eco_clock_leaf_buffer) at the centre of such pins of
 # that net. Returns the number of buffers added.
 proc slow_clock_pins {} {
-    global eco_clock_leaf_slew
+    global eco_clock_leaf_slew clock_gate_masters
     set block [ord::get_db_block]
     set slow_pins {}
     foreach pin [get_pins -quiet -hierarchical */CLK] {
@@ -583,6 +583,13 @@ proc slow_clock_pins {} {
         set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
         if {$inst eq "NULL"} {
             error "eco: no instance for [get_full_name $pin]"
+        }
+        # A clock gate keeps its clock pin on the tree's leaf: route-23's
+        # first round put a leaf buffer ahead of the packet splitter's gate,
+        # and all 52 registers behind it then arrived 0.246 ns later, up to
+        # 0.778 ns after core_clk's mean against sign-off's 0.5 ns.
+        if {[[$inst getMaster] getName] in $clock_gate_masters} {
+            continue
         }
         set box [$inst getBBox]
         dict lappend slow_pins [get_full_name $net] \

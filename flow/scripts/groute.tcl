@@ -67,8 +67,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# Antennas on the global route, with the margin
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# Antennas on the global route, with the margin. The repair routes the nets
+# that its diodes and jumpers touch again, and without -allow_congestion it
+# stops the stage (GRT-0232) wherever the route it starts from has overflow
+# left, which every route of this stage allows: a trial synthesis whose
+# core_clk port registers were all ungated stopped so after 144 diodes.
+# Detailed routing takes the guides with their overflow, as it does those
+# of the repair's own incremental routes above.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
 global_connect
 check_placement -verbose -report_file_name $report_dir/groute_check_placement.rpt
 estimate_parasitics -global_routing
