@@ -263,11 +263,22 @@ detailed_placement
 
 route_again repair
 
-# Antennas of the top's own nets, before detailed routing. The diodes'
-# legalization also moves cells off their routes, and an estimate on those
-# routes put det_clk at u_part2 at 3.6 ns (1.2 ns as built) with a hold
-# slack of -2.2 ns, so the design is routed once more.
-repair_antennas $top_antenna_cell -iterations $top_antenna_iterations -ratio_margin $top_antenna_ratio_margin
+# Antennas of the top's own nets, before detailed routing, by jumpers only.
+# The repair's legalization also moves cells off their routes, and an
+# estimate on those routes put det_clk at u_part2 at 3.6 ns (1.2 ns as
+# built) with a hold slack of -2.2 ns, so the design is routed once more.
+#
+# Diodes are left to the route stage, where the check reads the routed
+# wires. Here, on the global routes of top-route-13's placement, the
+# repair's first 476 diodes mended 3 of 168 violations, and five
+# iterations placed 1,828 diodes on 410 nets (49 on one net) with 53
+# violations left and setup at -1.2 ns. Its jumpers mended 231 of 398.
+# The route it starts from may hold a few overflowing cells at the die's
+# edge (route_again allows up to top_max_overflow), and without
+# -allow_congestion the repair's own reroute then stops the stage
+# (GRT-0232, after 2 h 22 min in top-route-13).
+repair_antennas $top_antenna_cell -iterations $top_antenna_iterations -ratio_margin $top_antenna_ratio_margin \
+    -jumper_only -allow_congestion
 check_placement -verbose -report_file_name $report_dir/groute_check_placement.rpt
 global_connect
 route_again antennas
