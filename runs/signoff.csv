@@ -1,18 +1,19 @@
 name,figure,value
+bin_partition,bench_early_replays_checked,24
 bin_partition,bench_replay_latency_cycles,4
-bin_partition,cell_area_um2,803440
+bin_partition,cell_area_um2,802937
 bin_partition,core_area_um2,1.84906e+06
 bin_partition,die_area_um2,1.90776e+06
-bin_partition,excepted_endpoints,7506
+bin_partition,excepted_endpoints,7548
 bin_partition,exceptions,12
-bin_partition,hold_slack_ns,0.049564
+bin_partition,hold_slack_ns,0.050522
 bin_partition,max_delays_ns,58.695
 bin_partition,period_ns,8.695
-bin_partition,power_mw,25.1547
-bin_partition,setup_slack_ns,0.10828
-bin_partition,synth_cells,36587
-bin_partition,timed_endpoints,34282
-bin_partition,wire_length_um,3.03912e+06
+bin_partition,power_mw,24.1986
+bin_partition,setup_slack_ns,0.101138
+bin_partition,synth_cells,36836
+bin_partition,timed_endpoints,34408
+bin_partition,wire_length_um,2.99814e+06
 bin_partition_eco1,bench_early_replays_checked,24
 bin_partition_eco1,bench_replay_latency_cycles,4
 bin_partition_eco1,cell_area_um2,803658
