@@ -275,12 +275,30 @@ $(TOP_DIR)/7_3_eco.odb: $(call src,flow/scripts/eco.tcl flow/scripts/eco_rounds.
 	$(TOP_ENV) flow/scripts/eco_rounds.sh $(TOP_DIR) $(TOP_ECO_ROUNDS) $(OPENROAD)
 	touch $@
 
+# core_clk delay line measured again on the ECO stage's database, its
+# surplus stages removed (flow/scripts/top_line_eco.tcl), then the ECO's
+# rounds again on the result, in a folder of their own so that the ECO
+# stage's database and reports stay as they are. With nothing removed, the
+# rounds find nothing to repair.
+.PHONY: top-line-eco
+top-line-eco: $(TOP_DIR)/7_4_line.odb
+
+$(TOP_DIR)/7_4_line.odb: $(call src,flow/scripts/top_line_eco.tcl flow/scripts/eco.tcl flow/scripts/eco_rounds.sh flow/scripts/port_buffers.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl flow/config/route.tcl flow/config/finish.tcl flow/config/eco.tcl flow/config/top_route.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_3_eco.odb
+	rm -rf $(TOP_DIR)/line_eco $(TOP_DIR)/reports/line_eco_drc.rpt
+	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/7_4_line.log flow/scripts/top_line_eco.tcl
+	mkdir -p $(TOP_DIR)/line_eco/logs $(TOP_DIR)/line_eco/reports
+	cp $(TOP_DIR)/7_4_line_cut.odb $(TOP_DIR)/line_eco/7_route.odb
+	cp $(TOP_DIR)/reports/$$(test -f $(TOP_DIR)/reports/line_eco_drc.rpt && echo line_eco_drc.rpt || echo eco_drc.rpt) \
+		$(TOP_DIR)/line_eco/reports/droute_drc.rpt
+	DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR)/line_eco VIEWS_DIR=$(VIEWS_DIR) flow/scripts/eco_rounds.sh $(TOP_DIR)/line_eco $(TOP_ECO_ROUNDS) $(OPENROAD)
+	cp $(TOP_DIR)/line_eco/7_3_eco.odb $@
+
 # Top fill, final database and timing, and the GDS with the partitions and
 # SRAMs merged
 PARTITION_GDS ?= build/$(PARTITION)/6_final.gds
 top-finish: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl flow/scripts/port_buffers.tcl flow/scripts/parasitics.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_3_eco.odb
+$(TOP_DIR)/6_final.odb: $(call src,flow/scripts/top_finish.tcl flow/scripts/port_buffers.tcl flow/scripts/parasitics.tcl) $(TOP_STAGE_TCL) $(TOP_DIR)/7_4_line.odb
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/8_finish.log flow/scripts/top_finish.tcl
 
 $(TOP_DIR)/6_final.gds: $(call src,flow/scripts/top_gds.py) $(TOP_DIR)/6_final.odb $(MEM_STAMP)

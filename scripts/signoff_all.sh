@@ -51,7 +51,7 @@ partition() {
 }
 top() {
     local stage
-    for stage in top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-line top-groute top-route top-eco top-finish; do
+    for stage in top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-line top-groute top-route top-eco top-line-eco top-finish; do
         step "${stage//-/_}" make "$stage" THREADS=$side_threads || return 1
     done
 }

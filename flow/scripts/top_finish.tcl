@@ -7,7 +7,7 @@ source flow/scripts/parasitics.tcl
 source flow/scripts/port_buffers.tcl
 source flow/scripts/top_reports.tcl
 
-read_corner_views $build_dir/7_3_eco.odb {slow fast}
+read_corner_views $build_dir/7_4_line.odb {slow fast}
 foreach corner {slow fast} {
     read_liberty -corner $corner $::env(VIEWS_DIR)/${partition}_$corner.lib
 }
