@@ -107,6 +107,16 @@ if {$surplus > 0} {
     set_routing_layers -signal $top_droute_bottom_layer-$top_droute_top_layer -clock $top_clock_layers
     set drc_report $report_dir/line_eco_drc.rpt
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $top_eco_droute_end_iter
+    # The router reworks the neighbourhood of the nets it routes, and on
+    # top-route-14 it left 4 other nets over the antenna ratio, which the
+    # ECO rounds that follow do not look at when timing is met: the ECO
+    # stage's own antenna rounds run here
+    for {set round 0} {$round < $top_droute_antenna_rounds && [check_antennas]} {incr round} {
+        repair_antennas $top_antenna_cell -iterations 1
+        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $top_eco_droute_end_iter
+    }
+    set antennas [check_antennas -report_file $report_dir/line_eco_antennas.rpt]
+    puts $report "antenna nets after $round antenna rounds: $antennas"
     set file [open $drc_report]
     set violations [regexp -all {violation type} [read $file]]
     close $file
