@@ -14,6 +14,13 @@ Murphi models, the reference model's budget and the front-end unit benches
 were run again at commit 277d299 (``make model``, ``make model-seeded``,
 ``sardine_model.py --budget``, ``make -C tests/units/frontend test``).
 
+Release 1.2's databases, the partition of route-25 and the top of
+top-route-14, passed the same bench and gatesim groups in their sign-off
+runs (``signoff run ... --record`` on each level; the RTL and benches are
+those of commit 79a3e03). The rows below name release 1.0's runs and keep release
+1.0's layout figures; release 1.2's figures are in the README and in those
+two run records. Case C6 was judged on release 1.2's RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 24 7 24 20 21

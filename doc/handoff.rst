@@ -13,6 +13,21 @@ specification.
 Every view comes from the run of record, which the manifest and the README
 name together with the commit it was built from.
 
+Release 1.2
+-----------
+
+Release 1.2 mends two faults of the RTL (the top trailer's order and a
+lowered ``REPLAY_THRESHOLD``, see the release notes) and holds ECO eco1's
+change in its sources. Both levels are laid out again from synthesis (runs
+route-25 and top-route-14), and ``make handoff HANDOFF_RUN=route-25``
+writes every view of the table below again; its manifest is
+``views/MANIFEST.tsv``. No port, pin, pin order, outline, layer, supply,
+keep-out or port budget changes at either level, and both LEF views are
+unchanged. The partition's core_clk chain (chains 0, 2, 4 and 6) holds
+5,811 flops, and the top's chain (chain 8, 6,824 flops) is still the
+longest. The block's core_clk insertion delay at fast rises to 1.710 ns
+(see "Clocks and resets").
+
 Release 1.1
 -----------
 
@@ -216,27 +231,36 @@ generated clock inside. ``core_clk`` must be the memory controller's user
 clock.
 
 The chip's tree must allow for the block's insertion delay, from the clock
-port to the registers' clock pins, as measured on route-22 and
-top-route-12:
+port to the registers' clock pins, as measured on route-25 and
+top-route-14 (``make check-top-clock`` for the block, the partition's
+views for the partition alone, which give its registers' range and mean):
 
 .. list-table:: Insertion delay
    :header-rows: 1
 
    * - Clock
-     - Top's registers, slow
-     - Top's registers, fast
+     - Block, latest register, slow
+     - Block, latest register, fast
      - Partition alone, slow
      - Partition alone, fast
    * - ``core_clk``
-     - 3.130 ns
-     - 1.369 ns
-     - 2.183 ns
-     - 0.908 ns
+     - 3.674 ns (top's registers)
+     - 1.710 ns (top's registers)
+     - 1.533 to 3.022 ns, mean 2.410
+     - 0.728 to 1.343 ns, mean 1.092
    * - ``det_clk``
-     - 1.801 ns (partitions' registers)
-     - 0.768 ns (partitions' registers)
-     - 1.426 ns
-     - 0.591 ns
+     - 1.894 ns (partitions' registers)
+     - 0.818 ns (partitions' registers)
+     - 0.381 to 1.343 ns, mean 1.259
+     - 0.176 to 0.579 ns, mean 0.547
+
+A partition's own registers sit behind its core_clk pin, which the block's
+tree reaches in 0.48 to 0.51 ns at fast (1.14 to 1.19 ns at slow), by the
+partition's own range, so its latest registers are later than the top's
+(up to about 1.85 ns at fast); ``make check-top-clock`` bounds the top's
+registers and the partitions' port registers. Release 1.0 (route-22,
+top-route-12) read 3.130 and 1.369 ns for core_clk at the top's
+registers.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -367,7 +391,7 @@ synchronizer's first stage or a port register. The clock gates are
    * - 0, 2, 4, 6
      - ``u_part0`` to ``u_part3``
      - ``core_clk``
-     - 5,790 each
+     - 5,811 each
    * - 1, 3, 5, 7
      - ``u_part0`` to ``u_part3``
      - ``det_clk``
@@ -377,7 +401,7 @@ synchronizer's first stage or a port register. The clock gates are
      - ``core_clk``
      - 6,824
 
-The lengths are those of route-22 and top-route-12.
+The lengths are those of route-25 and top-route-14.
 
 ``test_mode`` is held high for the whole test and low in functional
 operation. ``scan_en`` is high while shifting and low for capture. Both clocks

@@ -1,8 +1,8 @@
 Sardine-BIN release notes
 =========================
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 mends two faults of release 1.1's RTL. Neither lost a record.
 
@@ -28,9 +28,26 @@ Each new check run fails on release 1.1's RTL. The specification no longer
 advises the largest threshold for a peaked axial sensitivity, and states
 the peaked share's rate as a miss.
 
-The first layout of these sources (route-23, top-route-13) did not pass
-sign-off: the partition's cfg_req output registers end 0.778 ns after the
-clock's mean (bound 0.5 ns), and the top's global route failed in its antenna repair.
+Both levels are laid out again from synthesis (runs route-25 and
+top-route-14). No port, pin, pin order, outline, layer, supply or keep-out
+changes, and both LEF views are unchanged; every Liberty model, netlist,
+DEF, SPEF and GDS is new. The layout flow changes in four places:
+
+- The tree stage feeds a far register's own leaf buffer from the nearest
+  tree net at the same depth below the same root.
+- The ECO's clock-leaf step leaves clock gates on their leaf.
+- The top's global-route antenna repair adds jumpers only and keeps the
+  route's overflow; diodes are placed in the route stage.
+- A new top stage measures the core_clk delay line again on the routed
+  database and removes surplus stages (5 of 13 in top-route-14), which
+  brings the top's insertion delay at fast to 1.710 ns (bound 1.80 ns).
+
+The partition's core_clk tree is slower than release 1.0's (its port
+registers read about 0.3 ns later at fast, pin included), so the top's
+line is longer (8 buffers in the end, against 7) and the block's
+core_clk insertion delay at fast rises from 1.369 to 1.710 ns. The worst
+partition port register ends 0.499 ns after core_clk's mean at slow,
+against release 1.0's 0.434 ns and the bound of 0.5 ns.
 
 Release 1.1
 -----------

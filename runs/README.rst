@@ -509,14 +509,38 @@ estimates. Records of the runs are in the files named in the first column.
      - 0
      - 0 router violations after the route stage; stopped in the ECO stage
      - 60.6% after global route
+   * - `route-25 <route-25.rst>`_
+     - partition
+     - release 1.2's layout, ``make signoff THREADS=10`` at commit ffb30f4:
+       far-leaf buffers fed from the nearest net of their depth, no ECO
+       buffer ahead of a clock gate; SIGNOFF PASS (30 groups), port
+       registers 0.499 ns after the mean (bound 0.5)
+     - +0.101 / met
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 router violations, 0 antenna nets, drc passes
+     - 802,937 (60.6% final)
+   * - `top-route-14 <top-route-14.rst>`_
+     - top
+     - the same run's top on route-25's views: antenna repair by jumpers at
+       global route, five diode rounds in the route stage, then the new line
+       stage (5 of 13 line buffers removed); check-top-clock 1.710 ns and
+       0.115 ns at fast
+     - +0.700 / met
+     - 0
+     - +0.052 at fast
+     - 8 cells (limit 24)
+     - 0 router violations, 0 antenna nets, drc passes
+     - 794,820
 
 The partition reached GDS and a full sign-off run in route-1, route-2,
-route-4, route-5, route-8, route-14, route-16, route-17, route-19 and
-route-20 to route-22, and again in rebuild-1, rebuild-2 and rebuild-3; route-16 passes
-for the first freeze, and route-20, route-22, rebuild-1 and rebuild-2 for
-the second. ECO eco1 reached GDS and a full sign-off run in eco1-1 and
+route-4, route-5, route-8, route-14, route-16, route-17, route-19,
+route-20 to route-22 and route-25, and again in rebuild-1, rebuild-2 and rebuild-3; route-16 passes
+for the first freeze, route-20, route-22, rebuild-1 and rebuild-2 for
+the second, and route-25 for release 1.2. ECO eco1 reached GDS and a full sign-off run in eco1-1 and
 eco1-2, and passes in eco1-2.
 The top reached GDS in top-route-1 to top-route-7, top-route-9,
-top-route-10, top-route-12 and rebuild-1; top-route-7 is signed off against route-16's
-views and GDS, top-route-10 against route-20's and top-route-12 against
-route-22's.
+top-route-10, top-route-12, top-route-14 and rebuild-1; top-route-7 is signed off against route-16's
+views and GDS, top-route-10 against route-20's, top-route-12 against
+route-22's and top-route-14 against route-25's.

@@ -29,23 +29,26 @@ bin_partition_eco1,setup_slack_ns,0.108148
 bin_partition_eco1,synth_cells,36684
 bin_partition_eco1,timed_endpoints,34288
 bin_partition_eco1,wire_length_um,3.04262e+06
-sardine_bin,bench_cycles,318013
+sardine_bin,bench_cycles,317853
 sardine_bin,bench_hot_ring_full_cycles,2491
 sardine_bin,bench_spread_ring_full_cycles,0
-sardine_bin,bench_sustained_events_per_cycle,1.5304
-sardine_bin,cell_area_um2,793285
+sardine_bin,bench_sustained_even_events_per_cycle,1.5308
+sardine_bin,bench_sustained_events_per_cycle,1.5308
+sardine_bin,bench_sustained_peaked_events_per_cycle,0.8445
+sardine_bin,bench_sustained_turn_events_per_cycle,1.5362
+sardine_bin,cell_area_um2,794820
 sardine_bin,core_area_um2,9.26e+06
 sardine_bin,die_area_um2,9.39152e+06
-sardine_bin,excepted_endpoints,1154
+sardine_bin,excepted_endpoints,1120
 sardine_bin,exceptions,12
-sardine_bin,hold_slack_ns,0.044106
+sardine_bin,hold_slack_ns,0.052381
 sardine_bin,max_delays_ns,58.695
 sardine_bin,period_ns,8.695
-sardine_bin,power_mw,134.257
-sardine_bin,setup_slack_ns,0.450498
-sardine_bin,synth_cells,18212
-sardine_bin,timed_endpoints,30210
-sardine_bin,wire_length_um,3.41381e+06
+sardine_bin,power_mw,130.733
+sardine_bin,setup_slack_ns,0.700363
+sardine_bin,synth_cells,18139
+sardine_bin,timed_endpoints,30193
+sardine_bin,wire_length_um,3.45331e+06
 sardine_bin_eco1,bench_cycles,317852
 sardine_bin_eco1,bench_hot_ring_full_cycles,2491
 sardine_bin_eco1,bench_spread_ring_full_cycles,0

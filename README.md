@@ -18,12 +18,14 @@ two-port 512x32, twenty macros in all.
 The picture is the routed `bin_partition` of run `route-22` in `runs/`: the
 four 256x64 banks in two facing pairs and the two-port 512x32 below them at
 the east edge, with the logic west and north of them. The routed top level of
-run `top-route-12` is in `runs/top_route.png`.
+run `top-route-12` is in `runs/top_route.png`. Release 1.2's layout
+(route-25, top-route-14) keeps both floorplans; its pictures were not
+drawn again.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 is release 1.1's function with two mends to the RTL. Its
-sources and benches are on `main`; its layout has not yet passed sign-off.
+Release 1.2 is release 1.1's function with two mends to the RTL, laid out
+again from synthesis at both levels.
 
 - The top trailer is the frame's last command. `config_regs` now leaves
   its done wait only when the memory scheduler has also held no command
@@ -37,32 +39,61 @@ sources and benches are on `main`; its layout has not yet passed sign-off.
   "Bucket rings and the threshold").
 
 ECO eco1's change (early replay only on a bucket that is still the
-fullest) is part of the sources now, with its bench run and model, so the
-next layout holds it without an ECO. The top bench gains
-`test=trailer_order`, which fails on release 1.1's RTL with the top
-trailer ahead of partition beat 3 in 11 of 80 frames, and the partition
-bench gains `test=early+threshold_lower`, which fails on release 1.1's RTL
-with 15 errors; both pass on release 1.2's. No port of either level
-changes. CI passed 14 of 14 steps on commit 79a3e03 (fresh clone, empty
-HOME, beside the layout run).
+fullest) is part of the sources, with its bench run and model, so this
+layout holds it without an ECO. The top bench has `test=trailer_order`,
+which fails on release 1.1's RTL with the top trailer ahead of partition
+beat 3 in 11 of 80 frames, and the partition bench has
+`test=early+threshold_lower`, which fails on release 1.1's RTL with 15
+errors; both pass on release 1.2's. No port, pin or outline of either
+level changes, and neither LEF view changes.
 
-The first layout of release 1.2 is `make signoff THREADS=10` in a fresh
-clone of commit 7c74db1 (runs route-23 and top-route-13). The partition
-reached 0 router violations, 0 antenna nets, setup +0.017 ns and hold
-+0.051 ns at sign-off, and passed every sign-off group but one: its
-cfg_req output registers end 0.778 ns after core_clk's mean at slow
-(bound 0.5 ns, 52 of 454 port registers over), because they share a
-clock gate with the packet splitter's shift register 1,000 um to the west
-(`runs/route-23.rst`). The top's global route then failed after 2 hours
-22 minutes in the antenna repair's incremental route, with the router's
-congestion error (`runs/top-route-13.rst`). Commit 8e7cd14 keeps the nine cfg_req
-registers off the clock gates in synthesis. Run route-24, the partition
-alone from that commit, put no port register beyond 0.5 ns at the tree stage
-(route-23: nine), but was stopped in its ECO stage before a routed
-result (`runs/route-24.rst`). Release 1.2
-therefore has no layout of record yet. `views/` still holds release 1.0's views and `views/eco1` release
-1.1's, so sign-off's rebuilt check at this commit compares a new build
-with those until release 1.2's views are committed.
+The layout of record is route-25 (partition) and top-route-14 (top):
+`make signoff THREADS=10` in a fresh clone of commit ffb30f4 with an empty
+build folder, the top's global-route script of commit 1b552f4 pulled in
+before the top's stages began, and the top's new line stage of commits
+964842c and 3b033a8 run by `make` on the stopped run's ECO database
+(`runs/route-25.rst`, `runs/top-route-14.rst`). Its views are in `views/`
+and the manifest of its whole hand-off (`make handoff HANDOFF_RUN=route-25`
+at commit 3b033a8) is `views/MANIFEST.tsv`; release 1.0's views and
+manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
+
+- Partition: SIGNOFF PASS with `--record` (30 groups). Setup +0.101 ns,
+  hold +0.051 ns, 0 router violations, 0 antenna nets. Its worst core_clk
+  port register is 0.499 ns after the clock's mean at slow, 1 ps inside
+  the bound (see Open).
+- Top: SIGNOFF OPEN with `--record` (30 groups passed; open: goals), on
+  the one listed miss of `signoff/pending`, the sustained rate of the
+  peaked workload (below). Setup +0.700 ns, hold +0.052 ns, 0 router
+  violations, 0 antenna nets, port registers 0.173 ns from the mean.
+- Project checks on the final databases: flat timing in both modes at
+  both corners (core_clk setup +0.164 ns, det_clk +0.994 ns, hold
+  +0.052 ns at fast), `make check-top-clock` (insertion delay
+  1.710 ns, worst skew to a partition's bus registers 0.115 ns, at fast),
+  both floorplan checks, `check-memories`, the partition's scan shift
+  through both chains. The top's scan shift simulation on the final
+  database had not finished when this was written (see Open).
+- Not run: a second build of commit 3b033a8 from a fresh clone. The run of
+  record was stopped and resumed by `make` on the new stage, so a clean
+  `make signoff` of the release commit is the next step; `signoff run
+  --release` was not run.
+
+Three flow faults that the first layout of these sources met (route-23,
+top-route-13, route-24) are mended in the flow, and one found in this run:
+
+- The ECO's clock-leaf step had put a buffer ahead of the packet
+  splitter's clock gate, moving its 52 registers 0.246 ns later; it leaves
+  clock gates alone now.
+- The tree stage fed far-register leaf buffers from their own leaf's
+  source, which could stand 400 um away; it now feeds each from the
+  nearest net at the same depth below the same root.
+- The top's global-route antenna repair failed with the router's
+  congestion error after 2 hours 22 minutes, with diodes that did not mend
+  the violations they were placed for; it adds jumpers only now, allows
+  the route's overflow, and leaves diodes to the route stage.
+- The top's core_clk delay line was set on global-route parasitics and
+  came out 0.22 ns long once extracted, over both bounds of `make
+  check-top-clock`; the new stage `top-line-eco` measures it again on the
+  routed database and removes the surplus stages (5 of 13 here).
 
 ### Sustained rate
 
@@ -169,37 +200,37 @@ Commit 2584738 fixed the order.
 The RTL was frozen at commit 6ca8711 and again at commit c10b070, which
 splits the MLP's offset product over stages 8 and 9 and makes the trailer
 report the coincidences dropped outside a frame before each start
-(specification, "Normal operation" and "Frame start and drain"). The layout
-figures below are release 1.0's, from route-22 and top-route-12, because
-release 1.2 has no layout of record yet; route-23's partition figures are
-given beside them where they differ. The bench, coverage and mutant figures
-are release 1.2's RTL, from sign-off's function groups at commit 79a3e03.
+(specification, "Normal operation" and "Frame start and drain"); release
+1.2 then mends two faults (above). The figures below are release 1.2's,
+from route-25 and top-route-14 and their sign-off runs with `--record`
+(`runs/signoff.csv`); release 1.0's figures are given beside them where a
+target compares them.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | route-22 run, CI |
-| Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency`, route-22 sign-off |
+| Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | route-25 run, CI |
+| Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency`, route-25 sign-off |
 | Sustained rate, all links saturated, lowest of three workloads | about 1.5 events a cycle (sign-off bound 1.45 on the lowest) | missed: 0.8445 on a peaked axial share; 1.5308 even, 1.5362 with owners in turn (release 1.0: 1.5304, even) | top bench `test=workload`, three runs; listed in `signoff/pending` |
-| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition +0.108 ns, top +0.450 ns with the partitions by their models, flat +0.108 ns | sign-off, `make flat-timing` |
-| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at both levels, flat +1.039 ns | sign-off, `make flat-timing` |
-| Hold, fast corner | WNS >= 0 | partition +0.050 ns, top +0.044 ns, flat +0.044 ns, both modes | sign-off, `make flat-timing` |
-| Partition routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets after the route stage and after the ECO; sign-off's drc and antenna pass | `runs/route-22.rst` |
-| Top routing | no overflow, no violation | 13 overflowing global-route cells (limit 24); 0 router violations, 0 antenna nets; sign-off's drc passes | `runs/top-route-12.rst` |
-| Partition utilization | 53% | 53.7% placed, 59.7% after the tree stage, 60.6% final | `make check-floorplan`, `runs/route-22.rst` |
-| Top-logic utilization | 58% | 58.0% placed in the column | `make check-top-floorplan` |
+| Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition +0.101 ns, top +0.700 ns with the partitions by their models, flat +0.164 ns | sign-off, `make flat-timing` |
+| Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at both levels, flat +0.994 ns | sign-off, `make flat-timing` |
+| Hold, fast corner | WNS >= 0 | partition +0.051 ns, top +0.052 ns, flat +0.052 ns, both modes | sign-off, `make flat-timing` |
+| Partition routing | no overflow, no violation | global-route overflow 0; 0 router violations, 0 antenna nets after the route stage and after the ECO; sign-off's drc and antenna pass | `runs/route-25.rst` |
+| Top routing | no overflow, no violation | 8 overflowing global-route cells (limit 24); 0 router violations, 0 antenna nets; sign-off's drc passes | `runs/top-route-14.rst` |
+| Partition utilization | 53% | 53.8% placed, 59.8% after the tree stage, 60.6% final | `make check-floorplan`, `runs/route-25.rst` |
+| Top-logic utilization | 58% | 57.9% placed in the column | `make check-top-floorplan` |
 | Die area (goals) | partition at most 1.91 mm2, top at most 9.4 mm2 | 1.9078 mm2 (1,375.20 x 1,387.26 um), 9.3915 mm2 (3,252.00 x 2,887.92 um) | sign-off goals |
-| Partition size | about 17,000 cells, corrected to the counts at 64 buckets | 29,740 logic cells, 36,587 in all, at 64 buckets | synthesis |
-| Top size, own cells | about 12,000 cells, corrected likewise | 16,943 logic cells, 18,212 in all | synthesis |
+| Partition size | about 17,000 cells, corrected to the counts at 64 buckets | 29,875 logic cells, 36,836 in all, at 64 buckets | synthesis |
+| Top size, own cells | about 12,000 cells, corrected likewise | 16,911 logic cells, 18,139 in all | synthesis |
 | Channels between partitions | at most 40 um | 39.84 um at most | top floorplan check |
 | Keep-out, south-east | 250 x 250 um | 250 x 250 um, no cells | top floorplan check |
-| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.083 ns, 1.369 ns | `make check-top-clock` |
-| Port registers near the mean clock arrival | 0.5 ns | partition 0.434 ns (slow, core_clk), top 0.139 ns; route-23 missed it at 0.778 ns | sign-off's clocks group |
-| Clock-pin slew, typical | 150 ps | partition 107 ps, top 98 ps | sign-off's clocks group |
-| Coverage, lines and branches | 90% | partition 97.1% / 96.8%, top 97.5% / 96.8% | sign-off, CI |
+| Top clock: skew to bus registers, insertion delay (fast) | 0.30 ns, 1.80 ns | 0.115 ns, 1.710 ns (release 1.0: 0.083 ns, 1.369 ns) | `make check-top-clock` |
+| Port registers near the mean clock arrival | 0.5 ns | partition 0.499 ns (slow, core_clk; release 1.0: 0.434 ns), top 0.173 ns | sign-off's clocks group |
+| Clock-pin slew, typical | 150 ps | partition 104 ps, top 92 ps | sign-off's clocks group |
+| Coverage, lines and branches | 90% | partition 97.1% / 96.7%, top 97.5% / 96.8% | sign-off, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20 (partition), 26 of 30 and 20 of 20 (top) | sign-off, CI |
-| Static IR drop | 2% partition, 1% top | partition 0.106%, top 0.146% | sign-off |
-| Power at the workload, typical | none set | partition 25.16 mW, top 134.3 mW | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | release 1.0 and 1.1: SIGNOFF PASS at both levels with `--release`; release 1.2: the partition of route-23 fails clocks (port registers), the top is not laid out, and the top's sustained-rate goal is open | `runs/release-1.rst`, `runs/rebuild-1.rst`, `runs/eco1-2.rst`, `runs/route-23.rst` |
+| Static IR drop | 2% partition, 1% top | partition 0.090%, top 0.138% | sign-off |
+| Power at the workload, typical | none set | partition 24.20 mW, top 130.7 mW (release 1.0: 25.16 and 134.3 mW) | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | release 1.0 and 1.1: SIGNOFF PASS at both levels with `--release`; release 1.2: SIGNOFF PASS at the partition, SIGNOFF OPEN at the top on the listed sustained-rate goal only | `runs/release-1.rst`, `runs/rebuild-1.rst`, `runs/eco1-2.rst`, `runs/route-25.rst`, `runs/top-route-14.rst` |
 
 ## What is closed and what is open
 
@@ -244,13 +275,25 @@ Closed:
   and a second build of it gave route-22's partition databases byte for
   byte.
 - The tree stage gives registers more than 300 um from their clock driver
-  a leaf buffer of their own, fed from ahead of the leaf (commit 8c20422).
-  Route-19 showed the cause: the `cfg_req` output registers hung on far
-  leaves of a gated branch, read up to 0.44 ns of clock slew at slow and
-  ended 0.687 ns after core_clk's mean (bound 0.5 ns). In route-22 the
-  worst port register is 0.434 ns from the mean and the worst clock pin
-  107 ps at typical, and the tree stage adds 6.0 points of utilization
-  (53.7% to 59.7%; 61.3% in route-2).
+  a leaf buffer of their own (commit 8c20422). Route-19 showed the cause:
+  the `cfg_req` output registers hung on far leaves of a gated branch,
+  read up to 0.44 ns of clock slew at slow and ended 0.687 ns after
+  core_clk's mean (bound 0.5 ns). Since commit ffb30f4 each such buffer is
+  fed from the net at its leaf's input depth, below the same root, whose
+  driver is nearest to it; before, it was always fed from its own leaf's
+  source, which route-24 found 400 um away for six mo_data registers. In
+  route-25 the worst clock pin reads 104 ps at typical, and the tree stage
+  adds 6.0 points of utilization (53.8% to 59.8%).
+- The ECO's clock-leaf step leaves clock gates on their leaf (commit
+  ffb30f4). In route-23 it had put a buffer ahead of the packet splitter's
+  gate, which moved all 52 registers behind it 0.246 ns later.
+- The global-route antenna repairs keep the route's overflow (commit
+  ffb30f4 at the partition, 1b552f4 at the top). At the top the repair
+  adds jumpers only and leaves diodes to the route stage: on top-route-13's
+  global routes its diodes did not mend the violations they were placed
+  for, and its reroute failed with the router's congestion error after
+  2 hours 22 minutes. Top-route-14's global route now takes 20 minutes and
+  its route stage ends at 0 antenna nets in five rounds.
 - Timing predicts sign-off. Estimates take sign-off's corner capacitance,
   and at slow 20% more. Route-22's first extraction read -0.990 ns, 0.16 ns
   below the global-route figure (-0.834 ns), as route-20's did. Route-19's
@@ -297,19 +340,33 @@ Closed:
 
 Open:
 
-- Release 1.2's layout. Route-23's partition misses the port-register
-  bound (0.778 ns against 0.5 ns at slow) on all 52 registers behind the
-  packet splitter's clock gate, the cfg_req output registers worst
-  (`runs/route-23.rst`). The flow has no step that pulls a late port
-  register in: the tree stage and the ECO only delay early ones. The
-  ECO's clock-leaf step also put a buffer ahead of that clock gate, which
-  delays its whole branch by 0.246 ns; the tree stage's far-leaf step
-  leaves clock gates alone for that reason, but the ECO's does not. The
-  top's global route of top-route-13 found 398 antenna violations after
-  its repair, inserted 339 jumpers and 476 diodes, and failed after 2
-  hours 22 minutes in the antenna repair's incremental route with the
-  router's congestion error (GRT-0232); top-route-12's whole stage took
-  eight minutes (`runs/top-route-13.rst`).
+- The partition's worst core_clk port register is 0.499 ns after the
+  clock's mean at slow in route-25, 1 ps inside the bound. All 33
+  registers behind the mo_ outputs' clock gate read 0.44 to 0.50 ns: that
+  gate's branch is deeper than the free tree, and nothing in the flow pulls
+  a late port register in (the tree stage and the ECO only delay early
+  ones). A rebuild that moves this branch by a picosecond or two later
+  fails sign-off's clocks group. Ways out, not yet tried: hang such a gate
+  one level higher in the tree, or keep the mo_ registers off the clock
+  gates, which a trial of all port registers showed costs setup at the
+  tree stage (-0.98 ns).
+- The top's scan shift through all nine chains on release 1.2's final
+  database had not finished when this was written; on release 1.0 it
+  took 40 to 47 minutes beside sign-off.
+- Release 1.2's run of record was stopped after the top's ECO stage and
+  resumed by `make` with the new line stage, so no single `make signoff`
+  of commit 3b033a8 from a fresh clone has been run, and `signoff run
+  --release` has not been run at either level.
+- The partition's core_clk tree reads about 0.3 ns slower at fast than
+  release 1.0's (its port registers, pin included), which lengthens the top's delay line and the block's insertion delay
+  (1.710 ns at fast against 1.369 ns). The cause was not traced.
+- The top's global-route stage reads setup -6.173 ns in the flow's own mode
+  after its repair and antenna step, where a functional-mode estimate of
+  the same routes reads +0.581 ns and the routed top +0.164 ns. The path
+  was not traced. Its antenna repair's diodes did not mend the violations
+  on the global routes (476 diodes for 3 of 168 in a trial), so the stage
+  adds jumpers only; why was not found. The route stage then places 900
+  diodes in five rounds (top-route-12: four rounds from 198 violations).
 - The sustained rate on a peaked axial share (0.8445 events a cycle
   against 1.45), listed in `signoff/pending` and stated in the
   specification ("Sustained-rate workloads").
@@ -317,8 +374,10 @@ Open:
   returned 10 to 60 cycles after the command, but 1.21 with reads up to
   90 cycles later (a trial run, not a sign-off run). The return space is
   sized for the first controller only.
-- Route-23's partition power at the workload is 22.50 mW against route-22's
-  25.16 mW. Its cause was not looked into.
+- The partition's power at the workload moves from run to run more than
+  its logic does: 25.16 mW (route-22), 22.50 mW (route-23), 24.20 mW
+  (route-25), the clock's share most. Its cause was not looked into; power
+  has no bar.
 
 Weaknesses found and not yet mended:
 
@@ -443,7 +502,7 @@ nice 10 beside a layout run.
 | `make check-floorplan [DB=...]` | floorplan and scan targets on a partition database |
 | `make partition-views` | the partition's LEF, netlist and per-corner Liberty for the top |
 | `make top-synth top-floorplan top-pdn top-scan top-place` | top stages in `build/sardine_bin` |
-| `make top-cts top-line top-groute top-route top-eco top-finish` | the top's clock tree, its core_clk delay line on a global route, routing, timing ECO rounds (the partition's stage with the top's settings, at most `TOP_ECO_ROUNDS`) and GDS |
+| `make top-cts top-line top-groute top-route top-eco top-line-eco top-finish` | the top's clock tree, its core_clk delay line on a global route, routing, timing ECO rounds (the partition's stage with the top's settings, at most `TOP_ECO_ROUNDS`), the delay line measured again on the routed database with its surplus stages removed, and GDS |
 | `make check-top-floorplan [DB=...]`, `make check-top-clock` | floorplan targets and clock latency and skew at the top |
 | `make scan-sim`, `make scan-sim-broken`, `make top-scan-sim` | scan shift simulation through every chain |
 | `make xsim` | four-state reset simulation of both levels in Icarus |
