@@ -456,7 +456,7 @@ slew at typical, and every pin to the slew, capacitance and fanout limits of
 the Liberty files. The kit's extraction rules are nominal only, so the slow
 and fast parasitics are the nominal extraction scaled.
 
-.. list-table:: Worst slack at sign-off, route-22 and top-route-12
+.. list-table:: Worst slack at sign-off, route-25 and top-route-14
    :header-rows: 1
 
    * - Level
@@ -464,17 +464,17 @@ and fast parasitics are the nominal extraction scaled.
      - Hold, fast
      - Hold, slow
    * - ``bin_partition``
-     - +0.108 ns
-     - +0.050 ns
-     - +0.180 ns
+     - +0.101 ns
+     - +0.051 ns
+     - +0.181 ns
    * - ``sardine_bin``, partitions by their models
-     - +0.450 ns
-     - +0.044 ns
-     - +0.207 ns
+     - +0.700 ns
+     - +0.052 ns
+     - +0.227 ns
    * - flat, both netlists in full
-     - +0.108 ns (``core_clk``), +1.039 ns (``det_clk``)
-     - +0.044 ns
-     - +0.180 ns
+     - +0.164 ns (``core_clk``), +0.994 ns (``det_clk``)
+     - +0.052 ns
+     - +0.181 ns
 
 The figures are those of the functional mode. In the shift mode setup has
 more than 25 ns to spare and hold is the same.
@@ -482,13 +482,15 @@ more than 25 ns to spare and hold is the same.
 Open items and known weaknesses
 -------------------------------
 
-- Both levels pass sign-off and the release bars on the databases of
-  record, with no item pending. A build of the release commit from a fresh
-  clone (run rebuild-1) reached SIGNOFF PASS at both levels against the
-  committed views and figures, gave the same databases byte for byte, and
-  its hand-off agrees with the committed manifest in all 32 files.
-- The worst ``core_clk`` port register of the partition ends 0.434 ns after
-  the clock's mean arrival at slow, against the bound of 0.5 ns.
+- Release 1.2: the partition passes sign-off (route-25), and the top
+  passes every group but goals, where the sustained rate of a peaked axial
+  share is a listed miss (top-route-14). Release 1.2's run of record was
+  stopped after the top's ECO stage and resumed by ``make`` with the new
+  line stage, so a single build of the release commit from a fresh clone
+  has not been run. Release 1.0 (rebuild-1) and 1.1 passed at both levels.
+- The worst ``core_clk`` port register of the partition ends 0.499 ns after
+  the clock's mean arrival at slow, against the bound of 0.5 ns (release
+  1.0: 0.434 ns).
 - Density and fill are left to chip assembly (see "Fill and density").
 - Antennas across the partition boundary are protected by diodes but not
   checked with both levels counted (see "Antennas at the partition inputs").
@@ -506,8 +508,7 @@ Open items and known weaknesses
   no longer be the fullest. Release 1.1 mends this. Both releases can issue
   the top trailer ahead of a partition's last trailer beats under command
   stalls, and neither queues a bucket at once when ``REPLAY_THRESHOLD`` is
-  lowered below its line count; the sources after release 1.1 mend both,
-  and their layout is not yet released.
+  lowered below its line count; release 1.2 mends both.
 - The chains are far from equal in length, so the top's chain sets the test
   time.
 - Capture with ``test_mode`` high is not a signed-off mode (see "Test").

@@ -65,11 +65,13 @@ sample.
 
 Each clock enters at one port buffer, and every other port that switches
 has a buffer of its own next to its pin. Inside, ``core_clk`` reaches the
-top's registers 3.0 to 4.1 ns after its port at the slow corner and 1.3 to
-1.8 ns at the fast one, and the partitions' port registers lie within
-0.3 ns of them. ``det_clk`` reaches the link registers about 2.0 and 0.9 ns
-after its port (run top-route-7, extracted, ``make check-top-clock``). The chip's
-clock tree should balance the block against these figures.
+top's registers 3.26 to 3.67 ns after its port at the slow corner and 1.52
+to 1.71 ns at the fast one, and the partitions' port registers lie within
+0.3 ns of them. ``det_clk`` reaches the partitions' link registers about
+1.8 to 1.9 ns and 0.8 ns after its port (release 1.2, run top-route-14,
+extracted, ``make check-top-clock``). The hand-off notes give the whole
+range, the partitions' own registers included. The chip's clock tree
+should balance the block against these figures.
 
 Test
 ----
