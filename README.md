@@ -70,8 +70,8 @@ manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
   +0.052 ns at fast), `make check-top-clock` (insertion delay
   1.710 ns, worst skew to a partition's bus registers 0.115 ns, at fast),
   both floorplan checks, `check-memories`, the partition's scan shift
-  through both chains. The top's scan shift simulation on the final
-  database had not finished when this was written (see Open).
+  through both chains, and the top's scan shift through all nine chains
+  (13,712 shift cycles, 39 minutes).
 - Not run: a second build of commit 3b033a8 from a fresh clone. The run of
   record was stopped and resumed by `make` on the new stage, so a clean
   `make signoff` of the release commit is the next step; `signoff run
@@ -350,9 +350,6 @@ Open:
   one level higher in the tree, or keep the mo_ registers off the clock
   gates, which a trial of all port registers showed costs setup at the
   tree stage (-0.98 ns).
-- The top's scan shift through all nine chains on release 1.2's final
-  database had not finished when this was written; on release 1.0 it
-  took 40 to 47 minutes beside sign-off.
 - Release 1.2's run of record was stopped after the top's ECO stage and
   resumed by `make` with the new line stage, so no single `make signoff`
   of commit 3b033a8 from a fresh clone has been run, and `signoff run
