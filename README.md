@@ -72,10 +72,13 @@ manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
   both floorplan checks, `check-memories`, the partition's scan shift
   through both chains, and the top's scan shift through all nine chains
   (13,712 shift cycles, 39 minutes).
-- Not run: a second build of commit 3b033a8 from a fresh clone. The run of
-  record was stopped and resumed by `make` on the new stage, so a clean
-  `make signoff` of the release commit is the next step; `signoff run
-  --release` was not run.
+- `signoff run --release` on route-25 at commit 33e6e41 gives SIGNOFF
+  PASS at the partition (31 groups). At the top it cannot pass while the
+  sustained-rate goal is open, and was not run.
+- Not run: a second build of the release 1.2 sources from a fresh clone.
+  The run of record was stopped and resumed by `make` on the new stage,
+  so a clean `make signoff` of one commit is the next step.
+- CI passed 14 of 14 steps at commit 10a2d06 (fresh clone, empty HOME).
 
 Three flow faults that the first layout of these sources met (route-23,
 top-route-13, route-24) are mended in the flow, and one found in this run:
@@ -352,8 +355,8 @@ Open:
   tree stage (-0.98 ns).
 - Release 1.2's run of record was stopped after the top's ECO stage and
   resumed by `make` with the new line stage, so no single `make signoff`
-  of commit 3b033a8 from a fresh clone has been run, and `signoff run
-  --release` has not been run at either level.
+  of one commit from a fresh clone has been run for it, and `signoff run
+  --release` has not been run at the top.
 - The partition's core_clk tree reads about 0.3 ns slower at fast than
   release 1.0's (its port registers, pin included), which lengthens the top's delay line and the block's insertion delay
   (1.710 ns at fast against 1.369 ns). The cause was not traced.
