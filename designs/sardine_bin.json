@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload +share=2222 +window=262144",
       "+test=workload +owners=turn +tiles=0,17 +stall_pct=0 +window=262144",
+      "+test=workload +owners=turn +alternate=link +tiles=0,17 +stall_pct=0 +window=262144",
       "+test=workload +share=1331 +threshold=8188 +tiles=0,17 +stall_pct=0 +window=262144",
       "+test=frames",
       "+test=trailer_order",

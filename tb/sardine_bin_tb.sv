@@ -294,6 +294,10 @@ module sardine_bin_tb;
     // Workload owners, drawn by share or taken in turn on each link
     bit owners_in_turn = 1'b0;
     longint workload_index [4];
+    // Tiles taken in turn over all events aimed at an owner, or by each link
+    // for its own events aimed at that owner (+alternate=link)
+    bit alternate_per_link = 1'b0;
+    int link_alternate [4][4];
 
     // Memory controller model
     bit [127:0] memory [int];
@@ -449,8 +453,13 @@ module sardine_bin_tb;
                 if (owners_in_turn) owner = int'((workload_index[link] + link) % 4);
                 else owner = pick_owner_by_share();
                 workload_index[link] = workload_index[link] + 1;
-                tile = tile_set[owner][alternate[owner]];
-                alternate[owner] = (alternate[owner] + 1) % tile_count[owner];
+                if (alternate_per_link) begin
+                    tile = tile_set[owner][link_alternate[link][owner]];
+                    link_alternate[link][owner] = (link_alternate[link][owner] + 1) % tile_count[owner];
+                end else begin
+                    tile = tile_set[owner][alternate[owner]];
+                    alternate[owner] = (alternate[owner] + 1) % tile_count[owner];
+                end
                 return {32'd0, aimed_event(owner, tile, rand_range(0, 2047), 1'b1, 1'b1, 1'b0)};
             end
             PROFILE_SPREAD, PROFILE_TARGET: begin
@@ -1326,6 +1335,7 @@ module sardine_bin_tb;
         for (int o = 0; o < 4; o++) begin
             tile_count[o] = count;
             alternate[o] = 0;
+            for (int k = 0; k < 4; k++) link_alternate[k][o] = 0;
             for (int i = 0; i < count; i++) tile_set[o][i] = (first + i * stride + o * 5) % TAG_TILE_BASE;
         end
     endtask
@@ -1352,6 +1362,7 @@ module sardine_bin_tb;
         for (int o = 0; o < 4; o++) begin
             tile_count[o] = count;
             alternate[o] = 0;
+            for (int k = 0; k < 4; k++) link_alternate[k][o] = 0;
         end
     endtask
 
@@ -1419,6 +1430,7 @@ module sardine_bin_tb;
         int replays;
         int swaps;
         string owners;
+        string alternation;
         string order;
         string tiles;
         string mix;
@@ -1431,6 +1443,10 @@ module sardine_bin_tb;
         if ($value$plusargs("owners=%s", owners)) begin
             if (owners == "turn") owners_in_turn = 1'b1;
             else if (owners != "share") fail($sformatf("workload: unknown owner order %s", owners));
+        end
+        if ($value$plusargs("alternate=%s", alternation)) begin
+            if (alternation == "link") alternate_per_link = 1'b1;
+            else if (alternation != "owner") fail($sformatf("workload: unknown tile alternation %s", alternation));
         end
         power_up(200.0);
         if (replay_control >= 0) write_register(REG_REPLAY_CONTROL, 32'(replay_control));
@@ -1473,7 +1489,8 @@ module sardine_bin_tb;
 
         // Each mix also under its own name, so that sign-off records every mix
         figure = real'(window_events) / real'(window_cycles);
-        if (owners_in_turn) mix = "turn";
+        if (owners_in_turn && alternate_per_link) mix = "turn_link";
+        else if (owners_in_turn) mix = "turn";
         else if (even) mix = "even";
         else mix = "peaked";
         $display("FIGURE sustained_events_per_cycle %0.4f", figure);
@@ -1482,8 +1499,10 @@ module sardine_bin_tb;
         if (held_to_bar && figure < 1.45) fail($sformatf("sustained rate %0.4f events per cycle is below 1.45", figure));
 
         order = owners_in_turn ? "link k sends its event i to owner (i + k) mod 4" : "owner drawn per event by share";
-        $display("INFO  workload: axial share per owner %0d/8 %0d/8 %0d/8 %0d/8, %s, %0d alternating tiles per owner, REPLAY_THRESHOLD %0d, REPLAY_CONTROL %0d",
-                 share_eighths[0], share_eighths[1], share_eighths[2], share_eighths[3], order, tile_count[0], threshold,
+        $display("INFO  workload: axial share per owner %0d/8 %0d/8 %0d/8 %0d/8, %s, %0d tiles per owner taken in turn %s, REPLAY_THRESHOLD %0d, REPLAY_CONTROL %0d",
+                 share_eighths[0], share_eighths[1], share_eighths[2], share_eighths[3], order, tile_count[0],
+                 alternate_per_link ? "by each link for its own events aimed at the owner" : "over all events aimed at the owner",
+                 threshold,
                  replay_control >= 0 ? replay_control : 1);
         for (int o = 0; o < 4; o++) begin
             tiles = "";
