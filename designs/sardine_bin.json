@@ -66,8 +66,7 @@
       "+test=hot",
       "+test=vectors",
       "+test=det_reset",
-      "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
+      "+test=core_reset",
       "+test=resets +verilator+rand+reset+2"
     ]
   },

@@ -1983,7 +1983,9 @@ module sardine_bin_tb;
     task automatic run_core_reset();
         int waited;
         int previous;
+        int first_checked;
         real offset;
+        first_checked = frames_checked;
         stall_pct = 10;
         latency_min = 45;
         latency_max = 60;
@@ -2040,7 +2042,7 @@ module sardine_bin_tb;
         drain_frame(200000);
         streams(1'b0, 4'b1111);
         wait_links_idle(4'b0001, 2000);
-        if (frames_checked != 1) fail($sformatf("%0d frames checked, expected 1", frames_checked));
+        if (frames_checked - first_checked != 1) fail($sformatf("%0d frames checked, expected 1", frames_checked - first_checked));
     endtask
 
     // The start packet is queued only once the link is certainly held, and is
@@ -2212,7 +2214,13 @@ module sardine_bin_tb;
                     run_det_reset();
                 end
             end
-            "core_reset": run_core_reset();
+            "core_reset": begin
+                run_core_reset();
+                if (!seed_given) begin
+                    reseed(2);
+                    run_core_reset();
+                end
+            end
             "resets": run_resets();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
