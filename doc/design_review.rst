@@ -211,6 +211,6 @@ two run records. Case C6 was judged on release 1.2's RTL.
        1.45 events a cycle. The specification states the peaked share's
        rate as a miss.
      - reference model (``sardine_model.py --budget``); top bench
-       ``test=workload`` with ``+share=2222``, ``+owners=turn`` and
-       ``+share=1331 +threshold=8188``
-     - fail: on release 1.2's RTL (sign-off's bench group at commit 79a3e03) the peaked run reaches 0.8445 events a cycle (listed in ``signoff/pending``); the even runs reach 1.5308 and 1.5362
+       ``test=workload`` with ``+share=2222``, ``+owners=turn``,
+       ``+owners=turn +alternate=link`` and ``+share=1331 +threshold=8188``
+     - fail: on release 1.2's RTL (top-route-14's sign-off bench group at commit 7afe5b9) the peaked run reaches 0.8445 events a cycle and the owners-in-turn run with tiles in turn by each link 1.3188 (both listed in ``signoff/pending``); the even run reaches 1.5308 and the owners-in-turn run with tiles in turn over all events of an owner 1.5362

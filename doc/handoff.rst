@@ -484,7 +484,8 @@ Open items and known weaknesses
 
 - Release 1.2: the partition passes sign-off (route-25), and the top
   passes every group but goals, where the sustained rate of a peaked axial
-  share is a listed miss (top-route-14). Release 1.2's run of record was
+  share and of owners in turn with tiles in turn by each link are listed
+  misses (top-route-14). Release 1.2's run of record was
   stopped after the top's ECO stage and resumed by ``make`` with the new
   line stage, so a single build of the release commit from a fresh clone
   has not been run. Release 1.0 (rebuild-1) and 1.1 passed at both levels.
@@ -498,9 +499,12 @@ Open items and known weaknesses
   has no metastability, so the link FIFO's bench passes shorter resets too,
   and they prove nothing. Hold each reset low for at least 80 ns.
 - The sustained rate of about 1.5 events a cycle holds for an even axial
-  share with reads returning 10 to 60 cycles after the command. A slower
-  controller lowers it (about 1.2 events a cycle with reads up to 90 cycles
-  later). Under a peaked axial share (3/8 on each centre quarter) the block
+  share with reads returning 10 to 60 cycles after the command, where each
+  owner's tiles follow each other over all its events. Where each link
+  takes an owner's tiles in turn for its own events, the four partitions
+  run in lockstep and the block reaches about 1.32 events a cycle. A slower
+  controller lowers the rate (about 1.2 events a cycle with reads up to 90
+  cycles later). Under a peaked axial share (3/8 on each centre quarter) the block
   reaches about 0.84 to 1.06 events a cycle, whatever ``REPLAY_THRESHOLD``
   is programmed (specification, "Sustained-rate workloads").
 - In release 1.0 the early-replay candidate is fixed from its last full

@@ -20,9 +20,11 @@ Release 1.2 mends two faults of release 1.1's RTL. Neither lost a record.
 
 ECO eco1's early-replay rule is part of the sources, so the next layout
 holds it without an ECO. The top bench checks the order of every frame's
-trailer commands and has a run for it (``test=trailer_order``), and two
-more sustained-rate runs: owners taken in turn (1.5362 events a cycle)
-and a peaked axial share at a threshold of 8,188 (0.8445). The partition
+trailer commands and has a run for it (``test=trailer_order``), and three
+more sustained-rate runs: owners taken in turn, with each owner's tiles in
+turn over all its events or by each link for its own events, and a peaked
+axial share at a threshold of 8,188. Two of them miss the bar (figures in
+the specification, "Sustained-rate workloads"). The partition
 bench has a run for a lowered threshold (``test=early+threshold_lower``).
 Each new check run fails on release 1.1's RTL. The specification no longer
 advises the largest threshold for a peaked axial sensitivity, and states

@@ -353,12 +353,17 @@ falls behind the threshold until replays start with nearly full rings (about
 2,000 of 2,048 lines), so each covers about 8,000 records and needs half the
 swaps per record. Because the credits are held for the controller's read
 latency, the rate falls when that latency grows: with reads returned up to 90
-cycles after the command, the owners-in-turn workload below reaches 1.21
-events per cycle (a trial run of the bench, not a sign-off run).
+cycles after the command, the owners-in-turn run below with an owner's tiles
+taken in turn over all its events reaches 1.21 events per cycle (a trial run
+of the bench, not a sign-off run).
 
 A replay that keeps up with ``T`` needs about twelve beats a partition. That
-costs about 30% of the top's area and gains no rate, because the port then
-runs 94% busy and limits at about 1.5 events per cycle (run record bench-1).
+costs about 30% of the top's area and gains no rate on the even run, because
+the port then runs 94% busy and limits at about 1.5 events per cycle (run
+record bench-1). It does gain on the owners-in-turn run with tiles taken in
+turn by each link: a trial build with twelve beats at both ends gave 1.569
+events per cycle there, against 1.3188 with eight (bench at commit 7afe5b9,
+seed 1, not a sign-off run).
 Two choices make eight beats enough. Replay reads are requests of two beats,
 so a new read needs only two free credits and can follow as soon as part of an
 earlier one has come back. The top hands a read header to a counter of its own
@@ -369,16 +374,23 @@ its grant, so one partition can issue a beat in every cycle.
 Sustained-rate workloads
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top bench measures the sustained rate in three runs. In each, all four
+The top bench measures the sustained rate in four runs. In each, all four
 links are saturated with coincidences and every owner's records go to two
-tiles of its own quarter, taken in turn for each event aimed at that owner,
-with a random voxel in the tile, so every replay of an even share needs a
-swap. Reads return in order, 10 to 60 cycles after their command, and
+tiles of its own quarter, with a random voxel in the tile, so every replay of
+an even share needs a swap. The two tiles are taken in turn, and the figures
+depend on the order of that turn. In the even, peaked and first
+owners-in-turn runs the turn runs over all events aimed at the owner,
+whatever their link, in the order in which the bench makes the links' events.
+In the second owners-in-turn run (``+alternate=link``) each link takes the
+two tiles in turn for its own events aimed at that owner: link k's event i
+goes to tile 0 when floor(i / 4) is even and to tile 17 when it is odd, so
+with the links in step every owner gets four records in a row for tile 0,
+one from each link, and then four for tile 17. Reads return in order, 10 to 60 cycles after their command, and
 ``REPLAY_CONTROL`` keeps its reset value of 1. The rate is the number of
 words taken on all links in a window of 262,144 cycles that starts 4,096
 cycles after the first ring replay read, divided by 262,144.
 
-.. list-table:: Sustained-rate runs (figures from the sign-off of SIGNOFF_RUN)
+.. list-table:: Sustained-rate runs (figures from the sign-off of top-route-14 with ``--record`` at commit 7afe5b9)
    :header-rows: 1
 
    * - Run
@@ -392,32 +404,54 @@ cycles after the first ring replay read, divided by 262,144.
      - 3 and 40, 8 and 45, 13 and 2, 18 and 7
      - low in a random 1% of cycles
      - 4,096
-     - RATE_EVEN
-   * - owners in turn (``+owners=turn``)
+     - 1.5308
+   * - owners in turn, tiles over all events of an owner (``+owners=turn``)
      - link k sends its event i to owner (i + k) mod 4
      - 0 and 17 for every owner
      - always high
      - 4,096
-     - RATE_TURN
+     - 1.5362
+   * - owners in turn, tiles by link (``+owners=turn +alternate=link``)
+     - link k sends its event i to owner (i + k) mod 4
+     - 0 and 17 for every owner
+     - always high
+     - 4,096
+     - 1.3188
    * - peaked (``+share=1331``)
      - drawn at random, 1/8, 3/8, 3/8 and 1/8
      - 0 and 17 for every owner
      - always high
      - 8,188
-     - RATE_PEAKED
+     - 0.8445
 
 Each run prints its rate as ``FIGURE sustained_events_per_cycle`` and again
 under a name of its own (``sustained_even_events_per_cycle``,
-``sustained_turn_events_per_cycle`` and
-``sustained_peaked_events_per_cycle``). Sign-off holds the lowest of the three
-to 1.45 events per cycle, and the bench itself fails the even run below 1.45.
+``sustained_turn_events_per_cycle``, ``sustained_turn_link_events_per_cycle``
+and ``sustained_peaked_events_per_cycle``). Sign-off holds the lowest of the
+four to 1.45 events per cycle, and the bench itself fails the even run below
+1.45.
 The even run also prints the whole run, with the warm-up before the window and
 the frame drain after it, as ``FIGURE cycles``.
 
-The even and owners-in-turn runs meet the bar. With owners in turn the four
-rings fill and are replayed in step, and all four are full together in about
-a quarter of the window, but the port carries the same load as in the even
-run, so the rate is the same.
+The even run and the owners-in-turn run with an owner's tiles taken in turn
+over all its events meet the bar. In the latter the four rings fill and are
+replayed nearly in step, all four are full together in 24% of the window, and
+the port carries the same load as in the even run (0.838 beats per cycle), so
+the rate is the same.
+
+The owners-in-turn run with tiles taken in turn by each link misses the bar,
+at 1.3188 events per cycle (the same on bench seeds 1 to 4, trial runs). Its
+four partitions get the same records in the same order, so they fill, swap and
+replay in lockstep: all four rings are full together in 44% of the window and
+none is full in the rest, and the port carries 0.728 beats per cycle, 0.359 of
+them reads, against 0.407 in the other order. The partitions' read beats fall
+while no ring is full and the links run: 0.30 a cycle between the four
+partitions in that phase, against 0.40 in the other order (a probe of the
+scheduler's grants in a trial build of the bench, not a sign-off run). Why
+the reads fall in that phase was not traced. The owners-in-turn rate therefore
+depends on how an owner's tiles follow each other in its record stream, and a
+scanner whose links each alternate their own tiles gets about 1.32 events per
+cycle.
 
 The peaked run misses the bar by far. A centre partition takes 3/8 of the
 records, and its two tiles' buckets fill together. At a threshold of 8,188 a

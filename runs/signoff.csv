@@ -36,6 +36,7 @@ sardine_bin,bench_sustained_even_events_per_cycle,1.5308
 sardine_bin,bench_sustained_events_per_cycle,1.5308
 sardine_bin,bench_sustained_peaked_events_per_cycle,0.8445
 sardine_bin,bench_sustained_turn_events_per_cycle,1.5362
+sardine_bin,bench_sustained_turn_link_events_per_cycle,1.3188
 sardine_bin,cell_area_um2,794820
 sardine_bin,core_area_um2,9.26e+06
 sardine_bin,die_area_um2,9.39152e+06

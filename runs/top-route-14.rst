@@ -150,3 +150,31 @@ The one open item is the sustained rate of the peaked workload, listed in
 130.7 mW at typical (top-route-12: 134.3 mW), the cell area 794,820 um2,
 and mutants 26 of 30 and 20 of 20 in control. The figures are in
 ``runs/signoff.csv``.
+
+Sign-off with the per-link owners-in-turn run
+---------------------------------------------
+
+The top bench gained a fourth sustained-rate run, owners in turn with each
+link taking its owner's two tiles in turn (``+alternate=link``), and its two
+core-reset runs became one so that the bench stays within sign-off's twelve
+runs. Sign-off with ``--record`` on this run's final database at commit
+7afe5b9 (bench and RTL of that commit, the run's views and databases
+unchanged) gave SIGNOFF OPEN, as before::
+
+    signoff run signoff/sardine_bin.toml -j 4 --record
+    bench                                | pass | 16 of 16 items
+    sustained_even_events_per_cycle      | 1.5308
+    sustained_turn_events_per_cycle      | 1.5362
+    sustained_turn_link_events_per_cycle | 1.3188
+    sustained_peaked_events_per_cycle    | 0.8445
+    mutants                              | pass | 26 of 30 caught, 20 of 20 in control
+    bench_min_sustained_events_per_cycle | fail | 0.8445 (at least 1.45)
+    SIGNOFF OPEN sardine_bin (not signed off): 30 passed; open: goals; not applicable: frozen, faults, record
+
+Every other figure equals the earlier record (setup +0.70036 ns, hold
++0.052381 ns, 130.73 mW). The new run's figure, 1.3188, is below the bar
+too, and is listed in ``signoff/pending`` beside the peaked run's. In its
+log all four partitions' rings are full together for 114,331 of the
+262,144 cycles of the window, against 63,845 in the run with tiles in turn
+over all events of an owner, and each partition made 14 replays and 14
+swaps (15 and 15 there).

@@ -62,8 +62,9 @@ manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
   port register is 0.499 ns after the clock's mean at slow, 1 ps inside
   the bound (see Open).
 - Top: SIGNOFF OPEN with `--record` (30 groups passed; open: goals), on
-  the one listed miss of `signoff/pending`, the sustained rate of the
-  peaked workload (below). Setup +0.700 ns, hold +0.052 ns, 0 router
+  the one row of `signoff/pending`, the sustained-rate goal, which the
+  peaked workload and the owners-in-turn workload with tiles in turn by
+  each link both miss (below). Setup +0.700 ns, hold +0.052 ns, 0 router
   violations, 0 antenna nets, port registers 0.173 ns from the mean.
 - Project checks on the final databases: flat timing in both modes at
   both corners (core_clk setup +0.164 ns, det_clk +0.994 ns, hold
@@ -100,28 +101,41 @@ top-route-13, route-24) are mended in the flow, and one found in this run:
 
 ### Sustained rate
 
-The top bench measures the sustained rate on three workloads, all four
-links saturated (specification, "Sustained-rate workloads"). The figures
-come from the bench group of sign-off at commit 79a3e03 (RTL simulation,
-so the same on any layout of this RTL).
+The top bench measures the sustained rate on four workloads, all four
+links saturated, each owner's records on two tiles taken in turn
+(specification, "Sustained-rate workloads"). The figures come from the
+bench group of top-route-14's sign-off with `--record` at commit 7afe5b9
+(RTL simulation, so the same on any layout of this RTL).
 
 | Workload | Events a cycle |
 |---|---|
 | even axial share, owners drawn at random, `REPLAY_THRESHOLD` 4,096 | 1.5308 |
-| even axial share, link k sends its event i to owner (i + k) mod 4 | 1.5362 |
-| peaked axial share 1/8, 3/8, 3/8, 1/8, `REPLAY_THRESHOLD` 8,188 | 0.8445 |
+| even axial share, link k sends its event i to owner (i + k) mod 4, tiles in turn over all events of an owner | 1.5362 |
+| even axial share, link k sends its event i to owner (i + k) mod 4, tiles in turn by each link for its own events | 1.3188 (missed) |
+| peaked axial share 1/8, 3/8, 3/8, 1/8, `REPLAY_THRESHOLD` 8,188 | 0.8445 (missed) |
 
 The specification's bar is 1.45 events a cycle on the lowest of them
-(`bench_min_sustained_events_per_cycle`), and the peaked workload misses
-it. A centre partition's two buckets fill together, both rings are full
-when the first is replayed, and the second full ring then holds the
-crossbar input, so every link waits behind it. No threshold helps: the
-same run gives 1.02 to 1.06 events a cycle at thresholds of 256 to 6,000.
-The miss is listed in `signoff/pending`, so the top's sign-off is open on
-that goal. The owners-in-turn workload fills and replays the four rings in
-step (all four full in 24% of the window) but keeps the port as busy as
-the even one. Its rate falls with the controller's read latency: with
-reads returned up to 90 cycles after the command it reaches 1.21.
+(`bench_min_sustained_events_per_cycle`), and two workloads miss it; both
+are listed in `signoff/pending`, so the top's sign-off is open on that
+goal.
+
+The peaked workload misses by far. A centre partition's two buckets fill
+together, both rings are full when the first is replayed, and the second
+full ring then holds the crossbar input, so every link waits behind it. No
+threshold helps: the same run gives 1.02 to 1.06 events a cycle at
+thresholds of 256 to 6,000.
+
+With owners in turn the rate depends on the order of each owner's tiles.
+Taken in turn over all events of an owner, the four rings fill and are
+replayed nearly in step (all four full in 24% of the window) and the port
+is as busy as in the even run. Taken in turn by each link, the four
+partitions get the same record order and run in lockstep: all four rings
+are full together in 44% of the window, the port carries 0.728 beats a
+cycle against 0.838, and the rate falls to 1.3188. Why the partitions'
+reads fall while no ring is full was not traced (Open, below). The rate
+also falls with the controller's read latency: with reads returned up
+to 90 cycles after the command the first owners-in-turn workload reaches
+1.21.
 
 ## Release 1.1
 
@@ -213,7 +227,7 @@ target compares them.
 |---|---|---|---|
 | Withdrawn 512x64 instanced by no netlist | none | none (`make check-memories`) | route-25 run, CI |
 | Replay latency, record to written count | at most 6 cycles | 4 cycles | partition bench `test=latency`, route-25 sign-off |
-| Sustained rate, all links saturated, lowest of three workloads | about 1.5 events a cycle (sign-off bound 1.45 on the lowest) | missed: 0.8445 on a peaked axial share; 1.5308 even, 1.5362 with owners in turn (release 1.0: 1.5304, even) | top bench `test=workload`, three runs; listed in `signoff/pending` |
+| Sustained rate, all links saturated, lowest of four workloads | about 1.5 events a cycle (sign-off bound 1.45 on the lowest) | missed: 0.8445 on a peaked axial share and 1.3188 with owners in turn and each link taking its tiles in turn; 1.5308 even, 1.5362 with owners in turn and tiles in turn over all events of an owner (release 1.0: 1.5304, even) | top bench `test=workload`, four runs; both misses listed in `signoff/pending` |
 | Core clock 8.695 ns, slow corner, setup | WNS >= 0 | partition +0.101 ns, top +0.700 ns with the partitions by their models, flat +0.164 ns | sign-off, `make flat-timing` |
 | Detector clock 10 ns, slow corner, setup | WNS >= 0 | met at both levels, flat +0.994 ns | sign-off, `make flat-timing` |
 | Hold, fast corner | WNS >= 0 | partition +0.051 ns, top +0.052 ns, flat +0.052 ns, both modes | sign-off, `make flat-timing` |
@@ -370,10 +384,19 @@ Open:
 - The sustained rate on a peaked axial share (0.8445 events a cycle
   against 1.45), listed in `signoff/pending` and stated in the
   specification ("Sustained-rate workloads").
-- The owners-in-turn workload reaches 1.5362 events a cycle with reads
-  returned 10 to 60 cycles after the command, but 1.21 with reads up to
-  90 cycles later (a trial run, not a sign-off run). The return space is
-  sized for the first controller only.
+- The sustained rate with owners in turn and each link taking its owner's
+  two tiles in turn (1.3188 events a cycle against 1.45), listed in
+  `signoff/pending` and stated in the specification. The four partitions
+  run in lockstep; why their reads fall while no ring is full was not
+  traced. A trial build with twelve beats of return space a partition at
+  both ends reached 1.569 on it; that costs new layouts of both levels and,
+  by the specification's estimate, about 30% of the top's area, and was
+  not taken up.
+- The owners-in-turn workload with tiles in turn over all events of an
+  owner reaches 1.5362 events a cycle with reads returned 10 to 60 cycles
+  after the command, but 1.21 with reads up to 90 cycles later (a trial
+  run, not a sign-off run). The return space is sized for the first
+  controller only.
 - The partition's power at the workload moves from run to run more than
   its logic does: 25.16 mW (route-22), 22.50 mW (route-23), 24.20 mW
   (route-25), the clock's share most. Its cause was not looked into; power
