@@ -446,9 +446,14 @@ replay in lockstep: all four rings are full together in 44% of the window and
 none is full in the rest, and the port carries 0.728 beats per cycle, 0.359 of
 them reads, against 0.407 in the other order. The partitions' read beats fall
 while no ring is full and the links run: 0.30 a cycle between the four
-partitions in that phase, against 0.40 in the other order (a probe of the
-scheduler's grants in a trial build of the bench, not a sign-off run). Why
-the reads fall in that phase was not traced. The owners-in-turn rate therefore
+partitions in that phase, against 0.40 in the other order. In that phase
+partition 0 has replay reads queued in its packer in nearly every cycle, but
+its flushes pass them (the ring holds fewer than 2,031 unclaimed lines), and a
+read header stands at the head of its stream in only 16% of the cycles (18%
+in the other order). These figures come from probes of the scheduler's grants
+and of partition 0's memory interface in a trial build of the bench, not a
+sign-off run. Why lockstep lowers the reads in that phase further was not
+traced. The owners-in-turn rate therefore
 depends on how an owner's tiles follow each other in its record stream, and a
 scanner whose links each alternate their own tiles gets about 1.32 events per
 cycle.

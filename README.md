@@ -79,7 +79,7 @@ manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
 - Not run: a second build of the release 1.2 sources from a fresh clone.
   The run of record was stopped and resumed by `make` on the new stage,
   so a clean `make signoff` of one commit is the next step.
-- CI passed 14 of 14 steps at commit 10a2d06 (fresh clone, empty HOME).
+- CI passed 14 of 14 steps at commit 1155180 (fresh clone, empty HOME).
 
 Three flow faults that the first layout of these sources met (route-23,
 top-route-13, route-24) are mended in the flow, and one found in this run:
@@ -131,8 +131,8 @@ replayed nearly in step (all four full in 24% of the window) and the port
 is as busy as in the even run. Taken in turn by each link, the four
 partitions get the same record order and run in lockstep: all four rings
 are full together in 44% of the window, the port carries 0.728 beats a
-cycle against 0.838, and the rate falls to 1.3188. Why the partitions'
-reads fall while no ring is full was not traced (Open, below). The rate
+cycle against 0.838, and the rate falls to 1.3188. Why lockstep lowers
+the partitions' reads while no ring is full was not traced (Open, below). The rate
 also falls with the controller's read latency: with reads returned up
 to 90 cycles after the command the first owners-in-turn workload reaches
 1.21.
@@ -387,7 +387,9 @@ Open:
 - The sustained rate with owners in turn and each link taking its owner's
   two tiles in turn (1.3188 events a cycle against 1.45), listed in
   `signoff/pending` and stated in the specification. The four partitions
-  run in lockstep; why their reads fall while no ring is full was not
+  run in lockstep. While no ring is full, their flushes pass the queued
+  replay reads (trial probes), and the reads fall to 0.30 beats a cycle
+  against 0.40 in the other order; why lockstep lowers them was not
   traced. A trial build with twelve beats of return space a partition at
   both ends reached 1.569 on it; that costs new layouts of both levels and,
   by the specification's estimate, about 30% of the top's area, and was
