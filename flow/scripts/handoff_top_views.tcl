@@ -107,6 +107,51 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
     }
     set text [string map [list $pin $pg_pin] $text]
 }
+
+# The writer puts a pin's timing groups in no fixed order: a rebuild of the
+# same database gave core_rst_n's two setup groups (det_clk and core_clk) the
+# other way round. Each run of consecutive groups in a pin is sorted by its
+# text, so the same database always gives the same file.
+proc sort_timing_groups {text} {
+    set out {}
+    set run {}
+    set group {}
+    set inside 0
+    foreach line [split $text "\n"] {
+        if {$inside} {
+            lappend group $line
+            if {$line eq "      \}"} {
+                lappend run [join $group "\n"]
+                set group {}
+                set inside 0
+            }
+            continue
+        }
+        if {$line eq "      timing() \{"} {
+            set group [list $line]
+            set inside 1
+            continue
+        }
+        if {[llength $run]} {
+            lappend out {*}[lsort $run]
+            set run {}
+        }
+        lappend out $line
+    }
+    if {$inside} {
+        error "views: a timing group in the timing model does not end"
+    }
+    if {[llength $run]} {
+        lappend out {*}[lsort $run]
+    }
+    return [join $out "\n"]
+}
+set groups_before [regexp -all {\n      timing\(\) \{\n} $text]
+set text [sort_timing_groups $text]
+if {$groups_before == 0 || [regexp -all {\n      timing\(\) \{\n} $text] != $groups_before} {
+    error "views: timing groups of the timing model lost in sorting ($groups_before before)"
+}
+
 set cell_start [string first "\n  cell (" $text]
 set supplies "\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n"
 set file [open $lib w]
