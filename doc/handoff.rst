@@ -485,10 +485,11 @@ Open items and known weaknesses
 - Release 1.2: the partition passes sign-off (route-25), and the top
   passes every group but goals, where the sustained rate of a peaked axial
   share and of owners in turn with tiles in turn by each link are listed
-  misses (top-route-14). Release 1.2's run of record was
-  stopped after the top's ECO stage and resumed by ``make`` with the new
-  line stage, so a single build of the release commit from a fresh clone
-  has not been run. Release 1.0 (rebuild-1) and 1.1 passed at both levels.
+  misses (top-route-14). A single ``make signoff`` of release 1.2's
+  sources from a fresh clone (rebuild-4) gave the same databases byte for
+  byte and the same verdicts once the top's timing models were written
+  with their groups sorted. Release 1.0 (rebuild-1) and 1.1 passed at
+  both levels.
 - The worst ``core_clk`` port register of the partition ends 0.499 ns after
   the clock's mean arrival at slow, against the bound of 0.5 ns (release
   1.0: 0.434 ns).

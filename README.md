@@ -54,7 +54,8 @@ before the top's stages began, and the top's new line stage of commits
 964842c and 3b033a8 run by `make` on the stopped run's ECO database
 (`runs/route-25.rst`, `runs/top-route-14.rst`). Its views are in `views/`
 and the manifest of its whole hand-off (`make handoff HANDOFF_RUN=route-25`
-at commit 3b033a8) is `views/MANIFEST.tsv`; release 1.0's views and
+at commit 8eb47b0, once the top's timing groups were sorted) is
+`views/MANIFEST.tsv`; release 1.0's views and
 manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
 
 - Partition: SIGNOFF PASS with `--record` (30 groups). Setup +0.101 ns,
@@ -76,9 +77,17 @@ manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
 - `signoff run --release` on route-25 at commit 33e6e41 gives SIGNOFF
   PASS at the partition (31 groups). At the top it cannot pass while the
   sustained-rate goal is open, and was not run.
-- Not run: a second build of the release 1.2 sources from a fresh clone.
-  The run of record was stopped and resumed by `make` on the new stage,
-  so a clean `make signoff` of one commit is the next step.
+- Rebuild-4, `make signoff THREADS=10` in a fresh clone of commit 7afe5b9
+  (no stage input changed since the run of record), gave both levels'
+  databases, netlists and DEFs byte for byte, SIGNOFF PASS at the
+  partition and every project check passing (`runs/rebuild-4.rst`). At
+  the top its sign-off failed rebuilt, on the order of two timing groups
+  in the typical model, and record, on the new bench figure that the
+  commit's `runs/signoff.csv` did not hold yet. Since commit 8eb47b0 the
+  top's models sort their timing groups; the rebuild's hand-off then
+  matches the manifest in all 32 files, and the top's sign-off at commit
+  390ce6f gives SIGNOFF OPEN (30 passed; open: goals), as the run of
+  record does.
 - CI passed 14 of 14 steps at commit 1155180 (fresh clone, empty HOME).
 
 Three flow faults that the first layout of these sources met (route-23,
@@ -345,7 +354,11 @@ Closed:
   signoff THREADS=7` in a fresh clone of commit 71d5ddc, reached SIGNOFF
   PASS at both levels against the committed views and figures, passed
   every project check, and gave route-22's and top-route-12's databases
-  byte for byte; its hand-off matches the committed manifest.
+  byte for byte; its hand-off matches the committed manifest. Rebuild-4
+  did the same for release 1.2 (commit 7afe5b9): route-25's and
+  top-route-14's databases byte for byte, every project check passing,
+  and, with the top's timing groups sorted since commit 8eb47b0, a
+  hand-off equal to the manifest in all 32 files.
 
 - The planned sizes were corrected to the synthesized counts at 64
   buckets (Sardine-BIN specification, "Size and outline"): the partition
@@ -367,10 +380,12 @@ Open:
   one level higher in the tree, or keep the mo_ registers off the clock
   gates, which a trial of all port registers showed costs setup at the
   tree stage (-0.98 ns).
-- Release 1.2's run of record was stopped after the top's ECO stage and
-  resumed by `make` with the new line stage, so no single `make signoff`
-  of one commit from a fresh clone has been run for it, and `signoff run
-  --release` has not been run at the top.
+- `signoff run --release` has not been run at the top for release 1.2; it
+  cannot pass while the sustained-rate goal is open.
+- The partition's timing models come from the same writer as the top's,
+  which orders a pin's timing groups freely. They matched in rebuild-4,
+  but they are not sorted: sorting them changes a stage input of the top,
+  and so the whole top flow, and was left for the next layout.
 - The partition's core_clk tree reads about 0.3 ns slower at fast than
   release 1.0's (its port registers, pin included), which lengthens the top's delay line and the block's insertion delay
   (1.710 ns at fast against 1.369 ns). The cause was not traced.
