@@ -88,7 +88,7 @@ manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
   matches the manifest in all 32 files, and the top's sign-off at commit
   390ce6f gives SIGNOFF OPEN (30 passed; open: goals), as the run of
   record does.
-- CI passed 14 of 14 steps at commit 1155180 (fresh clone, empty HOME).
+- CI passed 14 of 14 steps at commit 0d28e60 (fresh clone, empty HOME).
 
 Three flow faults that the first layout of these sources met (route-23,
 top-route-13, route-24) are mended in the flow, and one found in this run:
