@@ -34,11 +34,16 @@ FORCE:
 # Memory set-up
 mem: $(MEM_STAMP)
 
-$(MEM_STAMP): $(call src,flow/scripts/mem_setup.tcl)
-	tclsh flow/scripts/mem_setup.tcl $(MEM_DIR)
+$(MEM_STAMP): $(call src,flow/scripts/mem_setup.tcl scripts/mem_install.sh)
+	scripts/mem_install.sh $(MEM_DIR)
 
 check-memories: $(MEM_STAMP)
 	tclsh flow/scripts/check_memories.tcl build $(MEM_DIR)
+
+# Memory set-ups side by side, as make signoff starts them
+.PHONY: check-mem-parallel
+check-mem-parallel:
+	tests/mem/parallel.sh
 
 # Synthesis
 synth: $(BUILD_DIR)/1_synth.v

@@ -7,6 +7,25 @@ set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 log_dir=build/signoff_all
+
+# Tools and kit, before any step
+for tool in signoff make yosys openroad sta verilator iverilog python3 tclsh flock; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "make signoff: $tool is not on the path"
+        exit 1
+    fi
+done
+for name in PDK_ROOT FLOW_HOME; do
+    if [ -z "${!name:-}" ]; then
+        echo "make signoff: $name is not set"
+        exit 1
+    fi
+done
+if [ ! -d "$PDK_ROOT/ihp-sg13g2" ] || [ ! -d "$FLOW_HOME/platforms/ihp-sg13g2" ]; then
+    echo "make signoff: no ihp-sg13g2 in \$PDK_ROOT ($PDK_ROOT) or \$FLOW_HOME/platforms ($FLOW_HOME)"
+    exit 1
+fi
+
 mkdir -p "$log_dir"
 times=$log_dir/times.txt
 : > "$times"
@@ -58,6 +77,8 @@ top() {
 side_threads=$(( threads > 8 ? 8 : threads ))
 signoff_jobs=$(( threads > 8 ? threads - 8 : 4 ))
 
+# The memory set-up first, since nearly every step reads it
+step memory_setup make mem
 step four_state make xsim &
 partition
 partition_status=$?
@@ -107,16 +128,34 @@ else
     skip handoff top_flow
 fi
 
-# A sign-off step passes only on SIGNOFF PASS
+# A sign-off step passes only on SIGNOFF PASS. SIGNOFF OPEN, where every
+# miss stands in signoff/pending, is open: not signed off, and not a fault.
 for name in partition_signoff top_signoff; do
-    if grep -q "^$name passed\$" "$log_dir/results.txt" && ! tail -n 1 "$log_dir/$name.log" | grep -q 'SIGNOFF PASS'; then
-        sed -i "s/^$name passed\$/$name failed/" "$log_dir/results.txt"
+    if grep -q "^$name passed\$" "$log_dir/results.txt"; then
+        verdict=$(tail -n 1 "$log_dir/$name.log")
+        case $verdict in
+            "SIGNOFF PASS"*) ;;
+            "SIGNOFF OPEN"*)
+                sed -i "s/^$name passed\$/$name open/" "$log_dir/results.txt"
+                sed -i "s/^\($name .*\)  passed\$/\1  open/" "$times" ;;
+            *)
+                sed -i "s/^$name passed\$/$name failed/" "$log_dir/results.txt"
+                sed -i "s/^\($name .*\)  passed\$/\1  FAILED/" "$times" ;;
+        esac
     fi
 done
 
 passed=$(grep -c ' passed$' "$log_dir/results.txt")
+open=$(grep -c ' open$' "$log_dir/results.txt")
 failed=$(grep -c ' failed$' "$log_dir/results.txt")
 grep ' failed$' "$log_dir/results.txt" | sed 's/^/failed: /'
+for name in $(grep ' open$' "$log_dir/results.txt" | cut -d' ' -f1); do
+    echo "open: $name, $(tail -n 1 "$log_dir/$name.log")"
+done
+if [ "$open" -gt 0 ]; then
+    echo "misses listed in signoff/pending:"
+    grep -v '^#' signoff/pending | sed 's/^/    /'
+fi
 cat "$times"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ]
