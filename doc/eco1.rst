@@ -8,13 +8,13 @@ replay"). At release 1.1's commit, 3edabb9, release 1.0's RTL, benches,
 model and flow scripts are unchanged, so ``make signoff`` there rebuilds
 release 1.0 first, and the ECO then runs on those databases.
 
-After commit 3edabb9 the ECO's change is part of the sources in ``rtl/``,
-``tb/`` and ``model/``, and the next layout is made from them in one run.
-The ECO's patches (``eco/eco1/``), its make rules (``eco/eco1.mk``,
-``eco/eco1_top.mk``), scripts (``flow/scripts/eco_*``), sign-off
-configurations (``signoff/*_eco1*``) and probe (``tests/units/partition``)
-stay in the tree, but the Makefile no longer includes the rules, and
-neither ``make signoff`` nor CI runs them. They run at commit 3edabb9.
+Release 1.2's sources in ``rtl/``, ``tb/`` and ``model/`` hold the ECO's
+change, and its layout is made from them in one run. Those sources cannot
+rebuild release 1.0's database, which the ECO patches, so the ECO's
+patches, make rules, scripts, sign-off configurations, designs, probe,
+views and recorded figures are no longer in the tree. Every file that
+this note names is at commit 3edabb9, and ``make signoff`` in a checkout
+of that commit builds release 1.0 and then the ECO.
 
 The change
 ----------

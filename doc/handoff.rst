@@ -35,10 +35,9 @@ Release 1.1 changes the partition's logic by functional ECO eco1 (early
 replay only on a bucket that is still the fullest) and nothing the chip
 integrates against. No port, pin, pin order, outline, layer, supply,
 keep-out, port budget or clock insertion target changes at either level.
-The top's own layout is release 1.0's. ``make eco1-handoff`` writes release
-1.1's views into ``build/handoff_eco1`` with a manifest of their own,
-committed as ``views/eco1/MANIFEST.tsv``; release 1.0's ``views/`` and
-``views/MANIFEST.tsv`` stay as they are.
+The top's own layout is release 1.0's. Release 1.1's views and their
+manifest are those of commit 3edabb9 (``views/eco1/`` there), where
+``make eco1-handoff`` writes them into ``build/handoff_eco1``.
 
 .. list-table:: Views that change in release 1.1
    :header-rows: 1

@@ -55,7 +55,8 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with functional ECO eco1, made on release 1.0's
-final partition database (``doc/eco1.rst``). Early replay now starts only
+final partition database (``doc/eco1.rst``). It is commit 3edabb9, which
+holds the ECO's files. Early replay now starts only
 on a bucket that holds at least one line and the most lines of all buckets
 in the cycle it is taken (Sardine-BIN specification, "Early replay"). In
 release 1.0 the candidate was held from the scan pass that found it until

@@ -14,21 +14,6 @@ bin_partition,setup_slack_ns,0.101138
 bin_partition,synth_cells,36836
 bin_partition,timed_endpoints,34408
 bin_partition,wire_length_um,2.99814e+06
-bin_partition_eco1,bench_early_replays_checked,24
-bin_partition_eco1,bench_replay_latency_cycles,4
-bin_partition_eco1,cell_area_um2,803658
-bin_partition_eco1,core_area_um2,1.84906e+06
-bin_partition_eco1,die_area_um2,1.90776e+06
-bin_partition_eco1,excepted_endpoints,7508
-bin_partition_eco1,exceptions,12
-bin_partition_eco1,hold_slack_ns,0.049499
-bin_partition_eco1,max_delays_ns,58.695
-bin_partition_eco1,period_ns,8.695
-bin_partition_eco1,power_mw,25.1469
-bin_partition_eco1,setup_slack_ns,0.108148
-bin_partition_eco1,synth_cells,36684
-bin_partition_eco1,timed_endpoints,34288
-bin_partition_eco1,wire_length_um,3.04262e+06
 sardine_bin,bench_cycles,317853
 sardine_bin,bench_hot_ring_full_cycles,2491
 sardine_bin,bench_spread_ring_full_cycles,0
@@ -50,20 +35,3 @@ sardine_bin,setup_slack_ns,0.700363
 sardine_bin,synth_cells,18139
 sardine_bin,timed_endpoints,30193
 sardine_bin,wire_length_um,3.45331e+06
-sardine_bin_eco1,bench_cycles,317852
-sardine_bin_eco1,bench_hot_ring_full_cycles,2491
-sardine_bin_eco1,bench_spread_ring_full_cycles,0
-sardine_bin_eco1,bench_sustained_events_per_cycle,1.5308
-sardine_bin_eco1,cell_area_um2,793285
-sardine_bin_eco1,core_area_um2,9.26e+06
-sardine_bin_eco1,die_area_um2,9.39152e+06
-sardine_bin_eco1,excepted_endpoints,1154
-sardine_bin_eco1,exceptions,12
-sardine_bin_eco1,hold_slack_ns,0.044106
-sardine_bin_eco1,max_delays_ns,58.695
-sardine_bin_eco1,period_ns,8.695
-sardine_bin_eco1,power_mw,134.169
-sardine_bin_eco1,setup_slack_ns,0.450498
-sardine_bin_eco1,synth_cells,18212
-sardine_bin_eco1,timed_endpoints,30210
-sardine_bin_eco1,wire_length_um,3.41381e+06

@@ -56,7 +56,7 @@ before the top's stages began, and the top's new line stage of commits
 and the manifest of its whole hand-off (`make handoff HANDOFF_RUN=route-25`
 at commit 8eb47b0, once the top's timing groups were sorted) is
 `views/MANIFEST.tsv`; release 1.0's views and
-manifest are at commit 71d5ddc, release 1.1's in `views/eco1`.
+manifest are at commit 71d5ddc, release 1.1's at commit 3edabb9.
 
 - Partition: SIGNOFF PASS with `--record` (30 groups). Setup +0.101 ns,
   hold +0.051 ns, 0 router violations, 0 antenna nets. Its worst core_clk
@@ -157,13 +157,32 @@ databases) was not run; run rebuild-3 rebuilt release 1.0 from release
 1.1's inputs and compared 32 of 32 hand-off files equal
 (`runs/rebuild-3.rst`).
 
-The ECO's patches (`eco/eco1/`), make rules (`eco/eco1.mk`,
-`eco/eco1_top.mk`), scripts (`flow/scripts/eco_*`), sign-off
-configurations (`signoff/*_eco1*`), designs (`designs/*_eco1.json`) and
-probe (`tests/units/partition/early_probe.*`) stay in the tree for that
-commit. The Makefile no longer includes the rules, and neither `make
-signoff` nor CI runs them; `make signoff` at commit 3edabb9 builds
-release 1.0 and then the ECO.
+Release 1.2's sources hold the ECO's change and cannot rebuild release
+1.0's database, which the ECO patches. The ECO's patches, make rules,
+scripts, sign-off configurations (`bin_partition_eco1`,
+`sardine_bin_eco1`), designs, probe, views and recorded figures are
+therefore at commit 3edabb9 only, and `make signoff` in a checkout of
+that commit builds release 1.0 and then the ECO. At this commit `make
+signoff` and `runs/signoff.csv` cover release 1.2's `bin_partition` and
+`sardine_bin`.
+
+Two weaknesses of the ECO's flow stand as found:
+
+- The ECO's route holds every other net as special wires, and the router
+  then takes those wires and the cells' pins as fixed and checks neither
+  against the other. The ECO's script sets free each held net whose
+  Metal1 runs over a new cell or diode (`eco_cover_nets`); a conflict of
+  another kind between a held wire and a new cell would reach sign-off's
+  routing and LVS checks without the router seeing it. The router also
+  keeps its pin access for a whole session, so each pass that frees held
+  nets is a session of its own; these are the router's traits as found in
+  eco1-2's trials, not documented behaviour.
+- The ECO's plan finds the changed registers by simulating both
+  syntheses on 16,384 biased random vectors and takes 13 nets of the
+  database by their values on those vectors. A difference that no vector
+  shows would leave a register unpatched or a net wrongly taken; the
+  patch's own netlist check uses the same vectors, and only sign-off's
+  equivalence check proves the result.
 
 | Figure | Release 1.0 | Release 1.1 (eco1-2) |
 |---|---|---|
@@ -462,24 +481,7 @@ Weaknesses found and not yet mended:
   figures of route-14 and top-route-6 and are not derived from the
   specification.
 - The timing ECO stage repairs antennas on the nets it routes again only
-  over the kit's ratio itself, without the route stage's 10% margin. ECO
-  eco1's own route and a step after its timing rounds repair to the
-  margin.
-- ECO eco1's route (run at commit 3edabb9) holds every other net as special wires, and
-  the router then takes those wires and the cells' pins as fixed and
-  checks neither against the other. The ECO's script sets free each held
-  net whose Metal1 runs over a new cell or diode (`eco_cover_nets`); a
-  conflict of another kind between a held wire and a new cell would reach
-  sign-off's routing and LVS checks without the router seeing it. The
-  router also keeps its pin access for a whole session, so each pass that
-  frees held nets is a session of its own; these are the router's traits
-  as found in eco1-2's trials, not documented behaviour.
-- ECO eco1's plan finds the changed registers by simulating both
-  syntheses on 16,384 biased random vectors and takes 13 nets of the
-  database by their values on those vectors. A difference that no vector
-  shows would leave a register unpatched or a net wrongly taken; the
-  patch's own netlist check uses the same vectors, and only sign-off's
-  equivalence check proves the result.
+  over the kit's ratio itself, without the route stage's 10% margin.
 - The ECO stage's detailed route takes the clock tree's double-spacing rule
   off every net that the round does not change, because the router read
   back spacing violations between those nets and the rails on a database
@@ -526,7 +528,8 @@ The test command that CI runs is
     bash .ci/run
 
 It runs the model self-test, the hand-off compare's self-test, the
-front-end unit benches, the four-state reset simulation, the memory set-up,
+front-end unit benches, the four-state reset simulation, the memory set-up
+and memory set-ups side by side,
 sign-off's lock, design, bench, mutant and coverage checks at both levels,
 the partition's flow through placement with its checks, the early sign-off
 run at each level, and the memory check. It ends with a line `N passed, N
@@ -536,7 +539,7 @@ nice 10 beside a layout run.
 
 | Target | What it builds or checks |
 |---|---|
-| `make mem` | run-time SRAM views in `build/mem`, without the 512x64 |
+| `make mem` | run-time SRAM views in `build/mem`, without the 512x64, written under a lock and put in place only when they differ |
 | `make synth floorplan pdn scan global-place place` | partition stages in `build/bin_partition` |
 | `make cts groute route eco finish` | clock tree, global route with repair, detailed route, timing ECO (rounds of one session each until one finds nothing to repair, at most `ECO_ROUNDS`; settings in `flow/config/eco.tcl`; `ECO_INPUT` gives the first round's database, `ECO_REROUTE_ONLY=1` reroutes without repair), fill, extraction, netlist and GDS of the partition |
 | `make check-floorplan [DB=...]` | floorplan and scan targets on a partition database |
@@ -551,14 +554,14 @@ nice 10 beside a layout run.
 | `make handoff-compare HANDOFF_MANIFEST=...`, `make handoff-compare-selftest` | a rebuilt hand-off against a manifest, with time stamps masked; the compare's own test on generated files |
 | `make check-rebank [DEF=...]`, `make check-rebank-broken` | the rebank note's SRAM origins and counts against a final partition DEF; the same on a DEF with one SRAM moved, which must fail |
 | `make check-memories` | fails if any netlist instances the withdrawn shape |
+| `make check-mem-parallel` | four memory set-ups at once, four rounds: each must pass and leave the views of a single set-up |
 | `make model`, `make model-seeded` | the Murphi models and their seeded faults (outside CI) |
-| `make signoff` | every level to GDS, the sign-off command at each level, the checks above and both levels' hand-off, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours) |
+| `make signoff` | the memory set-up, then every level to GDS, the sign-off command at each level, the checks above and both levels' hand-off, independent steps side by side, with each step's time in `build/signoff_all/times.txt` (hours); a sign-off step passes on SIGNOFF PASS only, counts as open on SIGNOFF OPEN, and the last line gives the steps passed, open and failed |
 | `python3 scripts/stage_figures.py BUILD` | setup and hold after each partition stage, from the stage reports |
 | `make -C tests/units/frontend test lint timing` | front-end unit benches, their lint, and the MLP's longest paths at the slow corner |
 
-ECO eco1's targets (`make eco1` and its checks, `doc/eco1.rst`) are in
-`eco/eco1.mk` and `eco/eco1_top.mk`, which only the Makefile of commit
-3edabb9 includes.
+ECO eco1's targets (`make eco1` and its checks, `doc/eco1.rst`) are those
+of commit 3edabb9.
 
 The documents are in `doc/`: the specification, the interface, the design
 review table, the integration notes, the hand-off notes and the rebank
