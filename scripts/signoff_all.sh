@@ -87,8 +87,8 @@ if [ $partition_status -eq 0 ] && step partition_views make partition-views THRE
     # The partition's checks beside the top's flow
     step partition_signoff signoff run signoff/bin_partition.toml -j $signoff_jobs --out build/signoff/bin_partition &
     (
-        step partition_floorplan make check-floorplan DB=build/bin_partition/5_place.odb THREADS=2
-        step partition_scan make scan-sim SCAN_DB=build/bin_partition/6_final.odb THREADS=2
+        step partition_floorplan_check make check-floorplan DB=build/bin_partition/5_place.odb THREADS=2
+        step partition_scan_shift make scan-sim SCAN_DB=build/bin_partition/6_final.odb THREADS=2
     ) &
     if top; then
         wait
@@ -101,23 +101,24 @@ if [ $partition_status -eq 0 ] && step partition_views make partition-views THRE
                 skip top_signoff top_views
             fi
         ) &
-        step top_scan make top-scan-sim TOP_SCAN_DB=build/sardine_bin/6_final.odb THREADS=2 &
+        step top_scan_shift make top-scan-sim TOP_SCAN_DB=build/sardine_bin/6_final.odb THREADS=2 &
         (
-            step top_floorplan make check-top-floorplan DB=build/sardine_bin/5_place.odb THREADS=2
+            step top_floorplan_check make check-top-floorplan DB=build/sardine_bin/5_place.odb THREADS=2
             step top_clock make check-top-clock DB=build/sardine_bin/6_final.odb THREADS=2
             step flat_timing make flat-timing THREADS=4
             step memories make check-memories
         ) &
     else
-        for name in top_views top_signoff top_scan top_floorplan top_clock flat_timing; do
+        for name in top_views top_signoff top_scan_shift top_floorplan_check top_clock flat_timing; do
             skip $name top_flow
         done
         step memories make check-memories
     fi
 else
-    for name in partition_views partition_signoff partition_floorplan partition_scan top_flow top_views top_signoff top_scan top_floorplan top_clock flat_timing; do
+    for name in partition_views partition_signoff partition_floorplan_check partition_scan_shift top_flow top_views top_signoff top_scan_shift top_floorplan_check top_clock flat_timing; do
         skip $name partition_flow
     done
+    step memories make check-memories
 fi
 wait
 
