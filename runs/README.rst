@@ -546,14 +546,26 @@ estimates. Records of the runs are in the files named in the first column.
      - 0 / 8 cells
      - as route-25 and top-route-14
      - 802,937 / 794,820
+   * - `rebuild-5 <rebuild-5.rst>`_
+     - both
+     - ``make signoff THREADS=10`` in a fresh clone of commit b7f66d8, no
+       build folder; memory set-up first and alone; 37 of 38 steps pass,
+       the top's sign-off open on the listed goal, SIGNOFF PASS at the
+       partition; hand-off compare 32 of 32
+     - +0.101 / met (partition), +0.700 / met (top)
+     - 0
+     - +0.051 / +0.052 at fast
+     - 0 / 8 cells
+     - as route-25 and top-route-14
+     - 802,937 / 794,820
 
 The partition reached GDS and a full sign-off run in route-1, route-2,
 route-4, route-5, route-8, route-14, route-16, route-17, route-19,
-route-20 to route-22 and route-25, and again in rebuild-1 to rebuild-4; route-16 passes
+route-20 to route-22 and route-25, and again in rebuild-1 to rebuild-5; route-16 passes
 for the first freeze, route-20, route-22, rebuild-1 and rebuild-2 for
 the second, and route-25 for release 1.2. ECO eco1 reached GDS and a full sign-off run in eco1-1 and
 eco1-2, and passes in eco1-2.
 The top reached GDS in top-route-1 to top-route-7, top-route-9,
-top-route-10, top-route-12, top-route-14, rebuild-1 and rebuild-4; top-route-7 is signed off against route-16's
+top-route-10, top-route-12, top-route-14, rebuild-1, rebuild-4 and rebuild-5; top-route-7 is signed off against route-16's
 views and GDS, top-route-10 against route-20's, top-route-12 against
 route-22's and top-route-14 against route-25's.

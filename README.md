@@ -88,7 +88,13 @@ manifest are at commit 71d5ddc, release 1.1's at commit 3edabb9.
   matches the manifest in all 32 files, and the top's sign-off at commit
   390ce6f gives SIGNOFF OPEN (30 passed; open: goals), as the run of
   record does.
-- CI passed 14 of 14 steps at commit 0d28e60 (fresh clone, empty HOME).
+- Rebuild-5, `make signoff THREADS=10` in a fresh clone of commit b7f66d8
+  with no build folder, ran all 38 steps: 37 passed and the top's
+  sign-off is open on the listed goal (SIGNOFF OPEN, 30 passed), with
+  SIGNOFF PASS at the partition, every figure equal to the run of
+  record's, and a hand-off equal to `views/MANIFEST.tsv` in all 32 files
+  (`runs/rebuild-5.rst`). It took 6 hours 23 minutes.
+- CI passed 15 of 15 steps at commit 0346e6f (fresh clone, empty HOME).
 
 Three flow faults that the first layout of these sources met (route-23,
 top-route-13, route-24) are mended in the flow, and one found in this run:
@@ -355,7 +361,13 @@ Closed:
   +0.044 ns once extracted, and `make check-top-clock` passes with 217 ps
   of margin on the skew to the bus registers and 431 ps on the insertion
   delay at fast.
-- The whole run fits the five hours. At 7 threads and nice 10, beside
+- `make signoff` runs from a clean checkout. It had started the memory
+  set-up twice at once, from the four-state simulation and from
+  synthesis, and on some machines both failed in their first second;
+  the set-up now runs first and alone, under a lock, and writes a folder
+  of its own (`make check-mem-parallel`, in CI). Rebuild-5 ran all 38
+  steps from a fresh clone (`runs/rebuild-5.rst`).
+- The whole run fitted the five hours on earlier machines. At 7 threads and nice 10, beside
   other builds, route-22 and top-route-12 took 1 hour 55 minutes from an
   empty build folder to the partition's GDS (route stage 57 minutes, ECO
   stage 47), 60 minutes more to the top's GDS, and 21 minutes for
@@ -433,6 +445,10 @@ Open:
   after the command, but 1.21 with reads up to 90 cycles later (a trial
   run, not a sign-off run). The return space is sized for the first
   controller only.
+- `make signoff` took 6 hours 23 minutes in rebuild-5 against 3 hours
+  50 minutes in rebuild-4, on another machine of the same kind with the
+  same thread counts; the route and ECO stages ran 1.5 to 1.8 times
+  slower. The cause was not looked into.
 - The partition's power at the workload moves from run to run more than
   its logic does: 25.16 mW (route-22), 22.50 mW (route-23), 24.20 mW
   (route-25), the clock's share most. Its cause was not looked into; power
@@ -529,13 +545,12 @@ The test command that CI runs is
 
 It runs the model self-test, the hand-off compare's self-test, the
 front-end unit benches, the four-state reset simulation, the memory set-up
-and memory set-ups side by side,
-sign-off's lock, design, bench, mutant and coverage checks at both levels,
-the partition's flow through placement with its checks, the early sign-off
-run at each level, and the memory check. It ends with a line `N passed, N
-failed`. From an empty build folder in a fresh clone of commit 79a3e03,
-with an empty HOME, it gave 14 passed, 0 failed in about 18 minutes at
-nice 10 beside a layout run.
+and four set-ups side by side, sign-off's lock, design, bench, mutant and
+coverage checks at both levels, the partition's flow through placement
+with its checks, the early sign-off run at each level, and the memory
+check. It ends with a line `N passed, N failed`. From an empty build
+folder in a fresh clone of commit 0346e6f, with an empty HOME, it gave 15
+passed, 0 failed in 23 minutes at nice 19 beside a layout run.
 
 | Target | What it builds or checks |
 |---|---|
