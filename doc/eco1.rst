@@ -10,11 +10,17 @@ release 1.0 first, and the ECO then runs on those databases.
 
 Release 1.2's sources in ``rtl/``, ``tb/`` and ``model/`` hold the ECO's
 change, and its layout is made from them in one run. Those sources cannot
-rebuild release 1.0's database, which the ECO patches, so the ECO's
-patches, make rules, scripts, sign-off configurations, designs, probe,
-views and recorded figures are no longer in the tree. Every file that
-this note names is at commit 3edabb9, and ``make signoff`` in a checkout
-of that commit builds release 1.0 and then the ECO.
+rebuild release 1.0's database, which the ECO patches. The ECO's files in
+this tree are its patches and make rules (the table below), the scripts
+``flow/scripts/eco_plan.py``, ``eco_except.py``, ``eco_patch.tcl``,
+``eco_route.tcl``, ``eco_route_pass.tcl`` and ``eco_close.tcl``, and the
+probe ``tests/units/partition/early_probe.sh`` and ``early_probe.sv``. No
+include of the Makefile, no step of ``make signoff`` and no CI step reads
+them; they run at commit 3edabb9, whose Makefile includes the make rules
+and whose ``make signoff`` builds release 1.0 and then the ECO. The ECO's
+sign-off configurations (``signoff/bin_partition_eco1.toml``,
+``signoff/sardine_bin_eco1.toml``), designs (``designs/*_eco1.json``),
+views (``views/eco1``) and recorded figures are at that commit.
 
 The change
 ----------
@@ -45,8 +51,9 @@ edited.
    * - ``eco/eco1.mk``
      - the patched sources (``make eco1-src``) and the partition's layout
        steps (``make eco1``)
-   * - ``signoff/*_eco1.toml``, ``designs/*_eco1.json``
-     - sign-off of the ECO at both levels
+   * - ``eco/eco1_top.mk``
+     - the top's GDS and views with the ECO's partition, the hand-off and
+       the checks
 
 ``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/`` to
 ``build/eco1/src`` and applies the patches there. The ECO's synthesis,

@@ -164,13 +164,18 @@ databases) was not run; run rebuild-3 rebuilt release 1.0 from release
 (`runs/rebuild-3.rst`).
 
 Release 1.2's sources hold the ECO's change and cannot rebuild release
-1.0's database, which the ECO patches. The ECO's patches, make rules,
-scripts, sign-off configurations (`bin_partition_eco1`,
-`sardine_bin_eco1`), designs, probe, views and recorded figures are
-therefore at commit 3edabb9 only, and `make signoff` in a checkout of
-that commit builds release 1.0 and then the ECO. At this commit `make
-signoff` and `runs/signoff.csv` cover release 1.2's `bin_partition` and
-`sardine_bin`.
+1.0's database, which the ECO patches. The ECO's files in this tree are
+its patches (`eco/eco1/rtl.patch`, `bench.patch`, `model.patch`), its make
+rules (`eco/eco1.mk`, `eco/eco1_top.mk`), its scripts
+(`flow/scripts/eco_plan.py`, `eco_except.py`, `eco_patch.tcl`,
+`eco_route.tcl`, `eco_route_pass.tcl`, `eco_close.tcl`) and its probe
+(`tests/units/partition/early_probe.sh`, `early_probe.sv`). No include of
+the Makefile, no step of `make signoff` and no CI step reads them; they run
+at commit 3edabb9, whose Makefile includes the make rules and whose `make
+signoff` builds release 1.0 and then the ECO. The ECO's sign-off
+configurations (`bin_partition_eco1`, `sardine_bin_eco1`), designs, views
+and recorded figures are at that commit. At this commit `make signoff` and
+`runs/signoff.csv` cover release 1.2's `bin_partition` and `sardine_bin`.
 
 Two weaknesses of the ECO's flow stand as found:
 
@@ -575,8 +580,8 @@ passed, 0 failed in 23 minutes at nice 19 beside a layout run.
 | `python3 scripts/stage_figures.py BUILD` | setup and hold after each partition stage, from the stage reports |
 | `make -C tests/units/frontend test lint timing` | front-end unit benches, their lint, and the MLP's longest paths at the slow corner |
 
-ECO eco1's targets (`make eco1` and its checks, `doc/eco1.rst`) are those
-of commit 3edabb9.
+ECO eco1's targets (`make eco1` and its checks) are in `doc/eco1.rst` and
+the release 1.1 section above.
 
 The documents are in `doc/`: the specification, the interface, the design
 review table, the integration notes, the hand-off notes and the rebank
