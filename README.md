@@ -94,7 +94,7 @@ manifest are at commit 71d5ddc, release 1.1's at commit 3edabb9.
   SIGNOFF PASS at the partition, every figure equal to the run of
   record's, and a hand-off equal to `views/MANIFEST.tsv` in all 32 files
   (`runs/rebuild-5.rst`). It took 6 hours 23 minutes.
-- CI passed 15 of 15 steps at commit 0346e6f (fresh clone, empty HOME).
+- CI passed 15 of 15 steps at commit 56530aa (fresh clone, empty HOME).
 
 Three flow faults that the first layout of these sources met (route-23,
 top-route-13, route-24) are mended in the flow, and one found in this run:
